@@ -169,7 +169,8 @@ Response (``rsp_data``, 256 bits)
      - meaning
    * - 127:0
      - head word
-     - the head list word as read from DRAM; zero unless the status is hit
+     - the head list word as read from DRAM; zero unless the status is hit (see the note on
+       the link below)
    * - 247:128
      - pointers
      - bits 119:0 of the head's extension word for a packet of three to seven cells, zero
@@ -180,6 +181,10 @@ Response (``rsp_data``, 256 bits)
    * - 255:254
      - status
      - 0 hit, 1 not ready, 2 empty, 3 error
+
+The link field of a hit response holds either the next list word's address or, where the word
+was read while it was the queue's tail, the link that the word held in DRAM at that time. Every
+other field of the head word is exactly the DRAM word.
 
 Memory read (``mrd_data``, 40 bits): word address in bits 31:0, tag in bits 39:32.
 
@@ -259,7 +264,9 @@ removed, counted at the dequeue's acceptance edge:
   cycles see each other, so two cached packets give two hits in a row with consecutive heads.
 
 The block answers not ready only while a word is genuinely missing. Once notices stop, every
-queue with packets answers hit within the refill time stated under `Memory interface`_.
+queue with packets answers hit within 2,600 core cycles, with the controller of `Memory
+interface`_. A single queue that is refilled alone answers hit within 200 core cycles of its
+notice.
 
 Response timing. The response of a command accepted at edge *n* is offered (``rsp_valid``
 high) from edge *n* + 6 when ``rsp_ready`` has been high, and at the latest seven cycles after
@@ -320,11 +327,11 @@ Memory interface
 Reads leave on ``mrd`` with a tag of 8 bits, and every read returns once on ``mrt`` with its
 tag, in any order, unless ``mem_rst_n`` is asserted. The controller shares ``mem_rst_n`` and
 drops every read in flight when it is asserted. The block then sends again, with the same tags,
-every read whose return had not reached the core clock domain. List words and extension words
+every read whose return the core has not taken from the return crossing. List words and extension words
 are read alike.
 
-The sustained figure holds for a round trip of at most 17 core cycles in the controller
-(15 ns in FAST), at most 0.89 reads per core cycle, and a packet mix with at most 78% of packets
+The sustained figure holds for a controller that accepts one read per ``mem_clk`` cycle and
+answers within 17 core cycles (15 ns in FAST), and a packet mix with at most 78% of packets
 of three to seven cells, over at least 32 queues. The testbench controller answers in 8
 ``mem_clk`` cycles.
 
@@ -344,7 +351,8 @@ and its neighbors run on different clocks:
 Walks, reads and returns go on through the switch. The mux stops the old clock in its low phase
 and starts the new one after synchronization, so no pulse at its output is shorter than half a
 ``core_fast`` period. The switchover simulation measures that on the zero-delay netlist at the
-mux output and at a register clock pin, with 1 ps resolution.
+mux output and at a register clock pin, with 1 ps resolution: every high and low phase must last
+at least 444 ps, and a pulse of zero width counts as 0 ps.
 
 Ring registers
 --------------
@@ -399,7 +407,8 @@ Resets
 
 Each reset is synchronized inside and then acts synchronously. Each must be held low for at
 least 100 ns, which covers ten ``ring_clk`` cycles and the synchronizers and handshakes of
-every crossing that it clears. A port accepts no transfer while the logic behind it is in reset:
+every crossing that it clears. A port stops accepting by the third rising edge of its clock after
+its reset pin falls, and may open from the first edge after the pin rises. A port accepts no transfer while the logic behind it is in reset:
 ``deq_ready`` and ``ntc_ready`` are low and ``rsp_valid`` is low during a core reset,
 ``mrd_valid`` and ``mrt_ready`` are low during a memory reset, and ``ring_in_ready`` and
 ``ring_out_valid`` are low during a ring reset.

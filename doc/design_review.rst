@@ -1,0 +1,169 @@
+Lionrock-DQP design review
+==========================
+
+The plan was reviewed against the requirements before design work began. Each finding is a fault
+shown with a concrete case worked through the plan. The plan was changed as the fix column states,
+and the last column names the test or run that covers the finding. High severity means a wrong
+response, a lost packet, a hang or a missed target in ordinary use. Medium means a target missed
+only under some conditions, or a fault that a test could not have shown.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - 256 backlogged queues dequeued round robin at one per two cycles. Each word cost a
+       queue-state read and write for the walk and another pair for its notice, 200% of the
+       port, and a notice's read-then-write could restore an old tail over a walker's bind.
+     - high
+     - DRAM word counts in flops. A notice writes the queue state only for a queue whose DRAM
+       part was empty and only when no walker can take it. A queue is bound only when it lacks two
+       words, and binding waits for a queue-state write of the same queue.
+     - workload run (``FIGURE sustained_deq_per_cycle``), Murphi pipeline model, directed run
+       (a notice while its queue is being bound)
+   * - R2
+     - With 3-cell packets each dequeue needs a list read and an extension read, so the
+       single-port tag table saw four accesses per two cycles and the rate fell to one dequeue per
+       four cycles.
+     - high
+     - Returns are steered by comparing tags with the walkers and the extension tracker. The
+       table is written at issue and read only to replay. The reorder buffer is written only for
+       a return that cannot retire at once.
+     - workload run with the plan's packet mix, random runs (reordered returns), reset_mem
+   * - R3
+     - A notice for an empty queue carries a 4-cell packet. The word retires as head, no dequeue
+       exposes it, and each later dequeue answers not ready forever.
+     - high
+     - A has-extension bit per cached slot, and an extension tracker that issues the read at
+       priority whenever a multi-cell word becomes head, by retire or by dequeue.
+     - directed run (hit within the refill time without a further dequeue), Murphi messages and
+       pipeline models
+   * - R4
+     - Tags 0 to 30 wait at the controller and ``core_rst_n`` pulses. The first new read gets
+       tag 0, and the old return for tag 0 is written as queue 7's head.
+     - high
+     - The ``mem_clk`` side counts reads in flight (cleared only by ``mem_rst_n``), drops that
+       many returns after a core reset alone and holds ``mrd_valid`` low until the count is zero.
+       ``mem_rst_n`` also clears the controller's reads, and the core replays.
+     - reset_core, reset_mem and reset_all (each with an access in the first cycle after the
+       reset), Murphi messages model
+   * - R5
+     - In SLOW with traffic, ``ring_rst_n`` alone set the select back to FAST while the neighbors
+       stayed at 0.75 GHz. A reset synchronizer on the tree that the mux drives could not reset
+       the mux itself.
+     - high
+     - The select lives in the mux's flops, reset only when the core and ring resets are
+       asserted together, with a reset synchronizer on each input leg. The ring station reads the
+       select back.
+     - reset_ring (SLOW, mid-traffic), reset_all, four-state Icarus run, switchover simulation
+   * - R6
+     - The core tree from the corner pin reaches about 450 to 590 ps at SS against the 350 ps cap
+       (mux 130, scan mux 75, trunk 130, tree 165, leaf clock gate 60).
+     - high
+     - Scan select folded into the mux's output gate, SLVT clock cells, clock gates as the last
+       level, a trunk of our design on M6 and M7 with a double-width rule. The plan budgets
+       315 ps with derate.
+     - insertion and skew script on the routed database in FAST and SLOW at SS, TT and FF,
+       sign-off run
+   * - R7
+     - After reset every head is in slot 0, so a burst over queues 0 to 255 reads bank 0 for 256
+       cycles while each refill it triggers also writes bank 0. The pointer store was also read
+       on each dequeue.
+     - medium
+     - Slot *s* of queue *q* lies in bank (*s* + *q*) mod 4. The pointer store is read only for a
+       head with an extension.
+     - burst run (``FIGURE burst_deq_per_cycle``, at least 1.0, with refills running)
+   * - R8
+     - Each walker has one list read in flight, so 16 walkers give one dequeue per two cycles only
+       with a short memory round trip. At 50 ns of memory latency they deliver 0.23 reads per
+       cycle.
+     - medium
+     - Structure kept, since the requirements tie refill concurrency to the walker count. The
+       specification states the controller round trip, packet mix and queue count for which the
+       sustained figure holds, and the testbench controller keeps to them.
+     - workload run
+   * - R9
+     - With one scan mux after the glitch-free mux, the mux's enable and synchronizer flops sat
+       on clocks that do not run in SHIFT. With a scan mux ahead of it, shifting zeros into both
+       enables stopped the tree mid-shift.
+     - medium
+     - A test mux on each input leg for the mux's flops, the tree select folded into the
+       output gate, and the mux's flops built as ``SDFL`` on chain 15.
+     - scan shift simulation through every chain, SHIFT timing in the placement run and the
+       sign-off run
+   * - R10
+     - The kit's fakeram models OR written data into the array. Queue *q*'s fifth word retires
+       into bank 0 over word 1, and the model stores the OR of the two.
+     - medium
+     - Our models of all four macro types (overwrite, unknown output without a read, old data
+       on a read during a write), used by all simulations.
+     - every testbench run (directed, random, burst, workload, reset and clock runs,
+       backpressure) on RTL and on netlists
+   * - R11
+     - The bound on pulse width equals the high phase of ``core_fast``. With delays, rise and fall
+       differ by a few ps per stage, so ordinary FAST cycles would read as short pulses.
+     - medium
+     - The plan defines the measurement: zero-delay netlist, the mux output and a leaf register's
+       clock pin, 1 ps resolution, each pulse at least 444 ps.
+     - switchover simulation
+
+Later findings
+--------------
+
+A second reading of the plan, after the fixes above, found five more faults. The plan and the
+interface specification were changed as stated.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R12
+     - Word A of an empty queue is read while it is the tail, so its cached link is the old DRAM
+       value. A 5-cell word B is then appended and fetched by its notice's address. When A is
+       dequeued, B's extension read goes to A's stale link plus one.
+     - high
+     - The retire of B first rewrites A's cached link with B's address (one bank read and one
+       write), and only then does B count as cached.
+     - directed run (the stale-link case), Murphi pipeline model
+   * - R13
+     - A burst of dequeues makes a new multi-cell head in every cycle. Once the tracker is full,
+       the address of a new head's extension sits only in the old head's slot, which refill has
+       already reused, so that queue's extension is never read and it answers not ready forever.
+     - high
+     - A pending bit per queue, and the old head's slot kept reserved until its extension read
+       issues. The tracker holds at least 8 extension reads in flight (16 in the plan, which the
+       sustained bound needs).
+     - directed run (extension burst over 32 queues), Murphi pipeline model
+   * - R14
+     - After a switch to SLOW the block opened its ports at once, while a neighbor still ran on
+       ``core_fast`` and drove a command that was sampled on ``core_slow``.
+     - high
+     - Hold, switch and release through the ring. The ports stay closed until ``PORT_HOLD`` is
+       written to 0 after the neighbors have switched.
+     - clock_switch run (the bench moves its sources to the new clock some cycles later, with
+       valid held high meanwhile)
+   * - R15
+     - In scan mode an enable flop of the glitch-free mux that shifted to 1 let ``core_fast`` or
+       ``core_slow`` through the output gate beside ``scan_clk``, so the tree saw extra edges
+       during shift.
+     - high
+     - Each enable is gated by the inverse of ``scan_mode`` between its flop and the output gate.
+     - scan shift simulation with both functional clocks toggling
+   * - R16
+     - After a memory reset the core replayed all allocated tags, including one whose return it
+       had already taken into the reorder buffer. That tag was freed at retire and given to a
+       new read, and the replayed read's return was taken as the new read's answer.
+     - high
+     - A returned bit per tag, set when the return is taken and cleared at allocation. Only
+       allocated tags whose bit is clear are replayed.
+     - reset_mem, Murphi messages model

@@ -1,0 +1,1101 @@
+Lionrock-DQP plan
+=================
+
+Lionrock-DQP is the egress dequeue prefetcher of one slice of the router traffic manager. It keeps
+the next four list words of each of 256 queues in on-chip banks, so that the scheduler can dequeue
+a packet every cycle in a burst, and it walks the queues' linked lists in external DRAM to refill
+those banks behind the scheduler. The block is one flat level (``dqp``, top module ``dqp_top``) in
+ASAP7, with 12 SRAM macros and about 50,000 cells. It runs at 1.125 GHz in mode FAST or at
+0.75 GHz in mode SLOW on the same layout. SHIFT is the scan mode.
+
+What is seen at the ports and in the ring registers is stated in the interface specification
+(Lionrock-DQP interface) and is not repeated here. Figures marked as estimates come from the cell
+counts below and the kit's Liberty tables, and they are replaced as the runs measure them (see
+`Estimates and measurements`_).
+
+The throughput targets are one dequeue per cycle in bursts and one per two cycles sustained. A
+cached dequeue must answer within 7 cycles, and back-to-back dequeues of one queue must see each
+other through a one-cycle queue-state loop.
+
+Units
+-----
+
+Everything in the core clock domain sits in ``dqp_core``. The periphery around it holds the
+crossings, the ring station, the counters, the clock switch and the reset synchronizers. The cell
+and flop counts are estimates for ``WALKERS`` = 16. The first synthesis replaces them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - job
+     - clock
+     - macros
+     - cells (est.)
+     - flops (est.)
+   * - command intake and queue table
+     - ``deq`` port register, per-queue state in flops, the one-cycle update loop
+     - core
+     -
+     - 15,000
+     - 7,400
+   * - response unit
+     - bank mux, merge, response buffer of eight entries, ``rsp`` port register
+     - core
+     -
+     - 5,000
+     - 2,800
+   * - extension tracker
+     - extension reads of new multi-cell heads, 16 in flight
+     - core
+     -
+     - 1,200
+     - 450
+   * - line cache
+     - bank and pointer store ports, input registers
+     - core
+     - 4 x 256x128, 2 x 256x64
+     - 2,000
+     - 700
+   * - notice intake
+     - ``ntc`` port register, DRAM word counts, forwarding to the owning walker
+     - core
+     - 256x64 queue state
+     - 1,000
+     - 150
+   * - refill scheduler
+     - round robin over 256 queues, binding to free walkers
+     - core
+     -
+     - 2,000
+     - 300
+   * - walkers (16)
+     - follow one queue's links, one list read in flight each
+     - core
+     -
+     - 16,000
+     - 960
+   * - read issue and tag allocator
+     - arbitration, find-first over 256 free tags, tag table, replay
+     - core
+     - 256x32 tag table
+     - 3,000
+     - 600
+   * - read crossing
+     - asynchronous FIFO in flops, ``mrd`` port register, count of reads in flight, drop after a
+       core reset
+     - core, mem_clk
+     -
+     - 1,300
+     - 450
+   * - return crossing
+     - ``mrt`` port register, asynchronous FIFO
+     - mem_clk, core
+     - 3 x 64x64 two-clock
+     - 1,000
+     - 320
+   * - reorder buffer and retire
+     - list-order retire into the banks, holding by tag what cannot retire at once
+     - core
+     - 256x128
+     - 4,000
+     - 600
+   * - ring station and counters
+     - register ring, configuration and status, counters in the core domain
+     - ring_clk, core
+     -
+     - 4,000
+     - 550
+   * - clock switch, resets, test muxes
+     - glitch-free mux, reset synchronizers, scan clock muxes
+     - all
+     -
+     - 300
+     - 20
+   * - total
+     -
+     -
+     - 12 macros
+     - 55,800
+     - 15,300
+
+The extension tracker is sized for 16 reads in flight (see `Extensions`_). ``WALKERS`` stays at
+16. Twelve walkers would save about 4,000 cells but would leave almost no margin at the testbench's
+memory latency (see `Walker round trip`_), so the first synthesis changes the count only if the
+total is far from 50,000 cells.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - count
+     - use
+     - organization
+   * - ``fakeram_256x128``
+     - 4
+     - line cache banks B0 to B3
+     - slot *s* of queue *q* lies in bank (*s* + *q*) mod 4 at address *q*
+   * - ``fakeram_256x64``
+     - 2
+     - pointer store P0 and P1
+     - the head packet's extension word of each queue, bits 63:0 in P0 and 119:64 in P1, address
+       *q*
+   * - ``fakeram_256x64``
+     - 1
+     - queue state QS
+     - the 32-bit fetch address of each queue whose DRAM part is not empty, address *q*
+   * - ``fakeram7_256x32``
+     - 1
+     - tag table
+     - the word address of each outstanding read, address = tag
+   * - ``fakeram_256x128``
+     - 1
+     - reorder buffer
+     - returned list words that cannot retire at once, address = tag
+   * - ``fakeregfile_64x64``
+     - 3
+     - return FIFO
+     - 64 entries of 192 bits, 136 used (word and tag), written on ``mem_clk``, read on the core
+       clock
+
+The macros sit behind wrappers (``dqp_sram_256x128``, ``dqp_sram_256x64``, ``dqp_sram_256x32``,
+``dqp_regfile_64x64``). All are single port except the register files, and none has a write mask,
+so a partial update costs a read and a write. A read gives its data one cycle later and the output
+is undefined in any other cycle, so each read is captured in a register at once, after at most one
+2:1 mux. The macros are not cleared by any reset. All queues start empty after a core reset, and no
+entry is read again before it has been written.
+
+The kit's fakeram models OR written data into the array and its fakeregfile model has the wrong
+ports. All simulations use our models of the four types instead (overwrite on write, unknown
+output in a cycle without a read, old data on a read during a write).
+
+Dequeue pipeline
+----------------
+
+A command accepted at edge *n* is held in the D0 register from that edge, and stage D\ *k*
+registers its result at edge *n* + *k*. The response is offered from edge *n* + 6, one cycle inside
+the limit of seven. The pipeline never waits for memory. A queue whose head word or head extension
+is missing answers not ready at the same latency.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - work
+     - place on the floorplan
+   * - D0
+     - ``deq`` port register
+     - west edge, beside the ``deq_`` pins
+   * - D1
+     - queue table read and write-back, status, fill count and head slot update, bank
+       (*s* + *q*) mod 4, pointer store enable for a head with an extension
+     - queue table cluster, west-center
+   * - D2
+     - bank address and enables travel to the macros, which sample them at edge *n* + 2
+     - repeated wires from the cluster north to the bank channels (about 80 to 140 um) and
+       north-east to the pointer store channel (about 220 um)
+   * - D3
+     - SRAM read, first 2:1 of the bank mux into the D3 register, pointer store output registered
+     - the two bank channels, and the pointer store channel
+   * - D4
+     - second 2:1 of the bank mux, zeroing of word and pointers unless hit, merge with request
+       id and status
+     - between bank B3 and the pointer store
+   * - D5
+     - travel east, write into the response buffer or pass it
+     - response unit, east
+   * - D6
+     - ``rsp`` port register
+     - east edge, beside the ``rsp_`` pins
+
+The 256-bit response only ever travels east. At the slow corner D3 has 889 - 27 = 862 ps after the
+setup uncertainty. The macro's clock-to-output is 218 ps in its typical-only view, 240 ps with the
+10% derate, which leaves about 600 ps for the 2:1 mux, the wire within the channel and the
+register's setup.
+
+The queue table is the only loop. D1 reads the entry of the command's queue and writes it back at
+the same edge, so the next command, one cycle behind, reads the updated entry. The table is kept in
+one compact cluster because this loop is a 256-way read, an update and a 256-way write enable in a
+single cycle.
+
+The response buffer holds eight responses while ``rsp_ready`` is low. ``deq_ready`` is registered
+and falls early enough that the buffer can take all commands already accepted.
+
+Refill
+------
+
+Each notice adds one to its queue's count of words in DRAM, a 12-bit count in the queue table's
+flops. The queue state macro is touched only at the start and end of a walk.
+
+- A queue needs words when 4 less its fill count, its words in flight and its reserved slot is at
+  least 2, and its DRAM count is not zero. The refill scheduler moves a pointer round robin over
+  all 256 queues and stops at a queue that needs words until a walker is free to bind it, so a
+  queue that needs words is bound within one turn of the pointer.
+- A notice for a queue whose DRAM part was empty binds a walker directly with the notice's
+  address. The notice intake writes that address to the queue state only when no walker is free.
+  Otherwise the walker reads its first fetch address from the queue state.
+- Binding waits while a queue-state write of the same queue is in progress.
+- A walker has one list read in flight. Each read takes one from the DRAM count.
+- On the return, the walker takes the word's link as its next fetch address, unless the word was
+  the last one counted when its read was issued. That link may be older than the next notice, so
+  the next address then comes with the next notice, which the notice intake forwards to the walker
+  that owns the queue.
+- A walker unbinds once the queue needs no more words or its DRAM count is zero, and only after its
+  last read has returned and retired. It writes the fetch address back to the queue state when it
+  unbinds with words left in DRAM.
+
+A word read while it was the queue's tail holds whatever link it had in DRAM at that time. When the
+next word, fetched by its notice's address, retires behind it while it is still cached, the retire
+first rewrites the cached predecessor's link with the new word's address (one bank read and one
+bank write of the predecessor's slot). Only then does the new word count in the fill count. A bit
+per queue marks that the last cached word was read as the tail. Without the rewrite the next
+extension read would use the stale link (design review, finding R12).
+
+Walker round trip
+^^^^^^^^^^^^^^^^^
+
+Each walker gives one list word per round trip *R*. The sustained rate needs 0.5 words per core
+cycle, so *R* must stay within 2 x ``WALKERS`` core cycles, 32 at 16 walkers. The pipeline and
+crossing part is counted below in FAST, with half a cycle of phase for each synchronizer on average.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - core cycles
+     - ``mem_clk`` cycles
+   * - read issue picks the walker's request and allocates a tag (found a cycle ahead), ``rd``
+       register
+     - 1
+     -
+   * - ``rd`` transfer into the read FIFO
+     - 1
+     -
+   * - write pointer through the two-stage synchronizer, phase included
+     -
+     - 2.5
+   * - FIFO read into the ``mrd`` port register
+     -
+     - 1
+   * - controller, from the ``mrd`` transfer to the ``mrt`` transfer
+     -
+     - *L*
+   * - ``mrt`` port register into the return FIFO
+     -
+     - 1
+   * - write pointer through the two-stage synchronizer, phase included
+     - 2.5
+     -
+   * - register file read, ``rt`` output register
+     - 2
+     -
+   * - tag compare against the walkers, link captured as the next fetch address
+     - 1
+     -
+   * - binding (scheduler pick and queue-state read, 3 cycles for about two words)
+     - 1.5
+     -
+   * - sum without the controller
+     - 9
+     - 4.5 (5.1 core cycles)
+
+The block's share is 14.1 core cycles, which we budget as 15. That leaves 32 - 15 = 17 core
+cycles for the controller, 15.1 ns or 15 ``mem_clk`` cycles in FAST. In SLOW the same steps take
+12.4 core cycles of 1.333 ns, and the controller's share grows to about 26 ns.
+
+The testbench controller answers in 8 ``mem_clk`` cycles (9 core cycles in FAST), which gives
+*R* = 23.1 core cycles. Sixteen walkers then deliver 0.69 words per cycle against the 0.5 needed.
+Twelve would deliver 0.52, which is why we keep 16.
+
+One queue gets one word per round trip, and a queue that is dequeued every *2Q* cycles in a round
+robin over *Q* queues needs *2Q* >= *R*. Sixteen queues would just keep up at *R* = 32. The
+sustained figure is stated for at least 32 queues, so that the four cached words of each queue
+absorb the wait for a walker.
+
+Extensions
+----------
+
+A cached slot carries a has-extension bit, set for a word whose cell count is 3 to 7 (a count of 0
+counts as 1). The extension word lies at the list word's address plus one. A dequeue answers hit
+only when the head and, if it has one, its extension are cached.
+
+- When a multi-cell word becomes the head by retiring into an empty cache, the walker's read
+  address plus one goes to the extension tracker through a small queue. The retire waits when
+  that queue is full. Retires may wait, dequeues never do.
+- When a multi-cell word becomes the head by a dequeue, its address is the dequeued word's link
+  (rewritten if it was stale, see `Refill`_). The queue table sets the queue's pending bit and keeps
+  the old head's slot reserved, so that refill cannot overwrite it. The tracker takes the link
+  from the dequeue's D3 read when it has a free entry. Otherwise it reads the reserved slot
+  from the bank in a free cycle later. The slot is released when the extension read issues.
+- Extension reads issue ahead of list reads.
+- An extension return is written into the pointer store, where a dequeue read has priority, and
+  the queue's extension state becomes cached. Its tag is freed at that write.
+- A dequeue of a queue whose head extension is pending or in flight answers not ready.
+
+An extension read occupies a tracker entry for a round trip without the binding, 12.6 core cycles
+plus the controller's. With a share *m* of multi-cell packets at one dequeue per two cycles, the
+tracker needs 0.5 x *m* x *R* entries. At the memory contract's bound (*m* = 78%, 17 controller
+cycles, *R* = 29.6) that is 11.5, and at the testbench workload (*m* = 50%, *R* = 21.6) it is 5.4.
+A burst of new multi-cell heads needs at least 8 besides the pending bits (design review, finding
+R13). We size the tracker at 16 entries.
+
+Tags, retire and replay
+-----------------------
+
+- There are 256 tags. The allocator finds the first free one in the 256-bit free map a cycle ahead,
+  so that a read can issue in every cycle.
+- The tag table is written at issue with the read's word address. Whether a tag belongs to a list
+  read or an extension read follows from whether a walker or the tracker holds it.
+- A return is steered by comparing its tag with the tags held by the walkers and the tracker. The
+  tag table is not read on the return path.
+- A returned bit per tag is set when the return is taken on the core side of the return crossing
+  and cleared at allocation.
+- A list word retires into its bank slot in list order. It goes into the reorder buffer, at its
+  tag, when its bank is busy with a dequeue read in that cycle or an older word of the same queue
+  has not retired. It leaves the buffer as soon as both have cleared. Its tag is freed when it
+  retires.
+- While the memory side is in reset the core sends nothing on ``rd``. When the reset ends, the core
+  first sends again each tag that is allocated and whose returned bit is clear, with that
+  tag and the address from the tag table, and then resumes new reads. Returns already taken stay
+  where they are (design review, finding R16).
+
+SRAM port budget
+----------------
+
+The table counts macro accesses per dequeue, with *m* the share of packets of three to seven cells.
+A burst is one dequeue per cycle to cached heads of consecutive queues with refills running. The
+sustained case is one dequeue per two cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - accesses
+     - burst, share of the port
+     - sustained, share of the port
+   * - each bank
+     - 1 dequeue read, 1 refill write, spread over 4 banks
+     - 25% reads for consecutive queues (a run of heads in one bank can take it to 100%, and
+       refill writes then wait in the reorder buffer)
+     - 25%
+   * - pointer store pair
+     - 1 read per multi-cell hit, 1 write per extension return
+     - *m* x 100% reads, writes wait for free cycles
+     - *m* x 100%, at most 78%
+   * - queue state
+     - at most 1 per word fetched (walk start, walk end, or a notice write)
+     - at most 89% (one word per ``mem_clk`` cycle)
+     - at most 50%
+   * - tag table
+     - 1 write per read issued
+     - at most 89%
+     - 0.5 x (1 + *m*), at most 89%
+   * - reorder buffer
+     - 1 write and 1 read per return that cannot retire at once
+     - about 45% (a return meets a dequeue in its bank one cycle in four)
+     - about 12% (one cycle in eight)
+   * - return FIFO
+     - 1 write on ``mem_clk``, 1 read on the core clock, per return
+     - two-port, one return per ``mem_clk`` cycle
+     - two-port
+
+The memory ports carry one read per ``mem_clk`` cycle, 0.889 per core cycle in FAST. Sustained
+reads are 0.5 x (1 + *m*) per core cycle, so *m* may be at most 78% in FAST. In SLOW the ports have
+room for any mix.
+
+Memory interface contract
+-------------------------
+
+The block relies on the following from the memory controller and the enqueue side. The port-level
+rules are in the interface specification (sections Notices and Memory interface).
+
+- The enqueue side writes the new word, its extension word and the predecessor's link to DRAM
+  before it sends the notice. A read that the block sends after it has accepted the notice must
+  return data that includes those writes. A walker reads a word only when the word's notice has
+  been counted, so each link it follows was written before its read.
+- Every read returns exactly once with its tag, in any order, unless ``mem_rst_n`` is asserted.
+- ``mem_rst_n`` is shared with the controller. The controller drops all reads that it has
+  accepted and not returned, sends no return for any of them after the reset, and finishes its
+  reset within the minimum reset length of 100 ns.
+- After a core reset alone the controller keeps answering the reads in flight. The block drops
+  those returns.
+- The sustained figure of one dequeue per two cycles holds for a controller round trip of at most
+  17 core cycles in FAST (15 ``mem_clk`` cycles) from the ``mrd`` transfer to the ``mrt``
+  transfer, a controller that accepts one read per ``mem_clk`` cycle, at most 78% of packets of
+  three to seven cells, and at least 32 backlogged queues. The testbench workload uses 8
+  ``mem_clk`` cycles, 50% multi-cell packets and 64 queues.
+
+Refill time
+^^^^^^^^^^^
+
+Once notices stop, a queue with packets waits at most one turn of the scheduler's pointer for a
+walker. Each of the 255 queues ahead can keep a walker for up to four round trips and 3 cycles of
+binding, and 16 walkers serve them in 16 turns. The queue's head and extension then take two
+more round trips, and the extension reads of up to 255 other new heads can be ahead of it in the
+tracker. At the testbench's latency this gives 16 x (4 x 23.1 + 3) + 16 x 21.6 + 2 x 23.1 =
+1,920 core cycles, and at the contract's bound 16 x (4 x 31.1 + 3) + 16 x 29.6 + 2 x 31.1 = 2,570.
+The bound is 2,600 core cycles in FAST after the last notice. A queue among a few that need words
+is served within about 2\ *R* plus the binding.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - pin
+     - period
+     - drives
+   * - ``core_fast``
+     - west edge at the southwest corner
+     - 888.8 ps
+     - the core tree through the clock switch, in FAST
+   * - ``core_slow``
+     - west edge at the southwest corner
+     - 1333.3 ps
+     - the core tree through the clock switch, in SLOW
+   * - ``mem_clk``
+     - south, beside the ``mrd_`` and ``mrt_`` pins
+     - 1000 ps
+     - the ``mem_clk`` halves of both crossings and the write side of the return FIFO
+   * - ``ring_clk``
+     - north
+     - 10 ns
+     - the ring station
+   * - ``scan_clk``
+     - north
+     - 10 ns
+     - every register in SHIFT
+
+The glitch-free mux sits at the southwest corner, next to the clock pins, and its output gate
+drives the one core tree. A trunk on M6 and M7 with a double-width, double-spacing rule runs from
+the corner to the die center, and a balanced tree spreads from there. Clock gates (``ICGx1`` behind
+``dqp_clock_gate``) form the last level of the tree, so that gating adds no level. The macros'
+clock pins are balanced with the register leaves and do not get a separate tree. ``mem_clk``
+and ``ring_clk`` each pass a test mux and drive small local trees near their pins.
+
+Insertion delay from the corner pin to each core sink must be at most 350 ps, and skew at most
+80 ps, in FAST and in SLOW at all corners. The slow corner binds. Everything below the output
+gate is shared by both modes, so the modes differ only by the gate's two input arcs, a few ps. The
+budget below uses SLVT clock cells and the slow-corner Liberty tables (estimate).
+
+.. list-table::
+   :header-rows: 1
+
+   * - segment
+     - build
+     - SS (ps, est.)
+   * - corner pin to output gate
+     - a few um, the gate placed at the corner
+     - 5
+   * - output gate
+     - ``AO222x2``, about 6 fF of load
+     - 45
+   * - trunk to the die center
+     - about 190 um on M6 and M7, two ``BUFx12f`` each driving about 95 um
+     - 60
+   * - tree
+     - four levels of ``BUFx12f`` and ``BUFx8`` from the die center
+     - 130
+   * - leaf
+     - clock gate, or a buffer, driving at most about 16 flops (12 fF)
+     - 60
+   * - sum
+     -
+     - 300
+   * - with the 5% late derate
+     -
+     - 315
+
+The 35 ps left under the cap is the margin for the placement's detours. All cells on this path are
+SLVT. The output gate and the clock gates are instantiated by their RVT names inside the switch and
+the wrapper (``AO222x2_ASAP7_75t_R``, ``ICGx1_ASAP7_75t_R``), and the flow swaps them for the SLVT
+cells of the same footprint. Left at RVT, the output gate would take about 67 ps and a clock gate
+at 12 fF about 98 ps, and the sum would reach 360 ps, 378 ps with derate. A clock gate that drives
+more than about 16 flops gets a buffer level below it and one level less above it, so that all
+paths keep the same depth.
+
+.. list-table::
+   :header-rows: 1
+
+   * - skew contribution
+     - budget (ps)
+   * - leaf loads, clock gates against buffers, 8 to 16 flops each
+     - 25
+   * - branch balance after the tree build, far banks and the east response unit against the
+       west cluster
+     - 25
+   * - 5% derate, early against late, on the part below the die center (about 190 ps)
+     - 20
+   * - reserve
+     - 10
+   * - limit
+     - 80
+
+The port registers of each interface are kept within 30 ps of the mean clock arrival, the sign-off
+limit on port-register skew in ASAP7.
+
+SLVT is limited to 32% of cells. The clock tree and gates use about 1,500 SLVT cells (3%, estimate),
+which leaves 29% for the paths that need it (the queue table loop, the find-first, the reads after
+the SRAMs).
+
+Port budgets
+------------
+
+Port delays count from the mean clock arrival at the registers, so the insertion delay is not in
+them. The outside share is the specification's. The inside figure is the period less the outside
+share and the setup uncertainty (3% of the period).
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - clock
+     - share
+     - FAST outside (ps)
+     - FAST inside (ps)
+     - SLOW outside (ps)
+     - SLOW inside (ps)
+   * - commands ``deq_``
+     - core
+     - 45%
+     - 400.0
+     - 462.1
+     - 600.0
+     - 693.3
+   * - notices ``ntc_``
+     - core
+     - 40%
+     - 355.5
+     - 506.6
+     - 533.3
+     - 760.0
+   * - response ``rsp_``
+     - core
+     - 50%
+     - 444.4
+     - 417.7
+     - 666.7
+     - 626.7
+   * - memory ``mrd_``, ``mrt_``
+     - ``mem_clk``
+     - 40%
+     - 400.0
+     - 570.0
+     - 400.0
+     - 570.0
+   * - ring ``ring_in_``, ``ring_out_``
+     - ``ring_clk``
+     - 50%
+     - 5000
+     - 4700
+     - 5000
+     - 4700
+
+In SHIFT each port has 50% of ``scan_clk``, 5000 ps outside and 4700 ps inside. The same shares
+hold for inputs and outputs.
+
+Each data port is registered next to its pins. An output path is then the register's
+clock-to-output (about 112 ps for ``SDFHx1`` at SS), a buffer into the 4 fF load and the wire to the
+pin, about 180 ps with the 30 ps register offset (estimate). The tightest inside budget, the
+response at 417.7 ps in FAST, keeps more than 200 ps. Input hold is checked against a minimum
+outside delay of 0, so each input needs the hold time, 8 ps of uncertainty and the register's
+offset in delay cells, which the flow's hold repair adds.
+
+Floorplan
+---------
+
+Outline
+^^^^^^^
+
+Utilization counts cells, tap cells and macros over the core area. We fix it at 53% with a 3:2
+outline. The cell area below is an estimate from the unit table, with scan flops at the area of
+``SDFHx1`` and an assumed mean of 0.075 um\ :sup:`2` for the other cells. The first synthesis
+replaces it, and the outline is fixed at RTL freeze from the measured area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - size (um)
+     - count
+     - area (um\ :sup:`2`)
+   * - ``fakeram_256x128``
+     - 16.72 x 84.0
+     - 5
+     - 7,022.4
+   * - ``fakeram_256x64``
+     - 16.72 x 42.0
+     - 3
+     - 2,106.7
+   * - ``fakeram7_256x32``
+     - 8.36 x 42.0
+     - 1
+     - 351.1
+   * - ``fakeregfile_64x64``
+     - 8.36 x 28.0
+     - 3
+     - 702.2
+   * - scan flops (est.)
+     - 0.3645 each
+     - 15,300
+     - 5,576.9
+   * - other cells (est.)
+     - 0.075 each
+     - 40,500
+     - 3,037.5
+   * - tap cells (est.)
+     - 0.029 each
+     - 6,300
+     - 183.5
+   * - total
+     -
+     -
+     - 18,980.3
+
+The core needs 18,980.3 / 0.53 = 35,812 um\ :sup:`2`. At 3:2 the height is
+sqrt(35,812 / 1.5) = 154.5 um and the width 231.8 um. On the row and site grid (0.27 um and
+0.054 um) this becomes 572 rows by 4,290 sites, a core of 231.66 x 154.44 um with 53.05%
+utilization. The die adds 3.24 um east and west and 2.16 um north and south for the pins, which
+keeps it at 3:2 (238.14 x 158.76 um).
+
+Macro placement
+^^^^^^^^^^^^^^^
+
+Macros are placed R0 or MY only. In R0 all pins are on the left edge, on M4, and in MY on the
+right, so each macro's pins face a channel. Macros sit flush with the north or south core edge.
+A column may hold a north and a south macro only if their heights leave a channel of at least
+20 um. The tallest stacks, a bank over the tag table and the pointer store over the reorder
+buffer, are 84 + 42 = 126 um and leave 154.44 - 126 = 28.4 um.
+
+The positions below are planned on the estimated outline, in core coordinates from the southwest
+corner. The flow computes them from the measured outline by the same rules (order, edges, channel
+widths and offsets as fractions of the width).
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - orient.
+     - edge
+     - x (um)
+     - reason
+   * - B0
+     - MY
+     - north
+     - 30.1 to 46.8
+     - first bank pair, pins east into a 20 um channel with B1
+   * - B1
+     - R0
+     - north
+     - 66.8 to 83.6
+     - pins west into the same channel
+   * - B2
+     - MY
+     - north
+     - 87.6 to 104.3
+     - second pair, backs of B1 and B2 4 um apart (two halos)
+   * - B3
+     - R0
+     - north
+     - 124.3 to 141.0
+     - pins west into a 20 um channel with B2
+   * - P0
+     - MY
+     - north
+     - 155.1 to 171.8
+     - pointer store pair next to the response unit, 20 um channel
+   * - P1
+     - R0
+     - north
+     - 191.8 to 208.5
+     - 23 um (10% of the width) left east for the response unit
+   * - reorder buffer
+     - R0
+     - south
+     - 155.1 to 171.8
+     - under P0, pins west toward retire, between returns and the banks
+   * - QS
+     - R0
+     - south
+     - 14.0 to 30.7
+     - beside the clock switch, pins west toward the notice intake
+   * - return FIFO F0
+     - MY
+     - south
+     - 50.0 to 58.4
+     - behind the ``mrt_`` pins, 10 um channel with F1
+   * - return FIFO F1
+     - R0
+     - south
+     - 68.4 to 76.7
+     -
+   * - return FIFO F2
+     - MY
+     - south
+     - 80.7 to 89.1
+     - 10 um channel with the tag table
+   * - tag table
+     - R0
+     - south
+     - 99.1 to 107.4
+     - behind the ``mrd_`` pins, next to read issue
+
+The first 2:1 of the bank mux and the D3 registers sit in the bank channels, and the write data and
+address registers of the refill path sit there too. The channels get a partial placement blockage
+(40% density), so that they keep room for those cells without filling up at their mouths. Each
+macro has a 2 um halo. The queue table cluster lies west-center, under and west of B0, between the
+``deq_`` pins and the banks. Walkers, the refill scheduler, read issue and the tracker lie in the
+center between the tag table and the banks. Retire lies south-east around the reorder buffer. The
+response unit takes the strip east of P1 and the room under the pointer store.
+
+Pins
+^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - side
+     - ports
+     - pins
+     - layers
+   * - west
+     - ``deq_`` (18) and ``ntc_`` (50) at the middle of the edge, ``core_fast``, ``core_slow``,
+       ``core_rst_n`` at the south end
+     - 71
+     - M4, M6
+   * - east
+     - ``rsp_`` (258)
+     - 258
+     - M4, M6
+   * - south
+     - ``mrd_`` (42), ``mrt_`` (138), ``mem_clk``, ``mem_rst_n``
+     - 182
+     - M5, M7
+   * - north
+     - ``ring_in_`` (50), ``ring_out_`` (50), ``ring_clk``, ``ring_rst_n``, ``scan_clk``,
+       ``scan_in`` (16), ``scan_out`` (16), ``scan_enable``, ``scan_mode``
+     - 137
+     - M5, M7
+
+The east edge carries the most, 258 pins on two layers over 154 um, about 1.2 um apart on each
+layer. Macros block M1 to M4 only, so the south pins reach their logic over the FIFOs on M5 to M7.
+
+Routing layers
+^^^^^^^^^^^^^^
+
+Signals use M1 to M7 and clocks M4 to M7. Power uses M8 and M9 above them, with rails and straps
+below (see `Power grid and IR drop`_).
+
+Power grid and IR drop
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - use
+     - width, pitch per net (um)
+   * - M1, M2
+     - follow-pin rails on every row
+     - 0.018, 0.54
+   * - M5 (vertical)
+     - straps, joined to the macros' M4 supply pins by macro grids
+     - 0.12, 5.4
+   * - M6 (horizontal)
+     - straps
+     - 0.288, 5.4
+   * - M7 (vertical)
+     - straps that join M6 to M8, about 5% of the M7 tracks
+     - 0.544, 21.6
+   * - M8 (horizontal)
+     - mesh
+     - 1.6, 21.6
+   * - M9 (vertical)
+     - mesh, the block's VDD and VSS pins
+     - 1.6, 21.6
+
+Via cut pitches between M6 and M7 and between M8 and M9 are set to meet the kit's via spacing
+rules. The flow sets a resistance for M8 and M9 for its drop analysis, since the platform
+leaves them without one.
+
+The static drop may be at most 3% per rail, 21 mV of the 0.70 V supply, for VDD drop and VSS rise
+alike. It is measured from the block's M9 pins. The chip top's drop down to those pins is the top's
+share and adds to ours.
+
+.. list-table::
+   :header-rows: 1
+
+   * - power
+     - basis
+     - mW (est.)
+   * - macros
+     - 5 x 1.5 + 3 x 1.0 + 1 x 0.7 + 3 x 0.5, the specification's figures
+     - 12.7
+   * - register clock pins
+     - about 5,500 of 15,300 flops clocked each cycle after gating, 0.84 fJ each at TT
+     - 5.2
+   * - clock tree
+     - about 3.5 pF switched per cycle
+     - 1.9
+   * - logic
+     - 40,500 cells, 10% toggling, 0.8 fJ each
+     - 3.6
+   * - leakage at TT
+     -
+     - 0.5
+   * - cells in all
+     - the four rows above, carried as 15 mW for margin
+     - 11.3
+   * - total carried
+     -
+     - 27.7 (40 mA)
+
+The estimate below takes the cell current (15 mW, 21.4 mA) over the 25,600 um\ :sup:`2` outside the
+macros, 0.84 uA per um\ :sup:`2`, and triples it for the densest clusters. Each figure is the drop
+along one segment fed from both ends (*j* x *r* x *L*\ :sup:`2` / 8), or the current of one crossing
+through its vias.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part of the path
+     - estimate (mV)
+     - budget (mV)
+   * - M1 and M2 rails between M5 straps (27.9 ohm/um in parallel, 5.4 um)
+     - 0.14
+     - 2
+   * - vias from M2 to M5
+     - 0.34
+     - 2
+   * - M5 straps and vias to M6
+     - 0.6
+     - 3
+   * - M6 straps between M7 straps (1.32 ohm/um, 21.6 um)
+     - 1.0
+     - 4
+   * - M6 to M8 through the M7 straps
+     - 0.9
+     - 3
+   * - M8 straps and vias to the M9 pins (0.21 ohm/um, 21.6 um)
+     - 0.7
+     - 3
+   * - reserve
+     -
+     - 4
+   * - total
+     - 3.7 (0.5%)
+     - 21 (3%)
+
+The macros draw about 1.5 uA per um\ :sup:`2` over their area, below the tripled cell density,
+through their M4 pins and the M5 straps that cross them, so they need no separate share.
+
+Clock switch
+------------
+
+The switch is driven from the ring in three steps (interface specification, section Clock switch).
+Inside the block they work as follows.
+
+- ``PORT_HOLD`` reaches the core through a synchronizer as ``port_hold``. The core lowers
+  ``deq_ready`` and ``ntc_ready``, lets the commands in D0 to D5 finish into the response buffer,
+  finishes the response on offer and then keeps ``rsp_valid`` low. It then raises
+  ``ports_closed``, which returns through a synchronizer as ``PORT_STATUS.closed``.
+- The ring station passes the requested rate in ``CLOCK_SELECT`` to the clock switch only while the
+  synchronized ``ports_closed`` is 1.
+- The switch turns the old leg off and the new leg on. The select and a busy bit return to
+  ``CLOCK_SELECT`` through synchronizers.
+- The ports stay closed until ``PORT_HOLD`` is written to 0 again, after the neighbors have
+  switched (design review, finding R14). Walks, reads and returns go on meanwhile, and the
+  ``mem_clk`` side does not stop at all.
+
+The switch (``dqp_clock_switch``) has one leg per functional clock. Each leg has a test mux
+(``scan_mode`` selects ``scan_clk``) that clocks the leg's flops, a two-stage enable synchronizer
+and an enable flop, all falling-edge scan flops (``SDFLx1``), and a reset synchronizer for the case
+where ``core_rst_n`` and ``ring_rst_n`` are asserted together. The output gate is one
+``AO222x2``, with ``core_fast`` and its enable, ``core_slow`` and its enable, and ``scan_clk`` and
+``scan_mode`` as its three pairs. Each enable is gated with the inverse of ``scan_mode`` between
+its flop and the output gate, so that in scan mode only ``scan_clk`` reaches the tree, even while
+both functional clocks run (design review, finding R15).
+
+The old leg's enable falls on a falling edge of the old clock, in its low phase. The new leg sees
+that through its synchronizer and raises its enable on a falling edge of the new clock, so the
+first pulse is a full high phase. No pulse at the output is shorter than half a ``core_fast``
+period. A switch takes at most three cycles of each clock, 3 x 0.889 + 3 x 1.333 = 6.7 ns, and the
+tree sees no edge in that time. The select lives only in the switch's flops. A reset of one
+domain alone leaves it, and the switch returns to FAST only when the core and ring resets are
+asserted together.
+
+Switchover measurement
+^^^^^^^^^^^^^^^^^^^^^^
+
+The switchover simulation runs the testbench's clock switch sequence (FAST to SLOW and back,
+between bursts of traffic) on the synthesized netlist with zero delays, using the kit's cell models
+and our macro models.
+
+- It probes the output of the switch's output gate (``u_clock_switch.u_output_gate``) and the
+  clock pin of one register behind a clock gate at a leaf of the tree.
+- Time resolution is 1 ps. Each value change is recorded, so a pulse of zero width (two changes at
+  one time step) counts as a pulse of 0 ps.
+- It passes when each high and each low pulse at both probes, from the end of reset to the end of
+  the run, is at least 444 ps (half of 888.8 ps, 444.4 ps, at 1 ps resolution), neither probe is
+  unknown after reset, and the testbench's checks pass, which shows that no state was lost.
+
+Resets
+------
+
+Each reset pin has a synchronizer (``dqp_reset_sync``) on its domain's clock, which asserts
+and releases the reset on that clock. The core's runs on the tree clock, the memory side's on
+``mem_clk`` and the ring's on ``ring_clk``. All registers use the synchronized reset synchronously,
+because the kit's scan flops have no asynchronous reset. A reset of either side of a crossing,
+FIFO or handshake, clears both of its sides. Each side sees the other's reset through a
+synchronizer. What each reset does at the ports is in the interface specification (section
+Resets). Inside the block:
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset alone
+     - clears
+     - keeps
+   * - ``core_rst_n``
+     - queue table, walkers, tracker, free map and returned bits, reorder buffer occupancy,
+       response pipeline and buffer, counters, both halves of each crossing with the core
+     - the clock select, the ring registers, and the ``mem_clk`` side's count of reads in
+       flight, which then drops their returns
+   * - ``mem_rst_n``
+     - both halves of the read and return crossings, the count of reads in flight
+     - all core state, tags and tag table included, for the replay
+   * - ``ring_rst_n``
+     - the ring station's registers (``PORT_HOLD`` to 0) and both halves of its handshakes with the
+       core
+     - the clock select. The requested rate reloads from the select's synchronizer, which runs
+       on through a ring reset alone.
+
+Minimum length
+^^^^^^^^^^^^^^
+
+A reset must be held until each crossing that it clears has been seen by both of its sides and
+no pointer or toggle is left inside a synchronizer. The core clock is taken at its slow rate.
+An asynchronous edge needs up to three cycles of the receiving clock to pass a two-stage
+synchronizer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - held for
+     - time
+   * - ``ring_rst_n``
+     - synchronized (3 ring cycles), station cleared (1), core partners see it (3 core cycles,
+       within 1 ring cycle), ring-side synchronizers flushed (2)
+     - 70 ns
+   * - ``core_rst_n``
+     - synchronized (3 core cycles, 4.0 ns), core cleared (1.3 ns), ``mem_clk`` side sees it and
+       clears (4 cycles, 4.0 ns), ring side of the counter handshake sees it (4 ring cycles) and
+       its synchronizers flush (2 ring cycles)
+     - 69.3 ns
+   * - ``mem_rst_n``
+     - synchronized (3 cycles, 3.0 ns), cleared (1.0 ns), core side sees it (4 core cycles,
+       5.3 ns), pointers flushed (2 cycles of each clock, 4.7 ns)
+     - 14.0 ns
+   * - all three
+     - the above, and the switch's leg synchronizers (3 ``core_slow`` cycles, 4.0 ns), the switch
+       back to FAST (6.7 ns) and 3 ``core_fast`` cycles of reset on the restarted tree (2.7 ns)
+     - 70 ns
+
+The longest is 70 ns. The minimum length is 100 ns, ten ``ring_clk`` cycles, which leaves three ring
+cycles of margin. The memory controller's reset must also fit in 100 ns.
+
+Ports in reset
+^^^^^^^^^^^^^^
+
+The synchronized reset of a domain clears its port registers (``deq_ready``, ``ntc_ready``,
+``rsp_valid``, ``mrd_valid``, ``mrt_ready``, ``ring_in_ready``, ``ring_out_valid``), and a
+crossing holds its ports low while its other side is in reset. During a memory reset the core also
+sees ``rd_ready`` and ``rt_valid`` low. Between the pin's falling edge and the synchronized reset,
+up to three cycles of the port's clock, the port still works normally, because the logic behind it
+is not yet in reset. After the pin rises, the port opens within three cycles of its clock.
+
+Reads in flight
+^^^^^^^^^^^^^^^
+
+- After a core reset alone, reads that had not reached ``mrd`` are lost with the read FIFO. The
+  ``mem_clk`` side accepts and drops as many returns as it has reads in flight, and holds
+  ``mrd_valid`` low until that count is zero, so that no stale return meets a reused tag (design
+  review, finding R4).
+- After a memory reset alone, the controller has dropped its reads and both crossings are empty.
+  The core replays the allocated tags whose returned bit is clear (see `Tags, retire and
+  replay`_).
+- After both, the count is cleared and the core holds no tags, so nothing is dropped or replayed.
+
+Scan
+----
+
+Full scan uses ``SDFH`` flops, and the clock switch's falling-edge flops are ``SDFL``. ``SDFH`` has
+only an inverted output, so each stage of a chain inverts. There are 16 chains, each kept within
+one clock domain, because in SHIFT each domain's tree carries ``scan_clk`` on a separate path.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - holds
+     - flops (est.)
+   * - 0 to 12
+     - the core domain, stitched by location in the flow
+     - about 1,130 each
+   * - 13
+     - the ``mem_clk`` domain
+     - about 250
+   * - 14
+     - the ``ring_clk`` domain
+     - about 300
+   * - 15
+     - the clock switch's ``SDFL`` flops, chained in the RTL from ``scan_in[15]`` to
+       ``scan_out[15]``
+     - about 10
+
+The longest chain takes about 11.3 us to load at 100 MHz. No chain ends on the first stage of a
+synchronizer. The test enable of each clock gate is ``scan_enable``. In ``scan_mode`` the test muxes
+give ``scan_clk`` to ``mem_clk``'s and ``ring_clk``'s registers and to the switch's legs, and the
+output gate's third pair gives it to the core tree without an extra mux level. The switch's enables
+are gated by the inverse of ``scan_mode``.
+
+SHIFT mode is timed at 100 MHz with ``scan_mode`` and ``scan_enable`` held at 1. The scan shift
+simulation shifts a pattern through all 16 chains on the stitched netlist while ``core_fast`` and
+``core_slow`` toggle, and compares it at ``scan_out``.
+
+Estimates and measurements
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - estimate in this plan
+     - measured by
+     - measured
+   * - cells, flops
+     - 55,800 and 15,300 at ``WALKERS`` = 16
+     - first synthesis, count per unit
+     - to be measured
+   * - cell area, outline
+     - 8,614 um\ :sup:`2`, core 231.66 x 154.44 um
+     - first synthesis, fixed at RTL freeze
+     - to be measured
+   * - insertion delay, skew
+     - 315 ps with derate, 80 ps budget
+     - insertion and skew script on the routed database
+     - to be measured
+   * - power, IR drop
+     - 27.7 mW, 3.7 mV
+     - sign-off power and IR checks on the workload
+     - to be measured
+   * - burst and sustained rate
+     - 1.0 and 0.5 dequeues per cycle required
+     - testbench runs burst and workload
+     - to be measured
