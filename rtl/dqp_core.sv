@@ -1,0 +1,555 @@
+// Core clock domain of the prefetcher: queue table, line cache, refill and the memory read side.
+module dqp_core #(
+    parameter int WALKERS = 16
+) (
+    input  logic         clk,
+    input  logic         rst,
+    input  logic         scan_enable,
+
+    input  logic         deq_valid,
+    output logic         deq_ready,
+    input  logic [15:0]  deq_data,
+
+    input  logic         ntc_valid,
+    output logic         ntc_ready,
+    input  logic [47:0]  ntc_data,
+
+    output logic         rsp_valid,
+    input  logic         rsp_ready,
+    output logic [255:0] rsp_data,
+
+    input  logic         port_hold,
+    output logic         ports_closed,
+
+    output logic         rd_valid,
+    input  logic         rd_ready,
+    output logic [31:0]  rd_addr,
+    output logic [7:0]   rd_tag,
+
+    input  logic         rt_valid,
+    output logic         rt_ready,
+    input  logic [127:0] rt_data,
+    input  logic [7:0]   rt_tag,
+
+    input  logic         mem_reset_active,
+    output logic         replay_busy,
+    output logic [7:0]   events
+);
+
+    localparam int WALKER_BITS = $clog2(WALKERS);
+
+    // command path
+    logic                   lookup_valid;
+    logic [7:0]             lookup_queue;
+    logic                   lookup_remove;
+    logic                   lookup_hit;
+    logic                   lookup_empty;
+    logic                   lookup_extension;
+    logic [1:0]             lookup_bank;
+    logic                   command_valid;
+    logic [1:0]             command_status;
+    logic [5:0]             command_id;
+    logic                   command_pointers;
+    logic                   command_pair;
+    logic                   dequeue_read;
+    logic [1:0]             dequeue_bank;
+    logic                   dequeue_pointer_read;
+    logic [127:0]           pair_data [2];
+    logic [119:0]           pointer_data;
+
+    // notices and binding
+    logic                   notice_valid;
+    logic [7:0]             notice_queue;
+    logic [31:0]            notice_address;
+    logic                   notice_dram_zero;
+    logic                   notice_space_two;
+    logic                   notice_owner_found;
+    logic                   notice_free_found;
+    logic                   notice_forward;
+    logic                   notice_bind;
+    logic [255:0]           eligible;
+    logic                   schedule_valid;
+    logic [7:0]             schedule_queue;
+    logic                   schedule_bind;
+    logic                   schedule_free_found;
+
+    // queue state port
+    logic                   fetch_request;
+    logic [7:0]             fetch_queue;
+    logic                   fetch_grant;
+    logic                   write_back_request;
+    logic [7:0]             write_back_queue;
+    logic [31:0]            write_back_address;
+    logic                   write_back_grant;
+    logic [31:0]            queue_state_data;
+    logic                   release_valid;
+    logic [7:0]             release_queue;
+
+    // read issue
+    logic                   candidate_valid;
+    logic [7:0]             candidate_queue;
+    logic [31:0]            candidate_address;
+    logic                   candidate_space_one;
+    logic                   candidate_dram_one;
+    logic                   candidate_blocked;
+    logic                   walker_request;
+    logic                   walker_grant;
+    logic                   extension_candidate_valid;
+    logic [7:0]             extension_candidate_queue;
+    logic [31:0]            extension_candidate_address;
+    logic                   extension_grant;
+    logic [7:0]             grant_tag;
+    logic                   read_sent;
+
+    // extension tracker
+    logic [255:0]           pending;
+    logic                   pick_valid;
+    logic [7:0]             pick_queue;
+    logic [1:0]             pick_bank;
+    logic                   pick_fire;
+    logic                   handoff_push;
+    logic                   handoff_space;
+    logic                   extension_read_request;
+    logic [1:0]             extension_read_bank;
+    logic [7:0]             extension_read_queue;
+    logic [3:0]             extension_read_owner;
+    logic                   extension_read_grant;
+    logic                   pointer_ready;
+    logic                   pointer_write_request;
+    logic [7:0]             pointer_write_queue;
+    logic [119:0]           pointer_write_data;
+    logic                   pointer_write_grant;
+    logic                   cached_valid;
+    logic [7:0]             cached_queue;
+    logic                   free_extension_valid;
+    logic [7:0]             free_extension_tag;
+
+    // returns and retire
+    logic                   return_taken;
+    logic [7:0]             lookup_tag;
+    logic                   return_walker_found;
+    logic [WALKER_BITS-1:0] return_walker;
+    logic [7:0]             return_queue;
+    logic [31:0]            return_address;
+    logic                   return_last;
+    logic                   return_extension_found;
+    logic [3:0]             return_extension_entry;
+    logic                   return_capture;
+    logic [WALKER_BITS-1:0] return_capture_walker;
+    logic [31:0]            return_link;
+    logic                   extension_capture;
+    logic [3:0]             extension_capture_entry;
+    logic [119:0]           extension_data;
+    logic [7:0]             retire_queue;
+    logic [1:0]             retire_tail;
+    logic                   retire_rewrite;
+    logic                   write_request;
+    logic [1:0]             write_bank;
+    logic [7:0]             write_queue;
+    logic [127:0]           write_data;
+    logic                   write_grant;
+    logic                   rewrite_read_request;
+    logic [1:0]             rewrite_read_bank;
+    logic [7:0]             rewrite_read_queue;
+    logic                   rewrite_read_grant;
+    logic                   side_valid_a;
+    logic                   side_valid_b;
+    logic [3:0]             side_owner;
+    logic [127:0]           side_data;
+    logic                   rob_store;
+    logic [WALKER_BITS-1:0] rob_store_walker;
+    logic                   rob_waiting;
+    logic [WALKER_BITS-1:0] rob_walker;
+    logic [7:0]             rob_tag;
+    logic [7:0]             rob_queue;
+    logic [31:0]            rob_address;
+    logic                   rob_last;
+    logic                   rob_take;
+    logic                   commit_valid;
+    logic [WALKER_BITS-1:0] commit_walker;
+    logic [7:0]             commit_queue;
+    logic [7:0]             commit_tag;
+    logic [31:0]            commit_address;
+    logic                   commit_last;
+    logic                   commit_extension;
+    logic                   commit_unbind;
+    logic                   commit_fill_zero;
+    logic                   commit_space;
+
+    // COMMAND INTAKE
+    dqp_command_intake u_command_intake (
+        .clk                  (clk),
+        .rst                  (rst),
+        .deq_valid            (deq_valid),
+        .deq_ready            (deq_ready),
+        .deq_data             (deq_data),
+        .lookup_valid         (lookup_valid),
+        .lookup_queue         (lookup_queue),
+        .lookup_remove        (lookup_remove),
+        .lookup_hit           (lookup_hit),
+        .lookup_empty         (lookup_empty),
+        .lookup_extension     (lookup_extension),
+        .lookup_bank          (lookup_bank),
+        .command_valid        (command_valid),
+        .command_status       (command_status),
+        .command_id           (command_id),
+        .command_pointers     (command_pointers),
+        .command_pair         (command_pair),
+        .dequeue_read         (dequeue_read),
+        .dequeue_bank         (dequeue_bank),
+        .dequeue_pointer_read (dequeue_pointer_read)
+    );
+
+    // QUEUE TABLE
+    dqp_queue_table u_queue_table (
+        .clk                   (clk),
+        .rst                   (rst),
+        .scan_enable           (scan_enable),
+        .dequeue_valid         (lookup_valid),
+        .dequeue_queue         (lookup_queue),
+        .dequeue_remove        (lookup_remove),
+        .dequeue_hit           (lookup_hit),
+        .dequeue_empty         (lookup_empty),
+        .dequeue_extension     (lookup_extension),
+        .dequeue_bank          (lookup_bank),
+        .notice_valid          (notice_valid),
+        .notice_queue          (notice_queue),
+        .notice_bind           (notice_bind),
+        .notice_dram_zero      (notice_dram_zero),
+        .notice_space_two      (notice_space_two),
+        .bind_valid            (schedule_valid),
+        .bind_queue            (schedule_queue),
+        .bind_fire             (schedule_bind),
+        .release_valid         (release_valid),
+        .release_queue         (release_queue),
+        .issue_valid           (candidate_valid),
+        .issue_queue           (candidate_queue),
+        .issue_fire            (walker_grant),
+        .issue_space_one       (candidate_space_one),
+        .issue_dram_one        (candidate_dram_one),
+        .extension_issue_valid (extension_candidate_valid),
+        .extension_issue_queue (extension_candidate_queue),
+        .extension_issue_fire  (extension_grant),
+        .retire_queue          (retire_queue),
+        .retire_tail           (retire_tail),
+        .retire_rewrite        (retire_rewrite),
+        .commit_valid          (commit_valid),
+        .commit_queue          (commit_queue),
+        .commit_extension      (commit_extension),
+        .commit_last           (commit_last),
+        .commit_unbind         (commit_unbind),
+        .commit_fill_zero      (commit_fill_zero),
+        .commit_space_one      (commit_space),
+        .cached_valid          (cached_valid),
+        .cached_queue          (cached_queue),
+        .pick_valid            (pick_valid),
+        .pick_queue            (pick_queue),
+        .pick_fire             (pick_fire),
+        .pick_bank             (pick_bank),
+        .eligible              (eligible),
+        .pending               (pending)
+    );
+
+    // LINE CACHE
+    dqp_line_cache u_line_cache (
+        .clk                   (clk),
+        .rst                   (rst),
+        .dequeue_read          (dequeue_read),
+        .dequeue_bank          (dequeue_bank),
+        .dequeue_queue         (lookup_queue),
+        .dequeue_pointer_read  (dequeue_pointer_read),
+        .write_request         (write_request),
+        .write_bank            (write_bank),
+        .write_queue           (write_queue),
+        .write_data            (write_data),
+        .write_grant           (write_grant),
+        .read_a_request        (rewrite_read_request),
+        .read_a_bank           (rewrite_read_bank),
+        .read_a_queue          (rewrite_read_queue),
+        .read_a_grant          (rewrite_read_grant),
+        .read_b_request        (extension_read_request),
+        .read_b_bank           (extension_read_bank),
+        .read_b_queue          (extension_read_queue),
+        .read_b_owner          (extension_read_owner),
+        .read_b_grant          (extension_read_grant),
+        .side_valid_a          (side_valid_a),
+        .side_valid_b          (side_valid_b),
+        .side_owner            (side_owner),
+        .side_data             (side_data),
+        .pointer_write_request (pointer_write_request),
+        .pointer_write_queue   (pointer_write_queue),
+        .pointer_write_data    (pointer_write_data),
+        .pointer_write_grant   (pointer_write_grant),
+        .pair_data             (pair_data),
+        .pointer_data          (pointer_data)
+    );
+
+    // RESPONSE
+    dqp_response u_response (
+        .clk              (clk),
+        .rst              (rst),
+        .scan_enable      (scan_enable),
+        .port_hold        (port_hold),
+        .deq_valid        (deq_valid),
+        .deq_ready        (deq_ready),
+        .ntc_ready        (ntc_ready),
+        .ports_closed     (ports_closed),
+        .command_valid    (command_valid),
+        .command_status   (command_status),
+        .command_id       (command_id),
+        .command_pointers (command_pointers),
+        .command_pair     (command_pair),
+        .pair_data        (pair_data),
+        .pointer_data     (pointer_data),
+        .rsp_valid        (rsp_valid),
+        .rsp_ready        (rsp_ready),
+        .rsp_data         (rsp_data)
+    );
+
+    // NOTICE INTAKE
+    dqp_notice_intake u_notice_intake (
+        .clk                (clk),
+        .rst                (rst),
+        .port_hold          (port_hold),
+        .ntc_valid          (ntc_valid),
+        .ntc_ready          (ntc_ready),
+        .ntc_data           (ntc_data),
+        .notice_valid       (notice_valid),
+        .notice_queue       (notice_queue),
+        .notice_address     (notice_address),
+        .notice_dram_zero   (notice_dram_zero),
+        .notice_space_two   (notice_space_two),
+        .owner_found        (notice_owner_found),
+        .free_found         (notice_free_found),
+        .notice_forward     (notice_forward),
+        .notice_bind        (notice_bind),
+        .fetch_request      (fetch_request),
+        .fetch_queue        (fetch_queue),
+        .fetch_grant        (fetch_grant),
+        .write_back_request (write_back_request),
+        .write_back_queue   (write_back_queue),
+        .write_back_address (write_back_address),
+        .write_back_grant   (write_back_grant),
+        .queue_state_data   (queue_state_data)
+    );
+
+    // REFILL SCHEDULER
+    dqp_refill_scheduler u_refill_scheduler (
+        .clk        (clk),
+        .rst        (rst),
+        .eligible   (eligible),
+        .free_found (schedule_free_found),
+        .pick_valid (schedule_valid),
+        .pick_queue (schedule_queue),
+        .bind_fire  (schedule_bind)
+    );
+
+    // WALKERS
+    // A notice and a read of the same queue never act in one cycle, so the notice always
+    // sees the DRAM count before the read takes its word.
+    assign candidate_blocked = notice_valid && notice_queue == candidate_queue;
+
+    dqp_walker_pool #(
+        .WALKERS (WALKERS)
+    ) u_walker_pool (
+        .clk                   (clk),
+        .rst                   (rst),
+        .notice_queue          (notice_queue),
+        .notice_address        (notice_address),
+        .notice_owner_found    (notice_owner_found),
+        .notice_free_found     (notice_free_found),
+        .notice_forward        (notice_forward),
+        .notice_bind           (notice_bind),
+        .schedule_free_found   (schedule_free_found),
+        .schedule_bind         (schedule_bind),
+        .schedule_queue        (schedule_queue),
+        .fetch_request         (fetch_request),
+        .fetch_queue           (fetch_queue),
+        .fetch_grant           (fetch_grant),
+        .write_back_request    (write_back_request),
+        .write_back_queue      (write_back_queue),
+        .write_back_address    (write_back_address),
+        .write_back_grant      (write_back_grant),
+        .queue_state_data      (queue_state_data),
+        .release_valid         (release_valid),
+        .release_queue         (release_queue),
+        .candidate_valid       (candidate_valid),
+        .candidate_queue       (candidate_queue),
+        .candidate_address     (candidate_address),
+        .candidate_space_one   (candidate_space_one),
+        .candidate_dram_one    (candidate_dram_one),
+        .candidate_blocked     (candidate_blocked),
+        .walker_request        (walker_request),
+        .walker_grant          (walker_grant),
+        .grant_tag             (grant_tag),
+        .return_tag            (lookup_tag),
+        .return_found          (return_walker_found),
+        .return_walker         (return_walker),
+        .return_queue          (return_queue),
+        .return_address        (return_address),
+        .return_last           (return_last),
+        .return_capture        (return_capture),
+        .return_capture_walker (return_capture_walker),
+        .return_link           (return_link),
+        .rob_store             (rob_store),
+        .rob_store_walker      (rob_store_walker),
+        .rob_waiting           (rob_waiting),
+        .rob_walker            (rob_walker),
+        .rob_tag               (rob_tag),
+        .rob_queue             (rob_queue),
+        .rob_address           (rob_address),
+        .rob_last              (rob_last),
+        .rob_take              (rob_take),
+        .commit_valid          (commit_valid),
+        .commit_walker         (commit_walker),
+        .commit_space          (commit_space),
+        .commit_unbind         (commit_unbind)
+    );
+
+    // EXTENSION TRACKER
+    assign handoff_push = commit_valid && commit_extension && commit_fill_zero;
+
+    dqp_extension_tracker u_extension_tracker (
+        .clk                   (clk),
+        .rst                   (rst),
+        .pending               (pending),
+        .pick_valid            (pick_valid),
+        .pick_queue            (pick_queue),
+        .pick_bank             (pick_bank),
+        .pick_fire             (pick_fire),
+        .handoff_push          (handoff_push),
+        .handoff_queue         (commit_queue),
+        .handoff_address       (commit_address + 32'd1),
+        .handoff_space         (handoff_space),
+        .read_request          (extension_read_request),
+        .read_bank             (extension_read_bank),
+        .read_queue            (extension_read_queue),
+        .read_owner            (extension_read_owner),
+        .read_grant            (extension_read_grant),
+        .side_valid            (side_valid_b),
+        .side_owner            (side_owner),
+        .side_link             (side_data[79:48]),
+        .candidate_valid       (extension_candidate_valid),
+        .candidate_queue       (extension_candidate_queue),
+        .candidate_address     (extension_candidate_address),
+        .extension_grant       (extension_grant),
+        .grant_tag             (grant_tag),
+        .return_tag            (lookup_tag),
+        .return_found          (return_extension_found),
+        .return_entry          (return_extension_entry),
+        .pointer_ready         (pointer_ready),
+        .return_capture        (extension_capture),
+        .return_capture_entry  (extension_capture_entry),
+        .return_data           (extension_data),
+        .pointer_write_request (pointer_write_request),
+        .pointer_write_queue   (pointer_write_queue),
+        .pointer_write_data    (pointer_write_data),
+        .pointer_write_grant   (pointer_write_grant),
+        .cached_valid          (cached_valid),
+        .cached_queue          (cached_queue),
+        .free_tag_valid        (free_extension_valid),
+        .free_tag              (free_extension_tag)
+    );
+
+    // READ ISSUE
+    dqp_read_issue u_read_issue (
+        .clk                  (clk),
+        .rst                  (rst),
+        .mem_reset_active     (mem_reset_active),
+        .replay_busy          (replay_busy),
+        .extension_request    (extension_candidate_valid),
+        .extension_address    (extension_candidate_address),
+        .extension_grant      (extension_grant),
+        .walker_request       (walker_request),
+        .walker_address       (candidate_address),
+        .walker_grant         (walker_grant),
+        .grant_tag            (grant_tag),
+        .free_list_valid      (commit_valid),
+        .free_list_tag        (commit_tag),
+        .free_extension_valid (free_extension_valid),
+        .free_extension_tag   (free_extension_tag),
+        .returned_valid       (return_taken),
+        .returned_tag         (rt_tag),
+        .rd_valid             (rd_valid),
+        .rd_ready             (rd_ready),
+        .rd_addr              (rd_addr),
+        .rd_tag               (rd_tag),
+        .read_sent            (read_sent)
+    );
+
+    // REORDER AND RETIRE
+    dqp_reorder #(
+        .WALKERS (WALKERS)
+    ) u_reorder (
+        .clk                     (clk),
+        .rst                     (rst),
+        .rt_valid                (rt_valid),
+        .rt_ready                (rt_ready),
+        .rt_data                 (rt_data),
+        .rt_tag                  (rt_tag),
+        .return_taken            (return_taken),
+        .lookup_tag              (lookup_tag),
+        .walker_found            (return_walker_found),
+        .walker_index            (return_walker),
+        .walker_queue            (return_queue),
+        .walker_address          (return_address),
+        .walker_last             (return_last),
+        .extension_found         (return_extension_found),
+        .extension_entry         (return_extension_entry),
+        .return_capture          (return_capture),
+        .return_capture_walker   (return_capture_walker),
+        .return_link             (return_link),
+        .pointer_ready           (pointer_ready),
+        .extension_capture       (extension_capture),
+        .extension_capture_entry (extension_capture_entry),
+        .extension_data          (extension_data),
+        .retire_queue            (retire_queue),
+        .retire_tail             (retire_tail),
+        .retire_rewrite          (retire_rewrite),
+        .handoff_space           (handoff_space),
+        .write_request           (write_request),
+        .write_bank              (write_bank),
+        .write_queue             (write_queue),
+        .write_data              (write_data),
+        .write_grant             (write_grant),
+        .read_request            (rewrite_read_request),
+        .read_bank               (rewrite_read_bank),
+        .read_queue              (rewrite_read_queue),
+        .read_grant              (rewrite_read_grant),
+        .side_valid              (side_valid_a),
+        .side_data               (side_data),
+        .rob_store               (rob_store),
+        .rob_store_walker        (rob_store_walker),
+        .rob_waiting             (rob_waiting),
+        .rob_walker              (rob_walker),
+        .rob_tag                 (rob_tag),
+        .rob_queue               (rob_queue),
+        .rob_address             (rob_address),
+        .rob_last                (rob_last),
+        .rob_take                (rob_take),
+        .commit_valid            (commit_valid),
+        .commit_walker           (commit_walker),
+        .commit_queue            (commit_queue),
+        .commit_tag              (commit_tag),
+        .commit_address          (commit_address),
+        .commit_last             (commit_last),
+        .commit_extension        (commit_extension)
+    );
+
+    // EVENTS
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            events <= '0;
+        end else begin
+            events[0] <= deq_valid && deq_ready;
+            events[1] <= command_valid && command_status == 2'd0;
+            events[2] <= command_valid && command_status == 2'd1;
+            events[3] <= command_valid && command_status == 2'd2;
+            events[4] <= command_valid && command_status == 2'd3;
+            events[5] <= ntc_valid && ntc_ready;
+            events[6] <= read_sent;
+            events[7] <= return_taken;
+        end
+    end
+
+endmodule

@@ -1,0 +1,335 @@
+// Extension tracker: reads the extension word of every new multi-cell head and writes it to the pointer store.
+module dqp_extension_tracker (
+    input  logic         clk,
+    input  logic         rst,
+
+    // heads made by a dequeue
+    input  logic [255:0] pending,
+    output logic         pick_valid,
+    output logic [7:0]   pick_queue,
+    input  logic [1:0]   pick_bank,
+    output logic         pick_fire,
+
+    // heads made by a retire into an empty cache
+    input  logic         handoff_push,
+    input  logic [7:0]   handoff_queue,
+    input  logic [31:0]  handoff_address,
+    output logic         handoff_space,
+
+    // link of the old head, read from its reserved slot
+    output logic         read_request,
+    output logic [1:0]   read_bank,
+    output logic [7:0]   read_queue,
+    output logic [3:0]   read_owner,
+    input  logic         read_grant,
+    input  logic         side_valid,
+    input  logic [3:0]   side_owner,
+    input  logic [31:0]  side_link,
+
+    // read issue
+    output logic         candidate_valid,
+    output logic [7:0]   candidate_queue,
+    output logic [31:0]  candidate_address,
+    input  logic         extension_grant,
+    input  logic [7:0]   grant_tag,
+
+    // returns
+    input  logic [7:0]   return_tag,
+    output logic         return_found,
+    output logic [3:0]   return_entry,
+    output logic         pointer_ready,
+    input  logic         return_capture,
+    input  logic [3:0]   return_capture_entry,
+    input  logic [119:0] return_data,
+
+    // pointer store write
+    output logic         pointer_write_request,
+    output logic [7:0]   pointer_write_queue,
+    output logic [119:0] pointer_write_data,
+    input  logic         pointer_write_grant,
+
+    // completion
+    output logic         cached_valid,
+    output logic [7:0]   cached_queue,
+    output logic         free_tag_valid,
+    output logic [7:0]   free_tag
+);
+
+    localparam int ENTRIES = 16;
+
+    typedef enum logic [2:0] {
+        FREE,
+        LINK,
+        LINK_WAIT,
+        READY,
+        CANDIDATE,
+        ISSUED
+    } entry_state_t;
+
+    entry_state_t        state   [ENTRIES];
+    logic [7:0]          queue   [ENTRIES];
+    logic [1:0]          bank    [ENTRIES];
+    logic [31:0]         address [ENTRIES];
+    logic [7:0]          tag     [ENTRIES];
+
+    logic [ENTRIES-1:0]  entry_free;
+    logic [ENTRIES-1:0]  entry_link;
+    logic [ENTRIES-1:0]  entry_ready;
+    logic [ENTRIES-1:0]  entry_match;
+
+    logic                free_found;
+    logic [3:0]          free_index;
+    logic                link_found;
+    logic [3:0]          link_index;
+    logic                ready_found;
+    logic [3:0]          ready_index;
+
+    logic [255:0]        pick_candidates;
+    logic                pick_found;
+    logic [7:0]          pick_index;
+    logic                pick_leaves;
+
+    logic [7:0]          handoff_queue_slot   [4];
+    logic [31:0]         handoff_address_slot [4];
+    logic [1:0]          handoff_read;
+    logic [1:0]          handoff_write;
+    logic [2:0]          handoff_count;
+    logic                handoff_pop;
+
+    logic                candidate_leaves;
+
+    logic [3:0]          writer_entry [2];
+    logic [119:0]        writer_data  [2];
+    logic                writer_read;
+    logic                writer_write;
+    logic [1:0]          writer_count;
+    logic                done_valid;
+    logic [3:0]          done_entry;
+
+    // ENTRY VECTORS
+    for (genvar e = 0; e < ENTRIES; e++) begin : g_vector
+        assign entry_free[e]  = (state[e] == FREE);
+        assign entry_link[e]  = (state[e] == LINK);
+        assign entry_ready[e] = (state[e] == READY);
+        assign entry_match[e] = (state[e] == ISSUED) && tag[e] == return_tag;
+    end
+
+    dqp_find_first #(.WIDTH(ENTRIES)) u_free (
+        .request (entry_free),
+        .found   (free_found),
+        .index   (free_index)
+    );
+
+    dqp_find_first #(.WIDTH(ENTRIES)) u_link (
+        .request (entry_link),
+        .found   (link_found),
+        .index   (link_index)
+    );
+
+    dqp_find_first #(.WIDTH(ENTRIES)) u_ready (
+        .request (entry_ready),
+        .found   (ready_found),
+        .index   (ready_index)
+    );
+
+    dqp_find_first #(.WIDTH(ENTRIES)) u_return (
+        .request (entry_match),
+        .found   (return_found),
+        .index   (return_entry)
+    );
+
+    // PENDING SCAN
+    // The held pick is masked until its pending bit clears, one cycle after the allocation.
+    always_comb begin
+        for (int i = 0; i < 256; i++) begin
+            pick_candidates[i] = pending[i] && !(pick_valid && pick_queue == 8'(i));
+        end
+    end
+
+    dqp_find_first #(.WIDTH(256)) u_pick (
+        .request (pick_candidates),
+        .found   (pick_found),
+        .index   (pick_index)
+    );
+
+    assign handoff_pop = (handoff_count != 3'd0) && free_found;
+    assign pick_fire   = pick_valid && free_found && !handoff_pop;
+    assign pick_leaves = !pick_valid || pick_fire;
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            pick_valid <= 1'b0;
+        end else if (pick_leaves) begin
+            pick_valid <= pick_found;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (pick_leaves) begin
+            pick_queue <= pick_index;
+        end
+    end
+
+    // HANDOFF QUEUE
+    // Two pushes can be on their way when the retire stage checks for space, so it leaves two slots.
+    assign handoff_space = (handoff_count <= 3'd2);
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            handoff_read  <= '0;
+            handoff_write <= '0;
+            handoff_count <= '0;
+        end else begin
+            if (handoff_push) begin
+                handoff_write <= handoff_write + 2'd1;
+            end
+            if (handoff_pop) begin
+                handoff_read <= handoff_read + 2'd1;
+            end
+            if (handoff_push && !handoff_pop) begin
+                handoff_count <= handoff_count + 3'd1;
+            end else if (handoff_pop && !handoff_push) begin
+                handoff_count <= handoff_count - 3'd1;
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (handoff_push) begin
+            handoff_queue_slot[handoff_write]   <= handoff_queue;
+            handoff_address_slot[handoff_write] <= handoff_address;
+        end
+    end
+
+    // LINK READS
+    assign read_request = link_found;
+    assign read_bank    = bank[link_index];
+    assign read_queue   = queue[link_index];
+    assign read_owner   = link_index;
+
+    // ISSUE CANDIDATE
+    assign candidate_leaves = !candidate_valid || extension_grant;
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            candidate_valid <= 1'b0;
+        end else if (candidate_leaves) begin
+            candidate_valid <= ready_found;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (candidate_leaves) begin
+            candidate_queue   <= queue[ready_index];
+            candidate_address <= address[ready_index];
+        end
+    end
+
+    // ENTRIES
+    for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
+        always_ff @(posedge clk) begin
+            if (rst) begin
+                state[e] <= FREE;
+            end else begin
+                case (state[e])
+                    FREE: begin
+                        if (handoff_pop && free_index == 4'(e)) begin
+                            state[e] <= READY;
+                        end else if (pick_fire && free_index == 4'(e)) begin
+                            state[e] <= LINK;
+                        end
+                    end
+                    LINK: begin
+                        if (read_grant && link_index == 4'(e)) begin
+                            state[e] <= LINK_WAIT;
+                        end
+                    end
+                    LINK_WAIT: begin
+                        if (side_valid && side_owner == 4'(e)) begin
+                            state[e] <= READY;
+                        end
+                    end
+                    READY: begin
+                        if (candidate_leaves && ready_index == 4'(e)) begin
+                            state[e] <= CANDIDATE;
+                        end
+                    end
+                    CANDIDATE: begin
+                        if (extension_grant) begin
+                            state[e] <= ISSUED;
+                        end
+                    end
+                    ISSUED: begin
+                        if (done_valid && done_entry == 4'(e)) begin
+                            state[e] <= FREE;
+                        end
+                    end
+                    default: begin
+                        state[e] <= FREE;
+                    end
+                endcase
+            end
+        end
+
+        always_ff @(posedge clk) begin
+            if (state[e] == FREE && handoff_pop && free_index == 4'(e)) begin
+                queue[e]   <= handoff_queue_slot[handoff_read];
+                address[e] <= handoff_address_slot[handoff_read];
+            end else if (state[e] == FREE && pick_fire && free_index == 4'(e)) begin
+                queue[e]   <= pick_queue;
+                bank[e]    <= pick_bank;
+            end else if (state[e] == LINK_WAIT && side_valid && side_owner == 4'(e)) begin
+                address[e] <= side_link + 32'd1;
+            end
+            if (state[e] == CANDIDATE && extension_grant) begin
+                tag[e] <= grant_tag;
+            end
+        end
+    end
+
+    // POINTER STORE WRITER
+    // Two returns can wait for the port, which a dequeue takes first. The granted word moves
+    // to the data register that drives the macro pins, and completes in the next cycle.
+    assign pointer_ready         = (writer_count != 2'd2);
+    assign pointer_write_request = (writer_count != 2'd0);
+    assign pointer_write_queue   = queue[writer_entry[writer_read]];
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            writer_read  <= 1'b0;
+            writer_write <= 1'b0;
+            writer_count <= '0;
+            done_valid   <= 1'b0;
+        end else begin
+            if (return_capture) begin
+                writer_write <= !writer_write;
+            end
+            if (pointer_write_grant) begin
+                writer_read <= !writer_read;
+            end
+            if (return_capture && !pointer_write_grant) begin
+                writer_count <= writer_count + 2'd1;
+            end else if (pointer_write_grant && !return_capture) begin
+                writer_count <= writer_count - 2'd1;
+            end
+            done_valid <= pointer_write_grant;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (return_capture) begin
+            writer_entry[writer_write] <= return_capture_entry;
+            writer_data[writer_write]  <= return_data;
+        end
+        if (pointer_write_grant) begin
+            pointer_write_data <= writer_data[writer_read];
+            done_entry         <= writer_entry[writer_read];
+        end
+    end
+
+    assign cached_valid   = done_valid;
+    assign cached_queue   = queue[done_entry];
+    assign free_tag_valid = done_valid;
+    assign free_tag       = tag[done_entry];
+
+endmodule

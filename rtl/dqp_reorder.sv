@@ -1,0 +1,373 @@
+// Return intake, retire into the banks in list order, and the reorder buffer for words that must wait.
+module dqp_reorder #(
+    parameter int WALKERS = 16,
+    localparam int WALKER_BITS = $clog2(WALKERS)
+) (
+    input  logic                   clk,
+    input  logic                   rst,
+
+    // return port
+    input  logic                   rt_valid,
+    output logic                   rt_ready,
+    input  logic [127:0]           rt_data,
+    input  logic [7:0]             rt_tag,
+    output logic                   return_taken,
+
+    // owner lookup in R0
+    output logic [7:0]             lookup_tag,
+    input  logic                   walker_found,
+    input  logic [WALKER_BITS-1:0] walker_index,
+    input  logic [7:0]             walker_queue,
+    input  logic [31:0]            walker_address,
+    input  logic                   walker_last,
+    input  logic                   extension_found,
+    input  logic [3:0]             extension_entry,
+
+    // walker and tracker hand-over
+    output logic                   return_capture,
+    output logic [WALKER_BITS-1:0] return_capture_walker,
+    output logic [31:0]            return_link,
+    input  logic                   pointer_ready,
+    output logic                   extension_capture,
+    output logic [3:0]             extension_capture_entry,
+    output logic [119:0]           extension_data,
+
+    // queue table lookup for the retire stage
+    output logic [7:0]             retire_queue,
+    input  logic [1:0]             retire_tail,
+    input  logic                   retire_rewrite,
+    input  logic                   handoff_space,
+
+    // bank port
+    output logic                   write_request,
+    output logic [1:0]             write_bank,
+    output logic [7:0]             write_queue,
+    output logic [127:0]           write_data,
+    input  logic                   write_grant,
+    output logic                   read_request,
+    output logic [1:0]             read_bank,
+    output logic [7:0]             read_queue,
+    input  logic                   read_grant,
+    input  logic                   side_valid,
+    input  logic [127:0]           side_data,
+
+    // reorder buffer bookkeeping in the walkers
+    output logic                   rob_store,
+    output logic [WALKER_BITS-1:0] rob_store_walker,
+    input  logic                   rob_waiting,
+    input  logic [WALKER_BITS-1:0] rob_walker,
+    input  logic [7:0]             rob_tag,
+    input  logic [7:0]             rob_queue,
+    input  logic [31:0]            rob_address,
+    input  logic                   rob_last,
+    output logic                   rob_take,
+
+    // commit
+    output logic                   commit_valid,
+    output logic [WALKER_BITS-1:0] commit_walker,
+    output logic [7:0]             commit_queue,
+    output logic [7:0]             commit_tag,
+    output logic [31:0]            commit_address,
+    output logic                   commit_last,
+    output logic                   commit_extension
+);
+
+    typedef enum logic [1:0] {
+        MAIN,
+        READ_PRED,
+        WAIT_PRED,
+        WRITE_PRED
+    } retire_phase_t;
+
+    // intake
+    logic                   skid_valid;
+    logic [127:0]           skid_data;
+    logic [7:0]             skid_tag;
+    logic                   r0_valid;
+    logic [127:0]           r0_data;
+    logic [7:0]             r0_tag;
+    logic                   r0_free;
+    logic                   r0_moves;
+
+    // steered return
+    logic                   r1_valid;
+    logic                   r1_list;
+    logic [127:0]           r1_data;
+    logic [7:0]             r1_tag;
+    logic [WALKER_BITS-1:0] r1_walker;
+    logic [7:0]             r1_queue;
+    logic [31:0]            r1_address;
+    logic                   r1_last;
+    logic [3:0]             r1_entry;
+    logic                   r1_moves;
+    logic                   r1_to_retire;
+    logic                   r1_to_rob;
+
+    // retire stage
+    logic                   ra_valid;
+    retire_phase_t          ra_phase;
+    logic [127:0]           ra_word;
+    logic [7:0]             ra_tag;
+    logic [WALKER_BITS-1:0] ra_walker;
+    logic [7:0]             ra_queue;
+    logic [31:0]            ra_address;
+    logic                   ra_last;
+    logic                   ra_extension;
+    logic [1:0]             ra_tail;
+    logic                   ra_attempt;
+    logic                   ra_can_take;
+    logic [1:0]             tail_bank;
+    logic [1:0]             previous_bank;
+
+    // reorder buffer
+    logic                   rob_read;
+    logic [1:0]             rob_stage;
+    logic [WALKER_BITS-1:0] rob_stage_walker  [2];
+    logic [7:0]             rob_stage_tag     [2];
+    logic [7:0]             rob_stage_queue   [2];
+    logic [31:0]            rob_stage_address [2];
+    logic                   rob_stage_last    [2];
+    logic                   rob_window;
+    logic                   rob_enable;
+    logic                   rob_write;
+    logic [7:0]             rob_address_register;
+    logic [127:0]           rob_write_data;
+    logic [127:0]           rob_read_data;
+
+    // RETURN INTAKE
+    // rt_ready comes from a flop: a return that R0 cannot take waits in the skid register.
+    assign rt_ready     = !skid_valid && !rst;
+    assign return_taken = rt_valid && rt_ready;
+    assign r0_moves     = r0_valid && (!r1_valid || r1_moves);
+    assign r0_free      = !r0_valid || r0_moves;
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            skid_valid <= 1'b0;
+            r0_valid   <= 1'b0;
+        end else begin
+            if (skid_valid && r0_free) begin
+                skid_valid <= 1'b0;
+            end else if (return_taken && !r0_free) begin
+                skid_valid <= 1'b1;
+            end
+            r0_valid <= (r0_valid && !r0_moves) || (r0_free && (skid_valid || return_taken));
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (return_taken && !r0_free) begin
+            skid_data <= rt_data;
+            skid_tag  <= rt_tag;
+        end
+        if (r0_free && skid_valid) begin
+            r0_data <= skid_data;
+            r0_tag  <= skid_tag;
+        end else if (r0_free && return_taken) begin
+            r0_data <= rt_data;
+            r0_tag  <= rt_tag;
+        end
+    end
+
+    // STEERING
+    // The tag is compared with the reads that walkers and the tracker hold; the tag table is
+    // not read on this path.
+    assign lookup_tag            = r0_tag;
+    assign return_capture        = r0_moves && walker_found;
+    assign return_capture_walker = walker_index;
+    assign return_link           = r0_data[79:48];
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            r1_valid <= 1'b0;
+            r1_list  <= 1'b0;
+        end else if (r0_moves) begin
+            r1_valid <= walker_found || extension_found;
+            r1_list  <= walker_found;
+        end else if (r1_moves) begin
+            r1_valid <= 1'b0;
+            r1_list  <= 1'b0;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (r0_moves) begin
+            r1_data    <= r0_data;
+            r1_tag     <= r0_tag;
+            r1_walker  <= walker_index;
+            r1_queue   <= walker_queue;
+            r1_address <= walker_address;
+            r1_last    <= walker_last;
+            r1_entry   <= extension_entry;
+        end
+    end
+
+    // R1 DISPATCH
+    // A list word goes to the retire stage, or to the reorder buffer while the retire stage is
+    // busy with a link rewrite. Only a reorder-buffer read in progress holds it.
+    assign ra_attempt   = ra_valid && ra_phase == MAIN && (!ra_extension || handoff_space);
+    assign ra_can_take  = !ra_valid || ra_attempt;
+    assign rob_window   = (rob_stage != 2'b00);
+    assign r1_to_retire = r1_valid && r1_list && !rob_window && ra_can_take;
+    assign r1_to_rob    = r1_valid && r1_list && !rob_window && !ra_can_take;
+    assign r1_moves     = r1_list ? !rob_window : (!r1_valid || pointer_ready);
+
+    assign extension_capture       = r1_valid && !r1_list && pointer_ready;
+    assign extension_capture_entry = r1_entry;
+    assign extension_data          = r1_data[119:0];
+
+    // RETIRE STAGE
+    assign retire_queue  = rob_stage[1] ? rob_stage_queue[1] : r1_queue;
+    assign tail_bank     = ra_tail + ra_queue[1:0];
+    assign previous_bank = ra_tail - 2'd1 + ra_queue[1:0];
+
+    assign write_request = ra_attempt || (ra_valid && ra_phase == WRITE_PRED);
+    assign write_bank    = (ra_phase == WRITE_PRED) ? previous_bank : tail_bank;
+    assign write_queue   = ra_queue;
+    assign read_request  = ra_valid && ra_phase == READ_PRED;
+    assign read_bank     = previous_bank;
+    assign read_queue    = ra_queue;
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            ra_valid <= 1'b0;
+            ra_phase <= MAIN;
+        end else if ((rob_stage[1] || r1_to_retire) && retire_rewrite) begin
+            ra_valid <= 1'b1;
+            ra_phase <= READ_PRED;
+        end else if (rob_stage[1] || r1_to_retire) begin
+            ra_valid <= 1'b1;
+            ra_phase <= MAIN;
+        end else if (ra_attempt) begin
+            ra_valid <= 1'b0;
+        end else if (ra_valid) begin
+            case (ra_phase)
+                READ_PRED: begin
+                    if (read_grant) begin
+                        ra_phase <= WAIT_PRED;
+                    end
+                end
+                WAIT_PRED: begin
+                    if (side_valid) begin
+                        ra_phase <= WRITE_PRED;
+                    end
+                end
+                WRITE_PRED: begin
+                    if (write_grant) begin
+                        ra_phase <= MAIN;
+                    end
+                end
+                default: begin
+                    ra_phase <= MAIN;
+                end
+            endcase
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (rob_stage[1]) begin
+            ra_word      <= rob_read_data;
+            ra_tag       <= rob_stage_tag[1];
+            ra_walker    <= rob_stage_walker[1];
+            ra_queue     <= rob_stage_queue[1];
+            ra_address   <= rob_stage_address[1];
+            ra_last      <= rob_stage_last[1];
+            ra_extension <= (rob_read_data[2:0] >= 3'd3);
+            ra_tail      <= retire_tail;
+        end else if (r1_to_retire) begin
+            ra_word      <= r1_data;
+            ra_tag       <= r1_tag;
+            ra_walker    <= r1_walker;
+            ra_queue     <= r1_queue;
+            ra_address   <= r1_address;
+            ra_last      <= r1_last;
+            ra_extension <= (r1_data[2:0] >= 3'd3);
+            ra_tail      <= retire_tail;
+        end
+    end
+
+    // The write data register feeds all four banks. It takes the word while the retire stage
+    // tries its bank, and the rewritten predecessor while that write waits.
+    always_ff @(posedge clk) begin
+        if (ra_valid && ra_phase == MAIN) begin
+            write_data <= ra_word;
+        end else if (ra_valid && ra_phase == WAIT_PRED && side_valid) begin
+            write_data <= {side_data[127:80], ra_address, side_data[47:0]};
+        end
+    end
+
+    // COMMIT
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            commit_valid <= 1'b0;
+        end else begin
+            commit_valid <= ra_attempt && write_grant;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (ra_attempt) begin
+            commit_walker    <= ra_walker;
+            commit_queue     <= ra_queue;
+            commit_tag       <= ra_tag;
+            commit_address   <= ra_address;
+            commit_last      <= ra_last;
+            commit_extension <= ra_extension;
+        end
+    end
+
+    // REORDER BUFFER
+    // A word that loses its bank to a dequeue is written here by tag. It is read back only
+    // when the retire stage and R1 are idle, and R1 then waits until the word has arrived.
+    assign rob_store        = (ra_attempt && !write_grant) || r1_to_rob;
+    assign rob_store_walker = ra_attempt ? ra_walker : r1_walker;
+    assign rob_read         = rob_waiting && !ra_valid && !(r1_valid && r1_list) && !rob_window;
+    assign rob_take         = rob_read;
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            rob_enable <= 1'b0;
+            rob_write  <= 1'b0;
+            rob_stage  <= '0;
+        end else begin
+            rob_enable <= rob_store || rob_read;
+            rob_write  <= rob_store;
+            rob_stage  <= {rob_stage[0], rob_read};
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (ra_attempt) begin
+            rob_address_register <= ra_tag;
+            rob_write_data       <= ra_word;
+        end else if (r1_to_rob) begin
+            rob_address_register <= r1_tag;
+            rob_write_data       <= r1_data;
+        end else if (rob_read) begin
+            rob_address_register <= rob_tag;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        rob_stage_walker[0]  <= rob_walker;
+        rob_stage_tag[0]     <= rob_tag;
+        rob_stage_queue[0]   <= rob_queue;
+        rob_stage_address[0] <= rob_address;
+        rob_stage_last[0]    <= rob_last;
+        rob_stage_walker[1]  <= rob_stage_walker[0];
+        rob_stage_tag[1]     <= rob_stage_tag[0];
+        rob_stage_queue[1]   <= rob_stage_queue[0];
+        rob_stage_address[1] <= rob_stage_address[0];
+        rob_stage_last[1]    <= rob_stage_last[0];
+    end
+
+    dqp_sram_256x128 u_buffer (
+        .clk          (clk),
+        .chip_enable  (rob_enable),
+        .write_enable (rob_write),
+        .address      (rob_address_register),
+        .write_data   (rob_write_data),
+        .read_data    (rob_read_data)
+    );
+
+endmodule

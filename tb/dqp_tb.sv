@@ -1,0 +1,1598 @@
+`timescale 1ns/1ps
+module dqp_tb;
+  import dqp_tb_pkg::*;
+
+  localparam int RESPONSE_LATENCY = 6;
+  localparam longint LIVENESS_BOUND = 2600;     // core cycles for a head once notices stop, with the 8-cycle controller
+  localparam int REFILL_WAIT = 200;             // core cycles for a queue refilled alone
+  localparam int ACCESS_BOUND = 64;             // core cycles for the first access after a reset
+
+  // CLOCKS
+  real fast_period = 0.8888;
+  real slow_period = 1.3333;
+  real mem_period = 1.0;
+  real ring_period = 10.0;
+
+  logic core_fast = 1'b0;
+  logic core_slow = 1'b0;
+  logic mem_clk = 1'b0;
+  logic ring_clk = 1'b0;
+  logic scan_clk = 1'b0;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", fast_period));
+    fork
+      forever #(fast_period / 2.0) core_fast = ~core_fast;
+      begin
+        #0.137;
+        forever #(slow_period / 2.0) core_slow = ~core_slow;
+      end
+      begin
+        #0.311;
+        forever #(mem_period / 2.0) mem_clk = ~mem_clk;
+      end
+      begin
+        #1.733;
+        forever #(ring_period / 2.0) ring_clk = ~ring_clk;
+      end
+    join_none
+  end
+
+  // RESETS
+  logic core_rst_n = 1'b0;
+  logic mem_rst_n = 1'b0;
+  logic ring_rst_n = 1'b0;
+
+  // PORTS
+  wire          deq_valid;
+  wire          deq_ready;
+  wire  [15:0]  deq_data;
+  wire          ntc_valid;
+  wire          ntc_ready;
+  wire  [47:0]  ntc_data;
+  wire          rsp_valid;
+  wire          rsp_ready;
+  wire  [255:0] rsp_data;
+  wire          mrd_valid;
+  wire          mrd_ready;
+  wire  [39:0]  mrd_data;
+  wire          mrt_valid;
+  wire          mrt_ready;
+  wire  [135:0] mrt_data;
+  wire          ring_in_valid;
+  wire          ring_in_ready;
+  wire  [47:0]  ring_in_data;
+  wire          ring_out_valid;
+  wire          ring_out_ready;
+  wire  [47:0]  ring_out_data;
+  wire  [15:0]  scan_out;
+  logic [15:0]  scan_in = '0;
+  logic         scan_enable = 1'b0;
+  logic         scan_mode = 1'b0;
+
+  dqp_top dut (
+    .core_fast      (core_fast),
+    .core_slow      (core_slow),
+    .mem_clk        (mem_clk),
+    .ring_clk       (ring_clk),
+    .scan_clk       (scan_clk),
+    .core_rst_n     (core_rst_n),
+    .mem_rst_n      (mem_rst_n),
+    .ring_rst_n     (ring_rst_n),
+    .deq_valid      (deq_valid),
+    .deq_ready      (deq_ready),
+    .deq_data       (deq_data),
+    .ntc_valid      (ntc_valid),
+    .ntc_ready      (ntc_ready),
+    .ntc_data       (ntc_data),
+    .rsp_valid      (rsp_valid),
+    .rsp_ready      (rsp_ready),
+    .rsp_data       (rsp_data),
+    .mrd_valid      (mrd_valid),
+    .mrd_ready      (mrd_ready),
+    .mrd_data       (mrd_data),
+    .mrt_valid      (mrt_valid),
+    .mrt_ready      (mrt_ready),
+    .mrt_data       (mrt_data),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_ready  (ring_in_ready),
+    .ring_in_data   (ring_in_data),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_ready (ring_out_ready),
+    .ring_out_data  (ring_out_data),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out),
+    .scan_enable    (scan_enable),
+    .scan_mode      (scan_mode)
+  );
+
+  dqp_memory_model u_memory (
+    .mem_clk    (mem_clk),
+    .mem_rst_n  (mem_rst_n),
+    .core_rst_n (core_rst_n),
+    .mrd_valid  (mrd_valid),
+    .mrd_ready  (mrd_ready),
+    .mrd_data   (mrd_data),
+    .mrt_valid  (mrt_valid),
+    .mrt_ready  (mrt_ready),
+    .mrt_data   (mrt_data)
+  );
+
+  dqp_ring_driver u_ring (
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_ready  (ring_in_ready),
+    .ring_in_data   (ring_in_data),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_ready (ring_out_ready),
+    .ring_out_data  (ring_out_data)
+  );
+
+  dqp_model u_model ();
+
+  // RANDOM NUMBERS
+  logic [63:0] random_state = 64'd1;
+
+  function automatic logic [31:0] random32();
+    random_state = random_state + RANDOM_STEP;
+    return mix64(random_state)[31:0];
+  endfunction
+
+  function automatic int random_range(int low, int high);
+    if (high <= low)
+      return low;
+    return low + int'(random32() % 32'(high - low + 1));
+  endfunction
+
+  function automatic bit chance(int percent);
+    return random_range(1, 100) <= percent;
+  endfunction
+
+  // ENQUEUE SIDE
+  typedef struct packed {
+    logic [7:0]   queue;
+    logic [31:0]  address;
+    logic [127:0] word;
+    logic [127:0] extension;
+    logic [7:0]   reserved;
+  } notice_t;
+
+  bit          address_used [bit [31:0]];
+  logic [31:0] tail_address [256];
+  bit          tail_valid [256];
+  int          notices_waiting [256];
+
+  function automatic logic [31:0] new_address();
+    logic [31:0] address;
+    do begin
+      address = random32();
+      address = {1'b0, address[30:1], 1'b0};
+    end while (address < 32'h100 || address_used.exists(address));
+    address_used[address] = 1'b1;
+    return address;
+  endfunction
+
+  // A tail word's link is garbage from the upper half of the address space, which holds no
+  // word, so that a read through a stale link is caught as a read of an unwritten address.
+  function automatic logic [31:0] garbage_link();
+    return 32'h8000_0000 + (random32() % 32'h7FFE_0000);
+  endfunction
+
+  function automatic notice_t make_notice_at(int q, int cells, logic [31:0] address);
+    notice_t notice;
+    logic [63:0] descriptor;
+    descriptor = {random32(), random32()};
+    notice.queue = 8'(q);
+    notice.address = address;
+    notice.word = {24'(random32()), 24'(random32()), garbage_link(), descriptor[47:3], 3'(cells)};
+    notice.extension = {random32(), random32(), random32(), random32()};
+    notice.reserved = 8'(random32());
+    return notice;
+  endfunction
+
+  function automatic notice_t make_notice(int q, int cells);
+    return make_notice_at(q, cells, new_address());
+  endfunction
+
+  // Packet sizes: 0 is a rare count of zero (one cell), 1 the workload mix, 2 one or two cells.
+  function automatic int random_cells(int mix);
+    int pick;
+    pick = random_range(1, 100);
+    case (mix)
+      1: begin
+        if (pick <= 25)
+          return 1;
+        if (pick <= 50)
+          return 2;
+        return random_range(3, 7);
+      end
+      2:
+        return random_range(1, 2);
+      default: begin
+        if (pick <= 2)
+          return 0;
+        return random_range(1, 7);
+      end
+    endcase
+  endfunction
+
+  // CORE SIDE SOURCES AND SINK
+  logic [15:0] command_queue [$];
+  logic [2:0]  command_expect [$];
+  notice_t     notice_queue [$];
+  logic [5:0]  request_id = '0;
+
+  logic        deq_valid_drive = 1'b0;
+  logic [15:0] deq_data_drive = '0;
+  logic [2:0]  deq_expect_drive = '0;
+  logic        ntc_valid_drive = 1'b0;
+  logic [47:0] ntc_data_drive = '0;
+  notice_t     ntc_current;
+  logic        rsp_ready_drive = 1'b0;
+  int          rsp_ready_percent = 100;
+  bit          rsp_hold_low = 1'b0;
+
+  assign deq_valid = deq_valid_drive & core_rst_n;
+  assign deq_data = deq_data_drive;
+  assign ntc_valid = ntc_valid_drive & core_rst_n;
+  assign ntc_data = ntc_data_drive;
+  assign rsp_ready = rsp_ready_drive;
+
+  logic         sampled_deq_valid = 1'b0;
+  logic         sampled_deq_ready = 1'b0;
+  logic         sampled_ntc_valid = 1'b0;
+  logic         sampled_ntc_ready = 1'b0;
+  logic         sampled_rsp_valid = 1'b0;
+  logic         sampled_rsp_ready = 1'b0;
+  logic [255:0] sampled_rsp_data = '0;
+
+  // CORE SIDE STATE
+  bit     use_slow = 1'b0;                       // the bench's own core clock
+  bit     agent_slow = 1'b0;
+  longint edge_count = 0;
+  real    core_sample_time = 0.0;
+  real    core_posedge_time = 0.0;
+  real    core_reset_fall = 0.0;
+  real    core_reset_rise = -1.0e9;
+  int     core_reset_edges = 0;
+  bit     core_reset_seen = 1'b0;
+  bit     core_reset_cleared = 1'b0;
+  longint reset_release_edge = 0;
+  longint last_rsp_ready_low_edge = 0;
+  longint last_hold_edge = 0;
+  longint last_disturb_edge = 0;
+  longint last_rsp_transfer_edge = 0;
+  bit     offer_seen = 1'b0;
+  bit     hold_active = 1'b0;
+  bit     ports_must_be_closed = 1'b0;
+  bit     mux_reset_pending = 1'b1;             // all resets are low from the start
+  longint commands_accepted = 0;
+  longint notices_accepted = 0;
+  longint last_command_edge = 0;
+  longint last_notice_edge = 0;
+  longint deq_ready_low_seen = 0;
+  bit     record_accepts = 1'b0;
+  longint accept_edges [$];
+  logic [1:0] status_of_queue [256];
+  int     responses_of_queue [256];
+  event   core_tick;
+  real    debug_from = 1.0e12;                 // +debug_from=NS prints the core ports every cycle
+  real    debug_to = 1.0e12;
+
+  always @(posedge core_fast)
+    if (!use_slow) begin
+      core_posedge_time = $realtime;
+      if (!core_rst_n)
+        core_reset_edges++;
+    end
+
+  always @(posedge core_slow)
+    if (use_slow) begin
+      core_posedge_time = $realtime;
+      if (!core_rst_n)
+        core_reset_edges++;
+    end
+
+  always @(negedge core_rst_n) begin
+    core_reset_fall = $realtime;
+    core_reset_edges = 0;
+  end
+
+  // The core ports must be closed by the third rising edge after the reset pin falls. When the
+  // core and ring resets fall together the tree may be between clocks, so a time bound serves.
+  function automatic bit core_ports_shut();
+    if (core_rst_n)
+      return 1'b0;
+    if (mux_reset_pending)
+      return $realtime - core_reset_fall > RESET_SETTLE_NS;
+    return core_reset_edges >= 3;
+  endfunction
+
+  always @(posedge core_rst_n)
+    core_reset_rise = $realtime;
+
+  function automatic void present_notice(notice_t notice);
+    int q;
+    q = int'(notice.queue);
+    u_memory.write_word(notice.address, notice.word, 1'b1);
+    if (notice.word[2:0] >= 3'd3)
+      u_memory.write_word(notice.address + 32'd1, notice.extension, 1'b0);
+    if (tail_valid[q])
+      u_memory.write_link(tail_address[q], notice.address);
+    tail_address[q] = notice.address;
+    tail_valid[q] = 1'b1;
+    ntc_current = notice;
+    ntc_data_drive = {notice.reserved, notice.queue, notice.address};
+    ntc_valid_drive = 1'b1;
+  endfunction
+
+  function automatic void notice_accepted();
+    int q;
+    q = int'(ntc_current.queue);
+    trace(8'd1, 256'(ntc_data_drive));
+    u_model.notice(q, ntc_current.address, ntc_current.word, ntc_current.extension, edge_count);
+    notices_waiting[q]--;
+    notices_accepted++;
+    last_notice_edge = edge_count;
+    ntc_valid_drive = 1'b0;
+  endfunction
+
+  function automatic void command_accepted();
+    trace(8'd0, 256'(deq_data_drive));
+    u_model.command(deq_data_drive, deq_expect_drive, edge_count);
+    commands_accepted++;
+    last_command_edge = edge_count;
+    if (record_accepts)
+      accept_edges.push_back(edge_count);
+    deq_valid_drive = 1'b0;
+  endfunction
+
+  function automatic void response_taken();
+    int q;
+    trace(8'd2, sampled_rsp_data);
+    if (!core_rst_n && u_model.pending_count() == 0)
+      return;
+    if (u_model.pending_count() > 0)
+      q = u_model.front_queue();
+    else
+      q = 0;
+    u_model.response(sampled_rsp_data, edge_count);
+    status_of_queue[q] = sampled_rsp_data[255:254];
+    responses_of_queue[q]++;
+    offer_seen = 1'b0;
+    last_rsp_transfer_edge = edge_count;
+  endfunction
+
+  function automatic void clear_core_side();
+    u_model.clear();
+    for (int q = 0; q < 256; q++) begin
+      tail_valid[q] = 1'b0;
+      notices_waiting[q] = 0;
+    end
+    command_queue.delete();
+    command_expect.delete();
+    notice_queue.delete();
+    deq_valid_drive = 1'b0;
+    ntc_valid_drive = 1'b0;
+    offer_seen = 1'b0;
+  endfunction
+
+  // Responses must appear exactly six edges after acceptance when nothing stood in their way.
+  function automatic void check_latency();
+    longint accepted;
+    longint latency;
+    accepted = u_model.front_edge();
+    latency = edge_count - accepted;
+    if (latency < RESPONSE_LATENCY)
+      bench_fail($sformatf("rsp: response of the command accepted at edge %0d offered after %0d cycles",
+                           accepted, latency));
+    if (latency != RESPONSE_LATENCY && accepted > last_rsp_ready_low_edge && accepted > last_hold_edge &&
+        accepted > last_disturb_edge && last_rsp_transfer_edge <= accepted + RESPONSE_LATENCY)
+      bench_fail($sformatf("rsp: response of the command accepted at edge %0d offered after %0d cycles with rsp_ready high",
+                           accepted, latency));
+  endfunction
+
+  // CORE CLOCK AGENT
+  // Inputs change just after a falling edge and outputs are sampled then, so a transfer on the
+  // next rising edge is decided by the sampled values. This holds for either core clock.
+  initial begin
+    for (int q = 0; q < 256; q++) begin
+      tail_valid[q] = 1'b0;
+      notices_waiting[q] = 0;
+      status_of_queue[q] = STATUS_EMPTY;
+      responses_of_queue[q] = 0;
+    end
+    forever begin
+      bit blocked;
+      if (use_slow)
+        @(negedge core_slow);
+      else
+        @(negedge core_fast);
+      edge_count++;
+      blocked = (core_reset_fall > core_sample_time) && (core_reset_fall <= core_posedge_time);
+      if (!sampled_rsp_ready)
+        last_rsp_ready_low_edge = edge_count;
+      if (hold_active)
+        last_hold_edge = edge_count;
+      if (!core_rst_n || use_slow != agent_slow)
+        last_disturb_edge = edge_count;
+      agent_slow = use_slow;
+
+      // transfers on the edge just passed
+      if (sampled_ntc_valid && sampled_ntc_ready && !blocked)
+        notice_accepted();
+      if (sampled_deq_valid && sampled_deq_ready && !blocked)
+        command_accepted();
+      if (sampled_rsp_valid && sampled_rsp_ready)
+        response_taken();
+      else if (sampled_rsp_valid && core_rst_n && $realtime - core_reset_rise > 60.0 &&
+               (rsp_valid !== 1'b1 || rsp_data !== sampled_rsp_data))
+        bench_fail("rsp: valid or data changed before the transfer");
+
+      // core reset
+      if (!core_rst_n) begin
+        if (!core_reset_seen) begin
+          command_queue.delete();
+          command_expect.delete();
+          notice_queue.delete();
+          deq_valid_drive = 1'b0;
+          ntc_valid_drive = 1'b0;
+        end
+        core_reset_seen = 1'b1;
+        if (!core_reset_cleared && core_ports_shut()) begin
+          clear_core_side();
+          core_reset_cleared = 1'b1;
+          if (mux_reset_pending)
+            use_slow = 1'b0;
+          mux_reset_pending = 1'b0;
+        end
+      end else if (core_reset_seen) begin
+        core_reset_seen = 1'b0;
+        core_reset_cleared = 1'b0;
+        reset_release_edge = edge_count;
+      end
+
+      // sources
+      if (core_rst_n) begin
+        if (!deq_valid_drive && command_queue.size() > 0) begin
+          deq_data_drive = command_queue.pop_front();
+          deq_expect_drive = command_expect.pop_front();
+          deq_valid_drive = 1'b1;
+        end
+        if (!ntc_valid_drive && notice_queue.size() > 0)
+          present_notice(notice_queue.pop_front());
+      end
+      if (!deq_valid_drive)
+        deq_data_drive = 16'(random32());
+      if (!ntc_valid_drive) begin
+        logic [63:0] noise;
+        noise = {random32(), random32()};
+        ntc_data_drive = noise[47:0];
+      end
+      rsp_ready_drive = !rsp_hold_low && !mux_reset_pending && chance(rsp_ready_percent);
+
+      #0.001;
+      core_sample_time = $realtime;
+      sampled_deq_valid = deq_valid;
+      sampled_deq_ready = deq_ready;
+      sampled_ntc_valid = ntc_valid;
+      sampled_ntc_ready = ntc_ready;
+      sampled_rsp_valid = rsp_valid;
+      sampled_rsp_ready = rsp_ready;
+      sampled_rsp_data = rsp_data;
+
+      if ($realtime > debug_from && $realtime < debug_to)
+        $display("%0.3f ns edge %0d: deq %b/%b %h ntc %b/%b rsp %b/%b %h", $realtime, edge_count, deq_valid, deq_ready,
+                 deq_data, ntc_valid, ntc_ready, rsp_valid, rsp_ready, rsp_data[255:248]);
+
+      // port rules
+      if (core_ports_shut() &&
+          (deq_ready !== 1'b0 || ntc_ready !== 1'b0 || rsp_valid !== 1'b0))
+        bench_fail("core reset: deq_ready, ntc_ready or rsp_valid not low");
+      if (ports_must_be_closed && (deq_ready !== 1'b0 || ntc_ready !== 1'b0 || rsp_valid !== 1'b0))
+        bench_fail("port hold: a core port is open after PORT_STATUS.closed read 1");
+      if (core_rst_n && deq_ready !== 1'b1 && edge_count - reset_release_edge > ACCESS_BOUND &&
+          edge_count - last_hold_edge > 24 && edge_count - last_rsp_ready_low_edge > 24 &&
+          edge_count - last_disturb_edge > 24)
+        bench_fail("deq: deq_ready low although rsp_ready has been high for 24 cycles");
+      // The response buffer holds eight, so deq_ready may be low only with about that many
+      // commands waiting; one is allowed for the registered ready.
+      if (core_rst_n && deq_ready !== 1'b1 && edge_count - reset_release_edge > ACCESS_BOUND &&
+          edge_count - last_hold_edge > 24 && edge_count - last_disturb_edge > 24 && u_model.pending_count() < 7)
+        bench_fail($sformatf("deq: deq_ready low with only %0d commands waiting for their responses",
+                             u_model.pending_count()));
+      if (core_rst_n && deq_ready !== 1'b1)
+        deq_ready_low_seen++;
+      if (sampled_rsp_valid && !offer_seen && core_rst_n) begin
+        if (u_model.pending_count() == 0)
+          bench_fail("rsp: rsp_valid with no command outstanding");
+        offer_seen = 1'b1;
+        check_latency();
+      end
+      ->core_tick;
+    end
+  end
+
+  // SEQUENCE HELPERS
+  task automatic wait_cycles(int count);
+    repeat (count)
+      @(core_tick);
+  endtask
+
+  function automatic void send_notice_record(notice_t notice);
+    notice_queue.push_back(notice);
+    notices_waiting[int'(notice.queue)]++;
+  endfunction
+
+  function automatic logic [31:0] send_notice(int q, int cells);
+    notice_t notice;
+    notice = make_notice(q, cells);
+    send_notice_record(notice);
+    return notice.address;
+  endfunction
+
+  function automatic void send_command(int q, logic [1:0] opcode, logic [2:0] expect_status);
+    command_queue.push_back({opcode, request_id, 8'(q)});
+    command_expect.push_back(expect_status);
+    request_id++;
+  endfunction
+
+  function automatic bit sources_empty();
+    return command_queue.size() == 0 && notice_queue.size() == 0 && !deq_valid_drive && !ntc_valid_drive;
+  endfunction
+
+  task automatic wait_sources_body(int limit = 20000);
+    int waited;
+    waited = 0;
+    while (!sources_empty()) begin
+      wait_cycles(1);
+      if (++waited > limit)
+        bench_fail($sformatf("sources: %0d commands and %0d notices not accepted after %0d cycles",
+                             command_queue.size() + int'(deq_valid_drive), notice_queue.size() + int'(ntc_valid_drive),
+                             limit));
+    end
+  endtask
+
+  task automatic wait_responses_body(int limit = 20000);
+    int waited;
+    wait_sources_body(limit);
+    waited = 0;
+    while (u_model.pending_count() > 0) begin
+      wait_cycles(1);
+      if (++waited > limit)
+        bench_fail($sformatf("rsp: %0d responses missing after %0d cycles", u_model.pending_count(), limit));
+    end
+  endtask
+
+  // Quiet: nothing offered, nothing answered, and no memory traffic for 300 mem_clk cycles.
+  task automatic wait_quiet_body(int limit = 40000);
+    int waited;
+    wait_responses_body(limit);
+    waited = 0;
+    while (u_memory.outstanding > 0 || u_memory.cycle - u_memory.last_activity_cycle < 300) begin
+      wait_cycles(1);
+      if (++waited > limit)
+        bench_fail($sformatf("memory: reads still in flight after %0d cycles", limit));
+    end
+  endtask
+
+  // Dequeue queue q until it answers hit, within bound core cycles.
+  task automatic poll_hit_body(int q, int bound, string what);
+    longint start;
+    int count_before;
+    start = edge_count;
+    forever begin
+      count_before = responses_of_queue[q];
+      send_command(q, OP_DEQUEUE, EXPECT_ANY);
+      while (responses_of_queue[q] == count_before) begin
+        wait_cycles(1);
+        if (edge_count - start > 20000)
+          bench_fail($sformatf("%s: no response from queue %0d", what, q));
+      end
+      if (status_of_queue[q] == STATUS_HIT)
+        return;
+      if (status_of_queue[q] != STATUS_NOT_READY)
+        bench_fail($sformatf("%s: queue %0d answered status %0d", what, q, status_of_queue[q]));
+      if (edge_count - start > bound) begin
+        u_model.describe_queue(q);
+        bench_fail($sformatf("%s: queue %0d not ready for %0d core cycles", what, q, edge_count - start));
+      end
+      wait_cycles(2);
+    end
+  endtask
+
+  // DRAIN WITH LIVENESS
+  // At most 32 queues are drained at a time, so that refill demand stays within what the
+  // walkers serve and a long not ready answer means a lost word, not a busy memory.
+  task automatic drain_body(string what);
+    int     active [$];
+    bit     in_active [256];
+    int     scan;
+    int     turn;
+    longint start;
+    longint extra_latency;
+    traffic_on = 1'b0;
+    wait_sources_body();
+    // A slower controller than the specification's stretches the bound by 64 round trips.
+    extra_latency = longint'($ceil(real'(u_memory.latency_max) * mem_period / (use_slow ? slow_period : fast_period)) -
+                             $ceil(8.0 * mem_period / fast_period));
+    u_model.liveness_bound = LIVENESS_BOUND + 64 * ((extra_latency > 0) ? extra_latency : 0);
+    u_model.liveness_start = edge_count;
+    $display("%s: draining %0d packets from edge %0d, a head may stay not ready for %0d cycles", what,
+             u_model.total_packets, edge_count, u_model.liveness_bound);
+    for (int q = 0; q < 256; q++)
+      in_active[q] = 1'b0;
+    scan = 0;
+    turn = 0;
+    start = edge_count;
+    while (u_model.total_packets > 0) begin
+      for (int i = active.size() - 1; i >= 0; i--) begin
+        if (u_model.queue_size(active[i]) == 0) begin
+          in_active[active[i]] = 1'b0;
+          active.delete(i);
+        end
+      end
+      for (int i = 0; i < 256 && active.size() < 32; i++) begin
+        int q;
+        q = (scan + i) % 256;
+        if (!in_active[q] && u_model.queue_size(q) > 0) begin
+          active.push_back(q);
+          in_active[q] = 1'b1;
+          scan = (q + 1) % 256;
+        end
+      end
+      if (command_queue.size() < 2 && active.size() > 0) begin
+        for (int i = 0; i < active.size(); i++) begin
+          int q;
+          q = active[(turn + i) % active.size()];
+          if (u_model.queue_size(q) > u_model.in_flight(q)) begin
+            send_command(q, OP_DEQUEUE, EXPECT_ANY);
+            turn = (turn + i + 1) % active.size();
+            break;
+          end
+        end
+      end
+      wait_cycles(1);
+      if (edge_count - start > 400000)
+        bench_fail($sformatf("%s: drain did not finish, %0d packets left", what, u_model.total_packets));
+    end
+    wait_responses_body();
+    u_model.liveness_bound = 0;
+  endtask
+
+  // RING REGISTER CHECKS
+  task automatic expect_register(logic [7:0] register, logic [31:0] mask, logic [31:0] value, string what);
+    logic [31:0] data;
+    u_ring.read_register(register, data);
+    if ((data & mask) != value)
+      bench_fail($sformatf("%s: register %h reads %h, expected %h under mask %h", what, register, data, value, mask));
+  endtask
+
+  task automatic poll_register(logic [7:0] register, logic [31:0] mask, logic [31:0] value, int polls, string what);
+    logic [31:0] data;
+    for (int i = 0; i < polls; i++) begin
+      u_ring.read_register(register, data);
+      if ((data & mask) == value)
+        return;
+    end
+    bench_fail($sformatf("%s: register %h reads %h after %0d polls, waiting for %h under mask %h", what, register,
+                         data, polls, value, mask));
+  endtask
+
+  task automatic check_counters_body(bit reads_exact, string what);
+    logic [31:0] data;
+    longint expected [8];
+    string names [8];
+    wait_quiet_body();
+    names = '{"dequeue commands", "hits", "not ready", "empty", "error", "notices", "reads sent", "returns taken"};
+    expected[0] = u_model.count_commands;
+    expected[1] = u_model.count_hits;
+    expected[2] = u_model.count_not_ready;
+    expected[3] = u_model.count_empty;
+    expected[4] = u_model.count_error;
+    expected[5] = u_model.count_notices;
+    expected[6] = u_memory.reads_counted;
+    expected[7] = u_memory.returns_counted;
+    for (int i = 0; i < 8; i++) begin
+      if (i >= 6 && !reads_exact)
+        continue;
+      u_ring.read_register(REG_COUNTERS + 8'(i), data);
+      if (data != expected[i][31:0])
+        bench_fail($sformatf("%s: counter %s reads %0d, expected %0d", what, names[i], data, expected[i]));
+    end
+    $display("%s: counters agree (%0d commands, %0d hits, %0d not ready, %0d empty, %0d error, %0d notices, %0d reads)",
+             what, expected[0], expected[1], expected[2], expected[3], expected[4], expected[5], expected[6]);
+  endtask
+
+  // PORT HOLD AND CLOCK SWITCH
+  task automatic hold_ports();
+    hold_active = 1'b1;
+    u_ring.write_register(REG_PORT_HOLD, 32'd1);
+    poll_register(REG_PORT_STATUS, 32'h1, 32'h1, 100, "port hold");
+    ports_must_be_closed = 1'b1;
+  endtask
+
+  task automatic release_ports();
+    ports_must_be_closed = 1'b0;
+    u_ring.write_register(REG_PORT_HOLD, 32'd0);
+    hold_active = 1'b0;
+  endtask
+
+  // The bench keeps a command and a notice offered through the switch and moves its own
+  // sources to the new clock only some cycles after the mux has switched.
+  task automatic switch_clock_body(bit to_slow, int queue);
+    real         written;
+    int          polls;
+    logic [31:0] select;
+    bit          busy_seen;
+    busy_seen = 1'b0;
+    hold_ports();
+    send_command(queue, OP_PEEK, EXPECT_ANY);
+    void'(send_notice(queue, random_cells(0)));
+    u_ring.write_register(REG_CLOCK_SELECT, 32'(to_slow));
+    written = u_ring.last_own_sent_time;
+    polls = 0;
+    do begin
+      u_ring.read_register(REG_CLOCK_SELECT, select);
+      if (select[8])
+        busy_seen = 1'b1;
+      if (++polls > 100)
+        bench_fail($sformatf("clock switch: CLOCK_SELECT reads %h after 100 polls", select));
+    end while ((select & 32'h111) != (to_slow ? 32'h011 : 32'h000));
+    $display("clock switch: select %s read %0.0f ns after the write, busy %s", to_slow ? "SLOW" : "FAST",
+             u_ring.last_own_sent_time - written, busy_seen ? "seen" : "not seen");
+    repeat (3)
+      @(negedge ring_clk);
+    if (!deq_valid_drive || !ntc_valid_drive)
+      bench_fail("clock switch: the bench's command or notice was taken while the ports were closed");
+    use_slow = to_slow;
+    wait_cycles(8);
+    release_ports();
+    $display("clock switch: %s at %0.1f ns", to_slow ? "SLOW" : "FAST", $realtime);
+  endtask
+
+  // RESETS
+  task automatic wait_accept(longint commands_before, longint notices_before, string what);
+    longint start;
+    start = edge_count;
+    while (commands_accepted == commands_before || notices_accepted == notices_before) begin
+      wait_cycles(1);
+      if (edge_count - start > ACCESS_BOUND)
+        bench_fail($sformatf("%s: the access in the first cycle after the reset was not accepted within %0d cycles",
+                             what, ACCESS_BOUND));
+    end
+  endtask
+
+  // Asserts the chosen resets together for length ns. With access set, the bench offers a
+  // command, a notice, a memory read slot and a ring read in the first cycle after the end.
+  task automatic reset_pulse_body(bit core, bit memory, bit ring, real length, bit access, string what);
+    longint commands_before;
+    longint notices_before;
+    int     ready_saved;
+    int     queue;
+    bit     ring_done;
+    logic [31:0] ring_value;
+    if (core)
+      core_rst_n = 1'b0;
+    if (memory)
+      mem_rst_n = 1'b0;
+    if (ring)
+      ring_rst_n = 1'b0;
+    // Core and ring resets together return the mux to FAST. The bench moves its own clock only
+    // once the ports are quiet, and takes no response meanwhile, because the tree may already
+    // run on the other clock.
+    if (core && ring)
+      mux_reset_pending = 1'b1;
+    #(length);
+    commands_before = commands_accepted;
+    notices_before = notices_accepted;
+    queue = random_range(0, 255);
+    ready_saved = u_memory.ready_percent;
+    ring_done = 1'b0;
+    if (access && core) begin
+      send_command(queue, OP_DEQUEUE, EXPECT_ANY);
+      void'(send_notice(queue, random_cells(0)));
+    end
+    if (access && memory)
+      u_memory.ready_percent = 100;
+    if (access && ring) begin
+      fork
+        begin
+          u_ring.read_register(REG_CLOCK_SELECT, ring_value);
+          ring_done = 1'b1;
+        end
+      join_none
+    end
+    if (core)
+      core_rst_n = 1'b1;
+    if (memory)
+      mem_rst_n = 1'b1;
+    if (ring)
+      ring_rst_n = 1'b1;
+    if (bench_log::verbose)
+      $display("%0.3f ns %s: reset released after %0.1f ns", $realtime, what, length);
+    if (access && core)
+      wait_accept(commands_before, notices_before, what);
+    if (access && memory) begin
+      repeat (4)
+        @(negedge mem_clk);
+      u_memory.ready_percent = ready_saved;
+    end
+    if (access && ring) begin
+      wait (ring_done);
+      if (ring_value[4] !== use_slow)
+        bench_fail($sformatf("%s: CLOCK_SELECT reads %h after the reset, bench runs %s", what, ring_value,
+                             use_slow ? "SLOW" : "FAST"));
+    end
+  endtask
+
+  // SERVICE PROCESS
+  // The long helpers run in this one process and are called through it, so that the simulator
+  // builds each of them once instead of once per call.
+  int    service_code = 0;
+  int    service_number = 0;
+  int    service_second = 0;
+  real   service_real = 0.0;
+  string service_text = "";
+
+  task automatic call_service(int code, int number, int second, real value, string text);
+    while (service_code != 0)
+      wait_cycles(1);
+    service_number = number;
+    service_second = second;
+    service_real = value;
+    service_text = text;
+    service_code = code;
+    wait (service_code == 0);
+  endtask
+
+  initial begin
+    forever begin
+      wait (service_code != 0);
+      case (service_code)
+        1: wait_sources_body(service_number);
+        2: wait_responses_body(service_number);
+        3: wait_quiet_body(service_number);
+        4: poll_hit_body(service_number, service_second, service_text);
+        5: drain_body(service_text);
+        6: check_counters_body(service_number[0], service_text);
+        7: switch_clock_body(service_number[0], service_second);
+        8: reset_pulse_body(service_number[0], service_number[1], service_number[2], service_real, service_number[3],
+                            service_text);
+        default: bench_fail("service: unknown request");
+      endcase
+      service_code = 0;
+    end
+  end
+
+  task automatic wait_sources(int limit = 20000);
+    call_service(1, limit, 0, 0.0, "");
+  endtask
+
+  task automatic wait_responses(int limit = 20000);
+    call_service(2, limit, 0, 0.0, "");
+  endtask
+
+  task automatic wait_quiet(int limit = 40000);
+    call_service(3, limit, 0, 0.0, "");
+  endtask
+
+  task automatic poll_hit(int q, int bound, string what);
+    call_service(4, q, bound, 0.0, what);
+  endtask
+
+  task automatic drain(string what);
+    call_service(5, 0, 0, 0.0, what);
+  endtask
+
+  task automatic check_counters(bit reads_exact, string what);
+    call_service(6, int'(reads_exact), 0, 0.0, what);
+  endtask
+
+  task automatic switch_clock(bit to_slow, int queue);
+    call_service(7, int'(to_slow), queue, 0.0, "");
+  endtask
+
+  task automatic reset_pulse(bit core, bit memory, bit ring, real length, bit access, string what);
+    call_service(8, int'({access, ring, memory, core}), 0, length, what);
+  endtask
+
+  // TRAFFIC
+  bit traffic_on = 1'b0;
+  int traffic_notice_percent = 50;
+  int traffic_command_percent = 80;
+  int traffic_first_queue = 0;
+  int traffic_queues = 256;
+  int traffic_hot_queues = 16;
+  int traffic_hot_percent = 60;
+  int traffic_peek_percent = 10;
+  int traffic_reserved_percent = 3;
+  int traffic_cells = 0;
+  int traffic_backlog = 40;
+
+  function automatic int traffic_queue();
+    if (chance(traffic_hot_percent))
+      return traffic_first_queue + random_range(0, traffic_hot_queues - 1);
+    return traffic_first_queue + random_range(0, traffic_queues - 1);
+  endfunction
+
+  initial begin
+    forever begin
+      @(core_tick);
+      if (traffic_on && core_rst_n) begin
+        if (notice_queue.size() < 2 && chance(traffic_notice_percent)) begin
+          int q;
+          q = traffic_queue();
+          if (u_model.queue_size(q) + notices_waiting[q] < traffic_backlog)
+            void'(send_notice(q, random_cells(traffic_cells)));
+        end
+        if (command_queue.size() < 2 && chance(traffic_command_percent)) begin
+          int q;
+          logic [1:0] opcode;
+          q = traffic_queue();
+          if (chance(80)) begin
+            for (int i = 0; i < 8 && u_model.queue_size(q) == 0; i++)
+              q = traffic_queue();
+          end
+          opcode = OP_DEQUEUE;
+          if (chance(traffic_reserved_percent))
+            opcode = 2'(random_range(2, 3));
+          else if (chance(traffic_peek_percent))
+            opcode = OP_PEEK;
+          send_command(q, opcode, EXPECT_ANY);
+        end
+      end
+    end
+  end
+
+  // TESTS
+  task automatic initial_reset();
+    #(2.0 * RESET_MIN_NS);
+    core_rst_n = 1'b1;
+    #3.1;
+    mem_rst_n = 1'b1;
+    #4.7;
+    ring_rst_n = 1'b1;
+    wait_cycles(40);
+  endtask
+
+  task automatic ring_basics();
+    expect_register(REG_ID, 32'hFFFF_FFFF, ID_VALUE, "ring");
+    expect_register(REG_CLOCK_SELECT, 32'hFFFF_FFFF, 32'h0, "ring reset value");
+    expect_register(REG_PORT_HOLD, 32'hFFFF_FFFF, 32'h0, "ring reset value");
+    expect_register(REG_PORT_STATUS, 32'h7, 32'h0, "ring reset value");
+    poll_register(REG_PORT_STATUS, 32'hFFFF_FFFF, 32'h0, 50, "replay after the first reset");
+    for (int i = 0; i < 8; i++)
+      expect_register(REG_COUNTERS + 8'(i), 32'hFFFF_FFFF, 32'h0, "ring reset value");
+    expect_register(8'h04, 32'hFFFF_FFFF, 32'h0, "unused register");
+    expect_register(8'h0F, 32'hFFFF_FFFF, 32'h0, "unused register");
+    expect_register(8'h18, 32'hFFFF_FFFF, 32'h0, "unused register");
+    expect_register(8'hFF, 32'hFFFF_FFFF, 32'h0, "unused register");
+    u_ring.write_register(REG_ID, 32'h1234_5678);
+    expect_register(REG_ID, 32'hFFFF_FFFF, ID_VALUE, "write to a read-only register");
+    u_ring.write_register(8'h20, 32'hFFFF_FFFF);
+    expect_register(8'h20, 32'hFFFF_FFFF, 32'h0, "write to an unused register");
+    u_ring.write_register(REG_COUNTERS + 8'd3, 32'h55);
+    expect_register(REG_COUNTERS + 8'd3, 32'hFFFF_FFFF, 32'h0, "write to a counter");
+    u_ring.write_register(REG_PORT_STATUS, 32'hF);
+    expect_register(REG_PORT_STATUS, 32'hFFFF_FFFF, 32'h0, "write to PORT_STATUS");
+
+
+    // hold and release with no traffic
+    hold_ports();
+    expect_register(REG_PORT_HOLD, 32'h1, 32'h1, "PORT_HOLD");
+    release_ports();
+    expect_register(REG_PORT_HOLD, 32'h1, 32'h0, "PORT_HOLD");
+    poll_register(REG_PORT_STATUS, 32'h1, 32'h0, 20, "port release");
+
+    // messages for other stations, mixed with own reads
+    u_ring.passing_percent = 60;
+    for (int i = 0; i < 6; i++)
+      expect_register(REG_ID, 32'hFFFF_FFFF, ID_VALUE, "ring with passing messages");
+    u_ring.passing_percent = 0;
+    u_ring.wait_idle();
+    if (u_ring.passed_messages == 0)
+      bench_fail("ring: no message for another station was sent");
+    $display("ring: %0d messages passed on, %0d answered", u_ring.passed_messages, u_ring.own_answers);
+  endtask
+
+  task automatic test_directed();
+    logic [31:0] address;
+    ring_basics();
+
+    // empty queue, peek of an empty queue, reserved opcodes
+    send_command(5, OP_DEQUEUE, EXPECT_EMPTY);
+    send_command(5, OP_PEEK, EXPECT_EMPTY);
+    send_command(6, 2'd2, EXPECT_ERROR);
+    send_command(7, 2'd3, EXPECT_ERROR);
+    wait_responses();
+
+    // peek leaves the head, a reserved opcode changes nothing
+    void'(send_notice(10, 1));
+    void'(send_notice(10, 3));
+    wait_sources();
+    wait_cycles(REFILL_WAIT);
+    send_command(10, OP_PEEK, EXPECT_HIT);
+    send_command(10, OP_PEEK, EXPECT_HIT);
+    send_command(10, 2'd2, EXPECT_ERROR);
+    send_command(10, OP_DEQUEUE, EXPECT_HIT);
+    wait_responses();
+    poll_hit(10, REFILL_WAIT, "three-cell head after a dequeue");
+
+    // dequeues of one queue in consecutive cycles see each other
+    for (int i = 0; i < 4; i++)
+      void'(send_notice(11, random_cells(2)));
+    wait_sources();
+    wait_cycles(REFILL_WAIT);
+    for (int i = 0; i < 4; i++)
+      send_command(11, OP_DEQUEUE, EXPECT_HIT);
+    send_command(11, OP_DEQUEUE, EXPECT_EMPTY);
+    wait_responses();
+
+    // a multi-cell packet that arrives in an empty queue becomes a hit without a dequeue
+    void'(send_notice(20, 4));
+    void'(send_notice(21, 7));
+    void'(send_notice(22, 3));
+    wait_sources();
+    wait_cycles(REFILL_WAIT);
+    send_command(20, OP_DEQUEUE, EXPECT_HIT);
+    send_command(21, OP_DEQUEUE, EXPECT_HIT);
+    send_command(22, OP_PEEK, EXPECT_HIT);
+    wait_responses();
+
+    // stale link: A is read while it is the tail, then a five-cell B is appended behind it
+    for (int variant = 0; variant < 3; variant++) begin
+      int q;
+      q = 30 + variant;
+      address = send_notice(q, variant == 1 ? 4 : 1);
+      wait_sources();
+      wait_cycles(REFILL_WAIT);
+      if (!u_memory.was_read_as_tail(address))
+        bench_fail($sformatf("stale link: the word of queue %0d was not read while it was the tail", q));
+      void'(send_notice(q, 5));
+      if (variant == 2)
+        void'(send_notice(q, 3));
+      wait_sources();
+      send_command(q, OP_DEQUEUE, EXPECT_HIT);
+      wait_responses();
+      poll_hit(q, REFILL_WAIT, "stale link");
+      if (variant == 2)
+        poll_hit(q, REFILL_WAIT, "stale link, third word");
+    end
+
+    // extension burst: 32 queues expose a five-cell head in 32 consecutive cycles
+    for (int q = 40; q < 72; q++) begin
+      void'(send_notice(q, 1));
+      void'(send_notice(q, 5));
+    end
+    wait_sources();
+    wait_cycles(2 * REFILL_WAIT);
+    for (int q = 40; q < 72; q++)
+      send_command(q, OP_DEQUEUE, EXPECT_HIT);
+    wait_responses();
+    for (int q = 40; q < 72; q++)
+      poll_hit(q, int'(LIVENESS_BOUND), "extension burst");
+
+    // a notice and a dequeue of one empty queue on the same edge
+    void'(send_notice(100, 2));
+    send_command(100, OP_DEQUEUE, EXPECT_ANY);
+    wait_responses();
+    if (last_notice_edge != last_command_edge)
+      bench_fail("same-edge notice: the notice and the dequeue were taken on different edges, the test misses its case");
+    poll_hit(100, REFILL_WAIT, "notice on the dequeue's edge");
+
+    // dequeues in every cycle while the word retires
+    void'(send_notice(101, 1));
+    void'(send_notice(101, 6));
+    for (int i = 0; i < 120; i++)
+      send_command(101, (i % 3 == 2) ? OP_PEEK : OP_DEQUEUE, EXPECT_ANY);
+    wait_responses();
+    if (u_model.queue_size(101) != 0)
+      bench_fail("retire meeting: queue 101 not emptied by 120 dequeues");
+
+    // notices arriving while the queue is bound and walked
+    for (int i = 0; i < 10; i++)
+      void'(send_notice(110, random_cells(0)));
+    wait_sources();
+    wait_cycles(REFILL_WAIT);
+    for (int i = 0; i < 60; i++) begin
+      send_command(110, OP_DEQUEUE, EXPECT_ANY);
+      if (i % 3 == 0)
+        void'(send_notice(110, random_cells(0)));
+      wait_cycles(random_range(1, 4));
+    end
+    wait_responses();
+
+    // cell counts 0, 1 and 2 carry no pointers and no extension read
+    void'(send_notice(120, 0));
+    void'(send_notice(120, 2));
+    void'(send_notice(120, 1));
+    void'(send_notice(120, 0));
+    wait_sources();
+    wait_cycles(REFILL_WAIT);
+    for (int i = 0; i < 4; i++)
+      send_command(120, OP_DEQUEUE, EXPECT_HIT);
+    wait_responses();
+
+    // the extension word of the last address wraps to address 0
+    send_notice_record(make_notice_at(121, 4, 32'hFFFF_FFFF));
+    void'(send_notice(121, 1));
+    wait_sources();
+    poll_hit(121, REFILL_WAIT, "extension at address 0");
+
+    // one long list
+    for (int i = 0; i < 60; i++)
+      void'(send_notice(122, random_cells(0)));
+    wait_sources();
+    drain("long list");
+
+    // one packet in every queue
+    for (int q = 0; q < 256; q++)
+      void'(send_notice(q, random_cells(0)));
+    wait_sources();
+    drain("all queues");
+    check_counters(1'b1, "directed");
+  endtask
+
+  task automatic test_random(int seed);
+    u_memory.latency_min = 1;
+    u_memory.latency_max = (seed % 2 == 0) ? 40 : 16;
+    u_memory.reorder = 1'b1;
+    u_memory.ready_percent = 85;
+    u_ring.passing_percent = 20;
+    rsp_ready_percent = 90;
+    traffic_on = 1'b1;
+    for (int phase = 0; phase < 6; phase++) begin
+      traffic_notice_percent = random_range(20, 80);
+      traffic_command_percent = random_range(40, 100);
+      traffic_hot_queues = random_range(1, 32);
+      traffic_cells = (phase == 3) ? 1 : 0;
+      rsp_ready_percent = (phase == 2) ? 40 : random_range(80, 100);
+      u_memory.ready_percent = random_range(50, 100);
+      repeat (4) begin
+        wait_cycles(random_range(200, 600));
+        case (random_range(0, 3))
+          0: expect_register(REG_PORT_STATUS, 32'h1, 32'h0, "status during traffic");
+          1: expect_register(REG_ID, 32'hFFFF_FFFF, ID_VALUE, "ring during traffic");
+          default: begin
+            logic [31:0] data;
+            u_ring.read_register(REG_COUNTERS + 8'(random_range(0, 7)), data);
+          end
+        endcase
+      end
+    end
+    traffic_on = 1'b0;
+    rsp_ready_percent = 100;
+    u_memory.ready_percent = 100;
+    u_ring.passing_percent = 0;
+    drain("random");
+    check_counters(1'b1, "random");
+  endtask
+
+  task automatic test_burst();
+    longint first_edge;
+    longint last_edge;
+    longint hits_before;
+    longint hits;
+    real figure;
+    int passes;
+    passes = 3;
+    for (int round = 0; round < 6; round++)
+      for (int q = 0; q < 256; q++)
+        void'(send_notice(q, random_cells(2)));
+    wait_sources();
+    wait_quiet();
+    accept_edges.delete();
+    record_accepts = 1'b1;
+    hits_before = u_model.run_hits;
+    for (int pass = 0; pass < passes; pass++)
+      for (int q = 0; q < 256; q++)
+        send_command(q, OP_DEQUEUE, EXPECT_ANY);
+    wait_responses();
+    record_accepts = 1'b0;
+    first_edge = accept_edges[0];
+    last_edge = accept_edges[accept_edges.size() - 1];
+    hits = u_model.run_hits - hits_before;
+    figure = real'(hits) / real'(last_edge - first_edge + 1);
+    $display("burst: %0d hits over %0d dequeues, %0d cycles from first to last acceptance", hits,
+             accept_edges.size(), last_edge - first_edge + 1);
+    $display("FIGURE burst_deq_per_cycle %0.3f", figure);
+    if (hits != last_edge - first_edge + 1)
+      bench_fail($sformatf("burst: %0.3f dequeues per cycle, the specification requires one per cycle", figure));
+    drain("burst");
+    check_counters(1'b1, "burst");
+  endtask
+
+  task automatic test_workload();
+    int     next_queue;
+    int     notice_turn;
+    longint window_start;
+    longint hits_start;
+    longint window;
+    longint reads_start;
+    longint not_ready_start;
+    longint list_start;
+    longint flight_start;
+    longint mem_cycle_start;
+    longint empty_start;
+    real    figure;
+    localparam int QUEUES = 64;
+    localparam int BACKLOG = 12;
+    window = 8000;
+    u_memory.latency_min = 8;
+    u_memory.latency_max = 8;
+    for (int round = 0; round < 8; round++)
+      for (int q = 0; q < QUEUES; q++)
+        void'(send_notice(q, random_cells(1)));
+    wait_sources();
+    wait_cycles(1500);
+    next_queue = 0;
+    notice_turn = 0;
+    window_start = 0;
+    hits_start = 0;
+    for (longint cycle = 0; cycle < 1500 + window; cycle++) begin
+      if (cycle == 1500) begin
+        window_start = edge_count;
+        hits_start = u_model.run_dequeue_hits;
+        reads_start = u_memory.reads_total;
+        not_ready_start = u_model.run_not_ready;
+        list_start = u_memory.list_reads;
+        flight_start = u_memory.outstanding_sum;
+        mem_cycle_start = u_memory.cycle;
+        empty_start = u_model.count_empty;
+      end
+      if (command_queue.size() < 2) begin
+        send_command(next_queue, OP_DEQUEUE, EXPECT_ANY);
+        next_queue = (next_queue + 1) % QUEUES;
+      end
+      if (notice_queue.size() < 2) begin
+        for (int i = 0; i < QUEUES; i++) begin
+          int q;
+          q = (notice_turn + i) % QUEUES;
+          if (u_model.queue_size(q) + notices_waiting[q] - u_model.in_flight(q) < BACKLOG) begin
+            void'(send_notice(q, random_cells(1)));
+            notice_turn = (q + 1) % QUEUES;
+            break;
+          end
+        end
+      end
+      wait_cycles(1);
+    end
+    figure = real'(u_model.run_dequeue_hits - hits_start) / real'(edge_count - window_start);
+    $display("workload: %0d hits in %0d core cycles over %0d queues, %0.3f reads per core cycle",
+             u_model.run_dequeue_hits - hits_start, edge_count - window_start, QUEUES,
+             real'(u_memory.reads_total - reads_start) / real'(edge_count - window_start));
+    $display("workload: %0d list reads and %0d extension reads, %0.1f reads in flight on average",
+             u_memory.list_reads - list_start, u_memory.reads_total - reads_start - (u_memory.list_reads - list_start),
+             real'(u_memory.outstanding_sum - flight_start) / real'(u_memory.cycle - mem_cycle_start));
+    $display("workload: %0d not ready and %0d empty answers in the window, %0d packets queued at its end",
+             u_model.run_not_ready - not_ready_start, u_model.count_empty - empty_start, u_model.total_packets);
+    $display("FIGURE sustained_deq_per_cycle %0.3f", figure);
+    $display("FIGURE cycles %0d", edge_count);
+    if (figure < 0.5)
+      bench_fail($sformatf("workload: %0.3f dequeues per cycle, the specification requires 0.5", figure));
+    drain("workload");
+    check_counters(1'b1, "workload");
+  endtask
+
+  task automatic test_reset_core();
+    u_memory.latency_min = 20;
+    u_memory.latency_max = 60;
+    u_memory.reorder = 1'b1;
+    u_memory.stale_hold_ns = 80.0;
+    traffic_queues = 64;
+    traffic_notice_percent = 60;
+    traffic_command_percent = 70;
+    traffic_on = 1'b1;
+    for (int round = 0; round < 3; round++) begin
+      wait_cycles(1200);
+      while (u_memory.outstanding < 4)
+        wait_cycles(1);
+      @(negedge core_fast);
+      #0.01;
+      $display("core reset with %0d reads in flight", u_memory.outstanding);
+      traffic_on = 1'b0;
+      reset_pulse(1'b1, 1'b0, 1'b0, RESET_MIN_NS, 1'b1, "core reset");
+      traffic_on = 1'b1;
+    end
+
+    // a longer reset, read through the ring while it lasts
+    wait_cycles(800);
+    traffic_on = 1'b0;
+    fork
+      reset_pulse(1'b1, 1'b0, 1'b0, 4.0 * RESET_MIN_NS, 1'b1, "long core reset");
+      begin
+        #(RESET_SETTLE_NS);
+        expect_register(REG_PORT_STATUS, 32'h2, 32'h2, "PORT_STATUS during core reset");
+        expect_register(REG_ID, 32'hFFFF_FFFF, ID_VALUE, "ring during core reset");
+      end
+    join
+    traffic_on = 1'b1;
+    wait_cycles(800);
+
+    // a reset while the ports are held: PORT_HOLD stays and the ports stay closed
+    traffic_on = 1'b0;
+    wait_responses();
+    hold_ports();
+    reset_pulse(1'b1, 1'b0, 1'b0, RESET_MIN_NS, 1'b0, "core reset under hold");
+    wait_cycles(100);
+    expect_register(REG_PORT_HOLD, 32'h1, 32'h1, "PORT_HOLD after core reset");
+    expect_register(REG_PORT_STATUS, 32'h3, 32'h1, "PORT_STATUS after core reset under hold");
+    release_ports();
+    traffic_on = 1'b1;
+    wait_cycles(1500);
+    traffic_on = 1'b0;
+    if (u_memory.stale_returns == 0)
+      bench_fail("core reset: no return of a read from before a reset was offered after it, the test misses its case");
+    $display("core reset: %0d returns of reads from before a reset offered after it", u_memory.stale_returns);
+    drain("core reset");
+    check_counters(1'b1, "core reset");
+  endtask
+
+  task automatic test_reset_mem();
+    u_memory.latency_min = 8;
+    u_memory.latency_max = 30;
+    u_memory.reorder = 1'b1;
+    traffic_queues = 128;
+    traffic_notice_percent = 60;
+    traffic_command_percent = 80;
+    traffic_on = 1'b1;
+    for (int round = 0; round < 4; round++) begin
+      wait_cycles(1200);
+      u_memory.pause_returns = 1'b1;
+      repeat (30)
+        @(negedge mem_clk);
+      #0.01;
+      if (u_memory.outstanding == 0)
+        bench_fail("memory reset: no read in flight at the reset, the test misses its case");
+      $display("memory reset with %0d reads in flight", u_memory.outstanding);
+      u_memory.pause_returns = 1'b0;
+      if (round == 1) begin
+        fork
+          reset_pulse(1'b0, 1'b1, 1'b0, 4.0 * RESET_MIN_NS, 1'b1, "long memory reset");
+          begin
+            #(RESET_SETTLE_NS);
+            expect_register(REG_PORT_STATUS, 32'h4, 32'h4, "PORT_STATUS during memory reset");
+          end
+        join
+      end else begin
+        reset_pulse(1'b0, 1'b1, 1'b0, RESET_MIN_NS, 1'b1, "memory reset");
+      end
+      $display("memory reset: %0d reads lost, %0d still to be sent again", u_memory.reads_dropped,
+               u_memory.dropped_count());
+      for (int waited = 0; u_memory.dropped_count() > 0; waited++) begin
+        wait_cycles(1);
+        if (waited > 4000)
+          bench_fail($sformatf("memory reset: %0d lost reads not sent again", u_memory.dropped_count()));
+      end
+    end
+    wait_cycles(1000);
+    traffic_on = 1'b0;
+    drain("memory reset");
+    poll_register(REG_PORT_STATUS, 32'hE, 32'h0, 20, "PORT_STATUS after memory resets");
+    check_counters(1'b0, "memory reset");
+  endtask
+
+  task automatic test_reset_ring();
+    traffic_queues = 64;
+    traffic_notice_percent = 50;
+    traffic_command_percent = 80;
+    traffic_on = 1'b1;
+    wait_cycles(500);
+    switch_clock(1'b1, 3);
+    wait_cycles(800);
+    u_ring.passing_percent = 30;
+    wait_cycles(300);
+    u_ring.passing_percent = 0;
+    u_ring.wait_idle();
+    @(negedge ring_clk);
+    #0.01;
+    reset_pulse(1'b0, 1'b0, 1'b1, RESET_MIN_NS, 1'b1, "ring reset");
+    expect_register(REG_CLOCK_SELECT, 32'h111, 32'h011, "CLOCK_SELECT after ring reset in SLOW");
+    expect_register(REG_PORT_HOLD, 32'h1, 32'h0, "PORT_HOLD after ring reset");
+    wait_cycles(1000);
+
+    // a ring reset releases held ports
+    hold_ports();
+    wait_cycles(50);
+    ports_must_be_closed = 1'b0;
+    u_ring.wait_idle();
+    reset_pulse(1'b0, 1'b0, 1'b1, RESET_MIN_NS, 1'b1, "ring reset under hold");
+    hold_active = 1'b0;
+    expect_register(REG_PORT_HOLD, 32'h1, 32'h0, "PORT_HOLD after ring reset under hold");
+    poll_register(REG_PORT_STATUS, 32'h1, 32'h0, 20, "port release by ring reset");
+    wait_cycles(1000);
+    traffic_on = 1'b0;
+    drain("ring reset");
+    check_counters(1'b1, "ring reset");
+  endtask
+
+  task automatic test_reset_all();
+    logic [31:0] data;
+    bit ok;
+    traffic_queues = 64;
+    u_memory.latency_min = 4;
+    u_memory.latency_max = 40;
+    u_memory.reorder = 1'b1;
+
+    // all resets together from random states, one of them in SLOW
+    for (int round = 0; round < 3; round++) begin
+      traffic_notice_percent = random_range(30, 80);
+      traffic_command_percent = random_range(50, 100);
+      rsp_ready_percent = random_range(60, 100);
+      u_memory.ready_percent = random_range(60, 100);
+      traffic_on = 1'b1;
+      if (round == 1)
+        switch_clock(1'b1, 9);
+      u_ring.passing_percent = 40;
+      wait_cycles(random_range(300, 900));
+      #(real'(random_range(0, 997)) / 1000.0);
+      traffic_on = 1'b0;
+      u_ring.passing_percent = 0;
+      reset_pulse(1'b1, 1'b1, 1'b1, RESET_MIN_NS, 1'b1, "all resets");
+      rsp_ready_percent = 100;
+      u_memory.ready_percent = 100;
+      expect_register(REG_CLOCK_SELECT, 32'h111, 32'h000, "CLOCK_SELECT after all resets");
+      expect_register(REG_PORT_HOLD, 32'h1, 32'h0, "PORT_HOLD after all resets");
+      traffic_on = 1'b1;
+      wait_cycles(300);
+      traffic_on = 1'b0;
+      drain("all resets");
+      check_counters(1'b1, "all resets");
+    end
+
+    // all resets in each cycle of a switch to SLOW, from the write of CLOCK_SELECT on
+    for (int step = 0; step < 60; step++) begin
+      real sent;
+      real offset;
+      void'(send_notice(step, 3));
+      wait_sources();
+      hold_ports();
+      sent = u_ring.last_own_sent_time;
+      offset = 5.013 + 0.75 * real'(step);
+      fork
+        u_ring.access(RING_WRITE, REG_CLOCK_SELECT, 32'd1, data, ok);
+      join_none
+      while (u_ring.last_own_sent_time == sent)
+        @(posedge ring_clk);
+      if (offset > $realtime - u_ring.last_own_sent_time)
+        #(offset - ($realtime - u_ring.last_own_sent_time));
+      ports_must_be_closed = 1'b0;
+      hold_active = 1'b0;
+      reset_pulse(1'b1, 1'b1, 1'b1, RESET_MIN_NS, 1'b1, $sformatf("all resets %0.1f ns into a switch", offset));
+      expect_register(REG_CLOCK_SELECT, 32'h111, 32'h000, "CLOCK_SELECT after all resets in a switch");
+      void'(send_notice(step, 3));
+      wait_sources();
+      poll_hit(step, REFILL_WAIT, "after all resets in a switch");
+      drain("all resets in a switch");
+    end
+    check_counters(1'b1, "all resets in a switch");
+  endtask
+
+  task automatic test_clock_switch();
+    traffic_queues = 128;
+    traffic_notice_percent = 50;
+    traffic_command_percent = 90;
+    traffic_on = 1'b1;
+    wait_cycles(1000);
+
+    // a clock-select write with open ports is stored and waits for the hold
+    u_ring.write_register(REG_CLOCK_SELECT, 32'd1);
+    expect_register(REG_CLOCK_SELECT, 32'h011, 32'h001, "CLOCK_SELECT written with open ports");
+    wait_cycles(1500);
+    expect_register(REG_CLOCK_SELECT, 32'h011, 32'h001, "CLOCK_SELECT with open ports after 1500 cycles");
+
+    switch_clock(1'b1, 17);
+    wait_cycles(1500);
+    switch_clock(1'b0, 18);
+    wait_cycles(1500);
+    switch_clock(1'b1, 19);
+    wait_cycles(300);
+    switch_clock(1'b0, 20);
+    wait_cycles(1000);
+    traffic_on = 1'b0;
+    drain("clock switch");
+    check_counters(1'b1, "clock switch");
+  endtask
+
+  task automatic test_backpressure();
+    longint low_before;
+    traffic_queues = 96;
+    traffic_notice_percent = 60;
+    traffic_command_percent = 100;
+    traffic_on = 1'b1;
+    wait_cycles(1000);
+
+    // responses held back
+    low_before = deq_ready_low_seen;
+    rsp_hold_low = 1'b1;
+    wait_cycles(600);
+    if (deq_ready_low_seen == low_before)
+      bench_fail("backpressure: deq_ready never fell while rsp_ready was held low");
+    $display("backpressure: %0d commands waiting for rsp_ready", u_model.pending_count());
+    rsp_hold_low = 1'b0;
+    wait_cycles(500);
+
+    // reads held back
+    u_memory.hold_ready_low = 1'b1;
+    wait_cycles(3000);
+    u_memory.hold_ready_low = 1'b0;
+    wait_cycles(500);
+
+    // returns held back by the controller
+    u_memory.pause_returns = 1'b1;
+    wait_cycles(1500);
+    u_memory.pause_returns = 1'b0;
+    wait_cycles(500);
+
+    // ring output held back with messages queued
+    u_ring.passing_percent = 80;
+    u_ring.hold_out_ready_low = 1'b1;
+    repeat (60)
+      @(negedge ring_clk);
+    u_ring.hold_out_ready_low = 1'b0;
+    u_ring.passing_percent = 0;
+    expect_register(REG_ID, 32'hFFFF_FFFF, ID_VALUE, "ring after back-pressure");
+
+    // everything at once, in random bursts
+    for (int i = 0; i < 12; i++) begin
+      rsp_ready_percent = random_range(10, 100);
+      u_memory.ready_percent = random_range(10, 100);
+      u_ring.out_ready_percent = random_range(10, 100);
+      u_ring.passing_percent = 30;
+      wait_cycles(random_range(100, 400));
+    end
+    rsp_ready_percent = 100;
+    u_memory.ready_percent = 100;
+    u_ring.out_ready_percent = 100;
+    u_ring.passing_percent = 0;
+    traffic_on = 1'b0;
+    drain("backpressure");
+    check_counters(1'b1, "backpressure");
+  endtask
+
+  // RUN
+  real watchdog_ns = 200000.0;
+
+  initial begin
+    #(watchdog_ns);
+    bench_fail($sformatf("watchdog: the run did not finish within %0.0f ns", watchdog_ns));
+  end
+
+  initial begin
+    string test;
+    int seed;
+    if (!$value$plusargs("test=%s", test))
+      test = "directed";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    bench_log::verbose = $test$plusargs("verbose");
+    if ($value$plusargs("debug_from=%f", debug_from))
+      debug_to = debug_from + 200.0;
+    random_state = mix64(64'(seed) * 64'd1_000_003 + 64'(test.len()));
+    u_memory.random_state = mix64(random_state + 64'd17);
+    u_ring.random_state = mix64(random_state + 64'd29);
+    $display("test %s, seed %0d, core_fast period %0.4f ns", test, seed, fast_period);
+    initial_reset();
+    case (test)
+      "directed":     test_directed();
+      "random":       test_random(seed);
+      "burst":        test_burst();
+      "workload":     test_workload();
+      "reset_core":   test_reset_core();
+      "reset_mem":    test_reset_mem();
+      "reset_ring":   test_reset_ring();
+      "reset_all":    test_reset_all();
+      "clock_switch": test_clock_switch();
+      "backpressure": test_backpressure();
+      default:        bench_fail($sformatf("unknown test %s", test));
+    endcase
+    $display("%0d responses, %0d hits, %0d not ready, %0d reads, at most %0d reads in flight", u_model.run_responses,
+             u_model.run_hits, u_model.run_not_ready, u_memory.reads_total, u_memory.max_outstanding);
+    $display("FIGURE cycles %0d", edge_count);
+    $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule
