@@ -1,0 +1,336 @@
+Lionrock-DQP protocol models
+============================
+
+The refill protocol of the block is checked by two Murphi models before the walker RTL is
+written. The message model (``model/messages.m``) treats the enqueue side, the memory controller
+and the block as agents that exchange notices, reads, returns and resets over asynchronous
+channels, and each agent acts atomically. The pipeline model (``model/pipeline.m``) runs the
+walker, extension and retire logic cycle by cycle against the queue table, the banks, the tag
+table and the reorder buffer. Both are checked by Rumur (Debian package ``rumur``), which
+translates a model to C. ``make -C model`` builds each verifier with ``cc -O2 -mcx16`` and runs it
+on 4 threads. The make fails when a verifier reports an error or a deadlock, when a cover
+property is never reached, when its summary lines are missing, or when it runs past five minutes.
+
+Both models check the same properties:
+
+- Ownership. A queue is bound to at most one walker, and that walker is bound to it. Every tag
+  in use has exactly one holder, a walker for a list read or the extension tracker for an
+  extension read.
+- Data. Every hit returns the head word of its queue and, for a word of three to seven cells,
+  the extension of that word. A list read asks for exactly the next unread word of its queue, and
+  an extension read asks for the extension of the current head.
+- Order. Words are counted into the cache in list order, and the cache holds the list in order.
+- Progress. From every reachable state, a state can be reached in which every queue that holds
+  words can answer hit (Rumur ``liveness``, that is AG EF), and no state is a deadlock.
+
+A message that a state does not expect is an error: a return for a free tag or a tag whose
+return was taken, a return for a walker that is not waiting, a forwarded address for a walker that
+already has one, a read of an address that holds no live word, and a queue-state write over an
+address that is still needed.
+
+Message model
+-------------
+
+The block side holds the queue table (fill count, cached words with their links, extension
+state, reserved old head, pointer store, words in DRAM, words in flight, stale bit, owning walker,
+queue-state address), the walkers, and the tag table with the returned bit and the word held in
+the reorder buffer. The memory side holds the read crossing, the reads at the controller (current
+ones and those sent before the last core reset), the return crossing, the drop count and the
+memory reset. The enqueue side appends to each queue's list in DRAM and sends one notice at a
+time. The controller reads DRAM when it returns a read, so a tail word can come back with its
+undefined link even when the next notice has already been sent.
+
+.. list-table::
+   :header-rows: 1
+
+   * - size
+     - value
+   * - queues, walkers, tags
+     - 2, 2, 4 (Rumur scalarsets, with symmetry reduction)
+   * - cached words per queue
+     - 2
+   * - live list words per queue in DRAM
+     - 3, numbered modulo 6, so a word from the previous lap differs from the current one
+   * - extension reads in flight
+     - 1
+   * - notices in flight
+     - 1
+
+Cell counts follow the list position (with an extension at positions 1, 2 and 5 of every six),
+so every pair of neighbours occurs: without and with, with and with, with and without, and
+without and without. Core reset and memory reset can happen in any state. A read waits in the read
+crossing only while the memory side holds ``mrd_valid`` low after a core reset. Otherwise it goes
+straight to the controller, because a read that a reset clears from the crossing leaves the same
+state as one that the controller drops. Replay after a memory reset sends every replayed read at
+once, which loses nothing because replay goes ahead of new reads and the controller may answer
+in any order.
+
+Pipeline model
+--------------
+
+One rule is one core cycle. Its inputs are the dequeue command at D1, the notice and the return
+taken on rt in that cycle. Every decision reads the registers as the cycle found them and every
+update lands at the closing edge, so the one-cycle queue-table loop and the same-cycle merges are
+the ones the RTL will have. The model holds:
+
+- the queue table in flops: fill count, head slot, has-extension bit per cached slot, extension
+  state (none, pending, queued, in flight, cached), reserved old head, words in DRAM, words in
+  flight, stale bit, owning walker
+- the banks, with slot s of queue q in bank (s + q) mod 2, and the pointer store
+- the queue-state SRAM, one operation per cycle
+- the D2 stage, where a hit reads its bank and, for a head with an extension, the pointer store
+- the walkers (idle, binding for one cycle while the queue state is read, bound)
+- the tag table, a find-first allocator over the free map, and the reorder buffer indexed by tag
+- the retire unit with its link rewrite and the extension tracker's register for the next
+  extension read
+- a memory that returns any outstanding read in any cycle after its issue, in any order
+
+Sizes are 2 queues, 2 walkers, 3 tags, 2 cached words per queue (so 2 banks), 3 live list words
+per queue and one extension read in flight. List positions are counted modulo 3, without the lap
+number that the message model keeps, and positions 1 and 2 have an extension. That gives the
+neighbour pairs without and with, with and with, and with and without. With three tags, two walkers that each hold up to two words
+and one extension read still run out of tags.
+
+The only stalls and bypasses are those the specification states and the ones listed under
+decisions below: the queue-table loop, a retire that finds its bank taken by a dequeue goes to the
+reorder buffer, the stale-link rewrite before the new word counts, the pending bit with the
+reserved old head, and the find-first tag.
+
+Results
+-------
+
+Figures from ``make -C model`` on 4 threads (Rumur 2025.02.02):
+
+.. list-table::
+   :header-rows: 1
+
+   * - model
+     - state size
+     - states
+     - rules fired
+     - time
+   * - messages
+     - 302 bits
+     - 2,537,568
+     - 15,784,131
+     - 158 s
+   * - pipeline
+     - 216 bits
+     - 2,163,124
+     - 13,715,568
+     - 149 s
+
+Every cover property was reached. The rarest were both queues waiting for an extension in the
+pipeline model (22,480 states) and a read sent before a core reset still at the controller while
+a new read waits in the message model (29,952 states). About half of each run is Rumur's liveness
+pass, which runs on one thread. Over three runs on a shared machine, with the same state counts,
+the message model took 158 to 172 s and the pipeline model 149 to 167 s. At four tags the
+pipeline model had 3,673,636 states and took 297 s, too close to the five-minute limit, so it
+runs with three.
+
+``make -C model model-selftest`` switches one rule off in a copy under ``build/model`` and
+expects the named error:
+
+.. list-table::
+   :header-rows: 1
+
+   * - switch
+     - rule removed
+     - error reported
+   * - ``BUG_REPLAY_ALL`` (messages)
+     - replay skips tags whose returned bit is set
+     - invariant "reads in flight match the returned bits" failed
+   * - ``BUG_NO_DROP`` (messages)
+     - the memory side drops the returns of reads sent before a core reset
+     - core took the return of a read sent before its reset
+   * - ``BUG_STALE_LINK`` (messages, pipeline)
+     - the link rewrite behind a word read as the tail
+     - extension read for a word that is not the head
+
+Decisions
+---------
+
+The models fix the following rules, which the RTL must follow.
+
+Notices and walkers:
+
+- A notice forwards its address only when the queue's DRAM count is zero before it. It then goes
+  to the owning walker, or binds a free walker directly when the queue has room for one more
+  word, or else is written to the queue state.
+- A list read is the last one when the DRAM count is one and no notice for the same queue is
+  accepted in that cycle. A notice in the same cycle counts, because its link was written
+  before it was sent.
+- A walker takes the link of a returned word only when the read was not the last one. The link
+  of the last one may be undefined, and when it is defined the notice has already brought the
+  same address.
+- A walker keeps the tags of its words that have not retired, in issue order (up to the four
+  cached words). It unbinds only when its read has returned and all its words have retired, and
+  never in a cycle that brings a notice for its queue. It writes its fetch address back to the
+  queue state when words are left in DRAM.
+- The queue-state SRAM takes one operation per cycle: a notice write first, then a walker's write
+  back, then a bind's read. Because every macro input is registered, a bind issued after a write
+  reads the new address.
+
+Retire and extensions:
+
+- One word retires at a time, and only the oldest word of its walker. A word waiting in the
+  reorder buffer retires ahead of a new return. A return that is not the oldest of its walker,
+  finds its bank taken or finds the retire unit busy is written to the reorder buffer.
+- Bank priority is the dequeue read at D2, then the retire unit (the word's own write, the
+  predecessor's read and write), then the tracker's read of a reserved old head.
+- A word behind a cached word with the stale bit is written to its slot, then the predecessor's
+  slot is read and written back with the new word's address, and the word counts in the cycle of
+  that write. The stale bit takes the counted word's last flag and is cleared when the cache
+  empties. If the predecessor is dequeued during the rewrite, the write lands in a free slot and
+  does no harm.
+- Whether a counted word becomes the head is decided in the queue-table cycle that counts it,
+  taking the dequeue of the same cycle into account. A new head with an extension puts its own
+  address into the tracker's register. When the register is full the retire stalls.
+- A dequeue that makes a cached word with an extension the head sets the pending state and
+  reserves the old head's slot, which counts as occupied for refill. The tracker reads the
+  reserved slot's link when its bank is free and frees the slot when the extension read issues.
+- Extension reads go ahead of list reads on the read port. Both take the first free tag, and a
+  tag freed in a cycle can be allocated from the next one.
+- The pointer store has one port. An extension return is not taken in a cycle in which a hit
+  reads the pointer store.
+
+Resets:
+
+- A return has reached the core when the core takes it on rt, which sets the tag's returned bit.
+  Returns still in the return crossing at a memory reset are cleared with it and replayed.
+- After a memory reset, every allocated tag whose returned bit is clear is sent again, before any
+  new read. A return taken but not yet retired is kept.
+- The memory side counts reads sent on ``mrd``. Reads still in the read crossing at a core reset
+  are dropped without being counted. The drop count is the count at the reset, and ``mrd_valid``
+  stays low until it is zero.
+
+Findings
+--------
+
+The first two were found while the pipeline model was written, against its own first version.
+The others were found by removing one rule at a time to see whether the models need it, and every
+such removal failed. Each counterexample is turned into a directed test below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - model, error
+     - rule
+     - test
+   * - a notice arrives in the cycle in which its walker unbinds because the DRAM count is zero
+     - pipeline: walker drops a fetch address
+     - no unbind in a cycle with a notice for the walker's queue
+     - T1
+   * - a notice arrives in the cycle in which the walker issues the read of the only counted word
+     - pipeline: deadlock, both queues hold DRAM words and their walkers have no address
+     - the last flag counts a same-cycle notice
+     - T2
+   * - a dequeue empties the cache in the cycle in which a word with an extension counts
+     - pipeline, with the head decided before the dequeue: deadlock, the head never gets its
+       extension read
+     - head decided in the counting cycle
+     - T3
+   * - a refill read is issued into the reserved old head's slot
+     - pipeline, with room that ignores the reservation: retire over the reserved old head
+     - the reserved slot counts as occupied
+     - T4
+   * - a walker follows the defined link of the last counted word
+     - messages: walker has two fetch addresses, the next word would be read twice
+     - link taken only when the read was not the last
+     - T5
+   * - a word read as the tail, then a word with an extension behind it
+     - both, without the rewrite: extension read for a word that is not the head
+     - stale-link rewrite
+     - T6
+   * - a memory reset while a taken return waits to retire
+     - messages, replaying every allocated tag: a second read of the tag is in flight
+     - returned bit in replay
+     - T7
+   * - a core reset with reads at the controller
+     - messages, without the drop count: the core takes a stale return
+     - drop count
+     - T8
+   * - a walker unbinds while its words wait in the reorder buffer
+     - both: a tag is held by a walker that is not bound
+     - unbind only after every word has retired
+     - T9
+
+Directed tests
+--------------
+
+Each test names the port events. Where the window depends on internal timing, the test sweeps
+the offset, so that one run of the sweep hits the cycle of the counterexample. Every test ends
+with dequeues of the queues involved until they answer empty, and each word must hit exactly once,
+in list order, within the refill time of the interface specification, with the right extension
+pointers.
+
+T1. Notice in the cycle of an unbind. Queue 5 is empty. Send a notice for word A (one cell) and
+answer its read on ``mrd`` at once. Send the notice for word B (one cell) at an offset of 0 to 12
+core cycles after the ``mrt`` transfer of A's return, one run per offset. B must be read exactly
+once on ``mrd``. Repeat with four cells for B.
+
+T2. Notices back to back. Queue 9 is empty. Send notices for A and B in consecutive cycles,
+then with 1, 2 and 3 idle cycles between them. The memory answers each read at the nominal
+latency. B must be read exactly once, at B's address. No dequeue may answer not ready for longer
+than the refill time.
+
+T3. Dequeue as a multi-cell word arrives. Queue 3 holds word A (one cell) cached, and word B
+(four cells) has been noticed. Hold B's return, then transfer it on ``mrt`` and dequeue queue 3
+at an offset of -2 to +10 core cycles from that transfer, one run per offset. The dequeue of A
+hits. The next dequeues must hit B with B's pointers, and ``mrd`` must show B's extension read at
+B's address plus one.
+
+T4. Refill behind a reserved head. Queue 0 holds A (one cell) and B (four cells) cached, and
+word C is in DRAM. Dequeue A, and in the following cycles dequeue queues whose heads lie in the
+bank of A's old slot ((slot + queue) mod 4 equal), so that the read of A's link for B's extension
+waits. C's return arrives in that window. B must hit with B's pointers and C must follow.
+
+T5. Notice while the last read is out. Queue 7 is empty. Send the notice for A. Hold A's read at
+the memory, then write B, write B's address into A's link, send the notice for B, and only then
+return A with its defined link. B must be read exactly once on ``mrd``.
+
+T6. Stale link. Queue 2 is empty. Write A (two cells) with an undefined link (a value that is no
+word's address), send its notice, and return A's read before B is written. Then write B (four
+cells) and its extension at B's address plus one, write B's address into A's link, and send B's
+notice. When both are cached, dequeue A and then B. B must hit with its pointers, and ``mrd`` must
+show an extension read at B's address plus one and none at A's old link plus one. Repeat with
+B's notice sent before A's return, where no rewrite is needed.
+
+T7. Memory reset beside a taken return. With several queues refilling, assert ``mem_rst_n`` for
+100 ns at an offset of 0 to 10 core cycles after an ``mrt`` transfer, one run per offset, with
+dequeues running so that some returns wait in the reorder buffer. After the reset, a tag whose
+return was transferred on ``mrt`` earlier than the return-crossing latency before the reset must
+not be sent again, and every tag without a return must be sent exactly once. No tag may be sent
+twice without a return in between.
+
+T8. Core reset with reads out. With reads outstanding at the memory, assert ``core_rst_n`` alone
+for 100 ns. The memory returns the old reads only after the reset has ended, one at a time.
+``mrd_valid`` must stay low until the last old return has been transferred on ``mrt``. Notices sent
+after the reset reuse the same tags, and no response may carry a word of the old reads.
+
+T9. Refill while the bank is busy. Queue 4 has five words noticed. Keep the bank of its tail slot
+busy with a dequeue burst on other queues ((slot + queue) mod 4 equal) while its returns arrive,
+so that they wait in the reorder buffer. Send further notices for queue 4 once its DRAM count
+has run out, so that the queue is bound again. Every word must hit once, in list order.
+
+What the models leave out
+-------------------------
+
+- The response path after D2 (bank mux, skid buffer, ``rsp_ready``, ``deq_ready``), peek,
+  reserved opcodes and request ids. A peek differs from a dequeue only in changing nothing, and
+  the hit checks cover its data.
+- The register ring, ``PORT_HOLD`` and the clock switch.
+- Crossing depths, synchronizer latency and the order inside the return crossing, which the
+  message model treats as a set, and the memory's latency bounds. Any latency and any order is
+  allowed, which is a superset of the interface.
+- Resets in the pipeline model, which the message model covers at message level.
+- The single port of the reorder buffer (a write and a drain read may share a cycle) and its
+  read latency.
+- Round-robin arbitration. The scheduler, walkers and tracker use fixed priority, and progress is
+  checked as reachability (a hit can always be reached), not as fairness.
+- The tracker taking the old head's link from the D3 read of the dequeue.
+- Full sizes: 256 queues, 4 cached words, 16 walkers, 256 tags, 4,095 words per queue and eight
+  extension reads in flight. A tracker register that is full when a new head needs it was not
+  reached at this size, so the retire stall for it is written but unchecked.
+- Descriptor bits other than the cell count, and the cell count 0.
