@@ -84,6 +84,7 @@ module dqp_extension_tracker (
     logic                ready_found;
     logic [3:0]          ready_index;
 
+    logic [255:0]        pick_mask;
     logic [255:0]        pick_candidates;
     logic                pick_found;
     logic [7:0]          pick_index;
@@ -140,11 +141,13 @@ module dqp_extension_tracker (
 
     // PENDING SCAN
     // The held pick is masked until its pending bit clears, one cycle after the allocation.
-    always_comb begin
-        for (int i = 0; i < 256; i++) begin
-            pick_candidates[i] = pending[i] && !(pick_valid && pick_queue == 8'(i));
-        end
-    end
+    dqp_decoder u_pick_mask (
+        .valid  (pick_valid),
+        .index  (pick_queue),
+        .onehot (pick_mask)
+    );
+
+    assign pick_candidates = pending & ~pick_mask;
 
     dqp_find_first #(.WIDTH(256)) u_pick (
         .request (pick_candidates),

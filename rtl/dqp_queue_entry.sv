@@ -16,6 +16,8 @@ module dqp_queue_entry #(
     input  logic       release_select,
     input  logic       issue_select,
     input  logic       issue_fire,
+    input  logic [11:0] notice_count,            // this queue's DRAM count after the notice
+    input  logic [11:0] issue_count,             // this queue's DRAM count after the read
     input  logic       extension_issue_select,
     input  logic       extension_issue_fire,
     input  logic       commit_select,
@@ -36,127 +38,86 @@ module dqp_queue_entry #(
     output logic       rewrite,
     output logic       space_one,
     output logic       space_two,
-    output logic       dram_zero,
-    output logic       dram_one,
+    output logic [11:0] dram_count,
     output logic       fill_zero,
     output logic       eligible,
     output logic       pending
 );
 
     logic        gated_clk;
+    logic        count_clk;
 
-    logic [2:0]  fill;
+    logic [2:0]  fill;                           // cached words, 0 to 4
     logic [1:0]  head;
-    logic [3:0]  has_extension;                  // per cached slot
+    logic [3:0]  extension_position;             // per cached word, counted from the head
     logic        extension_cached;               // the head's extension is in the pointer store
     logic        reserved;                       // old head slot kept until the extension read issues
     logic        pending_flag;                   // waits for the extension tracker
-    logic [11:0] dram_count;                     // words noticed and not yet read
     logic        inflight;                       // list read issued and not yet retired
     logic        stale;                          // last cached word was read as the tail
     logic        bound;
 
-    logic [2:0]  fill_next;
-    logic [1:0]  head_next;
-    logic [3:0]  has_extension_next;
-    logic        extension_cached_next;
-    logic        reserved_next;
-    logic        pending_next;
-    logic [11:0] dram_count_next;
-    logic        inflight_next;
-    logic        stale_next;
-    logic        bound_next;
-
     logic        dequeue_hit;
-    logic [2:0]  occupied;
-    logic [1:0]  new_head;
+    logic [3:0]  extension_next;
+    logic        new_head_extension;
+    logic        fill_one;
+    logic        fill_four;
+    logic        fill_three;
+    logic        fill_two;
+    logic [2:0]  fill_next;
+    logic        dram_zero;
 
     // VIEWS
-    assign head_extension = has_extension[head];
-    assign hit            = (fill != 3'd0) && (!head_extension || extension_cached);
-    assign dram_zero      = (dram_count == 12'd0);
-    assign dram_one       = (dram_count == 12'd1);
     assign fill_zero      = (fill == 3'd0);
+    assign fill_one       = (fill == 3'd1);
+    assign fill_two       = (fill == 3'd2);
+    assign fill_three     = (fill == 3'd3);
+    assign fill_four      = fill[2];
+    assign head_extension = extension_position[0];
+    assign hit            = !fill_zero && (!head_extension || extension_cached);
+    assign dram_zero      = (dram_count == 12'd0);
     assign empty          = fill_zero && !inflight && dram_zero;
     assign head_bank      = head + QUEUE_LOW;
     assign reserved_bank  = head - 2'd1 + QUEUE_LOW;
     assign tail_slot      = head + fill[1:0];
     assign rewrite        = stale && !fill_zero;
-    assign occupied       = fill + {2'b00, inflight} + {2'b00, reserved};
-    assign space_one      = (occupied <= 3'd3);
-    assign space_two      = (occupied <= 3'd2);
-    assign eligible       = !bound && !dram_zero && space_two;
     assign pending        = pending_flag;
 
-    // NEXT STATE
+    // Room counts the cached words, the word in flight and a reserved slot, at most four.
+    assign space_one = !fill_four && !(fill_three && (inflight || reserved)) &&
+                       !(fill_two && inflight && reserved);
+    assign space_two = fill_zero || (fill_one && !(inflight && reserved)) ||
+                       (fill_two && !inflight && !reserved);
+    assign eligible  = !bound && !dram_zero && space_two;
+
+    // FILL AND HEAD
     assign dequeue_hit = dequeue_select && dequeue_remove && hit;
-    assign new_head    = head + 2'd1;
 
+    // A dequeue and a commit in one cycle leave the fill count as it is.
     always_comb begin
-        has_extension_next = has_extension;
-        if (commit_select) begin
-            has_extension_next[tail_slot] = commit_extension;
-        end
-
-        fill_next = fill;
-        if (dequeue_hit && !commit_select) begin
-            fill_next = fill - 3'd1;
-        end
-        if (commit_select && !dequeue_hit) begin
-            fill_next = fill + 3'd1;
-        end
-
-        head_next = dequeue_hit ? new_head : head;
-
-        extension_cached_next = extension_cached;
-        reserved_next = reserved;
-        pending_next = pending_flag;
-        if (dequeue_hit) begin
-            extension_cached_next = 1'b0;
-            if (fill_next != 3'd0 && has_extension_next[new_head]) begin
-                reserved_next = 1'b1;
-                pending_next = 1'b1;
-            end
-        end
-        if (commit_select && fill_zero) begin
-            extension_cached_next = 1'b0;
-        end
-        if (cached_select) begin
-            extension_cached_next = 1'b1;
-        end
-        if (extension_issue_select && extension_issue_fire) begin
-            reserved_next = 1'b0;
-        end
-        if (pick_select && pick_fire) begin
-            pending_next = 1'b0;
-        end
-
-        dram_count_next = dram_count;
-        if (notice_select && !(issue_select && issue_fire)) begin
-            dram_count_next = dram_count + 12'd1;
-        end
-        if (issue_select && issue_fire && !notice_select) begin
-            dram_count_next = dram_count - 12'd1;
-        end
-
-        inflight_next = inflight;
-        if (commit_select) begin
-            inflight_next = 1'b0;
-        end
-        if (issue_select && issue_fire) begin
-            inflight_next = 1'b1;
-        end
-
-        stale_next = commit_select ? commit_last : stale;
-
-        bound_next = bound;
-        if (release_select || (commit_select && commit_unbind)) begin
-            bound_next = 1'b0;
-        end
-        if ((bind_select && bind_fire) || (notice_select && notice_bind)) begin
-            bound_next = 1'b1;
-        end
+        case ({dequeue_hit, commit_select})
+            2'b10:   fill_next = fill - 3'd1;
+            2'b01:   fill_next = fill + 3'd1;
+            default: fill_next = fill;
+        endcase
     end
+
+    // The extension bits shift down with every dequeue, and a commit writes the bit of the
+    // new tail word behind the last cached one.
+    for (genvar k = 0; k < 4; k++) begin : g_extension
+        logic shifted;
+        logic write_here;
+
+        if (k < 3) begin : g_shift
+            assign shifted = dequeue_hit ? extension_position[k+1] : extension_position[k];
+        end else begin : g_top
+            assign shifted = !dequeue_hit && extension_position[k];
+        end
+        assign write_here        = commit_select && (dequeue_hit ? fill == 3'(k + 1) : fill == 3'(k));
+        assign extension_next[k] = write_here ? commit_extension : shifted;
+    end
+
+    assign new_head_extension = extension_next[0];
 
     // STATE
     dqp_clock_gate u_gate (
@@ -172,26 +133,49 @@ module dqp_queue_entry #(
         if (rst) begin
             fill             <= '0;
             head             <= '0;
-            has_extension    <= '0;
             extension_cached <= 1'b0;
             reserved         <= 1'b0;
             pending_flag     <= 1'b0;
-            dram_count       <= '0;
             inflight         <= 1'b0;
-            stale            <= 1'b0;
             bound            <= 1'b0;
         end else begin
-            fill             <= fill_next;
-            head             <= head_next;
-            has_extension    <= has_extension_next;
-            extension_cached <= extension_cached_next;
-            reserved         <= reserved_next;
-            pending_flag     <= pending_next;
-            dram_count       <= dram_count_next;
-            inflight         <= inflight_next;
-            stale            <= stale_next;
-            bound            <= bound_next;
+            fill          <= fill_next;
+            head          <= head + {1'b0, dequeue_hit};
+
+            // a new head drops the cached extension; the tracker brings the next one
+            extension_cached <= cached_select ||
+                                (extension_cached && !dequeue_hit && !(commit_select && fill_zero));
+            reserved         <= (reserved || (dequeue_hit && fill_next != 3'd0 && new_head_extension)) &&
+                                !(extension_issue_select && extension_issue_fire);
+            pending_flag     <= (pending_flag || (dequeue_hit && fill_next != 3'd0 && new_head_extension)) &&
+                                !(pick_select && pick_fire);
+
+            inflight   <= (issue_select && issue_fire) || (inflight && !commit_select);
+            bound      <= (bind_select && bind_fire) || (notice_select && notice_bind) ||
+                          (bound && !release_select && !(commit_select && commit_unbind));
         end
+    end
+
+    // The extension and stale bits are read only for cached words, which a commit writes
+    // first, so they go without reset.
+    always_ff @(posedge gated_clk) begin
+        extension_position <= extension_next;
+        stale              <= commit_select ? commit_last : stale;
+    end
+
+    // DRAM COUNT
+    // The count has its own gate and takes the shared result of the notice or the read. The
+    // read bus carries the unchanged count when the read does not issue, and both carry zero
+    // in reset.
+    dqp_clock_gate u_count_gate (
+        .clk         (clk),
+        .enable      (rst | notice_select | issue_select),
+        .test_enable (scan_enable),
+        .gated_clk   (count_clk)
+    );
+
+    always_ff @(posedge count_clk) begin
+        dram_count <= notice_select ? notice_count : issue_count;
     end
 
 endmodule

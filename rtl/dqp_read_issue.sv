@@ -42,6 +42,11 @@ module dqp_read_issue (
     logic [255:0]  free_map;
     logic [255:0]  returned;
     logic [255:0]  search;
+    logic [255:0]  offer_line;
+    logic [255:0]  allocate_line;
+    logic [255:0]  free_list_line;
+    logic [255:0]  free_extension_line;
+    logic [255:0]  returned_line;
     logic          search_found;
     logic [7:0]    search_index;
     logic          next_valid;
@@ -79,11 +84,37 @@ module dqp_read_issue (
     // TAG ALLOCATOR
     // The next free tag is found a cycle ahead. The search leaves out the tag on offer, so a
     // grant can take the search result at once; tags freed this cycle show up in the next one.
-    always_comb begin
-        for (int i = 0; i < 256; i++) begin
-            search[i] = free_map[i] && !(next_valid && next_tag == 8'(i));
-        end
-    end
+    dqp_decoder u_offer (
+        .valid  (next_valid),
+        .index  (next_tag),
+        .onehot (offer_line)
+    );
+
+    dqp_decoder u_allocate (
+        .valid  (issue),
+        .index  (next_tag),
+        .onehot (allocate_line)
+    );
+
+    dqp_decoder u_free_list (
+        .valid  (free_list_valid),
+        .index  (free_list_tag),
+        .onehot (free_list_line)
+    );
+
+    dqp_decoder u_free_extension (
+        .valid  (free_extension_valid),
+        .index  (free_extension_tag),
+        .onehot (free_extension_line)
+    );
+
+    dqp_decoder u_returned (
+        .valid  (returned_valid),
+        .index  (returned_tag),
+        .onehot (returned_line)
+    );
+
+    assign search = free_map & ~offer_line;
 
     dqp_find_first #(.WIDTH(256)) u_free_tag (
         .request (search),
@@ -107,18 +138,9 @@ module dqp_read_issue (
                 free_map[t] <= 1'b1;
                 returned[t] <= 1'b0;
             end else begin
-                if ((free_list_valid && free_list_tag == 8'(t)) ||
-                    (free_extension_valid && free_extension_tag == 8'(t))) begin
-                    free_map[t] <= 1'b1;
-                end else if (issue && next_tag == 8'(t)) begin
-                    free_map[t] <= 1'b0;
-                end
-
-                if (issue && next_tag == 8'(t)) begin
-                    returned[t] <= 1'b0;
-                end else if (returned_valid && returned_tag == 8'(t)) begin
-                    returned[t] <= 1'b1;
-                end
+                free_map[t] <= free_list_line[t] || free_extension_line[t] ||
+                               (free_map[t] && !allocate_line[t]);
+                returned[t] <= !allocate_line[t] && (returned[t] || returned_line[t]);
             end
         end
     end

@@ -10,6 +10,11 @@ module dqp_refill_scheduler (
 );
 
     logic [7:0]   round_pointer;
+    logic [255:0] pick_mask;
+    logic [15:0]  above_high;
+    logic [15:0]  equal_high;
+    logic [15:0]  above_low;
+    logic [255:0] upper_half;
     logic [255:0] candidates;
     logic [255:0] upper_candidates;
     logic         upper_found;
@@ -23,12 +28,25 @@ module dqp_refill_scheduler (
 
     // SEARCH
     // The held pick stays eligible until its bind lands, so it is masked out of the search.
-    always_comb begin
-        for (int i = 0; i < 256; i++) begin
-            candidates[i]       = eligible[i] && !(pick_valid && pick_queue == 8'(i));
-            upper_candidates[i] = candidates[i] && (8'(i) >= round_pointer);
-        end
+    dqp_decoder u_pick_mask (
+        .valid  (pick_valid),
+        .index  (pick_queue),
+        .onehot (pick_mask)
+    );
+
+    // Queues at or above the round-robin pointer, from a 16 by 16 split of the pointer.
+    for (genvar j = 0; j < 16; j++) begin : g_pointer
+        assign above_high[j] = (4'(j) > round_pointer[7:4]);
+        assign equal_high[j] = (4'(j) == round_pointer[7:4]);
+        assign above_low[j]  = (4'(j) >= round_pointer[3:0]);
     end
+
+    for (genvar i = 0; i < 256; i++) begin : g_upper
+        assign upper_half[i] = above_high[i/16] || (equal_high[i/16] && above_low[i%16]);
+    end
+
+    assign candidates       = eligible & ~pick_mask;
+    assign upper_candidates = candidates & upper_half;
 
     dqp_find_first #(.WIDTH(256)) u_upper (
         .request (upper_candidates),

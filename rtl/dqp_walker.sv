@@ -75,7 +75,7 @@ module dqp_walker (
     // A word read as the last one counted has no trusted link. Without a forwarded notice
     // the queue has nothing left in DRAM, so the walker lets it go.
     assign commit_unbind = last && !next_valid && !forward;
-    assign read_address  = (state == RETURNED) ? (forward ? forward_address : next_address) : address;
+    assign read_address  = (state == RETURNED) ? next_address : address;
 
     // STATE
     always_ff @(posedge clk) begin

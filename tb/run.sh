@@ -10,7 +10,7 @@ if [[ "${1:-}" == "-j" ]]; then
 fi
 patterns=("$@")
 
-build=build/tb
+build=${TB_BUILD:-build/tb}
 mkdir -p "$build/logs"
 
 # DESIGN FILES
