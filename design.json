@@ -100,7 +100,8 @@
       "+test=reset_ring",
       "+test=reset_all",
       "+test=clock_switch",
-      "+test=backpressure"
+      "+test=backpressure",
+      "+test=model_cases"
     ]
   },
   "spec": "doc/interface.rst",

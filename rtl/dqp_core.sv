@@ -254,6 +254,7 @@ module dqp_core #(
     dqp_line_cache u_line_cache (
         .clk                   (clk),
         .rst                   (rst),
+        .scan_enable           (scan_enable),
         .dequeue_read          (dequeue_read),
         .dequeue_bank          (dequeue_bank),
         .dequeue_queue         (lookup_queue),
@@ -354,6 +355,7 @@ module dqp_core #(
     ) u_walker_pool (
         .clk                   (clk),
         .rst                   (rst),
+        .scan_enable           (scan_enable),
         .notice_queue          (notice_queue),
         .notice_address        (notice_address),
         .notice_owner_found    (notice_owner_found),
@@ -412,6 +414,7 @@ module dqp_core #(
     dqp_extension_tracker u_extension_tracker (
         .clk                   (clk),
         .rst                   (rst),
+        .scan_enable           (scan_enable),
         .pending               (pending),
         .pick_valid            (pick_valid),
         .pick_queue            (pick_queue),
@@ -483,6 +486,7 @@ module dqp_core #(
     ) u_reorder (
         .clk                     (clk),
         .rst                     (rst),
+        .scan_enable             (scan_enable),
         .rt_valid                (rt_valid),
         .rt_ready                (rt_ready),
         .rt_data                 (rt_data),

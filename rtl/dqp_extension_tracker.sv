@@ -2,6 +2,7 @@
 module dqp_extension_tracker (
     input  logic         clk,
     input  logic         rst,
+    input  logic         scan_enable,
 
     // heads made by a dequeue
     input  logic [255:0] pending,
@@ -105,6 +106,7 @@ module dqp_extension_tracker (
     logic                writer_write;
     logic [1:0]          writer_count;
     logic                done_valid;
+    logic                write_clk;
     logic [3:0]          done_entry;
 
     // ENTRY VECTORS
@@ -274,20 +276,58 @@ module dqp_extension_tracker (
             end
         end
 
-        always_ff @(posedge clk) begin
-            if (state[e] == FREE && handoff_pop && free_index == 4'(e)) begin
-                queue[e]   <= handoff_queue_slot[handoff_read];
-                address[e] <= handoff_address_slot[handoff_read];
-            end else if (state[e] == FREE && pick_fire && free_index == 4'(e)) begin
-                queue[e]   <= pick_queue;
-                bank[e]    <= pick_bank;
-            end else if (state[e] == LINK_WAIT && side_valid && side_owner == 4'(e)) begin
-                address[e] <= side_link + 32'd1;
-            end
-            if (state[e] == CANDIDATE && extension_grant) begin
-                tag[e] <= grant_tag;
-            end
+        // The entry registers are clock gated, so they need no hold mux.
+        logic allocate;
+        logic link_load;
+        logic entry_clk;
+        logic address_clk;
+        logic tag_clk;
+        logic [7:0]  entry_queue;
+        logic [1:0]  entry_bank;
+        logic [31:0] entry_address;
+        logic [7:0]  entry_tag;
+
+        assign allocate  = state[e] == FREE && (handoff_pop || pick_fire) && free_index == 4'(e);
+        assign link_load = state[e] == LINK_WAIT && side_valid && side_owner == 4'(e);
+
+        dqp_clock_gate u_entry_gate (
+            .clk         (clk),
+            .enable      (allocate),
+            .test_enable (scan_enable),
+            .gated_clk   (entry_clk)
+        );
+
+        dqp_clock_gate u_address_gate (
+            .clk         (clk),
+            .enable      ((allocate && handoff_pop) || link_load),
+            .test_enable (scan_enable),
+            .gated_clk   (address_clk)
+        );
+
+        dqp_clock_gate u_tag_gate (
+            .clk         (clk),
+            .enable      (state[e] == CANDIDATE && extension_grant),
+            .test_enable (scan_enable),
+            .gated_clk   (tag_clk)
+        );
+
+        always_ff @(posedge entry_clk) begin
+            entry_queue <= handoff_pop ? handoff_queue_slot[handoff_read] : pick_queue;
+            entry_bank  <= pick_bank;
         end
+
+        always_ff @(posedge address_clk) begin
+            entry_address <= (state[e] == FREE) ? handoff_address_slot[handoff_read] : side_link + 32'd1;
+        end
+
+        always_ff @(posedge tag_clk) begin
+            entry_tag <= grant_tag;
+        end
+
+        assign queue[e]   = entry_queue;
+        assign bank[e]    = entry_bank;
+        assign address[e] = entry_address;
+        assign tag[e]     = entry_tag;
     end
 
     // POINTER STORE WRITER
@@ -319,15 +359,37 @@ module dqp_extension_tracker (
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (return_capture) begin
-            writer_entry[writer_write] <= return_capture_entry;
-            writer_data[writer_write]  <= return_data;
+    for (genvar k = 0; k < 2; k++) begin : g_writer
+        logic         slot_clk;
+        logic [3:0]   slot_entry;
+        logic [119:0] slot_data;
+
+        dqp_clock_gate u_slot_gate (
+            .clk         (clk),
+            .enable      (return_capture && writer_write == 1'(k)),
+            .test_enable (scan_enable),
+            .gated_clk   (slot_clk)
+        );
+
+        always_ff @(posedge slot_clk) begin
+            slot_entry <= return_capture_entry;
+            slot_data  <= return_data;
         end
-        if (pointer_write_grant) begin
-            pointer_write_data <= writer_data[writer_read];
-            done_entry         <= writer_entry[writer_read];
-        end
+
+        assign writer_entry[k] = slot_entry;
+        assign writer_data[k]  = slot_data;
+    end
+
+    dqp_clock_gate u_write_gate (
+        .clk         (clk),
+        .enable      (pointer_write_grant),
+        .test_enable (scan_enable),
+        .gated_clk   (write_clk)
+    );
+
+    always_ff @(posedge write_clk) begin
+        pointer_write_data <= writer_data[writer_read];
+        done_entry         <= writer_entry[writer_read];
     end
 
     assign cached_valid   = done_valid;

@@ -2,6 +2,7 @@
 module dqp_line_cache (
     input  logic         clk,
     input  logic         rst,
+    input  logic         scan_enable,
 
     // dequeue reads, decided in D1
     input  logic         dequeue_read,
@@ -64,6 +65,7 @@ module dqp_line_cache (
     logic         pointer_enable;
     logic         pointer_write;
     logic         pointer_read_stage;
+    logic         pointer_clk;
     logic [63:0]  pointer_read_low;
     logic [63:0]  pointer_read_high;
 
@@ -137,10 +139,18 @@ module dqp_line_cache (
             end
         end
 
-        always_ff @(posedge clk) begin
-            if (pair_read[p]) begin
-                pair_data[p] <= pair_select[p] ? bank_read_data[2*p+1] : bank_read_data[2*p];
-            end
+        // The pair register is clock gated, so the macro outputs see only the 2:1 mux.
+        logic pair_clk;
+
+        dqp_clock_gate u_pair_gate (
+            .clk         (clk),
+            .enable      (pair_read[p]),
+            .test_enable (scan_enable),
+            .gated_clk   (pair_clk)
+        );
+
+        always_ff @(posedge pair_clk) begin
+            pair_data[p] <= pair_select[p] ? bank_read_data[2*p+1] : bank_read_data[2*p];
         end
     end
 
@@ -212,10 +222,15 @@ module dqp_line_cache (
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (pointer_read_stage) begin
-            pointer_data <= {pointer_read_high[55:0], pointer_read_low};
-        end
+    dqp_clock_gate u_pointer_gate (
+        .clk         (clk),
+        .enable      (pointer_read_stage),
+        .test_enable (scan_enable),
+        .gated_clk   (pointer_clk)
+    );
+
+    always_ff @(posedge pointer_clk) begin
+        pointer_data <= {pointer_read_high[55:0], pointer_read_low};
     end
 
 endmodule

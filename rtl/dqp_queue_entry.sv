@@ -1,7 +1,5 @@
 // State of one queue in the queue table, updated in place by every unit that acts on the queue.
-module dqp_queue_entry #(
-    parameter logic [1:0] QUEUE_LOW = 2'd0        // queue number modulo 4, offsets the bank map
-) (
+module dqp_queue_entry (
     input  logic       clk,
     input  logic       rst,
     input  logic       scan_enable,
@@ -32,8 +30,7 @@ module dqp_queue_entry #(
     output logic       hit,
     output logic       empty,
     output logic       head_extension,
-    output logic [1:0] head_bank,
-    output logic [1:0] reserved_bank,
+    output logic [1:0] head_slot,
     output logic [1:0] tail_slot,
     output logic       rewrite,
     output logic       space_one,
@@ -77,8 +74,7 @@ module dqp_queue_entry #(
     assign hit            = !fill_zero && (!head_extension || extension_cached);
     assign dram_zero      = (dram_count == 12'd0);
     assign empty          = fill_zero && !inflight && dram_zero;
-    assign head_bank      = head + QUEUE_LOW;
-    assign reserved_bank  = head - 2'd1 + QUEUE_LOW;
+    assign head_slot      = head;
     assign tail_slot      = head + fill[1:0];
     assign rewrite        = stale && !fill_zero;
     assign pending        = pending_flag;

@@ -89,8 +89,7 @@ module dqp_queue_table (
     logic [255:0] hit;
     logic [255:0] empty;
     logic [255:0] head_extension;
-    logic [1:0]   head_bank     [256];
-    logic [1:0]   reserved_bank [256];
+    logic [1:0]   head_slot     [256];
     logic [1:0]   tail_slot     [256];
     logic [255:0] rewrite;
     logic [255:0] space_one;
@@ -129,9 +128,7 @@ module dqp_queue_table (
 
     // ENTRIES
     for (genvar i = 0; i < 256; i++) begin : g_entry
-        dqp_queue_entry #(
-            .QUEUE_LOW (2'(i))
-        ) u_entry (
+        dqp_queue_entry u_entry (
             .clk                    (clk),
             .rst                    (rst),
             .scan_enable            (scan_enable),
@@ -158,8 +155,7 @@ module dqp_queue_table (
             .hit                    (hit[i]),
             .empty                  (empty[i]),
             .head_extension         (head_extension[i]),
-            .head_bank              (head_bank[i]),
-            .reserved_bank          (reserved_bank[i]),
+            .head_slot              (head_slot[i]),
             .tail_slot              (tail_slot[i]),
             .rewrite                (rewrite[i]),
             .space_one              (space_one[i]),
@@ -182,7 +178,9 @@ module dqp_queue_table (
     assign dequeue_hit       = hit[dequeue_queue];
     assign dequeue_empty     = empty[dequeue_queue];
     assign dequeue_extension = head_extension[dequeue_queue];
-    assign dequeue_bank      = head_bank[dequeue_queue];
+    // Slot s of queue q lies in bank (s + q) mod 4. The old head slot stays reserved for
+    // the extension tracker's link read.
+    assign dequeue_bank      = head_slot[dequeue_queue] + dequeue_queue[1:0];
 
     assign notice_dram_zero  = (notice_current == 12'd0);
     assign notice_space_two  = space_two[notice_queue];
@@ -196,6 +194,6 @@ module dqp_queue_table (
     assign commit_fill_zero  = fill_zero[commit_queue];
     assign commit_space_one  = space_one[commit_queue];
 
-    assign pick_bank         = reserved_bank[pick_queue];
+    assign pick_bank         = head_slot[pick_queue] - 2'd1 + pick_queue[1:0];
 
 endmodule

@@ -16,7 +16,9 @@ module dqp_read_crossing (
     output logic [39:0] mrd_data,
     input  logic        return_accepted,    // mrt transfer, from the return crossing
     output logic        drop_returns,       // returns belong to reads of a core before its reset
-    output logic        core_reset_memory   // core reset seen in the mem_clk domain
+    output logic        core_reset_memory,  // core reset seen in the mem_clk domain
+
+    input  logic        scan_enable
 );
 
     localparam int DEPTH = 8;
@@ -96,10 +98,23 @@ module dqp_read_crossing (
         end
     end
 
-    always_ff @(posedge core_clk) begin
-        if (write_accept) begin
-            fifo_entry[write_pointer[2:0]] <= {rd_tag, rd_addr};
+    // FIFO entries are clock gated, so they need no hold mux.
+    for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+        logic        entry_clk;
+        logic [39:0] entry;
+
+        dqp_clock_gate u_gate (
+            .clk         (core_clk),
+            .enable      (write_accept & (write_pointer[2:0] == 3'(i))),
+            .test_enable (scan_enable),
+            .gated_clk   (entry_clk)
+        );
+
+        always_ff @(posedge entry_clk) begin
+            entry <= {rd_tag, rd_addr};
         end
+
+        assign fifo_entry[i] = entry;
     end
 
     // MEMORY SIDE

@@ -52,13 +52,16 @@ module dqp_read_issue (
     logic          next_valid;
     logic [7:0]    next_tag;
 
-    logic          rd_can_load;
     logic          can_issue;
     logic          issue;
+    logic          extension_first;
+    logic [1:0]    extension_passed;             // arbitrations lost by the waiting extension read
     logic [31:0]   issue_address;
 
     replay_state_t replay_state;
     logic [7:0]    replay_tag;
+    logic [8:0]    reads_out;                    // reads sent and not yet returned
+    logic [8:0]    replay_left;                  // reads still to be sent again
     logic          replay_needed;
     logic          replay_send;
     logic          replay_table_read;
@@ -72,14 +75,27 @@ module dqp_read_issue (
     logic [31:0]   replay_address;
 
     // ISSUE
-    assign rd_can_load     = !rd_valid || rd_ready;
-    assign can_issue       = next_valid && rd_can_load && !mem_reset_active && replay_state == IDLE;
-    assign extension_grant = can_issue && extension_request;
-    assign walker_grant    = can_issue && !extension_request && walker_request;
+    assign can_issue       = next_valid && rd_ready && !mem_reset_active && replay_state == IDLE;
+    // List reads go first, because every walker waits for its read while an extension read
+    // only has to arrive before the head is dequeued. An extension read refused four times
+    // goes first, so neither side can starve.
+    assign extension_first = extension_request && (extension_passed == 2'd3);
+    assign walker_grant    = can_issue && walker_request && !extension_first;
+    assign extension_grant = can_issue && extension_request && !walker_grant;
     assign issue           = extension_grant || walker_grant;
-    assign issue_address   = extension_request ? extension_address : walker_address;
+    assign issue_address   = extension_grant ? extension_address : walker_address;
     assign grant_tag       = next_tag;
     assign read_sent       = rd_valid && rd_ready;
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            extension_passed <= '0;
+        end else if (extension_grant) begin
+            extension_passed <= '0;
+        end else if (can_issue && extension_request && extension_passed != 2'd3) begin
+            extension_passed <= extension_passed + 2'd1;
+        end
+    end
 
     // TAG ALLOCATOR
     // The next free tag is found a cycle ahead. The search leaves out the tag on offer, so a
@@ -145,28 +161,11 @@ module dqp_read_issue (
         end
     end
 
-    // READ PORT REGISTER
-    always_ff @(posedge clk) begin
-        if (rst) begin
-            rd_valid <= 1'b0;
-        end else if (mem_reset_active) begin
-            rd_valid <= 1'b0;
-        end else if (issue || replay_send) begin
-            rd_valid <= 1'b1;
-        end else if (rd_ready) begin
-            rd_valid <= 1'b0;
-        end
-    end
-
-    always_ff @(posedge clk) begin
-        if (issue) begin
-            rd_addr <= issue_address;
-            rd_tag  <= next_tag;
-        end else if (replay_send) begin
-            rd_addr <= replay_address;
-            rd_tag  <= replay_tag;
-        end
-    end
+    // READ PUSH
+    // A granted read goes straight into the read crossing, whose FIFO is the first register.
+    assign rd_valid = issue || replay_send;
+    assign rd_addr  = replay_send ? replay_address : issue_address;
+    assign rd_tag   = replay_send ? replay_tag : next_tag;
 
     // TAG TABLE
     always_ff @(posedge clk) begin
@@ -213,10 +212,22 @@ module dqp_read_issue (
 
     // REPLAY
     // After a memory reset every allocated tag without a return is sent again, in tag order,
-    // with the address from the tag table. New reads wait until the scan is through.
+    // with the address from the tag table. New reads wait until the scan is through. The scan
+    // stops after the last read that was out, so that it does not hold new reads for a
+    // sweep of all 256 tags when few or none were out.
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            reads_out <= '0;
+        end else if (issue && !returned_valid) begin
+            reads_out <= reads_out + 9'd1;
+        end else if (returned_valid && !issue) begin
+            reads_out <= reads_out - 9'd1;
+        end
+    end
+
     assign replay_needed     = !free_map[replay_tag] && !returned[replay_tag];
     assign replay_table_read = replay_state == SCAN && replay_needed && !mem_reset_active;
-    assign replay_send       = replay_state == SEND && rd_can_load && !mem_reset_active;
+    assign replay_send       = replay_state == SEND && rd_ready && !mem_reset_active;
     assign replay_busy       = replay_state != IDLE && replay_state != HOLD;
 
     always_ff @(posedge clk) begin
@@ -229,11 +240,13 @@ module dqp_read_issue (
         end else begin
             case (replay_state)
                 HOLD: begin
-                    replay_state <= SCAN;
+                    replay_state <= (reads_out == 9'd0) ? IDLE : SCAN;
+                    replay_left  <= reads_out;
                 end
                 SCAN: begin
                     if (replay_needed) begin
                         replay_state <= WAIT_TABLE;
+                        replay_left  <= replay_left - 9'd1;
                     end else if (replay_tag == 8'd255) begin
                         replay_state <= IDLE;
                     end else begin
@@ -247,7 +260,7 @@ module dqp_read_issue (
                     replay_state <= SEND;
                 end
                 SEND: begin
-                    if (replay_send && replay_tag == 8'd255) begin
+                    if (replay_send && (replay_tag == 8'd255 || replay_left == 9'd0)) begin
                         replay_state <= IDLE;
                     end else if (replay_send) begin
                         replay_state <= SCAN;

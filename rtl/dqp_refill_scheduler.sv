@@ -19,8 +19,6 @@ module dqp_refill_scheduler (
     logic [255:0] upper_candidates;
     logic         upper_found;
     logic [7:0]   upper_index;
-    logic         any_found;
-    logic [7:0]   any_index;
     logic         pick_leaves;
 
     assign bind_fire   = pick_valid && free_found;
@@ -54,26 +52,21 @@ module dqp_refill_scheduler (
         .index   (upper_index)
     );
 
-    dqp_find_first #(.WIDTH(256)) u_any (
-        .request (candidates),
-        .found   (any_found),
-        .index   (any_index)
-    );
-
     // PICK REGISTER
+    // A search that finds nothing at or above the pointer moves the pointer to queue 0, so a
+    // single find-first serves the round robin at the cost of one cycle on each wrap.
     always_ff @(posedge clk) begin
         if (rst) begin
             pick_valid    <= 1'b0;
             pick_queue    <= '0;
             round_pointer <= '0;
         end else if (pick_leaves) begin
-            pick_valid <= any_found;
+            pick_valid <= upper_found;
             if (upper_found) begin
                 pick_queue    <= upper_index;
                 round_pointer <= upper_index + 8'd1;
-            end else if (any_found) begin
-                pick_queue    <= any_index;
-                round_pointer <= any_index + 8'd1;
+            end else begin
+                round_pointer <= '0;
             end
         end
     end

@@ -5,6 +5,7 @@ module dqp_reorder #(
 ) (
     input  logic                   clk,
     input  logic                   rst,
+    input  logic                   scan_enable,
 
     // return port
     input  logic                   rt_valid,
@@ -79,16 +80,6 @@ module dqp_reorder #(
         WRITE_PRED
     } retire_phase_t;
 
-    // intake
-    logic                   skid_valid;
-    logic [127:0]           skid_data;
-    logic [7:0]             skid_tag;
-    logic                   r0_valid;
-    logic [127:0]           r0_data;
-    logic [7:0]             r0_tag;
-    logic                   r0_free;
-    logic                   r0_moves;
-
     // steered return
     logic                   r1_valid;
     logic                   r1_list;
@@ -116,6 +107,16 @@ module dqp_reorder #(
     logic [1:0]             ra_tail;
     logic                   ra_attempt;
     logic                   ra_can_take;
+    logic                   retry_valid;             // a refused write tries its bank once more
+    logic [1:0]             retry_bank;
+    logic                   rewrite_request;
+    logic                   word_load;
+    logic                   rewrite_load;
+    logic                   r1_clk;
+    logic                   ra_clk;
+    logic                   write_clk;
+    logic                   commit_clk;
+    logic                   rob_data_clk;
     logic [1:0]             tail_bank;
     logic [1:0]             previous_bank;
 
@@ -135,53 +136,24 @@ module dqp_reorder #(
     logic [127:0]           rob_read_data;
 
     // RETURN INTAKE
-    // rt_ready comes from a flop: a return that R0 cannot take waits in the skid register.
-    assign rt_ready     = !skid_valid && !rst;
+    // The output register of the return crossing serves as R0, so a return is steered in the
+    // cycle that it is taken.
+    assign rt_ready     = !rst && (!r1_valid || r1_moves);
     assign return_taken = rt_valid && rt_ready;
-    assign r0_moves     = r0_valid && (!r1_valid || r1_moves);
-    assign r0_free      = !r0_valid || r0_moves;
-
-    always_ff @(posedge clk) begin
-        if (rst) begin
-            skid_valid <= 1'b0;
-            r0_valid   <= 1'b0;
-        end else begin
-            if (skid_valid && r0_free) begin
-                skid_valid <= 1'b0;
-            end else if (return_taken && !r0_free) begin
-                skid_valid <= 1'b1;
-            end
-            r0_valid <= (r0_valid && !r0_moves) || (r0_free && (skid_valid || return_taken));
-        end
-    end
-
-    always_ff @(posedge clk) begin
-        if (return_taken && !r0_free) begin
-            skid_data <= rt_data;
-            skid_tag  <= rt_tag;
-        end
-        if (r0_free && skid_valid) begin
-            r0_data <= skid_data;
-            r0_tag  <= skid_tag;
-        end else if (r0_free && return_taken) begin
-            r0_data <= rt_data;
-            r0_tag  <= rt_tag;
-        end
-    end
 
     // STEERING
     // The tag is compared with the reads that walkers and the tracker hold; the tag table is
     // not read on this path.
-    assign lookup_tag            = r0_tag;
-    assign return_capture        = r0_moves && walker_found;
+    assign lookup_tag            = rt_tag;
+    assign return_capture        = return_taken && walker_found;
     assign return_capture_walker = walker_index;
-    assign return_link           = r0_data[79:48];
+    assign return_link           = rt_data[79:48];
 
     always_ff @(posedge clk) begin
         if (rst) begin
             r1_valid <= 1'b0;
             r1_list  <= 1'b0;
-        end else if (r0_moves) begin
+        end else if (return_taken) begin
             r1_valid <= walker_found || extension_found;
             r1_list  <= walker_found;
         end else if (r1_moves) begin
@@ -190,27 +162,33 @@ module dqp_reorder #(
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (r0_moves) begin
-            r1_data    <= r0_data;
-            r1_tag     <= r0_tag;
-            r1_walker  <= walker_index;
-            r1_queue   <= walker_queue;
-            r1_address <= walker_address;
-            r1_last    <= walker_last;
-            r1_entry   <= extension_entry;
-        end
+    dqp_clock_gate u_r1_gate (
+        .clk         (clk),
+        .enable      (return_taken),
+        .test_enable (scan_enable),
+        .gated_clk   (r1_clk)
+    );
+
+    always_ff @(posedge r1_clk) begin
+        r1_data    <= rt_data;
+        r1_tag     <= rt_tag;
+        r1_walker  <= walker_index;
+        r1_queue   <= walker_queue;
+        r1_address <= walker_address;
+        r1_last    <= walker_last;
+        r1_entry   <= extension_entry;
     end
 
     // R1 DISPATCH
     // A list word goes to the retire stage, or to the reorder buffer while the retire stage is
-    // busy with a link rewrite. Only a reorder-buffer read in progress holds it.
-    assign ra_attempt   = ra_valid && ra_phase == MAIN && (!ra_extension || handoff_space);
+    // busy with a link rewrite. A reorder-buffer read holds it, because the buffered word is
+    // older and its walker waits for it. During a retry it waits a cycle in R1.
+    assign ra_attempt   = ra_valid && ra_phase == MAIN && (!ra_extension || handoff_space) && !retry_valid;
     assign ra_can_take  = !ra_valid || ra_attempt;
     assign rob_window   = (rob_stage != 2'b00);
-    assign r1_to_retire = r1_valid && r1_list && !rob_window && ra_can_take;
-    assign r1_to_rob    = r1_valid && r1_list && !rob_window && !ra_can_take;
-    assign r1_moves     = r1_list ? !rob_window : (!r1_valid || pointer_ready);
+    assign r1_to_retire = r1_valid && r1_list && !rob_window && ra_can_take && !rob_read;
+    assign r1_to_rob    = r1_valid && r1_list && !rob_window && !ra_can_take && !retry_valid;
+    assign r1_moves     = r1_list ? (r1_to_retire || r1_to_rob) : (!r1_valid || pointer_ready);
 
     assign extension_capture       = r1_valid && !r1_list && pointer_ready;
     assign extension_capture_entry = r1_entry;
@@ -221,9 +199,12 @@ module dqp_reorder #(
     assign tail_bank     = ra_tail + ra_queue[1:0];
     assign previous_bank = ra_tail - 2'd1 + ra_queue[1:0];
 
-    assign write_request = ra_attempt || (ra_valid && ra_phase == WRITE_PRED);
-    assign write_bank    = (ra_phase == WRITE_PRED) ? previous_bank : tail_bank;
-    assign write_queue   = ra_queue;
+    // A write refused for a dequeue is tried once more from the write data and commit
+    // registers, which already hold the word. Only a second refusal sends it to the reorder buffer.
+    assign rewrite_request = ra_valid && ra_phase == WRITE_PRED && !retry_valid;
+    assign write_request   = ra_attempt || retry_valid || rewrite_request;
+    assign write_bank      = retry_valid ? retry_bank : (ra_phase == WRITE_PRED) ? previous_bank : tail_bank;
+    assign write_queue     = retry_valid ? commit_queue : ra_queue;
     assign read_request  = ra_valid && ra_phase == READ_PRED;
     assign read_bank     = previous_bank;
     assign read_queue    = ra_queue;
@@ -253,7 +234,7 @@ module dqp_reorder #(
                     end
                 end
                 WRITE_PRED: begin
-                    if (write_grant) begin
+                    if (rewrite_request && write_grant) begin
                         ra_phase <= MAIN;
                     end
                 end
@@ -264,7 +245,14 @@ module dqp_reorder #(
         end
     end
 
-    always_ff @(posedge clk) begin
+    dqp_clock_gate u_ra_gate (
+        .clk         (clk),
+        .enable      (rob_stage[1] || r1_to_retire),
+        .test_enable (scan_enable),
+        .gated_clk   (ra_clk)
+    );
+
+    always_ff @(posedge ra_clk) begin
         if (rob_stage[1]) begin
             ra_word      <= rob_read_data;
             ra_tag       <= rob_stage_tag[1];
@@ -274,7 +262,7 @@ module dqp_reorder #(
             ra_last      <= rob_stage_last[1];
             ra_extension <= (rob_read_data[2:0] >= 3'd3);
             ra_tail      <= retire_tail;
-        end else if (r1_to_retire) begin
+        end else begin
             ra_word      <= r1_data;
             ra_tag       <= r1_tag;
             ra_walker    <= r1_walker;
@@ -288,10 +276,20 @@ module dqp_reorder #(
 
     // The write data register feeds all four banks. It takes the word while the retire stage
     // tries its bank, and the rewritten predecessor while that write waits.
-    always_ff @(posedge clk) begin
-        if (ra_valid && ra_phase == MAIN) begin
+    assign word_load    = ra_valid && ra_phase == MAIN && !retry_valid;
+    assign rewrite_load = ra_valid && ra_phase == WAIT_PRED && side_valid;
+
+    dqp_clock_gate u_write_gate (
+        .clk         (clk),
+        .enable      (word_load || rewrite_load),
+        .test_enable (scan_enable),
+        .gated_clk   (write_clk)
+    );
+
+    always_ff @(posedge write_clk) begin
+        if (word_load) begin
             write_data <= ra_word;
-        end else if (ra_valid && ra_phase == WAIT_PRED && side_valid) begin
+        end else begin
             write_data <= {side_data[127:80], ra_address, side_data[47:0]};
         end
     end
@@ -300,28 +298,36 @@ module dqp_reorder #(
     always_ff @(posedge clk) begin
         if (rst) begin
             commit_valid <= 1'b0;
+            retry_valid  <= 1'b0;
         end else begin
-            commit_valid <= ra_attempt && write_grant;
+            commit_valid <= (ra_attempt || retry_valid) && write_grant;
+            retry_valid  <= ra_attempt && !write_grant;
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (ra_attempt) begin
-            commit_walker    <= ra_walker;
-            commit_queue     <= ra_queue;
-            commit_tag       <= ra_tag;
-            commit_address   <= ra_address;
-            commit_last      <= ra_last;
-            commit_extension <= ra_extension;
-        end
+    dqp_clock_gate u_commit_gate (
+        .clk         (clk),
+        .enable      (ra_attempt),
+        .test_enable (scan_enable),
+        .gated_clk   (commit_clk)
+    );
+
+    always_ff @(posedge commit_clk) begin
+        commit_walker    <= ra_walker;
+        commit_queue     <= ra_queue;
+        commit_tag       <= ra_tag;
+        commit_address   <= ra_address;
+        commit_last      <= ra_last;
+        commit_extension <= ra_extension;
+        retry_bank       <= tail_bank;
     end
 
     // REORDER BUFFER
-    // A word that loses its bank to a dequeue is written here by tag. It is read back only
-    // when the retire stage and R1 are idle, and R1 then waits until the word has arrived.
-    assign rob_store        = (ra_attempt && !write_grant) || r1_to_rob;
-    assign rob_store_walker = ra_attempt ? ra_walker : r1_walker;
-    assign rob_read         = rob_waiting && !ra_valid && !(r1_valid && r1_list) && !rob_window;
+    // A word that loses its bank twice is written here by tag. It is read back as soon as the
+    // retire stage can take it, ahead of R1, which then waits until the word has arrived.
+    assign rob_store        = (retry_valid && !write_grant) || r1_to_rob;
+    assign rob_store_walker = retry_valid ? commit_walker : r1_walker;
+    assign rob_read         = rob_waiting && ra_can_take && !retry_valid && !rob_window;
     assign rob_take         = rob_read;
 
     always_ff @(posedge clk) begin
@@ -337,15 +343,24 @@ module dqp_reorder #(
     end
 
     always_ff @(posedge clk) begin
-        if (ra_attempt) begin
-            rob_address_register <= ra_tag;
-            rob_write_data       <= ra_word;
+        if (rob_read) begin
+            rob_address_register <= rob_tag;
+        end else if (retry_valid) begin
+            rob_address_register <= commit_tag;
         end else if (r1_to_rob) begin
             rob_address_register <= r1_tag;
-            rob_write_data       <= r1_data;
-        end else if (rob_read) begin
-            rob_address_register <= rob_tag;
         end
+    end
+
+    dqp_clock_gate u_rob_data_gate (
+        .clk         (clk),
+        .enable      (ra_attempt || r1_to_rob),
+        .test_enable (scan_enable),
+        .gated_clk   (rob_data_clk)
+    );
+
+    always_ff @(posedge rob_data_clk) begin
+        rob_write_data <= ra_attempt ? ra_word : r1_data;
     end
 
     always_ff @(posedge clk) begin

@@ -36,8 +36,12 @@ module dqp_response (
 
     logic         d4_valid;
     logic [255:0] d4_data;
+    logic         d4_clk;
     logic         d5_valid;
     logic [255:0] d5_data;
+    logic         d5_clk;
+    logic         port_data_load;
+    logic         port_clk;
 
     logic [255:0] buffer_data [8];
     logic [2:0]   buffer_write;
@@ -83,20 +87,31 @@ module dqp_response (
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (stage_valid[2]) begin
-            d4_data[255:254] <= stage_status[2];
-            d4_data[253:248] <= stage_id[2];
-            d4_data[247:128] <= stage_pointers[2] ? pointer_data : 120'd0;
-            d4_data[127:0]   <= (stage_status[2] == HIT) ? pair_data[stage_pair[2]] : 128'd0;
-        end
+    // The wide data registers are clock gated, so they need no hold mux.
+    dqp_clock_gate u_d4_gate (
+        .clk         (clk),
+        .enable      (stage_valid[2]),
+        .test_enable (scan_enable),
+        .gated_clk   (d4_clk)
+    );
+
+    always_ff @(posedge d4_clk) begin
+        d4_data[255:254] <= stage_status[2];
+        d4_data[253:248] <= stage_id[2];
+        d4_data[247:128] <= stage_pointers[2] ? pointer_data : 120'd0;
+        d4_data[127:0]   <= (stage_status[2] == HIT) ? pair_data[stage_pair[2]] : 128'd0;
     end
 
     // D5: EASTWARD TRAVEL
-    always_ff @(posedge clk) begin
-        if (d4_valid) begin
-            d5_data <= d4_data;
-        end
+    dqp_clock_gate u_d5_gate (
+        .clk         (clk),
+        .enable      (d4_valid),
+        .test_enable (scan_enable),
+        .gated_clk   (d5_clk)
+    );
+
+    always_ff @(posedge d5_clk) begin
+        d5_data <= d4_data;
     end
 
     // RESPONSE BUFFER
@@ -155,12 +170,17 @@ module dqp_response (
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (buffer_pop) begin
-            rsp_data <= buffer_data[buffer_read];
-        end else if (port_load && d5_valid) begin
-            rsp_data <= d5_data;
-        end
+    assign port_data_load = buffer_pop || (port_load && d5_valid);
+
+    dqp_clock_gate u_port_gate (
+        .clk         (clk),
+        .enable      (port_data_load),
+        .test_enable (scan_enable),
+        .gated_clk   (port_clk)
+    );
+
+    always_ff @(posedge port_clk) begin
+        rsp_data <= buffer_pop ? buffer_data[buffer_read] : d5_data;
     end
 
     // COMMAND CREDIT

@@ -16,7 +16,9 @@ module dqp_return_crossing (
     output logic         rt_valid,
     input  logic         rt_ready,
     output logic [127:0] rt_data,
-    output logic [7:0]   rt_tag
+    output logic [7:0]   rt_tag,
+
+    input  logic         scan_enable
 );
 
     localparam int RESET_HOLD = 6;
@@ -27,6 +29,9 @@ module dqp_return_crossing (
     logic         ready_register;
     logic         port_valid;
     logic [135:0] port_data;
+    logic         port_clk;
+    logic         output_clk;
+    logic         skid_clk;
     logic         fifo_write;
     logic [6:0]   write_pointer;
     logic [6:0]   write_pointer_next;
@@ -107,10 +112,16 @@ module dqp_return_crossing (
         end
     end
 
-    always_ff @(posedge mem_clk) begin
-        if (return_accepted) begin
-            port_data <= mrt_data;
-        end
+    // The wide data registers are clock gated, so they need no hold mux.
+    dqp_clock_gate u_port_gate (
+        .clk         (mem_clk),
+        .enable      (return_accepted),
+        .test_enable (scan_enable),
+        .gated_clk   (port_clk)
+    );
+
+    always_ff @(posedge port_clk) begin
+        port_data <= mrt_data;
     end
 
     // FIFO WRITE
@@ -204,18 +215,26 @@ module dqp_return_crossing (
         end
     end
 
-    always_ff @(posedge core_clk) begin
-        if (skid_to_output) begin
-            output_data <= skid_data;
-        end else if (arrival_to_output) begin
-            output_data <= read_word[135:0];
-        end
+    dqp_clock_gate u_output_gate (
+        .clk         (core_clk),
+        .enable      (skid_to_output | arrival_to_output),
+        .test_enable (scan_enable),
+        .gated_clk   (output_clk)
+    );
+
+    always_ff @(posedge output_clk) begin
+        output_data <= skid_to_output ? skid_data : read_word[135:0];
     end
 
-    always_ff @(posedge core_clk) begin
-        if (arrival_to_skid) begin
-            skid_data <= read_word[135:0];
-        end
+    dqp_clock_gate u_skid_gate (
+        .clk         (core_clk),
+        .enable      (arrival_to_skid),
+        .test_enable (scan_enable),
+        .gated_clk   (skid_clk)
+    );
+
+    always_ff @(posedge skid_clk) begin
+        skid_data <= read_word[135:0];
     end
 
     assign rt_valid = output_valid & ~mem_reset_active;

@@ -177,7 +177,8 @@ module dqp_top #(
         .mrd_data          (mrd_data),
         .return_accepted   (return_accepted),
         .drop_returns      (drop_returns),
-        .core_reset_memory (core_reset_memory)
+        .core_reset_memory (core_reset_memory),
+        .scan_enable       (scan_enable)
     );
 
     dqp_return_crossing u_return_crossing (
@@ -195,7 +196,8 @@ module dqp_top #(
         .rt_valid          (rt_valid),
         .rt_ready          (rt_ready),
         .rt_data           (rt_data),
-        .rt_tag            (rt_tag)
+        .rt_tag            (rt_tag),
+        .scan_enable       (scan_enable)
     );
 
     // REGISTER RING

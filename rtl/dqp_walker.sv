@@ -2,6 +2,7 @@
 module dqp_walker (
     input  logic        clk,
     input  logic        rst,
+    input  logic        scan_enable,
 
     // binding
     input  logic        bind_schedule,           // bound by the scheduler, fetch address in queue state
@@ -61,6 +62,15 @@ module dqp_walker (
     walker_state_t state;
     logic [31:0]   next_address;
     logic          next_valid;
+
+    logic          queue_load;
+    logic          address_load;
+    logic          tag_load;
+    logic          next_load;
+    logic          queue_clk;
+    logic          address_clk;
+    logic          tag_clk;
+    logic          next_clk;
 
     assign free             = (state == FREE);
     assign wants_fetch      = (state == FETCH);
@@ -162,28 +172,61 @@ module dqp_walker (
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (state == FREE && (bind_notice || bind_schedule)) begin
-            queue <= bind_queue;
-        end
+    // The address registers are clock gated, so they need no hold mux.
+    assign queue_load   = state == FREE && (bind_notice || bind_schedule);
+    assign address_load = (state == FREE && bind_notice) || (state == FETCH_WAIT && fetch_data_valid) ||
+                          (state == RETURNED && commit);
+    assign tag_load     = state == CANDIDATE && issue;
+    assign next_load    = forward || (state == INFLIGHT && return_capture && !last);
 
-        if (state == FREE && bind_notice) begin
+    dqp_clock_gate u_queue_gate (
+        .clk         (clk),
+        .enable      (queue_load),
+        .test_enable (scan_enable),
+        .gated_clk   (queue_clk)
+    );
+
+    dqp_clock_gate u_address_gate (
+        .clk         (clk),
+        .enable      (address_load),
+        .test_enable (scan_enable),
+        .gated_clk   (address_clk)
+    );
+
+    dqp_clock_gate u_tag_gate (
+        .clk         (clk),
+        .enable      (tag_load),
+        .test_enable (scan_enable),
+        .gated_clk   (tag_clk)
+    );
+
+    dqp_clock_gate u_next_gate (
+        .clk         (clk),
+        .enable      (next_load),
+        .test_enable (scan_enable),
+        .gated_clk   (next_clk)
+    );
+
+    always_ff @(posedge queue_clk) begin
+        queue <= bind_queue;
+    end
+
+    always_ff @(posedge address_clk) begin
+        if (state == FREE) begin
             address <= bind_address;
-        end else if (state == FETCH_WAIT && fetch_data_valid) begin
+        end else if (state == FETCH_WAIT) begin
             address <= fetch_data;
-        end else if (state == RETURNED && commit) begin
+        end else begin
             address <= forward ? forward_address : next_address;
         end
+    end
 
-        if (state == CANDIDATE && issue) begin
-            tag <= issue_tag;
-        end
+    always_ff @(posedge tag_clk) begin
+        tag <= issue_tag;
+    end
 
-        if (forward) begin
-            next_address <= forward_address;
-        end else if (state == INFLIGHT && return_capture && !last) begin
-            next_address <= return_link;
-        end
+    always_ff @(posedge next_clk) begin
+        next_address <= forward ? forward_address : return_link;
     end
 
 endmodule

@@ -5,6 +5,7 @@ module dqp_walker_pool #(
 ) (
     input  logic                   clk,
     input  logic                   rst,
+    input  logic                   scan_enable,
 
     // notice placement
     input  logic [7:0]             notice_queue,
@@ -112,6 +113,7 @@ module dqp_walker_pool #(
         dqp_walker u_walker (
             .clk              (clk),
             .rst              (rst),
+            .scan_enable      (scan_enable),
             .bind_schedule    (schedule_bind && free_high_index == WALKER_BITS'(w)),
             .bind_notice      (notice_bind && free_low_index == WALKER_BITS'(w)),
             .bind_queue       ((notice_bind && free_low_index == WALKER_BITS'(w)) ?

@@ -21,6 +21,8 @@ module dqp_memory_model
   bit hold_ready_low = 0;
   bit pause_returns = 0;
   real stale_hold_ns = 0.0;           // keep returns of reads sent before a core reset until this long after it ends
+  bit single_read = 0;                // every word is read once, apart from the replay after a memory reset
+  real crossing_ns = 20.0;            // a return transferred this close before a memory reset may be read again
   logic [63:0] random_state = 64'd7;
 
   // DRAM
@@ -30,6 +32,11 @@ module dqp_memory_model
   logic [31:0]  first_link [bit [31:0]];
   bit           read_while_tail [bit [31:0]];
   int           read_count [bit [31:0]];
+  bit           held [bit [31:0]];    // addresses whose returns wait for the test
+  bit           refresh [bit [31:0]]; // a held return takes the word as DRAM holds it at release
+  real          return_time [bit [31:0]];
+  int           return_tag [bit [31:0]];
+  longint       return_count = 0;
 
   // READS IN FLIGHT
   bit           busy [256];
@@ -41,6 +48,7 @@ module dqp_memory_model
   logic [31:0]  dropped [int];        // tags lost in a memory reset, to be read again with their address
 
   longint cycle = 0;
+  int     last_read_tag = -1;
   longint reads_counted = 0;          // since the last core reset, stale reads excluded
   longint returns_counted = 0;
   longint reads_total = 0;
@@ -149,6 +157,24 @@ module dqp_memory_model
     return read_while_tail.exists(address) && read_while_tail[address];
   endfunction
 
+  function automatic void hold_return(logic [31:0] address, bit take_new_data = 1'b0);
+    held[address] = 1'b1;
+    refresh[address] = take_new_data;
+  endfunction
+
+  function automatic void release_return(logic [31:0] address);
+    if (refresh.exists(address) && refresh[address])
+      for (int tag = 0; tag < 256; tag++)
+        if (busy[tag] && read_address[tag] == address)
+          read_word[tag] = dram[address];
+    held.delete(address);
+    refresh.delete(address);
+  endfunction
+
+  function automatic bit returned(logic [31:0] address);
+    return return_time.exists(address);
+  endfunction
+
   function automatic void clear_counts();
     reads_counted = 0;
     returns_counted = 0;
@@ -197,6 +223,12 @@ module dqp_memory_model
       bench_fail($sformatf("mrd: read of unwritten address %h (tag %0d)", address, tag));
     if (core_rst_n && stale_outstanding > 0)
       bench_fail($sformatf("mrd: read of %h sent while %0d reads from before the core reset are not returned", address, stale_outstanding));
+    if (single_read && read_count.exists(address) && !dropped.exists(tag)) begin
+      if (!return_time.exists(address) || return_tag[address] != tag ||
+          return_time[address] < mem_reset_fall - crossing_ns || return_time[address] > mem_reset_fall)
+        bench_fail($sformatf("mrd: word %h read again with tag %0d, not a replay of a return lost in a memory reset",
+                             address, tag));
+    end
     if (dropped.exists(tag)) begin
       if (dropped[tag] != address)
         bench_fail($sformatf("mrd: tag %0d replayed with address %h, lost read was %h", tag, address, dropped[tag]));
@@ -222,6 +254,7 @@ module dqp_memory_model
     else
       reads_counted++;
     reads_total++;
+    last_read_tag = tag;
     if (outstanding > max_outstanding)
       max_outstanding = outstanding;
     last_activity_cycle = cycle;
@@ -233,6 +266,9 @@ module dqp_memory_model
     trace(8'd4, 256'(data_drive));
     busy[tag] = 1'b0;
     outstanding--;
+    return_time[read_address[tag]] = posedge_time;
+    return_tag[read_address[tag]] = tag;
+    return_count++;
     if (stale[tag]) begin
       stale_outstanding--;
       if (core_rst_n)
@@ -254,6 +290,8 @@ module dqp_memory_model
   function automatic bit eligible(int tag);
     if (!busy[tag] || due_cycle[tag] > cycle)
       return 1'b0;
+    if (held.exists(read_address[tag]))
+      return 1'b0;
     if (stale[tag] && (!core_rst_n || $realtime < core_reset_rise + stale_hold_ns))
       return 1'b0;
     return 1'b1;
@@ -265,8 +303,14 @@ module dqp_memory_model
     if (offer_drive || pause_returns || !mem_rst_n || order.size() == 0)
       return;
     if (!reorder) begin
-      if (eligible(order[0]))
-        candidates.push_back(order[0]);
+      // held returns step aside, the others keep their order
+      foreach (order[i]) begin
+        if (held.exists(read_address[order[i]]))
+          continue;
+        if (eligible(order[i]))
+          candidates.push_back(order[i]);
+        break;
+      end
     end else begin
       foreach (order[i])
         if (eligible(order[i]))

@@ -270,6 +270,7 @@ module dqp_tb;
   longint commands_accepted = 0;
   longint notices_accepted = 0;
   longint last_command_edge = 0;
+  real    last_command_time = 0.0;
   longint last_notice_edge = 0;
   longint deq_ready_low_seen = 0;
   bit     record_accepts = 1'b0;
@@ -343,6 +344,7 @@ module dqp_tb;
     u_model.command(deq_data_drive, deq_expect_drive, edge_count);
     commands_accepted++;
     last_command_edge = edge_count;
+    last_command_time = core_posedge_time;
     if (record_accepts)
       accept_edges.push_back(edge_count);
     deq_valid_drive = 1'b0;
@@ -577,6 +579,8 @@ module dqp_tb;
     end
   endtask
 
+  longint longest_poll = 0;
+
   // Dequeue queue q until it answers hit, within bound core cycles.
   task automatic poll_hit_body(int q, int bound, string what);
     longint start;
@@ -590,8 +594,11 @@ module dqp_tb;
         if (edge_count - start > 20000)
           bench_fail($sformatf("%s: no response from queue %0d", what, q));
       end
-      if (status_of_queue[q] == STATUS_HIT)
+      if (status_of_queue[q] == STATUS_HIT) begin
+        if (edge_count - start > longest_poll)
+          longest_poll = edge_count - start;
         return;
+      end
       if (status_of_queue[q] != STATUS_NOT_READY)
         bench_fail($sformatf("%s: queue %0d answered status %0d", what, q, status_of_queue[q]));
       if (edge_count - start > bound) begin
@@ -1042,23 +1049,32 @@ module dqp_tb;
     wait_responses();
 
     // stale link: A is read while it is the tail, then a five-cell B is appended behind it
-    for (int variant = 0; variant < 3; variant++) begin
+    // From variant 3 on, A is dequeued only once B has retired behind it, so that B's
+    // extension address must come from A's rewritten link.
+    for (int variant = 0; variant < 5; variant++) begin
       int q;
+      logic [31:0] behind;
       q = 30 + variant;
-      address = send_notice(q, variant == 1 ? 4 : 1);
+      address = send_notice(q, (variant == 1 || variant == 4) ? 4 : 1);
       wait_sources();
       wait_cycles(REFILL_WAIT);
       if (!u_memory.was_read_as_tail(address))
         bench_fail($sformatf("stale link: the word of queue %0d was not read while it was the tail", q));
-      void'(send_notice(q, 5));
+      behind = send_notice(q, 5);
       if (variant == 2)
         void'(send_notice(q, 3));
       wait_sources();
+      if (variant >= 3) begin
+        wait_returned(behind, "stale link");
+        wait_cycles(40);
+      end
       send_command(q, OP_DEQUEUE, EXPECT_HIT);
       wait_responses();
       poll_hit(q, REFILL_WAIT, "stale link");
       if (variant == 2)
         poll_hit(q, REFILL_WAIT, "stale link, third word");
+      if (u_memory.reads_of(behind + 32'd1) != 1)
+        bench_fail($sformatf("stale link: extension of %h read %0d times", behind, u_memory.reads_of(behind + 32'd1)));
     end
 
     // extension burst: 32 queues expose a five-cell head in 32 consecutive cycles
@@ -1068,9 +1084,15 @@ module dqp_tb;
     end
     wait_sources();
     wait_cycles(2 * REFILL_WAIT);
+    accept_edges.delete();
+    record_accepts = 1'b1;
     for (int q = 40; q < 72; q++)
       send_command(q, OP_DEQUEUE, EXPECT_HIT);
     wait_responses();
+    record_accepts = 1'b0;
+    if (accept_edges[31] - accept_edges[0] != 31)
+      bench_fail($sformatf("extension burst: 32 dequeues took %0d cycles, the test needs one per cycle",
+                           accept_edges[31] - accept_edges[0] + 1));
     for (int q = 40; q < 72; q++)
       poll_hit(q, int'(LIVENESS_BOUND), "extension burst");
 
@@ -1331,6 +1353,7 @@ module dqp_tb;
   endtask
 
   task automatic test_reset_mem();
+    u_memory.single_read = 1'b1;
     u_memory.latency_min = 8;
     u_memory.latency_max = 30;
     u_memory.reorder = 1'b1;
@@ -1369,6 +1392,14 @@ module dqp_tb;
     end
     wait_cycles(1000);
     traffic_on = 1'b0;
+
+    // a return taken into the reorder buffer is not sent again
+    // Refill must be idle first, because peeks in every cycle hold back every retire into
+    // their bank and would leave walkers bound behind it.
+    wait_quiet();
+    wait_returned(send_notice(254, 1), "memory reset");
+    wait_cycles(40);
+    reorder_reset(250, 254, 240, "memory reset beside the reorder buffer");
     drain("memory reset");
     poll_register(REG_PORT_STATUS, 32'hE, 32'h0, 20, "PORT_STATUS after memory resets");
     check_counters(1'b0, "memory reset");
@@ -1552,6 +1583,470 @@ module dqp_tb;
     check_counters(1'b1, "backpressure");
   endtask
 
+  // MODEL CASES
+  // Directed tests of the protocol models' findings. Each case prints one line, and a missed
+  // outcome is counted so that the later cases still run.
+  string case_selection = "";
+  string case_misses = "";
+  int    case_miss_count = 0;
+  bit    peeking = 1'b0;
+  int    peek_queue = 0;
+
+  function automatic bit case_selected(string name);
+    if (case_selection == "")
+      return 1'b1;
+    for (int i = 0; i + name.len() <= case_selection.len(); i++)
+      if (case_selection.substr(i, i + name.len() - 1) == name)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic void case_miss(string name, string reason);
+    $display("%0.3f ns %s miss: %s", $realtime, name, reason);
+    case_miss_count++;
+  endfunction
+
+  function automatic void case_report(string name, string title, int misses_before, string detail);
+    int misses;
+    misses = case_miss_count - misses_before;
+    $display("model case %s %s: %s, longest wait for a hit %0d cycles, %s", name, title, detail, longest_poll,
+             misses == 0 ? "pass" : $sformatf("FAIL (%0d misses)", misses));
+    longest_poll = 0;
+    if (misses > 0)
+      case_misses = {case_misses, " ", name};
+  endfunction
+
+  function automatic void expect_reads(string name, logic [31:0] address, int count, string what);
+    if (u_memory.reads_of(address) != count)
+      case_miss(name, $sformatf("%s at %h read %0d times, expected %0d", what, address, u_memory.reads_of(address),
+                                count));
+  endfunction
+
+  // Peeks of one cached head keep its bank busy in every cycle.
+  initial begin
+    forever begin
+      @(core_tick);
+      if (peeking && command_queue.size() < 2)
+        send_command(peek_queue, OP_PEEK, EXPECT_HIT);
+    end
+  end
+
+  task automatic wait_read(logic [31:0] address, string what);
+    for (int waited = 0; u_memory.reads_of(address) == 0; waited++) begin
+      wait_cycles(1);
+      if (waited > 2000)
+        bench_fail($sformatf("%s: word %h never read", what, address));
+    end
+  endtask
+
+  task automatic wait_returned(logic [31:0] address, string what);
+    for (int waited = 0; !u_memory.returned(address); waited++) begin
+      wait_cycles(1);
+      if (waited > 2000)
+        bench_fail($sformatf("%s: return of %h never transferred", what, address));
+    end
+  endtask
+
+  // Dequeues until empty: every packet must hit once, in order, within the refill time.
+  task automatic empty_queue(int q, string what, int bound = REFILL_WAIT);
+    while (u_model.queue_size(q) > 0)
+      poll_hit(q, bound, what);
+    send_command(q, OP_DEQUEUE, EXPECT_EMPTY);
+    wait_responses();
+  endtask
+
+  task automatic case_unbind_notice();
+    int misses;
+    misses = case_miss_count;
+    u_memory.latency_min = 1;
+    u_memory.latency_max = 1;
+    for (int k = 0; k < 2; k++) begin
+      int cells;
+      cells = (k == 0) ? 1 : 4;
+      for (int offset = 0; offset <= 12; offset++) begin
+        notice_t first;
+        logic [31:0] second;
+        first = make_notice(5, 1);
+        send_notice_record(first);
+        wait_returned(first.address, "T1");
+        wait_cycles(offset);
+        second = send_notice(5, cells);
+        wait_sources();
+        empty_queue(5, $sformatf("T1 offset %0d", offset));
+        expect_reads("T1", second, 1, $sformatf("B (offset %0d, %0d cells)", offset, cells));
+        if (cells >= 3)
+          expect_reads("T1", second + 32'd1, 1, "B's extension");
+      end
+    end
+    u_memory.latency_min = 8;
+    u_memory.latency_max = 8;
+    case_report("T1", "notice in the cycle of an unbind", misses, "B sent 0 to 12 cycles after A's return, one and four cells");
+  endtask
+
+  task automatic case_back_to_back();
+    int misses;
+    misses = case_miss_count;
+    for (int gap = 0; gap <= 3; gap++) begin
+      for (int k = 0; k < 2; k++) begin
+        logic [31:0] first;
+        logic [31:0] second;
+        longint first_edge;
+        longint notices_before;
+        notices_before = notices_accepted;
+        first = send_notice(9, 1);
+        if (gap == 0) begin
+          second = send_notice(9, (k == 0) ? 2 : 4);
+        end else begin
+          while (notices_accepted == notices_before)
+            wait_cycles(1);
+          wait_cycles(gap - 1);
+          second = send_notice(9, (k == 0) ? 2 : 4);
+        end
+        while (notices_accepted < notices_before + 1)
+          wait_cycles(1);
+        first_edge = last_notice_edge;
+        wait_sources();
+        if (last_notice_edge - first_edge != gap + 1)
+          case_miss("T2", $sformatf("notices %0d edges apart, the case needs %0d", last_notice_edge - first_edge, gap + 1));
+        empty_queue(9, $sformatf("T2 gap %0d", gap));
+        expect_reads("T2", first, 1, "A");
+        expect_reads("T2", second, 1, "B");
+      end
+    end
+    case_report("T2", "notices back to back", misses, "0 to 3 idle cycles between A and B");
+  endtask
+
+  task automatic case_dequeue_at_retire();
+    int misses;
+    int low;
+    int high;
+    misses = case_miss_count;
+    low = 1000;
+    high = -1000;
+    for (int delay = -3; delay <= 11; delay++) begin
+      logic [31:0] first;
+      notice_t second;
+      int offset;
+      first = send_notice(3, 1);
+      wait_returned(first, "T3");
+      wait_cycles(30);
+      second = make_notice(3, 4);
+      u_memory.hold_return(second.address);
+      send_notice_record(second);
+      wait_read(second.address, "T3");
+      wait_cycles(20);
+      if (delay < 0) begin
+        send_command(3, OP_DEQUEUE, EXPECT_HIT);
+        wait_cycles(-delay);
+        u_memory.release_return(second.address);
+      end else begin
+        u_memory.release_return(second.address);
+        wait_cycles(delay);
+        send_command(3, OP_DEQUEUE, EXPECT_HIT);
+      end
+      wait_responses();
+      offset = int'($floor((last_command_time - u_memory.return_time[second.address]) / fast_period + 0.5));
+      low = (offset < low) ? offset : low;
+      high = (offset > high) ? offset : high;
+      empty_queue(3, $sformatf("T3 offset %0d", offset));
+      expect_reads("T3", second.address + 32'd1, 1, $sformatf("B's extension (offset %0d)", offset));
+    end
+    case_report("T3", "dequeue as a multi-cell word arrives", misses,
+                $sformatf("dequeue of A %0d to %0d cycles from B's return", low, high));
+  endtask
+
+  // Sixteen new heads with held extension returns fill the tracker.
+  task automatic fill_tracker(int first_queue, ref logic [31:0] held [$], input string what);
+    for (int q = first_queue; q < first_queue + 16; q++) begin
+      notice_t notice;
+      notice = make_notice(q, 5);
+      u_memory.hold_return(notice.address + 32'd1);
+      held.push_back(notice.address + 32'd1);
+      send_notice_record(notice);
+    end
+    wait_sources();
+    foreach (held[i])
+      wait_read(held[i], what);
+  endtask
+
+  task automatic case_reserved_head();
+    int misses;
+    misses = case_miss_count;
+    for (int variant = 0; variant < 2; variant++) begin
+      int q;
+      int blocker;
+      notice_t words [$];
+      logic [31:0] held [$];
+      int cells_list [6];
+      cells_list = '{1, 4, 1, 2, 1, 3};
+      q = variant;
+      blocker = 200 + variant;
+      void'(send_notice(blocker, 1));
+      foreach (cells_list[i])
+        words.push_back(make_notice(q, cells_list[i]));
+      u_memory.hold_return(words[2].address);
+      foreach (words[i])
+        send_notice_record(words[i]);
+      wait_read(words[2].address, "T4");
+      wait_returned(words[1].address, "T4");
+      wait_cycles(30);
+      fill_tracker(100 + 16 * variant, held, "T4");
+      wait_cycles(20);
+
+      // dequeue A, then keep A's old bank busy while C returns
+      send_command(q, OP_DEQUEUE, EXPECT_HIT);
+      wait_sources();
+      peek_queue = blocker;
+      peeking = 1'b1;
+      wait_cycles(4 + 16 * variant);
+      u_memory.release_return(words[2].address);
+      wait_cycles(20);
+      foreach (held[i])
+        u_memory.release_return(held[i]);
+      wait_cycles(40);
+      peeking = 1'b0;
+      wait_responses();
+
+      empty_queue(q, "T4");
+      expect_reads("T4", words[1].address + 32'd1, 1, "B's extension");
+      foreach (words[i])
+        expect_reads("T4", words[i].address, 1, $sformatf("word %0d", i));
+      for (int other = 100 + 16 * variant; other < 116 + 16 * variant; other++)
+        empty_queue(other, "T4 tracker queues");
+      empty_queue(blocker, "T4 blocker");
+    end
+    case_report("T4", "refill behind a reserved head", misses, "tracker full, A's old bank busy, two banks");
+  endtask
+
+  task automatic case_notice_last_read();
+    int misses;
+    misses = case_miss_count;
+    for (int k = 0; k < 2; k++) begin
+      notice_t first;
+      logic [31:0] second;
+      first = make_notice(7, 1);
+      u_memory.hold_return(first.address, 1'b1);
+      send_notice_record(first);
+      wait_read(first.address, "T5");
+      second = send_notice(7, (k == 0) ? 2 : 4);
+      wait_sources();
+      wait_cycles(10);
+      u_memory.release_return(first.address);
+      wait_returned(first.address, "T5");
+      empty_queue(7, "T5");
+      expect_reads("T5", second, 1, "B");
+    end
+    case_report("T5", "notice while the last read is out", misses, "A returned with B's address as its link");
+  endtask
+
+  task automatic case_stale_link();
+    int misses;
+    misses = case_miss_count;
+    for (int variant = 0; variant < 2; variant++) begin
+      notice_t first;
+      notice_t second;
+      first = make_notice(2, 2);
+      second = make_notice(2, 4);
+      if (variant == 1)
+        u_memory.hold_return(first.address);
+      send_notice_record(first);
+      wait_read(first.address, "T6");
+      if (variant == 0) begin
+        wait_returned(first.address, "T6");
+        wait_cycles(40);
+        if (!u_memory.was_read_as_tail(first.address))
+          case_miss("T6", "A was not read while it was the tail");
+      end
+      send_notice_record(second);
+      wait_sources();
+      if (variant == 1) begin
+        wait_cycles(10);
+        u_memory.release_return(first.address);
+      end
+      wait_returned(second.address, "T6");
+      wait_cycles(40);
+      send_command(2, OP_DEQUEUE, EXPECT_HIT);
+      empty_queue(2, "T6");
+      expect_reads("T6", second.address + 32'd1, 1, "B's extension");
+      expect_reads("T6", first.word[79:48] + 32'd1, 0, "A's old link plus one");
+    end
+    case_report("T6", "stale link", misses, "B noticed after and before A's return");
+  endtask
+
+  // A return is held in the reorder buffer by peeks of a head in the same bank while the
+  // memory side is reset. Queue q must be empty and at slot 0, so that its word lands in bank
+  // q mod 4, and blocker must hold one cached word at slot 0 in the same bank. Reads of queues
+  // other to other + 2 are kept at the memory, because the block scans for replay only up to
+  // the last read that is out, in tag order.
+  task automatic reorder_reset(int q, int blocker, int other, string what);
+    logic [31:0] address;
+    notice_t     outside [3];
+    logic [31:0] taken_before;
+    logic [31:0] taken_after;
+    u_ring.read_register(REG_COUNTERS + 8'd7, taken_before);
+    peek_queue = blocker;
+    peeking = 1'b1;
+    wait_cycles(4);
+    address = send_notice(q, 1);
+    wait_returned(address, what);
+    foreach (outside[i]) begin
+      outside[i] = make_notice(other + i, 1);
+      u_memory.hold_return(outside[i].address);
+      send_notice_record(outside[i]);
+    end
+    foreach (outside[i])
+      wait_read(outside[i].address, what);
+    u_ring.read_register(REG_COUNTERS + 8'd7, taken_after);
+    reset_pulse(1'b0, 1'b1, 1'b0, RESET_MIN_NS, 1'b1, what);
+    foreach (outside[i])
+      u_memory.release_return(outside[i].address);
+    wait_cycles(40);
+    peeking = 1'b0;
+    wait_responses();
+    if (taken_after == taken_before)
+      bench_fail($sformatf("%s: the return was not taken before the memory reset, the test misses its case", what));
+    empty_queue(q, what, int'(LIVENESS_BOUND));
+    foreach (outside[i]) begin
+      empty_queue(other + i, what, int'(LIVENESS_BOUND));
+      expect_reads(what, outside[i].address, 2, "word lost in the memory reset");
+    end
+    expect_reads(what, address, 1, "word held in the reorder buffer");
+  endtask
+
+  task automatic case_memory_reset();
+    int misses;
+    int queues [$];
+    misses = case_miss_count;
+    u_memory.latency_min = 6;
+    u_memory.latency_max = 20;
+    u_memory.reorder = 1'b1;
+    for (int offset = 0; offset <= 10; offset++) begin
+      longint returns_before;
+      for (int q = 128; q < 132; q++)
+        for (int i = 0; i < 3; i++)
+          void'(send_notice(q, random_cells(0)));
+      wait_cycles(20);
+      for (int i = 0; i < 8; i++)
+        send_command(128 + (i % 4), OP_DEQUEUE, EXPECT_ANY);
+      returns_before = u_memory.return_count;
+      while (u_memory.return_count == returns_before)
+        wait_cycles(1);
+      wait_cycles(offset);
+      reset_pulse(1'b0, 1'b1, 1'b0, RESET_MIN_NS, 1'b1, $sformatf("T7 offset %0d", offset));
+      for (int waited = 0; u_memory.dropped_count() > 0; waited++) begin
+        wait_cycles(1);
+        if (waited > 2000) begin
+          case_miss("T7", $sformatf("%0d lost reads not sent again", u_memory.dropped_count()));
+          break;
+        end
+      end
+      for (int q = 128; q < 132; q++)
+        empty_queue(q, $sformatf("T7 offset %0d", offset), int'(LIVENESS_BOUND));
+    end
+    u_memory.latency_min = 8;
+    u_memory.latency_max = 8;
+    u_memory.reorder = 1'b0;
+    wait_returned(send_notice(141, 1), "T7 blocker");
+    wait_cycles(40);
+    reorder_reset(137, 141, 145, "T7 reorder buffer");
+    case_report("T7", "memory reset beside a taken return", misses,
+                "reset 0 to 10 cycles after a return, and with a word held in the reorder buffer");
+  endtask
+
+  task automatic case_core_reset();
+    int misses;
+    bit old_tag [256];
+    bit reused;
+    longint reads_before;
+    misses = case_miss_count;
+    u_memory.stale_hold_ns = 60.0;
+    for (int q = 24; q < 30; q++)
+      for (int i = 0; i < 2; i++)
+        void'(send_notice(q, random_cells(0)));
+    u_memory.pause_returns = 1'b1;
+    wait_sources();
+    for (int waited = 0; u_memory.outstanding < 8 && waited < 600; waited++)
+      wait_cycles(1);
+    for (int tag = 0; tag < 256; tag++)
+      old_tag[tag] = u_memory.busy[tag];
+    if (u_memory.outstanding < 4)
+      case_miss("T8", $sformatf("only %0d reads at the memory before the reset", u_memory.outstanding));
+    reset_pulse(1'b1, 1'b0, 1'b0, RESET_MIN_NS, 1'b1, "T8");
+    u_memory.pause_returns = 1'b0;
+    for (int q = 24; q < 30; q++)
+      for (int i = 0; i < 2; i++)
+        void'(send_notice(q, random_cells(0)));
+    reused = 1'b0;
+    reads_before = u_memory.reads_total;
+    for (int waited = 0; waited < 300; waited++) begin
+      wait_cycles(1);
+      if (u_memory.reads_total != reads_before) begin
+        reads_before = u_memory.reads_total;
+        if (old_tag[u_memory.last_read_tag])
+          reused = 1'b1;
+      end
+    end
+    if (u_memory.stale_returns == 0)
+      case_miss("T8", "no return of an old read was offered after the reset");
+    if (!reused)
+      case_miss("T8", "no new read reused a tag of an old read");
+    for (int q = 0; q < 256; q++)
+      if (u_model.queue_size(q) > 0)
+        empty_queue(q, "T8", int'(LIVENESS_BOUND));
+    u_memory.stale_hold_ns = 0.0;
+    case_report("T8", "core reset with reads out", misses,
+                $sformatf("%0d old returns after the reset", u_memory.stale_returns));
+  endtask
+
+  task automatic case_walker_rebind();
+    int misses;
+    misses = case_miss_count;
+    for (int variant = 0; variant < 2; variant++) begin
+      int q;
+      int blocker;
+      logic [31:0] addresses [$];
+      q = (variant == 0) ? 4 : 44;
+      blocker = (variant == 0) ? 212 : 216;
+      wait_returned(send_notice(blocker, 1), "T9 blocker");
+      wait_cycles(40);
+      peek_queue = blocker;
+      peeking = 1'b1;
+      wait_cycles(4);
+      for (int i = 0; i < 4 + variant; i++)
+        addresses.push_back(send_notice(q, random_cells(0)));
+      wait_returned(addresses[0], "T9");
+      wait_cycles(60);
+      for (int i = 0; i < 3; i++)
+        addresses.push_back(send_notice(q, random_cells(0)));
+      while (notice_queue.size() > 0 || ntc_valid_drive)
+        wait_cycles(1);
+      wait_cycles(40);
+      peeking = 1'b0;
+      wait_responses();
+      empty_queue(q, "T9");
+      foreach (addresses[i])
+        expect_reads("T9", addresses[i], 1, $sformatf("word %0d", i));
+      empty_queue(blocker, "T9 blocker");
+    end
+    case_report("T9", "refill while the bank is busy", misses, "four and five words, three more noticed while bound");
+  endtask
+
+  task automatic test_model_cases();
+    void'($value$plusargs("cases=%s", case_selection));
+    u_memory.single_read = 1'b1;
+    if (case_selected("T1")) case_unbind_notice();
+    if (case_selected("T2")) case_back_to_back();
+    if (case_selected("T3")) case_dequeue_at_retire();
+    if (case_selected("T4")) case_reserved_head();
+    if (case_selected("T5")) case_notice_last_read();
+    if (case_selected("T6")) case_stale_link();
+    if (case_selected("T7")) case_memory_reset();
+    if (case_selected("T8")) case_core_reset();
+    if (case_selected("T9")) case_walker_rebind();
+    if (case_miss_count > 0)
+      bench_fail($sformatf("model cases:%s failed", case_misses));
+  endtask
+
   // RUN
   real watchdog_ns = 200000.0;
 
@@ -1586,6 +2081,7 @@ module dqp_tb;
       "reset_all":    test_reset_all();
       "clock_switch": test_clock_switch();
       "backpressure": test_backpressure();
+      "model_cases":  test_model_cases();
       default:        bench_fail($sformatf("unknown test %s", test));
     endcase
     $display("%0d responses, %0d hits, %0d not ready, %0d reads, at most %0d reads in flight", u_model.run_responses,
