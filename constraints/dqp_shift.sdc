@@ -5,8 +5,10 @@ source constraints/scan_clock.sdc
 # Test mode: every test mux passes scan_clk, and the clock switch's output gate passes it alone.
 set_case_analysis 1 [get_ports scan_mode]
 
-# SHIFT times the chains, so every scan flop takes its scan input and every clock gate is held open.
-set_case_analysis 1 [get_ports scan_enable]
+# scan_enable gets no case analysis. With a constant 1 on an ICG's test pin the timer drops the gate's
+# CLK to GCLK arc, and every gated register lost its clock. It is timed as a port at scan_clk instead,
+# as the tester drives it between shift and capture, so both the scan and the functional inputs of
+# every flop are held to the scan_clk period.
 
 # ENVIRONMENT
 source constraints/derates.sdc
