@@ -36,7 +36,7 @@ define stage
 	echo "$(1) done in $$(( $$(date +%s) - start )) s"
 endef
 
-.PHONY: all synth floorplan pdn place reports image ci-flow check-floorplan \
+.PHONY: all synth floorplan pdn place reports image ci ci-flow check-floorplan \
 	check-floorplan-selftest model bench clean FORCE
 
 all: place
@@ -81,40 +81,77 @@ image: $(REPORTS)/4_place.png
 place: reports image
 	@grep -h "^mode\|^worst slack\|^tns\|^cells" $(REPORTS)/4_place_{fast,slow,shift}.txt
 
+# LATER STAGES
+include flow/backend.mk
+include scripts/checks.mk
+
 # CI
-# Synthesis through detailed placement without timing repair, in its own folder, failing on an
-# unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply.
+# Each step writes its own log and one line to the step list, and a failed step does not stop the
+# next, so one run shows every failure. The sign-off verdicts OPEN and PARTIAL exit 0 and pass.
 CI_DIR := build/ci
+CI_STEPS := $(CI_DIR)/steps.txt
+CI_PLACE := BUILD_DIR=$(CI_DIR) PLACE_TIMING_DRIVEN=0 PLACE_REPAIR_TIMING=0
+
+define ci_step
+	@mkdir -p $(CI_DIR)/logs
+	@start=$$(date +%s); \
+	if $(2) > $(CI_DIR)/logs/ci_$(1).log 2>&1; then result=PASS; else result=FAIL; fi; \
+	line="$$(printf '%-22s %s  %4d s' $(1) $$result $$(( $$(date +%s) - start )))"; \
+	echo "ci: $$line"; echo "$$line" >> $(CI_STEPS); \
+	if [ $$result = FAIL ]; then tail -n 5 $(CI_DIR)/logs/ci_$(1).log | sed 's/^/    /'; fi
+endef
+
+define ci_mode
+	env BUILD_DIR=$(CI_DIR) REPORT_STRICT=1 REPORT_DATABASE=$(CI_DIR)/4_place.odb REPORT_MODE=$(1) \
+	    REPORT_SDC=$(2) $(OPENROAD) flow/report.tcl
+endef
+
+# The sign-off verdict must be the last line, so a crash before it fails the step.
+SIGNOFF_EARLY := signoff run signoff/dqp.toml --early $(CI_DIR)/4_place.odb --out $(CI_DIR)/early
+SIGNOFF_SOURCES := signoff run signoff/dqp.toml --only lock,design,bench --out $(CI_DIR)/signoff
+define signoff_step
+	bash -c 'set -o pipefail; $(1) 2>&1 | tee /dev/stderr | tail -n 1 | grep -Eq "^SIGNOFF (PASS|OPEN|PARTIAL)"'
+endef
+
+ci:
+	@mkdir -p $(CI_DIR) && rm -f $(CI_STEPS)
+	$(call ci_step,signoff_sources,$(call signoff_step,$(SIGNOFF_SOURCES)))
+	@$(MAKE) --no-print-directory ci-flow CI_CONTINUE=1
+
 ci-flow:
-	@$(MAKE) --no-print-directory BUILD_DIR=$(CI_DIR) PLACE_REPAIR_TIMING=0 $(CI_DIR)/4_place.odb
-	@status=0; \
-	for mode in $(MODES); do \
-	    case $$mode in FAST) sdc=$(SDC_FAST);; SLOW) sdc=$(SDC_SLOW);; SHIFT) sdc=$(SDC_SHIFT);; esac; \
-	    if env BUILD_DIR=$(CI_DIR) REPORT_STRICT=1 REPORT_DATABASE=$(CI_DIR)/4_place.odb REPORT_MODE=$$mode REPORT_SDC=$$sdc \
-	        $(OPENROAD) flow/report.tcl > $(CI_DIR)/logs/ci_$$mode.log 2>&1; then \
-	        echo "ci-flow: $$mode constraints PASS"; \
-	    else \
-	        echo "ci-flow: $$mode constraints FAIL  $$(grep -h 'Error\|match nothing\|unconstrained' $(CI_DIR)/logs/ci_$$mode.log | tail -n 3 | tr '\n' ' ')"; \
-	        status=1; \
-	    fi; \
-	done; \
-	env BUILD_DIR=$(CI_DIR) CHECK_DATABASE=$(CI_DIR)/4_place.odb $(OPENROAD) flow/ci_check.tcl > $(CI_DIR)/logs/ci_check.log 2>&1 || status=1; \
-	grep "^ci-flow:" $(CI_DIR)/logs/ci_check.log || true; \
-	grep -h "^worst slack\|^mode" $(CI_DIR)/reports/4_place_fast.txt || true; \
-	if [ $$status -ne 0 ]; then echo "ci-flow: FAIL"; exit 1; fi; \
-	echo "ci-flow: PASS"
+	@mkdir -p $(CI_DIR)
+	@if [ -z "$(CI_CONTINUE)" ]; then rm -f $(CI_STEPS); fi
+	$(call ci_step,synth,$(MAKE) $(CI_PLACE) synth)
+	$(call ci_step,floorplan,$(MAKE) $(CI_PLACE) floorplan)
+	$(call ci_step,pdn,$(MAKE) $(CI_PLACE) pdn)
+	$(call ci_step,place,$(MAKE) $(CI_PLACE) $(CI_DIR)/4_place.odb)
+	$(call ci_step,constraints_fast,$(call ci_mode,FAST,$(SDC_FAST)))
+	$(call ci_step,constraints_slow,$(call ci_mode,SLOW,$(SDC_SLOW)))
+	$(call ci_step,constraints_shift,$(call ci_mode,SHIFT,$(SDC_SHIFT)))
+	$(call ci_step,macros_supply,env BUILD_DIR=$(CI_DIR) CHECK_DATABASE=$(CI_DIR)/4_place.odb $(OPENROAD) flow/ci_check.tcl)
+	$(call ci_step,signoff_early,$(call signoff_step,$(SIGNOFF_EARLY)))
+	$(call ci_step,check_floorplan,$(MAKE) BUILD_DIR=$(CI_DIR) CHECK_STAGE=place -o $(CI_DIR)/4_place.odb check-floorplan)
+	$(call ci_step,check_floorplan_selftest,$(MAKE) BUILD_DIR=$(CI_DIR) CHECK_STAGE=place -o $(CI_DIR)/4_place.odb check-floorplan-selftest)
+	@passed=$$(grep -c ' PASS ' $(CI_STEPS) || true); failed=$$(grep -c ' FAIL ' $(CI_STEPS) || true); \
+	echo "ci: $$passed steps passed, $$failed failed"; \
+	[ "$$failed" -eq 0 ]
 
 # FLOORPLAN CHECK
 check-floorplan: $(BUILD_DIR)/4_place.odb
 	env CHECK_DATABASE=$< CHECK_SETTINGS=flow/settings.tcl $(OPENROAD) scripts/check_floorplan.tcl
 
-# The bad settings file must make the check fail.
+# The bad settings file must make the check fail on exactly the two items that it changes,
+# with the database read, so a missing database does not pass.
 check-floorplan-selftest: $(BUILD_DIR)/4_place.odb
+	@mkdir -p $(LOGS)
 	@if env CHECK_DATABASE=$< CHECK_SETTINGS=tests/cases/floorplan_bad_settings.tcl \
 	    $(OPENROAD) scripts/check_floorplan.tcl > $(LOGS)/check_floorplan_selftest.log 2>&1; then \
 	    echo "check-floorplan-selftest: the bad settings passed"; exit 1; \
 	fi
-	@grep "FAIL" $(LOGS)/check_floorplan_selftest.log
+	@grep "^FAIL\|^PASS  inputs" $(LOGS)/check_floorplan_selftest.log
+	@grep -q "^PASS  inputs" $(LOGS)/check_floorplan_selftest.log
+	@grep -q "^FAIL  utilization" $(LOGS)/check_floorplan_selftest.log
+	@grep -q "^FAIL  pin_sides" $(LOGS)/check_floorplan_selftest.log
 	@echo "check-floorplan-selftest: failed as expected"
 
 # OTHER TARGETS

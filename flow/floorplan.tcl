@@ -126,12 +126,15 @@ proc macro_height {inst} {
 
 # Locations are core-relative lower-left corners.
 proc place_at {inst x y orientation} {
-    global core_llx core_lly macro_halo
+    global core_llx core_lly macro_halo dbu
     place_macro -macro_name [$inst getName] \
         -location [list [expr {$core_llx + $x}] [expr {$core_lly + $y}]] \
         -orientation $orientation
     $inst setPlacementStatus FIRM
-    set_macro_halo -macro_name [$inst getName] -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+
+    # set_macro_halo keeps the halo in the macro placer only, so it is written to the database.
+    set margin [expr {round($macro_halo * $dbu)}]
+    odb::dbBox_create $inst $margin $margin $margin $margin
 }
 
 # Banks: two back-to-back pairs on the north edge, each pair's pins facing its channel.
@@ -165,10 +168,10 @@ set pointer_west $x
 set reorder [macros_of reorder]
 place_at $reorder $pointer_west 0 R0
 
-# Queue state: south-west, east of the clock switch corner, pins facing the notice intake
+# Queue state: south-west, beside the clock switch corner, pins west toward the notice intake
 set queue_state [macros_of queue_state]
-set queue_state_x [expr {$clock_switch_size + 2 * $macro_halo}]
-place_at $queue_state $queue_state_x 0 MY
+set queue_state_x [expr {$clock_switch_size + $macro_halo}]
+place_at $queue_state $queue_state_x 0 R0
 
 # Return FIFOs and tag table: south edge behind the memory pins
 lassign [macros_of fifo] fifo0 fifo1 fifo2
@@ -305,11 +308,12 @@ foreach name $corner_pins {
     set pin_bottom [expr {$pin_bottom + 1.0}]
 }
 
-set regions {
-    west  left:*
-    east  right:*
-    north top:*
-}
+# Commands and notices take the middle of the west edge, clear of the clock pins at its south end.
+set west_low [expr {$core_lly + (1 - $west_pin_span) / 2 * $core_height}]
+set regions [list \
+    west [format "left:%.2f-%.2f" $west_low [expr {$west_low + $west_pin_span * $core_height}]] \
+    east right:* \
+    north top:*]
 dict set regions south [format "bottom:%.2f-%.2f" [expr {$core_llx + $south_west}] [expr {$core_llx + $south_east + 40.0}]]
 foreach {prefix side} $pin_sides {
     if {$prefix in $corner_pins} {

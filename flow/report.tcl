@@ -6,13 +6,51 @@ set mode $::env(REPORT_MODE)
 set stage [file rootname [file tail $open_database]]
 read_constraints $::env(REPORT_SDC)
 estimate_parasitics -placement
+
+# ENDPOINT CHECK
+# The timer lists an endpoint that only an unclocked input reaches (the reset synchronizers) as
+# unconstrained even where a set_max_delay from that input bounds it, so a listed endpoint with a
+# timed path counts as constrained. Any line that is not understood fails the check.
+utl::redirectStringBegin
+check_setup -verbose -unconstrained_endpoints -no_clock
+set listing [utl::redirectStringEnd]
+set section ""
+set unconstrained {}
+set unclocked {}
+set bounded 0
+set unread {}
+foreach line [split [string trim $listing] \n] {
+    if {[regexp {^Warning: There (is|are) \d+ (unconstrained endpoints?|register/latch pins? with no clock)} $line -> verb kind]} {
+        set section [lindex $kind 0]
+    } elseif {$section ne "" && [regexp {^\s+(\S+)$} $line -> name]} {
+        if {$section eq "register/latch"} {
+            lappend unclocked $name
+            continue
+        }
+        set endpoint [get_pins -quiet $name]
+        if {[llength $endpoint] == 0} {
+            set endpoint [get_ports -quiet $name]
+        }
+        if {[llength $endpoint] > 0 && ![catch {find_timing_paths -to $endpoint -path_delay max} paths] &&
+            [llength $paths] > 0} {
+            incr bounded
+        } else {
+            lappend unconstrained $name
+        }
+    } elseif {$line ne ""} {
+        lappend unread $line
+    }
+}
 utl::teeFileBegin $report_dir/${stage}_[string tolower $mode].txt
 
 # CONSTRAINTS
 puts "mode $mode, constraints $::env(REPORT_SDC), database $open_database"
 check_setup -verbose
-set constrained [check_setup -unconstrained_endpoints -no_clock]
-puts "unconstrained endpoints or unclocked registers: [expr {$constrained ? "none" : "found"}]"
+set constrained [expr {[llength $unconstrained] + [llength $unclocked] + [llength $unread] == 0}]
+puts "unconstrained endpoints: [llength $unconstrained] [lrange $unconstrained 0 9]"
+puts "endpoints bounded only by set_max_delay: $bounded"
+puts "unclocked register pins: [llength $unclocked] [lrange $unclocked 0 9]"
+puts "unread check_setup lines: [llength $unread] [lrange $unread 0 4]"
 
 # SLACK
 # Setup at SS, hold at FF and SS; clocks are ideal before the tree is built.
@@ -83,5 +121,5 @@ puts [format "cells %d, SLVT %d (%.1f%%)" $cells $slvt [expr {100.0 * $slvt / ma
 
 utl::teeFileEnd
 if {!$constrained && [info exists ::env(REPORT_STRICT)]} {
-    error "report: $mode has unconstrained endpoints or unclocked registers"
+    error "report: $mode has unconstrained endpoints, unclocked registers or unread check lines"
 }

@@ -80,6 +80,7 @@ set scan_flop_map {
 }
 set scan_enable_port scan_enable
 set scan_chain_count 16
+set rtl_scan_chain_count 1 ;# the clock switch's own chain
 
 # Macro roles: master, instance pattern and count; a role's macros are ordered by name
 set macro_roles {
@@ -93,10 +94,10 @@ set macro_roles {
 set macro_halo 2.0
 set stack_channel 20.0
 set bank_channel 20.0
-set fifo_channel 16.0
+set fifo_channel 10.0
 set bank_west_offset 0.13
 set pointer_east_offset 0.10
-set fifo_west_offset 0.13
+set fifo_west_offset 0.216
 
 set clock_switch_pattern u_clock_switch.*
 set clock_switch_size 12.0
@@ -121,6 +122,7 @@ set pin_sides {
     core_rst_n west
 }
 set corner_pins {core_fast core_slow core_rst_n}
+set west_pin_span 0.5 ;# middle share of the west edge for deq_ and ntc_
 set corner_pin_span 10.0
 
 # Names the resizer gives the cells it adds during placement repair
@@ -145,5 +147,8 @@ set upper_layer_rc {M8 8.4e-3 M9 8.9e-3}
 # Placement may size scan flops, which the synthesis list bars.
 set place_dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQN* DHLx* DLLx* ICG*}
 set place_density 0.60
+set place_timing_driven 1
 set place_repair_timing 1
+set place_repair_tns_percent 5
+set place_repair_iterations 400
 set report_path_count 20

@@ -245,17 +245,24 @@ result supply_pins [expr {[llength $supply_pins] > 0 && [llength $supply_wrong] 
 
 # SCAN
 set plain_flops {}
+set open_scan_pins {}
 set scan_flops 0
 foreach inst $cells {
     set master [[$inst getMaster] getName]
     if {[regexp {^(SDFH|SDFL)} $master]} {
         incr scan_flops
+        foreach pin {SE SI} {
+            if {[[$inst findITerm $pin] getNet] eq "NULL"} {
+                lappend open_scan_pins "[$inst getName]/$pin"
+            }
+        }
     } elseif {[regexp {^DFF} $master]} {
         lappend plain_flops [$inst getName]
     }
 }
-result scan_flops [expr {[llength $plain_flops] == 0 && $scan_flops > 0}] \
-    "$scan_flops scan flops, [llength $plain_flops] plain flops [join [lrange $plain_flops 0 4] {, }]"
+result scan_flops [expr {[llength $plain_flops] == 0 && [llength $open_scan_pins] == 0 && $scan_flops > 0}] \
+    "$scan_flops scan flops, [llength $plain_flops] plain flops, [llength $open_scan_pins] open SE or SI\
+    [join [lrange [concat $plain_flops $open_scan_pins] 0 4] {, }]"
 
 # A chain is traced from its scan output back through buffers and inverters, flop by flop
 # through SI, until it reaches a scan input port.
@@ -312,7 +319,12 @@ foreach bterm [$block getBTerms] {
         lappend chain_lengths "$name:$length"
     }
 }
-result scan_chains [expr {$chains == $scan_chain_count}] \
-    "$chains traced of $scan_chain_count [join $chain_lengths {, }]"
+# Chains 0 to 14 are stitched after placement, so a placed database holds only the RTL's own chain.
+set expected_chains $scan_chain_count
+if {[info exists ::env(CHECK_STAGE)] && $::env(CHECK_STAGE) eq "place"} {
+    set expected_chains $rtl_scan_chain_count
+}
+result scan_chains [expr {$chains == $expected_chains}] \
+    "$chains traced of $expected_chains ($scan_chain_count once stitched) [join $chain_lengths {, }]"
 
 finish

@@ -1,0 +1,91 @@
+# BACKEND STAGES
+# Included by the Makefile after its own stages, whose variables and stage runner it uses.
+
+KLAYOUT ?= klayout
+PYTHON_EXE ?= python3
+SIGNOFF_OUT ?= build/signoff/dqp
+
+.PHONY: scan cts route finish views signoff
+
+BACKEND_DEPS := flow/open.tcl flow/backend_settings.tcl $(STAMPS)/COMMON.settings
+
+# Each backend stage depends on its own section of flow/backend_settings.tcl.
+$(STAMPS)/%.backend: FORCE
+	@mkdir -p $(STAMPS)
+	@awk -v section=$* '/^# [A-Z]+$$/ { current = $$2 } current == section' flow/backend_settings.tcl > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# SCAN
+scan: $(BUILD_DIR)/5_1_scan.odb
+$(BUILD_DIR)/5_1_scan.odb: $(BUILD_DIR)/4_place.odb flow/scan.tcl $(COMMON_DEPS) $(STAMPS)/SCAN.backend
+	$(call stage,5_1_scan,$(OPENROAD) flow/scan.tcl)
+
+# CLOCK TREES AND REPAIR
+cts: $(BUILD_DIR)/5_2_cts.odb
+$(BUILD_DIR)/5_2_cts.odb: $(BUILD_DIR)/5_1_scan.odb flow/cts.tcl $(COMMON_DEPS) $(STAMPS)/CTS.backend $(SDC_FILES)
+	$(call stage,5_2_cts,$(OPENROAD) flow/cts.tcl)
+
+# SHIFT HOLD
+$(BUILD_DIR)/5_3_scan_hold.odb: $(BUILD_DIR)/5_2_cts.odb flow/scan_hold.tcl $(COMMON_DEPS) $(STAMPS)/CTS.backend $(SDC_FILES)
+	$(call stage,5_3_scan_hold,env SDC_SHIFT=$(SDC_SHIFT) $(OPENROAD) flow/scan_hold.tcl)
+
+# ROUTING
+route: $(BUILD_DIR)/5_5_route.odb
+$(BUILD_DIR)/5_5_route.odb: $(BUILD_DIR)/5_3_scan_hold.odb flow/route.tcl $(COMMON_DEPS) $(STAMPS)/ROUTE.backend
+	$(call stage,5_5_route,$(OPENROAD) flow/route.tcl)
+
+# FINISH
+# The GDS is streamed by KLayout from the final DEF, with the cells' layouts merged in. The
+# technology file lists its LEFs relative to the DEF's folder, so it is written beside it.
+finish: $(BUILD_DIR)/6_final.gds
+$(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/5_5_route.odb flow/finish.tcl $(COMMON_DEPS) $(STAMPS)/FINISH.backend
+	$(call stage,6_final,$(OPENROAD) flow/finish.tcl)
+
+$(BUILD_DIR)/6_final.lyt: $(BUILD_DIR)/6_final.odb
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
+	    --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
+	    --output $@ \
+	    --lef-files $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+	        $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	        $(foreach macro,fakeram_256x128 fakeram_256x64 fakeram7_256x32 fakeregfile_64x64,$(FLOW_HOME)/platforms/asap7/lef/$(macro).lef) \
+	    --reference-dir $(BUILD_DIR)
+
+# The fakerams have no layout, so they stay empty cells in the GDS.
+$(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.lyt
+	$(call stage,6_gds,env GDS_ALLOW_EMPTY='fake.*' $(KLAYOUT) -zz \
+	    -rd design_name=dqp_top \
+	    -rd in_def=$(BUILD_DIR)/6_final.def \
+	    -rd in_files="$(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)" \
+	    -rd seal_file= \
+	    -rd out_file=$@ \
+	    -rd tech_file=$(BUILD_DIR)/6_final.lyt \
+	    -rd layer_map= \
+	    -r $(FLOW_HOME)/util/def2stream.py)
+
+# HAND-OFF VIEWS
+VIEW_DIR := $(BUILD_DIR)/views
+VIEW_MODES := FAST SLOW SHIFT
+VIEW_CORNERS := SS TT FF
+VIEW_LIBS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/dqp_top_$(mode)_$(corner).lib))
+
+views: $(VIEW_DIR)/dqp_top.gds $(VIEW_DIR)/dqp_top.lef $(VIEW_DIR)/dqp_top.v $(VIEW_DIR)/dqp_top.spef $(VIEW_LIBS)
+
+$(VIEW_DIR)/dqp_top.gds: $(BUILD_DIR)/6_final.gds
+	@mkdir -p $(VIEW_DIR)
+	cp $< $@
+
+$(VIEW_DIR)/dqp_top.lef $(VIEW_DIR)/dqp_top.v $(VIEW_DIR)/dqp_top.spef &: $(BUILD_DIR)/6_final.odb flow/views.tcl
+	@mkdir -p $(VIEW_DIR)
+	$(call stage,7_views,env VIEW_DIR=$(VIEW_DIR) $(OPENROAD) flow/views.tcl)
+
+# One session for each mode and corner, since a session with several corners loaded gives the
+# fast view the slow clock-to-output.
+$(VIEW_DIR)/dqp_top_%.lib: $(VIEW_DIR)/dqp_top.spef flow/views.tcl $(SDC_FILES)
+	$(call stage,7_view_$*,env VIEW_DIR=$(VIEW_DIR) VIEW_MODE=$(word 1,$(subst _, ,$*)) \
+	    VIEW_CORNER=$(word 2,$(subst _, ,$*)) $(OPENROAD) flow/views.tcl)
+
+# SIGN-OFF
+# A full rebuild from the checked-out sources into the default build folder, then every check.
+signoff:
+	$(MAKE) BUILD_DIR=build/dqp views
+	signoff run signoff/dqp.toml --out $(SIGNOFF_OUT)

@@ -1,0 +1,70 @@
+# PROJECT CHECKS
+# Netlist simulations and physical targets that the sign-off command does not judge. Each check
+# prints one line, PASS or FAIL, and fails when it cannot run.
+CHECKS_DIR ?= build/checks
+CHECK_NETLIST ?= $(BUILD_DIR)/6_final.v
+CHECK_DATABASE ?= $(BUILD_DIR)/6_final.odb
+CHECK_SPEF ?= $(wildcard $(BUILD_DIR)/6_final.spef)
+export OPENROAD
+RESET_X_DESIGN ?= $(CHECK_NETLIST)
+SELFTEST_NETLIST ?= $(BUILD_DIR)/1_synth.v
+PHYSICAL_SELFTEST_DATABASE ?= $(CHECK_DATABASE)
+SELFTEST_DIR := $(CHECKS_DIR)/selftest
+
+.PHONY: checks check-switchover check-scan check-reset-x check-physical \
+	checks-selftest check-switchover-selftest check-scan-selftest check-reset-x-selftest \
+	check-physical-selftest
+
+checks: check-switchover check-scan check-reset-x check-physical
+
+check-switchover:
+	scripts/switchover.sh $(CHECK_NETLIST) $(CHECKS_DIR)/switchover
+
+check-scan:
+	scripts/scan_shift.sh $(CHECK_NETLIST) $(CHECKS_DIR)/scan
+
+check-reset-x:
+	scripts/reset_x.sh $(RESET_X_DESIGN) $(CHECKS_DIR)/reset_x
+
+check-physical:
+	scripts/physical_targets.sh $(CHECK_DATABASE) $(CHECKS_DIR)/physical $(CHECK_SPEF)
+
+# SELFTESTS
+# Each bad input is an edit of the synthesized netlist that a correct check must reject, with
+# the failure it must name.
+define expect_failure
+	@mkdir -p $(SELFTEST_DIR)
+	@if $(1) > $(SELFTEST_DIR)/$(2).log 2>&1; then \
+	    echo "$(2): the bad input passed"; tail -n 3 $(SELFTEST_DIR)/$(2).log; exit 1; \
+	fi
+	@if ! grep -q "$(3)" $(SELFTEST_DIR)/$(2).log; then \
+	    echo "$(2): failed, but not on $(3)"; tail -n 3 $(SELFTEST_DIR)/$(2).log; exit 1; \
+	fi
+	@echo "$(2): failed as expected: $$(grep -m 1 "$(3)" $(SELFTEST_DIR)/$(2).log | cut -c 1-160)"
+endef
+
+checks-selftest: check-switchover-selftest check-scan-selftest check-reset-x-selftest check-physical-selftest
+
+# Three bad inputs: a mux whose legs switch on the raw select, enable flops on the rising edge
+# (pulses of 0 ps), and a core_fast high phase of 420 ps, which only the pulse measurement sees.
+check-switchover-selftest:
+	@mkdir -p $(SELFTEST_DIR)
+	sed -f tests/cases/switchover_unsynchronized_mux.sed $(SELFTEST_NETLIST) > $(SELFTEST_DIR)/switchover_unsynchronized.v
+	$(call expect_failure,scripts/switchover.sh $(SELFTEST_DIR)/switchover_unsynchronized.v $(SELFTEST_DIR)/switchover_unsynchronized,switchover-unsynchronized,more than one clock enabled)
+	sed -f tests/cases/switchover_rising_enable.sed $(SELFTEST_NETLIST) > $(SELFTEST_DIR)/switchover_rising.v
+	$(call expect_failure,scripts/switchover.sh $(SELFTEST_DIR)/switchover_rising.v $(SELFTEST_DIR)/switchover_rising,switchover-rising-enable,phase of 0 ps)
+	$(call expect_failure,env SIM_PLUSARGS="$$(cat tests/cases/switchover_short_fast_phase.args)" scripts/switchover.sh $(SELFTEST_NETLIST) $(SELFTEST_DIR)/switchover_short,switchover-short-phase,phase of 420 ps)
+
+check-scan-selftest:
+	@mkdir -p $(SELFTEST_DIR)
+	sed -f tests/cases/scan_ungated_enable.sed $(SELFTEST_NETLIST) > $(SELFTEST_DIR)/scan_bad.v
+	$(call expect_failure,scripts/scan_shift.sh $(SELFTEST_DIR)/scan_bad.v $(SELFTEST_DIR)/scan,check-scan-selftest,core tree root saw)
+
+check-reset-x-selftest:
+	@mkdir -p $(SELFTEST_DIR)
+	sed -f tests/cases/reset_x_unknown_core_reset.sed $(SELFTEST_NETLIST) > $(SELFTEST_DIR)/reset_x_bad.v
+	$(call expect_failure,scripts/reset_x.sh $(SELFTEST_DIR)/reset_x_bad.v $(SELFTEST_DIR)/reset_x,check-reset-x-selftest,deq_ready)
+
+# The edit puts half the cells at SLVT in memory. It needs no clock tree, so any database serves.
+check-physical-selftest:
+	$(call expect_failure,env CHECK_EDIT=tests/cases/physical_slvt_swap.tcl scripts/physical_targets.sh $(PHYSICAL_SELFTEST_DATABASE) $(SELFTEST_DIR)/physical,check-physical-selftest,FAIL SLVT)
