@@ -134,7 +134,8 @@ interface specification were changed as stated.
      - high
      - The retire of B first rewrites A's cached link with B's address (one bank read and one
        write), and only then does B count as cached.
-     - directed run (the stale-link case), Murphi pipeline model
+     - directed run (the stale-link case, with B cached before A is dequeued), model_cases T6,
+       Murphi pipeline model
    * - R13
      - A burst of dequeues makes a new multi-cell head in every cycle. Once the tracker is full,
        the address of a new head's extension sits only in the old head's slot, which refill has
@@ -143,7 +144,8 @@ interface specification were changed as stated.
      - A pending bit per queue, and the old head's slot kept reserved until its extension read
        issues. The tracker holds at least 8 extension reads in flight (16 in the plan, which the
        sustained bound needs).
-     - directed run (extension burst over 32 queues), Murphi pipeline model
+     - directed run (extension burst over 32 queues, accepted on consecutive edges), model_cases
+       T4, Murphi pipeline model
    * - R14
      - After a switch to SLOW the block opened its ports at once, while a neighbor still ran on
        ``core_fast`` and drove a command that was sampled on ``core_slow``.
@@ -166,4 +168,39 @@ interface specification were changed as stated.
      - high
      - A returned bit per tag, set when the return is taken and cleared at allocation. Only
        allocated tags whose bit is clear are replayed.
-     - reset_mem, Murphi messages model
+     - reset_mem (a return held in the reorder buffer at the reset, and a check that no word is
+       read twice), model_cases T7, Murphi messages model
+   * - R17
+     - The first workload run gave 0.480 dequeues per cycle. A retire that lost its bank to a
+       dequeue (16% of list words) went to the reorder buffer and was read back only when the
+       retire stage was idle, which under load took tens of cycles, so walkers waited.
+     - high
+     - The refused retire tries its bank once more from its own registers. Buffered words are
+       read back ahead of new returns. Two crossing stages were removed and list reads go ahead
+       of extension reads.
+     - workload run, FIGURE sustained_deq_per_cycle
+   * - R18
+     - A dequeue or peek to one bank in every cycle holds back every retire into that bank. With
+       all walkers bound, a notice for an idle queue is not read for as long as the flood lasts
+       (1,700 ns seen in a reset_mem variant).
+     - medium
+     - None in the design, since dequeues have priority by the requirements. The refill bounds of
+       the interface specification now assume that each bank is free in at least one cycle of
+       every two.
+     - not run as a bound; reset_mem waits for refill to go idle before its flood case
+   * - R19
+     - In SHIFT a case constant on ``scan_enable`` made the timer drop the clock arc of every
+       clock gate, so about 3,900 gated registers had no clock and their shift paths were not
+       timed.
+     - medium
+     - ``scan_enable`` is timed as a port at a quarter of the ``scan_clk`` period instead.
+     - the CI flow's SHIFT check of unconstrained endpoints
+   * - R20
+     - The first synthesis gave 111,340 cells against the planned 55,800. The queue table alone
+       is about 57,000: 6,912 state flops, their clock gates, read ports of 38 bits over 256
+       entries and about 140 cells of update logic per entry.
+     - medium
+     - Clock-gated registers and shared logic brought the total to about 98,000. The queue table
+       needs its update logic moved out of the entries to come nearer the plan, which is open.
+       ``WALKERS`` stays 16, since 12 walkers give 0.465 dequeues per cycle.
+     - synthesis per-unit count

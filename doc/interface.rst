@@ -266,7 +266,10 @@ removed, counted at the dequeue's acceptance edge:
 The block answers not ready only while a word is genuinely missing. Once notices stop, every
 queue with packets answers hit within 2,600 core cycles, with the controller of `Memory
 interface`_. A single queue that is refilled alone answers hit within 200 core cycles of its
-notice.
+notice. Both bounds assume that dequeues leave each bank free in at least one cycle of every
+two. A dequeue or peek to one bank in every cycle holds back every retire into that bank, and
+refill then waits for as long as that flood lasts. After a memory reset the bounds count from the
+end of the replay, which sends again each read whose return the core has not taken.
 
 Response timing. The response of a command accepted at edge *n* is offered (``rsp_valid``
 high) from edge *n* + 6 when ``rsp_ready`` has been high, and at the latest seven cycles after
@@ -304,7 +307,8 @@ Meeting requests
    * - a dequeue while the head's extension read is in flight
      - not ready; the head stays until its extension is cached
    * - a retire and a dequeue on the same bank in one cycle
-     - the dequeue reads the bank; the retire waits in the reorder buffer
+     - the dequeue reads the bank; the retire tries the bank again in the next cycle and goes to
+       the reorder buffer only if it loses again
    * - a clock-select write while traffic runs
      - the select is stored; the switch waits until the ports are held and closed
    * - a reserved opcode

@@ -330,6 +330,12 @@ What the models leave out
 - Round-robin arbitration. The scheduler, walkers and tracker use fixed priority, and progress is
   checked as reachability (a hit can always be reached), not as fairness.
 - The tracker taking the old head's link from the D3 read of the dequeue.
+- The retire retry and the order of list and extension reads at the read port. The RTL retries a
+  retire that lost its bank once before it uses the reorder buffer, and sends list reads ahead of
+  extension reads. The pipeline model still sends a refused retire straight to the reorder buffer
+  and gives extension reads priority. Both change only when a word retires, not which word or
+  where, and the directed tests T1 to T9 run on the RTL with both changes, but the model has not
+  been rerun with them.
 - Full sizes: 256 queues, 4 cached words, 16 walkers, 256 tags, 4,095 words per queue and eight
   extension reads in flight. A tracker register that is full when a new head needs it was not
   reached at this size, so the retire stall for it is written but unchecked.

@@ -330,7 +330,8 @@ only when the head and, if it has one, its extension are cached.
   the old head's slot reserved, so that refill cannot overwrite it. The tracker takes the link
   from the dequeue's D3 read when it has a free entry. Otherwise it reads the reserved slot
   from the bank in a free cycle later. The slot is released when the extension read issues.
-- Extension reads issue ahead of list reads.
+- List reads issue ahead of extension reads, because a walker's round trip sets the sustained
+  rate. An extension read that has lost four arbitrations goes first, so it cannot starve.
 - An extension return is written into the pointer store, where a dequeue read has priority, and
   the queue's extension state becomes cached. Its tag is freed at that write.
 - A dequeue of a queue whose head extension is pending or in flight answers not ready.
@@ -353,10 +354,13 @@ Tags, retire and replay
   tag table is not read on the return path.
 - A returned bit per tag is set when the return is taken on the core side of the return crossing
   and cleared at allocation.
-- A list word retires into its bank slot in list order. It goes into the reorder buffer, at its
-  tag, when its bank is busy with a dequeue read in that cycle or an older word of the same queue
-  has not retired. It leaves the buffer as soon as both have cleared. Its tag is freed when it
-  retires.
+- A list word retires into its bank slot in list order. When its bank is busy with a dequeue
+  read, it tries again in the next cycle from the registers that already hold it. It goes into the
+  reorder buffer, at its tag, only when it loses the bank a second time or an older word of the
+  same queue has not retired. Words in the buffer are read back ahead of new returns as soon as
+  both have cleared. Its tag is freed when it retires.
+- While no read is out, a memory reset has nothing to replay, and the replay scan is skipped. It
+  otherwise ends after the last tag that is out.
 - While the memory side is in reset the core sends nothing on ``rd``. When the reset ends, the core
   first sends again each tag that is allocated and whose returned bit is clear, with that
   tag and the address from the tag table, and then resumes new reads. Returns already taken stay
