@@ -5,10 +5,15 @@ source constraints/scan_clock.sdc
 # Test mode: every test mux passes scan_clk, and the clock switch's output gate passes it alone.
 set_case_analysis 1 [get_ports scan_mode]
 
-# scan_enable gets no case analysis. With a constant 1 on an ICG's test pin the timer drops the gate's
-# CLK to GCLK arc, and every gated register lost its clock. It is timed as a port at scan_clk instead,
-# as the tester drives it between shift and capture, so both the scan and the functional inputs of
-# every flop are held to the scan_clk period.
+# SHIFT holds scan_enable high, so every scan flop takes its scan input. The constant goes on the
+# flops' SE pins rather than on the port, because with a constant on an ICG's test pin the timer
+# drops the gate's clock arc, and every gated register would lose its clock.
+set scan_enable_pins {}
+foreach flop [all_registers -edge_triggered] {
+    set pin [get_pins -quiet [get_full_name $flop]/SE]
+    if {[llength $pin] > 0} { lappend scan_enable_pins $pin }
+}
+set_case_analysis 1 $scan_enable_pins
 
 # ENVIRONMENT
 source constraints/derates.sdc

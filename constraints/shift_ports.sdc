@@ -1,9 +1,9 @@
 # SHIFT PORT BUDGETS
-# Every data port is timed at half of scan_clk. The clocks, scan_mode and the resets are left out.
+# Every data port and scan_enable are timed at half of scan_clk. The clocks, scan_mode and the resets are left out.
 set scan_outside [at_mean_arrival scan_clk]
 set scan_period [get_property [get_clocks scan_clk] period]
 set shift_inputs [lmap port [all_inputs] {
-    if {[get_full_name $port] in {scan_clk core_fast core_slow mem_clk ring_clk scan_mode scan_enable core_rst_n mem_rst_n ring_rst_n}} continue
+    if {[get_full_name $port] in {scan_clk core_fast core_slow mem_clk ring_clk scan_mode core_rst_n mem_rst_n ring_rst_n}} continue
     set port
 }]
 
@@ -11,12 +11,6 @@ set_input_delay {*}$scan_outside -max [expr {0.50 * $scan_period}] $shift_inputs
 set_input_delay {*}$scan_outside -min 0 $shift_inputs
 set_output_delay {*}$scan_outside -max [expr {0.50 * $scan_period}] [all_outputs]
 set_output_delay {*}$scan_outside -min 0 [all_outputs]
-
-# SCAN ENABLE
-# The tester settles scan_enable a quarter period after the rising edge, because the clock switch's
-# SDFL flops capture it on the falling edge of scan_clk.
-set_input_delay {*}$scan_outside -max [expr {0.25 * $scan_period}] [get_ports scan_enable]
-set_input_delay {*}$scan_outside -min 0 [get_ports scan_enable]
 
 # RESET INPUTS
 # The resets stay asynchronous in test mode. The clock switch samples them on the falling edge of

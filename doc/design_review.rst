@@ -193,7 +193,8 @@ interface specification were changed as stated.
        clock gate, so about 3,900 gated registers had no clock and their shift paths were not
        timed.
      - medium
-     - ``scan_enable`` is timed as a port at a quarter of the ``scan_clk`` period instead.
+     - The SHIFT constraints put the constant on the scan flops' SE pins and time the
+       ``scan_enable`` port like the other inputs.
      - the CI flow's SHIFT check of unconstrained endpoints
    * - R20
      - The first synthesis gave 111,340 cells against the planned 55,800. The queue table alone
