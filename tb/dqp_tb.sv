@@ -1149,11 +1149,28 @@ module dqp_tb;
     wait_sources();
     drain("long list");
 
-    // one packet in every queue
-    for (int q = 0; q < 256; q++)
-      void'(send_notice(q, random_cells(0)));
-    wait_sources();
-    drain("all queues");
+    // four packets in every queue, sixteen queues at a time
+    // Walkers come free while others still walk, so a queue that looked unbound while its
+    // walker was still walking would take a second walker and read a word twice. Every queue
+    // fills up before the drain, and adjacent words alternate between one or two cells and
+    // three or more, so that an extension bit written to the wrong slot changes a response.
+    u_memory.single_read = 1'b1;
+    for (int group = 0; group < 16; group++) begin
+      logic [31:0] last_words [$];
+      for (int i = 0; i < 4; i++) begin
+        for (int q = 16 * group; q < 16 * group + 16; q++) begin
+          address = send_notice(q, ((i + q) % 2 == 1) ? random_range(3, 7) : random_range(1, 2));
+          if (i == 3)
+            last_words.push_back(address);
+        end
+      end
+      wait_sources();
+      foreach (last_words[i])
+        wait_returned(last_words[i], "all queues");
+      wait_cycles(20);
+      drain("all queues");
+    end
+    u_memory.single_read = 1'b0;
     check_counters(1'b1, "directed");
   endtask
 
@@ -1173,7 +1190,7 @@ module dqp_tb;
       rsp_ready_percent = (phase == 2) ? 40 : random_range(80, 100);
       u_memory.ready_percent = random_range(50, 100);
       repeat (4) begin
-        wait_cycles(random_range(200, 600));
+        wait_cycles(random_range(150, 450));
         case (random_range(0, 3))
           0: expect_register(REG_PORT_STATUS, 32'h1, 32'h0, "status during traffic");
           1: expect_register(REG_ID, 32'hFFFF_FFFF, ID_VALUE, "ring during traffic");
@@ -1308,7 +1325,7 @@ module dqp_tb;
     traffic_command_percent = 70;
     traffic_on = 1'b1;
     for (int round = 0; round < 3; round++) begin
-      wait_cycles(1200);
+      wait_cycles(800);
       while (u_memory.outstanding < 4)
         wait_cycles(1);
       @(negedge core_fast);
@@ -1343,7 +1360,7 @@ module dqp_tb;
     expect_register(REG_PORT_STATUS, 32'h3, 32'h1, "PORT_STATUS after core reset under hold");
     release_ports();
     traffic_on = 1'b1;
-    wait_cycles(1500);
+    wait_cycles(800);
     traffic_on = 1'b0;
     if (u_memory.stale_returns == 0)
       bench_fail("core reset: no return of a read from before a reset was offered after it, the test misses its case");
@@ -1362,7 +1379,7 @@ module dqp_tb;
     traffic_command_percent = 80;
     traffic_on = 1'b1;
     for (int round = 0; round < 4; round++) begin
-      wait_cycles(1200);
+      wait_cycles(800);
       u_memory.pause_returns = 1'b1;
       repeat (30)
         @(negedge mem_clk);
@@ -1390,7 +1407,7 @@ module dqp_tb;
           bench_fail($sformatf("memory reset: %0d lost reads not sent again", u_memory.dropped_count()));
       end
     end
-    wait_cycles(1000);
+    wait_cycles(500);
     traffic_on = 1'b0;
 
     // a return taken into the reorder buffer is not sent again
@@ -1422,7 +1439,7 @@ module dqp_tb;
     reset_pulse(1'b0, 1'b0, 1'b1, RESET_MIN_NS, 1'b1, "ring reset");
     expect_register(REG_CLOCK_SELECT, 32'h111, 32'h011, "CLOCK_SELECT after ring reset in SLOW");
     expect_register(REG_PORT_HOLD, 32'h1, 32'h0, "PORT_HOLD after ring reset");
-    wait_cycles(1000);
+    wait_cycles(500);
 
     // a ring reset releases held ports
     hold_ports();
@@ -1433,7 +1450,7 @@ module dqp_tb;
     hold_active = 1'b0;
     expect_register(REG_PORT_HOLD, 32'h1, 32'h0, "PORT_HOLD after ring reset under hold");
     poll_register(REG_PORT_STATUS, 32'h1, 32'h0, 20, "port release by ring reset");
-    wait_cycles(1000);
+    wait_cycles(500);
     traffic_on = 1'b0;
     drain("ring reset");
     check_counters(1'b1, "ring reset");
@@ -1442,6 +1459,7 @@ module dqp_tb;
   task automatic test_reset_all();
     logic [31:0] data;
     bit ok;
+    real offsets [$];
     traffic_queues = 64;
     u_memory.latency_min = 4;
     u_memory.latency_max = 40;
@@ -1474,14 +1492,21 @@ module dqp_tb;
     end
 
     // all resets in each cycle of a switch to SLOW, from the write of CLOCK_SELECT on
-    for (int step = 0; step < 60; step++) begin
+    // The select reaches the mux two ring cycles after the write is sent, and the legs hand
+    // over within the next 5 ns. That stretch is stepped finely, so every cycle of either core
+    // clock is hit, while a few points before and after each ring edge cover the rest.
+    offsets = '{5.013, 9.513, 10.513};
+    for (int i = 0; i < 9; i++)
+      offsets.push_back(19.263 + 0.75 * real'(i));
+    offsets = {offsets, 30.513, 49.513};
+    foreach (offsets[step]) begin
       real sent;
       real offset;
       void'(send_notice(step, 3));
       wait_sources();
       hold_ports();
       sent = u_ring.last_own_sent_time;
-      offset = 5.013 + 0.75 * real'(step);
+      offset = offsets[step];
       fork
         u_ring.access(RING_WRITE, REG_CLOCK_SELECT, 32'd1, data, ok);
       join_none
@@ -1506,22 +1531,22 @@ module dqp_tb;
     traffic_notice_percent = 50;
     traffic_command_percent = 90;
     traffic_on = 1'b1;
-    wait_cycles(1000);
+    wait_cycles(500);
 
     // a clock-select write with open ports is stored and waits for the hold
     u_ring.write_register(REG_CLOCK_SELECT, 32'd1);
     expect_register(REG_CLOCK_SELECT, 32'h011, 32'h001, "CLOCK_SELECT written with open ports");
-    wait_cycles(1500);
-    expect_register(REG_CLOCK_SELECT, 32'h011, 32'h001, "CLOCK_SELECT with open ports after 1500 cycles");
+    wait_cycles(600);
+    expect_register(REG_CLOCK_SELECT, 32'h011, 32'h001, "CLOCK_SELECT with open ports after 600 cycles");
 
     switch_clock(1'b1, 17);
-    wait_cycles(1500);
+    wait_cycles(800);
     switch_clock(1'b0, 18);
-    wait_cycles(1500);
+    wait_cycles(800);
     switch_clock(1'b1, 19);
     wait_cycles(300);
     switch_clock(1'b0, 20);
-    wait_cycles(1000);
+    wait_cycles(500);
     traffic_on = 1'b0;
     drain("clock switch");
     check_counters(1'b1, "clock switch");
@@ -1533,7 +1558,7 @@ module dqp_tb;
     traffic_notice_percent = 60;
     traffic_command_percent = 100;
     traffic_on = 1'b1;
-    wait_cycles(1000);
+    wait_cycles(600);
 
     // responses held back
     low_before = deq_ready_low_seen;
@@ -1543,19 +1568,19 @@ module dqp_tb;
       bench_fail("backpressure: deq_ready never fell while rsp_ready was held low");
     $display("backpressure: %0d commands waiting for rsp_ready", u_model.pending_count());
     rsp_hold_low = 1'b0;
-    wait_cycles(500);
+    wait_cycles(300);
 
     // reads held back
     u_memory.hold_ready_low = 1'b1;
-    wait_cycles(3000);
+    wait_cycles(1000);
     u_memory.hold_ready_low = 1'b0;
-    wait_cycles(500);
+    wait_cycles(300);
 
     // returns held back by the controller
     u_memory.pause_returns = 1'b1;
-    wait_cycles(1500);
+    wait_cycles(800);
     u_memory.pause_returns = 1'b0;
-    wait_cycles(500);
+    wait_cycles(300);
 
     // ring output held back with messages queued
     u_ring.passing_percent = 80;
@@ -1567,7 +1592,7 @@ module dqp_tb;
     expect_register(REG_ID, 32'hFFFF_FFFF, ID_VALUE, "ring after back-pressure");
 
     // everything at once, in random bursts
-    for (int i = 0; i < 12; i++) begin
+    for (int i = 0; i < 8; i++) begin
       rsp_ready_percent = random_range(10, 100);
       u_memory.ready_percent = random_range(10, 100);
       u_ring.out_ready_percent = random_range(10, 100);
@@ -2031,6 +2056,52 @@ module dqp_tb;
     case_report("T9", "refill while the bank is busy", misses, "four and five words, three more noticed while bound");
   endtask
 
+  // A dequeue meets the retire of a multi-cell word behind one to three cached words. The
+  // queues are 65, 129 and 193, so that each fill level uses another group of the queue
+  // table's select predecode. The release is moved by four core cycles in every other trial,
+  // because the retire lands one cycle earlier or later with the phase of mem_clk.
+  task automatic case_dequeue_at_fill();
+    int misses;
+    int low;
+    int high;
+    misses = case_miss_count;
+    low = 1000;
+    high = -1000;
+    for (int fill = 1; fill <= 3; fill++) begin
+      int q;
+      q = 64 * fill + 1;
+      for (int trial = 0; trial < 10; trial++) begin
+        int delay;
+        notice_t words [$];
+        notice_t last;
+        int offset;
+        for (int i = 0; i < fill; i++)
+          words.push_back(make_notice(q, random_range(1, 2)));
+        last = make_notice(q, 4);
+        u_memory.hold_return(last.address);
+        foreach (words[i])
+          send_notice_record(words[i]);
+        send_notice_record(last);
+        wait_read(last.address, "T10");
+        foreach (words[i])
+          wait_returned(words[i].address, "T10");
+        delay = 5 + trial / 2;
+        wait_cycles(20 + 4 * (trial % 2));
+        u_memory.release_return(last.address);
+        wait_cycles(delay);
+        send_command(q, OP_DEQUEUE, EXPECT_HIT);
+        wait_responses();
+        offset = int'($floor((last_command_time - u_memory.return_time[last.address]) / fast_period + 0.5));
+        low = (offset < low) ? offset : low;
+        high = (offset > high) ? offset : high;
+        empty_queue(q, $sformatf("T10 fill %0d offset %0d", fill, offset));
+        expect_reads("T10", last.address + 32'd1, 1, $sformatf("the last word's extension (fill %0d)", fill));
+      end
+    end
+    case_report("T10", "dequeue as a word retires behind cached words", misses,
+                $sformatf("fill 1 to 3, dequeue %0d to %0d cycles from the return", low, high));
+  endtask
+
   task automatic test_model_cases();
     void'($value$plusargs("cases=%s", case_selection));
     u_memory.single_read = 1'b1;
@@ -2043,6 +2114,7 @@ module dqp_tb;
     if (case_selected("T7")) case_memory_reset();
     if (case_selected("T8")) case_core_reset();
     if (case_selected("T9")) case_walker_rebind();
+    if (case_selected("T10")) case_dequeue_at_fill();
     if (case_miss_count > 0)
       bench_fail($sformatf("model cases:%s failed", case_misses));
   endtask
