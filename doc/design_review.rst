@@ -205,3 +205,13 @@ interface specification were changed as stated.
        needs its update logic moved out of the entries to come nearer the plan, which is open.
        ``WALKERS`` stays 16, since 12 walkers give 0.465 dequeues per cycle.
      - synthesis per-unit count
+   * - R21
+     - With all three resets asserted during a switch from SLOW to FAST, the fast leg is forced
+       on by the reset term before its peer synchronizer has seen the slow enable fall, so both
+       enables are high for about 0.85 ns and the output gate passes both clocks. The core is in
+       reset then, and no port shows it.
+     - medium
+     - Open. The forced start of the fast leg must wait for the slow leg's enable to be seen low,
+       as in a normal switch.
+     - seen in the reset_all sweep by reading the enables; the switchover simulation does not
+       assert resets during a switch

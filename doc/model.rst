@@ -314,6 +314,12 @@ busy with a dequeue burst on other queues ((slot + queue) mod 4 equal) while its
 so that they wait in the reorder buffer. Send further notices for queue 4 once its DRAM count
 has run out, so that the queue is bound again. Every word must hit once, in list order.
 
+The testbench run ``model_cases`` holds T1 to T9 and one more case that came from a surviving
+mutant rather than from the models. T10 retires a multi-cell word behind one, two or three cached
+words (queues 65, 129 and 193) while a dequeue of the same queue hits, moving the dequeue across
+the retire cycle. The new word's has-extension bit must land in the right slot, so its later hit
+returns its own pointers.
+
 What the models leave out
 -------------------------
 
