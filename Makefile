@@ -108,7 +108,7 @@ endef
 
 # The sign-off verdict must be the last line, so a crash before it fails the step.
 SIGNOFF_EARLY := signoff run signoff/dqp.toml --early $(CI_DIR)/4_place.odb --out $(CI_DIR)/early
-SIGNOFF_SOURCES := signoff run signoff/dqp.toml --only lock,design,bench --out $(CI_DIR)/signoff
+SIGNOFF_SOURCES := signoff run signoff/dqp.toml --only lock,design,bench,mutants -j 8 --out $(CI_DIR)/signoff
 define signoff_step
 	bash -c 'set -o pipefail; $(1) 2>&1 | tee /dev/stderr | tail -n 1 | grep -Eq "^SIGNOFF (PASS|OPEN|PARTIAL)"'
 endef
@@ -132,6 +132,8 @@ ci-flow:
 	$(call ci_step,signoff_early,$(call signoff_step,$(SIGNOFF_EARLY)))
 	$(call ci_step,check_floorplan,$(MAKE) BUILD_DIR=$(CI_DIR) CHECK_STAGE=place -o $(CI_DIR)/4_place.odb check-floorplan)
 	$(call ci_step,check_floorplan_selftest,$(MAKE) BUILD_DIR=$(CI_DIR) CHECK_STAGE=place -o $(CI_DIR)/4_place.odb check-floorplan-selftest)
+	$(call ci_step,check_switchover,$(MAKE) CHECK_NETLIST=$(CI_DIR)/1_synth.v CHECKS_DIR=$(CI_DIR)/checks check-switchover)
+	$(call ci_step,check_reset_x,$(MAKE) CHECK_NETLIST=$(CI_DIR)/1_synth.v CHECKS_DIR=$(CI_DIR)/checks check-reset-x)
 	@passed=$$(grep -c ' PASS ' $(CI_STEPS) || true); failed=$$(grep -c ' FAIL ' $(CI_STEPS) || true); \
 	echo "ci: $$passed steps passed, $$failed failed"; \
 	[ "$$failed" -eq 0 ]
