@@ -14,6 +14,7 @@
     "rtl/dqp_counters.sv",
     "rtl/dqp_extension_tracker.sv",
     "rtl/dqp_decoder.sv",
+    "rtl/dqp_select_read.sv",
     "rtl/dqp_find_first.sv",
     "rtl/dqp_line_cache.sv",
     "rtl/dqp_notice_intake.sv",

@@ -8,8 +8,9 @@ module dqp_command_intake (
     input  logic [15:0] deq_data,
 
     // D0 towards the queue table
-    output logic        lookup_valid,
     output logic [7:0]  lookup_queue,
+    output logic [15:0] lookup_high,
+    output logic [15:0] lookup_low,
     output logic        lookup_remove,
     input  logic        lookup_hit,
     input  logic        lookup_empty,
@@ -22,8 +23,6 @@ module dqp_command_intake (
     output logic [5:0]  command_id,
     output logic        command_pointers,
     output logic        command_pair,
-    output logic        dequeue_read,
-    output logic [1:0]  dequeue_bank,
     output logic        dequeue_pointer_read
 );
 
@@ -34,22 +33,29 @@ module dqp_command_intake (
 
     logic       d0_valid;
     logic [7:0] d0_queue;
+    logic [15:0] d0_high;                        // predecoded queue, zero for no lookup
+    logic [15:0] d0_low;
     logic [5:0] d0_id;
     logic [1:0] d0_opcode;
     logic       reserved_opcode;
+    logic       lookup_valid;
+    logic       dequeue_read;
 
     // PORT REGISTER
     always_ff @(posedge clk) begin
         if (rst) begin
             d0_valid <= 1'b0;
+            d0_high  <= '0;
         end else begin
             d0_valid <= deq_valid && deq_ready;
+            d0_high  <= (deq_valid && deq_ready && !deq_data[15]) ? 16'd1 << deq_data[7:4] : 16'd0;
         end
     end
 
     always_ff @(posedge clk) begin
         if (deq_valid && deq_ready) begin
             d0_queue  <= deq_data[7:0];
+            d0_low    <= 16'd1 << deq_data[3:0];
             d0_id     <= deq_data[13:8];
             d0_opcode <= deq_data[15:14];
         end
@@ -59,6 +65,8 @@ module dqp_command_intake (
     assign reserved_opcode = d0_opcode[1];
     assign lookup_valid    = d0_valid && !reserved_opcode;
     assign lookup_queue    = d0_queue;
+    assign lookup_high     = d0_high;
+    assign lookup_low      = d0_low;
     assign lookup_remove   = (d0_opcode == 2'd0);
 
     always_comb begin
@@ -76,7 +84,6 @@ module dqp_command_intake (
     assign command_valid        = d0_valid;
     assign command_id           = d0_id;
     assign dequeue_read         = lookup_valid && lookup_hit;
-    assign dequeue_bank         = lookup_bank;
     assign dequeue_pointer_read = dequeue_read && lookup_extension;
     assign command_pointers     = dequeue_pointer_read;
     assign command_pair         = lookup_bank[1];

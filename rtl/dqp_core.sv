@@ -39,30 +39,38 @@ module dqp_core #(
     localparam int WALKER_BITS = $clog2(WALKERS);
 
     // command path
-    logic                   lookup_valid;
     logic [7:0]             lookup_queue;
+    logic [15:0]            lookup_high;
+    logic [15:0]            lookup_low;
     logic                   lookup_remove;
     logic                   lookup_hit;
     logic                   lookup_empty;
     logic                   lookup_extension;
     logic [1:0]             lookup_bank;
+    logic [3:0]             lookup_use;
     logic                   command_valid;
     logic [1:0]             command_status;
     logic [5:0]             command_id;
     logic                   command_pointers;
     logic                   command_pair;
-    logic                   dequeue_read;
-    logic [1:0]             dequeue_bank;
     logic                   dequeue_pointer_read;
     logic [127:0]           pair_data [2];
     logic [119:0]           pointer_data;
 
     // notices and binding
+    logic                   notice_read_valid;
+    logic [7:0]             notice_read_queue;
+    logic [15:0]            notice_read_high;
+    logic [15:0]            notice_read_low;
+    logic [11:0]            notice_read_count;
+    logic                   notice_read_space_two;
     logic                   notice_valid;
     logic [7:0]             notice_queue;
+    logic [15:0]            notice_high;
+    logic [15:0]            notice_low;
+    logic [11:0]            notice_count;
     logic [31:0]            notice_address;
-    logic                   notice_dram_zero;
-    logic                   notice_space_two;
+    logic                   notice_may_bind;
     logic                   notice_owner_found;
     logic                   notice_free_found;
     logic                   notice_forward;
@@ -86,13 +94,18 @@ module dqp_core #(
     logic [7:0]             release_queue;
 
     // read issue
-    logic                   candidate_valid;
-    logic [7:0]             candidate_queue;
-    logic [31:0]            candidate_address;
+    logic [15:0]            candidate_high;
+    logic [15:0]            candidate_low;
+    logic [11:0]            candidate_count;
     logic                   candidate_space_one;
-    logic                   candidate_dram_one;
-    logic                   candidate_blocked;
+    logic [31:0]            candidate_address;
+    logic                   issue_update_valid;
+    logic [7:0]             issue_update_queue;
+    logic [15:0]            issue_update_high;
+    logic [15:0]            issue_update_low;
+    logic [11:0]            issue_update_count;
     logic                   walker_request;
+    logic [7:0]             request_queue;
     logic                   walker_grant;
     logic                   extension_candidate_valid;
     logic [7:0]             extension_candidate_queue;
@@ -134,8 +147,6 @@ module dqp_core #(
     logic                   return_last;
     logic                   return_extension_found;
     logic [3:0]             return_extension_entry;
-    logic                   return_capture;
-    logic [WALKER_BITS-1:0] return_capture_walker;
     logic [31:0]            return_link;
     logic                   extension_capture;
     logic [3:0]             extension_capture_entry;
@@ -143,6 +154,9 @@ module dqp_core #(
     logic [7:0]             retire_queue;
     logic [1:0]             retire_tail;
     logic                   retire_rewrite;
+    logic [15:0]            retire_high;
+    logic [15:0]            retire_low;
+    logic                   retire_space_one;
     logic                   write_request;
     logic [1:0]             write_bank;
     logic [7:0]             write_queue;
@@ -157,7 +171,7 @@ module dqp_core #(
     logic [3:0]             side_owner;
     logic [127:0]           side_data;
     logic                   rob_store;
-    logic [WALKER_BITS-1:0] rob_store_walker;
+    logic [WALKERS-1:0]     rob_store_select;
     logic                   rob_waiting;
     logic [WALKER_BITS-1:0] rob_walker;
     logic [7:0]             rob_tag;
@@ -166,8 +180,10 @@ module dqp_core #(
     logic                   rob_last;
     logic                   rob_take;
     logic                   commit_valid;
-    logic [WALKER_BITS-1:0] commit_walker;
+    logic [WALKERS-1:0]     commit_select;
     logic [7:0]             commit_queue;
+    logic [15:0]            commit_high;
+    logic [15:0]            commit_low;
     logic [7:0]             commit_tag;
     logic [31:0]            commit_address;
     logic                   commit_last;
@@ -183,8 +199,9 @@ module dqp_core #(
         .deq_valid            (deq_valid),
         .deq_ready            (deq_ready),
         .deq_data             (deq_data),
-        .lookup_valid         (lookup_valid),
         .lookup_queue         (lookup_queue),
+        .lookup_high          (lookup_high),
+        .lookup_low           (lookup_low),
         .lookup_remove        (lookup_remove),
         .lookup_hit           (lookup_hit),
         .lookup_empty         (lookup_empty),
@@ -195,8 +212,6 @@ module dqp_core #(
         .command_id           (command_id),
         .command_pointers     (command_pointers),
         .command_pair         (command_pair),
-        .dequeue_read         (dequeue_read),
-        .dequeue_bank         (dequeue_bank),
         .dequeue_pointer_read (dequeue_pointer_read)
     );
 
@@ -205,41 +220,53 @@ module dqp_core #(
         .clk                   (clk),
         .rst                   (rst),
         .scan_enable           (scan_enable),
-        .dequeue_valid         (lookup_valid),
         .dequeue_queue         (lookup_queue),
+        .dequeue_high          (lookup_high),
+        .dequeue_low           (lookup_low),
         .dequeue_remove        (lookup_remove),
         .dequeue_hit           (lookup_hit),
         .dequeue_empty         (lookup_empty),
         .dequeue_extension     (lookup_extension),
         .dequeue_bank          (lookup_bank),
+        .dequeue_use           (lookup_use),
+        .notice_read_high      (notice_read_high),
+        .notice_read_low       (notice_read_low),
+        .notice_read_count     (notice_read_count),
+        .notice_read_space_two (notice_read_space_two),
         .notice_valid          (notice_valid),
         .notice_queue          (notice_queue),
+        .notice_high           (notice_high),
+        .notice_low            (notice_low),
+        .notice_count          (notice_count),
         .notice_bind           (notice_bind),
-        .notice_dram_zero      (notice_dram_zero),
-        .notice_space_two      (notice_space_two),
         .bind_valid            (schedule_valid),
         .bind_queue            (schedule_queue),
         .bind_fire             (schedule_bind),
         .release_valid         (release_valid),
         .release_queue         (release_queue),
-        .issue_valid           (candidate_valid),
-        .issue_queue           (candidate_queue),
-        .issue_fire            (walker_grant),
-        .issue_space_one       (candidate_space_one),
-        .issue_dram_one        (candidate_dram_one),
+        .candidate_high        (candidate_high),
+        .candidate_low         (candidate_low),
+        .candidate_count       (candidate_count),
+        .candidate_space_one   (candidate_space_one),
+        .issue_high            (issue_update_high),
+        .issue_low             (issue_update_low),
+        .issue_count           (issue_update_count),
         .extension_issue_valid (extension_candidate_valid),
         .extension_issue_queue (extension_candidate_queue),
         .extension_issue_fire  (extension_grant),
         .retire_queue          (retire_queue),
         .retire_tail           (retire_tail),
         .retire_rewrite        (retire_rewrite),
+        .retire_high           (retire_high),
+        .retire_low            (retire_low),
+        .retire_space_one      (retire_space_one),
         .commit_valid          (commit_valid),
-        .commit_queue          (commit_queue),
+        .commit_high           (commit_high),
+        .commit_low            (commit_low),
         .commit_extension      (commit_extension),
         .commit_last           (commit_last),
         .commit_unbind         (commit_unbind),
         .commit_fill_zero      (commit_fill_zero),
-        .commit_space_one      (commit_space),
         .cached_valid          (cached_valid),
         .cached_queue          (cached_queue),
         .pick_valid            (pick_valid),
@@ -255,8 +282,7 @@ module dqp_core #(
         .clk                   (clk),
         .rst                   (rst),
         .scan_enable           (scan_enable),
-        .dequeue_read          (dequeue_read),
-        .dequeue_bank          (dequeue_bank),
+        .dequeue_use           (lookup_use),
         .dequeue_queue         (lookup_queue),
         .dequeue_pointer_read  (dequeue_pointer_read),
         .write_request         (write_request),
@@ -315,11 +341,24 @@ module dqp_core #(
         .ntc_valid          (ntc_valid),
         .ntc_ready          (ntc_ready),
         .ntc_data           (ntc_data),
+        .read_valid         (notice_read_valid),
+        .read_queue         (notice_read_queue),
+        .read_high          (notice_read_high),
+        .read_low           (notice_read_low),
+        .read_count         (notice_read_count),
+        .read_space_two     (notice_read_space_two),
+        .issue_grant        (walker_grant),
+        .issue_queue        (request_queue),
+        .issue_update_valid (issue_update_valid),
+        .issue_update_queue (issue_update_queue),
+        .issue_update_count (issue_update_count),
         .notice_valid       (notice_valid),
         .notice_queue       (notice_queue),
+        .notice_high        (notice_high),
+        .notice_low         (notice_low),
+        .notice_count       (notice_count),
         .notice_address     (notice_address),
-        .notice_dram_zero   (notice_dram_zero),
-        .notice_space_two   (notice_space_two),
+        .notice_may_bind    (notice_may_bind),
         .owner_found        (notice_owner_found),
         .free_found         (notice_free_found),
         .notice_forward     (notice_forward),
@@ -346,16 +385,14 @@ module dqp_core #(
     );
 
     // WALKERS
-    // A notice and a read of the same queue never act in one cycle, so the notice always
-    // sees the DRAM count before the read takes its word.
-    assign candidate_blocked = notice_valid && notice_queue == candidate_queue;
-
     dqp_walker_pool #(
         .WALKERS (WALKERS)
     ) u_walker_pool (
         .clk                   (clk),
         .rst                   (rst),
         .scan_enable           (scan_enable),
+        .notice_read_queue     (notice_read_queue),
+        .notice_may_bind       (notice_may_bind),
         .notice_queue          (notice_queue),
         .notice_address        (notice_address),
         .notice_owner_found    (notice_owner_found),
@@ -375,13 +412,21 @@ module dqp_core #(
         .queue_state_data      (queue_state_data),
         .release_valid         (release_valid),
         .release_queue         (release_queue),
-        .candidate_valid       (candidate_valid),
-        .candidate_queue       (candidate_queue),
-        .candidate_address     (candidate_address),
+        .notice_read_valid     (notice_read_valid),
+        .notice_valid          (notice_valid),
+        .notice_count          (notice_count),
+        .candidate_high        (candidate_high),
+        .candidate_low         (candidate_low),
+        .candidate_count       (candidate_count),
         .candidate_space_one   (candidate_space_one),
-        .candidate_dram_one    (candidate_dram_one),
-        .candidate_blocked     (candidate_blocked),
+        .candidate_address     (candidate_address),
         .walker_request        (walker_request),
+        .request_queue         (request_queue),
+        .issue_update_valid    (issue_update_valid),
+        .issue_update_queue    (issue_update_queue),
+        .issue_update_high     (issue_update_high),
+        .issue_update_low      (issue_update_low),
+        .issue_update_count    (issue_update_count),
         .walker_grant          (walker_grant),
         .grant_tag             (grant_tag),
         .return_tag            (lookup_tag),
@@ -390,11 +435,10 @@ module dqp_core #(
         .return_queue          (return_queue),
         .return_address        (return_address),
         .return_last           (return_last),
-        .return_capture        (return_capture),
-        .return_capture_walker (return_capture_walker),
+        .return_taken          (return_taken),
         .return_link           (return_link),
         .rob_store             (rob_store),
-        .rob_store_walker      (rob_store_walker),
+        .rob_store_select      (rob_store_select),
         .rob_waiting           (rob_waiting),
         .rob_walker            (rob_walker),
         .rob_tag               (rob_tag),
@@ -403,7 +447,7 @@ module dqp_core #(
         .rob_last              (rob_last),
         .rob_take              (rob_take),
         .commit_valid          (commit_valid),
-        .commit_walker         (commit_walker),
+        .commit_select         (commit_select),
         .commit_space          (commit_space),
         .commit_unbind         (commit_unbind)
     );
@@ -500,8 +544,6 @@ module dqp_core #(
         .walker_last             (return_last),
         .extension_found         (return_extension_found),
         .extension_entry         (return_extension_entry),
-        .return_capture          (return_capture),
-        .return_capture_walker   (return_capture_walker),
         .return_link             (return_link),
         .pointer_ready           (pointer_ready),
         .extension_capture       (extension_capture),
@@ -510,6 +552,9 @@ module dqp_core #(
         .retire_queue            (retire_queue),
         .retire_tail             (retire_tail),
         .retire_rewrite          (retire_rewrite),
+        .retire_high             (retire_high),
+        .retire_low              (retire_low),
+        .retire_space_one        (retire_space_one),
         .handoff_space           (handoff_space),
         .write_request           (write_request),
         .write_bank              (write_bank),
@@ -523,7 +568,7 @@ module dqp_core #(
         .side_valid              (side_valid_a),
         .side_data               (side_data),
         .rob_store               (rob_store),
-        .rob_store_walker        (rob_store_walker),
+        .rob_store_select        (rob_store_select),
         .rob_waiting             (rob_waiting),
         .rob_walker              (rob_walker),
         .rob_tag                 (rob_tag),
@@ -532,8 +577,11 @@ module dqp_core #(
         .rob_last                (rob_last),
         .rob_take                (rob_take),
         .commit_valid            (commit_valid),
-        .commit_walker           (commit_walker),
+        .commit_select           (commit_select),
         .commit_queue            (commit_queue),
+        .commit_high             (commit_high),
+        .commit_low              (commit_low),
+        .commit_space            (commit_space),
         .commit_tag              (commit_tag),
         .commit_address          (commit_address),
         .commit_last             (commit_last),

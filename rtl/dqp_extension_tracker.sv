@@ -82,6 +82,13 @@ module dqp_extension_tracker (
     logic [3:0]          free_index;
     logic                link_found;
     logic [3:0]          link_index;
+    logic                link_request;            // link read waiting for its grant
+    logic                link_valid;              // link returned from the bank
+    logic [3:0]          link_owner;
+    logic [31:0]         link_value;
+    logic [31:0]         link_address;
+    logic [3:0]          link_entry;
+    logic                link_granted;
     logic                ready_found;
     logic [3:0]          ready_index;
 
@@ -112,7 +119,7 @@ module dqp_extension_tracker (
     // ENTRY VECTORS
     for (genvar e = 0; e < ENTRIES; e++) begin : g_vector
         assign entry_free[e]  = (state[e] == FREE);
-        assign entry_link[e]  = (state[e] == LINK);
+        assign entry_link[e]  = (state[e] == LINK) && !(link_request && link_entry == 4'(e));
         assign entry_ready[e] = (state[e] == READY);
         assign entry_match[e] = (state[e] == ISSUED) && tag[e] == return_tag;
     end
@@ -207,10 +214,52 @@ module dqp_extension_tracker (
     end
 
     // LINK READS
-    assign read_request = link_found;
-    assign read_bank    = bank[link_index];
-    assign read_queue   = queue[link_index];
-    assign read_owner   = link_index;
+    // The request is registered, so the bank arbitration does not wait for the search. The
+    // grant depends on the dequeue of this cycle, so it is registered before it frees the
+    // request and moves the entry on. The request pauses for that cycle, which limits link
+    // reads to one every two cycles.
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            link_request <= 1'b0;
+            link_granted <= 1'b0;
+        end else begin
+            if (!link_request || link_granted) begin
+                link_request <= link_found;
+            end
+            link_granted <= read_grant;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (!link_request || link_granted) begin
+            link_entry <= link_index;
+            read_bank  <= bank[link_index];
+            read_queue <= queue[link_index];
+        end
+    end
+
+    assign read_request = link_request && !link_granted;
+    assign read_owner   = link_entry;
+
+    // LINK CAPTURE
+    // The extension word follows the old head's link. The link is registered as it leaves
+    // the bank mux, and the add is done behind that register.
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            link_valid <= 1'b0;
+        end else begin
+            link_valid <= side_valid;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (side_valid) begin
+            link_owner <= side_owner;
+            link_value <= side_link;
+        end
+    end
+
+    assign link_address = link_value + 32'd1;
 
     // ISSUE CANDIDATE
     assign candidate_leaves = !candidate_valid || extension_grant;
@@ -245,12 +294,12 @@ module dqp_extension_tracker (
                         end
                     end
                     LINK: begin
-                        if (read_grant && link_index == 4'(e)) begin
+                        if (link_granted && link_entry == 4'(e)) begin
                             state[e] <= LINK_WAIT;
                         end
                     end
                     LINK_WAIT: begin
-                        if (side_valid && side_owner == 4'(e)) begin
+                        if (link_valid && link_owner == 4'(e)) begin
                             state[e] <= READY;
                         end
                     end
@@ -288,7 +337,7 @@ module dqp_extension_tracker (
         logic [7:0]  entry_tag;
 
         assign allocate  = state[e] == FREE && (handoff_pop || pick_fire) && free_index == 4'(e);
-        assign link_load = state[e] == LINK_WAIT && side_valid && side_owner == 4'(e);
+        assign link_load = state[e] == LINK_WAIT && link_valid && link_owner == 4'(e);
 
         dqp_clock_gate u_entry_gate (
             .clk         (clk),
@@ -317,7 +366,7 @@ module dqp_extension_tracker (
         end
 
         always_ff @(posedge address_clk) begin
-            entry_address <= (state[e] == FREE) ? handoff_address_slot[handoff_read] : side_link + 32'd1;
+            entry_address <= (state[e] == FREE) ? handoff_address_slot[handoff_read] : link_address;
         end
 
         always_ff @(posedge tag_clk) begin

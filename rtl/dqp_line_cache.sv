@@ -5,8 +5,7 @@ module dqp_line_cache (
     input  logic         scan_enable,
 
     // dequeue reads, decided in D1
-    input  logic         dequeue_read,
-    input  logic [1:0]   dequeue_bank,
+    input  logic [3:0]   dequeue_use,            // one-hot bank of a hit, zero otherwise
     input  logic [7:0]   dequeue_queue,
     input  logic         dequeue_pointer_read,
 
@@ -44,6 +43,7 @@ module dqp_line_cache (
 );
 
     logic [7:0]   bank_address [4];
+    logic [1:0]   pair_use;
     logic [3:0]   bank_enable;
     logic [3:0]   bank_write;
     logic [127:0] bank_read_data [4];
@@ -51,7 +51,6 @@ module dqp_line_cache (
     logic         read_a_bank_free;
     logic         read_b_bank_free;
     logic [1:0]   side_bank;
-    logic [7:0]   side_queue;
 
     logic [1:0]   pair_read;
     logic [1:0]   pair_select;
@@ -71,48 +70,53 @@ module dqp_line_cache (
 
     // ARBITRATION
     // A side read shares its pair's D3 register with the dequeue, so it avoids the whole pair.
-    assign write_grant = write_request && !(dequeue_read && dequeue_bank == write_bank);
+    assign pair_use    = {dequeue_use[3] || dequeue_use[2], dequeue_use[1] || dequeue_use[0]};
+    assign write_grant = write_request && !dequeue_use[write_bank];
 
-    assign read_a_bank_free = !(dequeue_read && dequeue_bank[1] == read_a_bank[1]) &&
+    assign read_a_bank_free = !pair_use[read_a_bank[1]] &&
                               !(write_request && write_bank == read_a_bank);
-    assign read_b_bank_free = !(dequeue_read && dequeue_bank[1] == read_b_bank[1]) &&
+    assign read_b_bank_free = !pair_use[read_b_bank[1]] &&
                               !(write_request && write_bank == read_b_bank);
     assign read_a_grant = read_a_request && read_a_bank_free;
     assign read_b_grant = read_b_request && read_b_bank_free && !read_a_grant;
 
     assign side_bank  = read_a_grant ? read_a_bank : read_b_bank;
-    assign side_queue = read_a_grant ? read_a_queue : read_b_queue;
 
     assign pointer_write_grant = pointer_write_request && !dequeue_pointer_read;
 
     // BANK INPUT REGISTERS
+    // A dequeue takes its bank ahead of the write, which therefore needs no grant here. An
+    // idle bank ignores its address, so a side read's address is loaded with or without its
+    // grant, and only the enables wait for the dequeue's bank.
     for (genvar b = 0; b < 4; b++) begin : g_bank
+        logic write_here;
+        logic read_a_here;
+        logic read_b_here;
+
+        assign write_here  = write_request && write_bank == 2'(b);
+        assign read_a_here = read_a_request && read_a_bank == 2'(b);
+        assign read_b_here = read_b_request && read_b_bank == 2'(b);
+
         always_ff @(posedge clk) begin
             if (rst) begin
                 bank_enable[b] <= 1'b0;
                 bank_write[b]  <= 1'b0;
-            end else if (dequeue_read && dequeue_bank == 2'(b)) begin
-                bank_enable[b] <= 1'b1;
-                bank_write[b]  <= 1'b0;
-            end else if (write_grant && write_bank == 2'(b)) begin
-                bank_enable[b] <= 1'b1;
-                bank_write[b]  <= 1'b1;
-            end else if ((read_a_grant || read_b_grant) && side_bank == 2'(b)) begin
-                bank_enable[b] <= 1'b1;
-                bank_write[b]  <= 1'b0;
             end else begin
-                bank_enable[b] <= 1'b0;
-                bank_write[b]  <= 1'b0;
+                bank_enable[b] <= dequeue_use[b] || write_here || (read_a_grant && read_a_bank == 2'(b)) ||
+                                  (read_b_grant && read_b_bank == 2'(b));
+                bank_write[b]  <= write_here && !dequeue_use[b];
             end
         end
 
         always_ff @(posedge clk) begin
-            if (dequeue_read && dequeue_bank == 2'(b)) begin
+            if (dequeue_use[b]) begin
                 bank_address[b] <= dequeue_queue;
-            end else if (write_grant && write_bank == 2'(b)) begin
+            end else if (write_here) begin
                 bank_address[b] <= write_queue;
-            end else if ((read_a_grant || read_b_grant) && side_bank == 2'(b)) begin
-                bank_address[b] <= side_queue;
+            end else if (read_a_here) begin
+                bank_address[b] <= read_a_queue;
+            end else if (read_b_here) begin
+                bank_address[b] <= read_b_queue;
             end
         end
 

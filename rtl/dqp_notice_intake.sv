@@ -1,4 +1,4 @@
-// Notice intake: ntc port register, placement of each notice, and the queue-state SRAM port.
+// Notice intake: ntc port register, the two-stage placement of each notice, and the queue-state SRAM port.
 module dqp_notice_intake (
     input  logic        clk,
     input  logic        rst,
@@ -8,12 +8,29 @@ module dqp_notice_intake (
     output logic        ntc_ready,
     input  logic [47:0] ntc_data,
 
-    // notice in its placement cycle
+    // queue table read in N1
+    output logic        read_valid,
+    output logic [7:0]  read_queue,
+    output logic [15:0] read_high,
+    output logic [15:0] read_low,
+    input  logic [11:0] read_count,
+    input  logic        read_space_two,
+
+    // list read granted in this cycle, and its DRAM count written in the next
+    input  logic        issue_grant,
+    input  logic [7:0]  issue_queue,
+    input  logic        issue_update_valid,
+    input  logic [7:0]  issue_update_queue,
+    input  logic [11:0] issue_update_count,
+
+    // notice in its placement cycle (N2)
     output logic        notice_valid,
     output logic [7:0]  notice_queue,
+    output logic [15:0] notice_high,
+    output logic [15:0] notice_low,
+    output logic [11:0] notice_count,
     output logic [31:0] notice_address,
-    input  logic        notice_dram_zero,
-    input  logic        notice_space_two,
+    output logic        notice_may_bind,
     input  logic        owner_found,
     input  logic        free_found,
     output logic        notice_forward,
@@ -30,7 +47,13 @@ module dqp_notice_intake (
     output logic [31:0] queue_state_data
 );
 
+    logic [31:0] read_address;
+    logic        notice_match;
+    logic        issue_match;
+    logic [11:0] current_count;
+    logic        issue_taken;
     logic        first_word;                 // the queue had nothing left in DRAM
+    logic        space_two;
     logic        notice_write;
 
     logic        state_enable;
@@ -40,31 +63,67 @@ module dqp_notice_intake (
     logic [63:0] state_read_data;
     logic        state_read_stage;
 
-    // PORT REGISTER
+    // PORT REGISTER (N1)
+    // The queue number is also held as two 16-line predecodes, so every table select is one AND.
     always_ff @(posedge clk) begin
         if (rst) begin
-            ntc_ready    <= 1'b0;
-            notice_valid <= 1'b0;
+            ntc_ready  <= 1'b0;
+            read_valid <= 1'b0;
+            read_high  <= '0;
         end else begin
-            ntc_ready    <= !port_hold;
-            notice_valid <= ntc_valid && ntc_ready;
+            ntc_ready  <= !port_hold;
+            read_valid <= ntc_valid && ntc_ready;
+            read_high  <= (ntc_valid && ntc_ready) ? 16'd1 << ntc_data[39:36] : 16'd0;
         end
     end
 
     always_ff @(posedge clk) begin
         if (ntc_valid && ntc_ready) begin
-            notice_address <= ntc_data[31:0];
-            notice_queue   <= ntc_data[39:32];
+            read_address <= ntc_data[31:0];
+            read_queue   <= ntc_data[39:32];
+            read_low     <= 16'd1 << ntc_data[35:32];
         end
     end
 
-    // PLACEMENT
+    // COUNT READ (N1)
+    // The table is written at the end of N2 and by a list read one cycle after its grant, so
+    // a notice sees the count of the notice ahead of it, or of that read, from their registers.
+    // A read of the same queue granted in N1 takes its word before the notice counts, and
+    // the notice's write in N2 takes precedence over the read's.
+    assign notice_match  = notice_valid && notice_queue == read_queue;
+    assign issue_match   = issue_update_valid && issue_update_queue == read_queue;
+    assign issue_taken   = issue_grant && issue_queue == read_queue;
+    assign current_count = notice_match ? notice_count :
+                           issue_match  ? issue_update_count : read_count;
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            notice_valid <= 1'b0;
+            notice_high  <= '0;
+        end else begin
+            notice_valid <= read_valid;
+            notice_high  <= read_high;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (read_valid) begin
+            notice_queue    <= read_queue;
+            notice_low      <= read_low;
+            notice_address  <= read_address;
+            notice_count    <= issue_taken ? current_count : current_count + 12'd1;
+            first_word      <= issue_taken ? (current_count == 12'd1) : (current_count == 12'd0);
+            space_two       <= read_space_two;
+        end
+    end
+
+    // PLACEMENT (N2)
     // Only the first word of a queue's DRAM part needs an address placed. A bound walker
     // takes it, else a free walker if the queue has room for two words, else the queue state.
-    assign first_word     = notice_valid && notice_dram_zero;
-    assign notice_forward = first_word && owner_found;
-    assign notice_bind    = first_word && !owner_found && notice_space_two && free_found;
-    assign notice_write   = first_word && !owner_found && !(notice_space_two && free_found);
+    assign notice_may_bind = notice_valid && first_word && space_two;
+    assign notice_forward  = notice_valid && first_word && owner_found;
+    assign notice_bind     = notice_may_bind && !owner_found && free_found;
+    assign notice_write    = notice_valid && first_word && !owner_found && !(space_two && free_found);
 
     // QUEUE STATE PORT
     // Notices come first, so the intake never holds one back.

@@ -13,7 +13,6 @@ module dqp_queue_entry (
     input  logic       bind_fire,
     input  logic       release_select,
     input  logic       issue_select,
-    input  logic       issue_fire,
     input  logic [11:0] notice_count,            // this queue's DRAM count after the notice
     input  logic [11:0] issue_count,             // this queue's DRAM count after the read
     input  logic       extension_issue_select,
@@ -146,7 +145,7 @@ module dqp_queue_entry (
             pending_flag     <= (pending_flag || (dequeue_hit && fill_next != 3'd0 && new_head_extension)) &&
                                 !(pick_select && pick_fire);
 
-            inflight   <= (issue_select && issue_fire) || (inflight && !commit_select);
+            inflight   <= issue_select || (inflight && !commit_select);
             bound      <= (bind_select && bind_fire) || (notice_select && notice_bind) ||
                           (bound && !release_select && !(commit_select && commit_unbind));
         end
@@ -160,9 +159,8 @@ module dqp_queue_entry (
     end
 
     // DRAM COUNT
-    // The count has its own gate and takes the shared result of the notice or the read. The
-    // read bus carries the unchanged count when the read does not issue, and both carry zero
-    // in reset.
+    // The count has its own gate and takes the shared result of the notice or of the granted
+    // read. Both buses carry zero in reset.
     dqp_clock_gate u_count_gate (
         .clk         (clk),
         .enable      (rst | notice_select | issue_select),

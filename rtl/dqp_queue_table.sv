@@ -4,21 +4,28 @@ module dqp_queue_table (
     input  logic         rst,
     input  logic         scan_enable,
 
-    // dequeue or peek in D0
-    input  logic         dequeue_valid,
+    // dequeue or peek in D1
     input  logic [7:0]   dequeue_queue,
+    input  logic [15:0]  dequeue_high,
+    input  logic [15:0]  dequeue_low,
     input  logic         dequeue_remove,
     output logic         dequeue_hit,
     output logic         dequeue_empty,
     output logic         dequeue_extension,
     output logic [1:0]   dequeue_bank,
+    output logic [3:0]   dequeue_use,
 
-    // notice count and direct bind
+    // notice count read (N1), count write and direct bind (N2)
+    input  logic [15:0]  notice_read_high,
+    input  logic [15:0]  notice_read_low,
+    output logic [11:0]  notice_read_count,
+    output logic         notice_read_space_two,
     input  logic         notice_valid,
     input  logic [7:0]   notice_queue,
+    input  logic [15:0]  notice_high,
+    input  logic [15:0]  notice_low,
+    input  logic [11:0]  notice_count,
     input  logic         notice_bind,
-    output logic         notice_dram_zero,
-    output logic         notice_space_two,
 
     // scheduler bind
     input  logic         bind_valid,
@@ -29,12 +36,14 @@ module dqp_queue_table (
     input  logic         release_valid,
     input  logic [7:0]   release_queue,
 
-    // list read candidate
-    input  logic         issue_valid,
-    input  logic [7:0]   issue_queue,
-    input  logic         issue_fire,
-    output logic         issue_space_one,
-    output logic         issue_dram_one,
+    // list read candidate (C1), and the granted read's count write a cycle after its grant
+    input  logic [15:0]  candidate_high,
+    input  logic [15:0]  candidate_low,
+    output logic [11:0]  candidate_count,
+    output logic         candidate_space_one,
+    input  logic [15:0]  issue_high,
+    input  logic [15:0]  issue_low,
+    input  logic [11:0]  issue_count,
 
     // extension read candidate
     input  logic         extension_issue_valid,
@@ -46,14 +55,19 @@ module dqp_queue_table (
     output logic [1:0]   retire_tail,
     output logic         retire_rewrite,
 
+    // room for the word in the retire stage, read a cycle ahead of its commit
+    input  logic [15:0]  retire_high,
+    input  logic [15:0]  retire_low,
+    output logic         retire_space_one,
+
     // retire commit
     input  logic         commit_valid,
-    input  logic [7:0]   commit_queue,
+    input  logic [15:0]  commit_high,
+    input  logic [15:0]  commit_low,
     input  logic         commit_extension,
     input  logic         commit_last,
     input  logic         commit_unbind,
     output logic         commit_fill_zero,
-    output logic         commit_space_one,
 
     // extension written to the pointer store
     input  logic         cached_valid,
@@ -95,35 +109,46 @@ module dqp_queue_table (
     logic [255:0] space_one;
     logic [255:0] space_two;
     logic [11:0]  dram_count [256];
-    logic [11:0]  notice_current;
-    logic [11:0]  issue_current;
-    logic [11:0]  notice_count;
-    logic [11:0]  issue_count;
+    logic [11:0]  notice_write_count;
+    logic [11:0]  issue_write_count;
+    logic [1:0]   head_bank     [256];
+    logic [255:0][12:0] count_two;
+    logic [255:0][12:0] count_one;
+    logic [255:0][8:0]  dequeue_view;
+
     logic [255:0] fill_zero;
+    logic         dequeue_stored_empty;
 
     // SELECT PREDECODE
-    assign source_valid[DEQUEUE]         = dequeue_valid;
-    assign source_queue[DEQUEUE]         = dequeue_queue;
-    assign source_valid[NOTICE]          = notice_valid;
-    assign source_queue[NOTICE]          = notice_queue;
     assign source_valid[BIND]            = bind_valid;
     assign source_queue[BIND]            = bind_queue;
     assign source_valid[RELEASE]         = release_valid;
     assign source_queue[RELEASE]         = release_queue;
-    assign source_valid[ISSUE]           = issue_valid;
-    assign source_queue[ISSUE]           = issue_queue;
     assign source_valid[EXTENSION_ISSUE] = extension_issue_valid;
     assign source_queue[EXTENSION_ISSUE] = extension_issue_queue;
-    assign source_valid[COMMIT]          = commit_valid;
-    assign source_queue[COMMIT]          = commit_queue;
     assign source_valid[CACHED]          = cached_valid;
     assign source_queue[CACHED]          = cached_queue;
     assign source_valid[PICK]            = pick_valid;
     assign source_queue[PICK]            = pick_queue;
 
+    // Sources that register their own predecodes pass them in.
     for (genvar k = 0; k < SOURCES; k++) begin : g_predecode
-        assign select_high[k] = {16{source_valid[k]}} & (16'd1 << source_queue[k][7:4]);
-        assign select_low[k]  = 16'd1 << source_queue[k][3:0];
+        if (k == NOTICE) begin : g_notice
+            assign select_high[k] = notice_high;
+            assign select_low[k]  = notice_low;
+        end else if (k == DEQUEUE) begin : g_dequeue
+            assign select_high[k] = dequeue_high;
+            assign select_low[k]  = dequeue_low;
+        end else if (k == COMMIT) begin : g_commit
+            assign select_high[k] = {16{commit_valid}} & commit_high;
+            assign select_low[k]  = commit_low;
+        end else if (k == ISSUE) begin : g_issue
+            assign select_high[k] = issue_high;
+            assign select_low[k]  = issue_low;
+        end else begin : g_decoded
+            assign select_high[k] = {16{source_valid[k]}} & (16'd1 << source_queue[k][7:4]);
+            assign select_low[k]  = 16'd1 << source_queue[k][3:0];
+        end
     end
 
     // ENTRIES
@@ -140,9 +165,8 @@ module dqp_queue_table (
             .bind_fire              (bind_fire),
             .release_select         (select_high[RELEASE][i/16] && select_low[RELEASE][i%16]),
             .issue_select           (select_high[ISSUE][i/16] && select_low[ISSUE][i%16]),
-            .issue_fire             (issue_fire),
-            .notice_count           (notice_count),
-            .issue_count            (issue_count),
+            .notice_count           (notice_write_count),
+            .issue_count            (issue_write_count),
             .extension_issue_select (select_high[EXTENSION_ISSUE][i/16] && select_low[EXTENSION_ISSUE][i%16]),
             .extension_issue_fire   (extension_issue_fire),
             .commit_select          (select_high[COMMIT][i/16] && select_low[COMMIT][i%16]),
@@ -167,32 +191,65 @@ module dqp_queue_table (
         );
     end
 
+    // READS
+    // Every read is an AND-OR through the registered predecodes. Slot s of queue q lies in
+    // bank (s + q) mod 4, which each entry adds for itself.
+    for (genvar i = 0; i < 256; i++) begin : g_view
+        assign head_bank[i]    = head_slot[i] + 2'(i % 4);
+        assign count_two[i]    = {space_two[i], dram_count[i]};
+        assign count_one[i]    = {space_one[i], dram_count[i]};
+        assign dequeue_view[i] = {hit[i], empty[i], head_extension[i], head_bank[i],
+                                  {4{hit[i]}} & (4'd1 << head_bank[i])};
+    end
+
+    dqp_select_read #(.WIDTH(13)) u_notice_read (
+        .high  (notice_read_high),
+        .low   (notice_read_low),
+        .data  (count_two),
+        .value ({notice_read_space_two, notice_read_count})
+    );
+
+    dqp_select_read #(.WIDTH(13)) u_candidate_read (
+        .high  (candidate_high),
+        .low   (candidate_low),
+        .data  (count_one),
+        .value ({candidate_space_one, candidate_count})
+    );
+
+    // The bank is also read as a one-hot use of the banks, so the line cache's arbitration
+    // needs no compare.
+    dqp_select_read #(.WIDTH(9)) u_dequeue_read (
+        .high  (dequeue_high),
+        .low   (dequeue_low),
+        .data  (dequeue_view),
+        .value ({dequeue_hit, dequeue_stored_empty, dequeue_extension, dequeue_bank, dequeue_use})
+    );
+
+    dqp_select_read #(.WIDTH(1)) u_commit_read (
+        .high  (commit_high),
+        .low   (commit_low),
+        .data  (fill_zero),
+        .value (commit_fill_zero)
+    );
+
+    dqp_select_read #(.WIDTH(1)) u_retire_read (
+        .high  (retire_high),
+        .low   (retire_low),
+        .data  (space_one),
+        .value (retire_space_one)
+    );
+
     // DRAM COUNT UPDATE
-    // A notice and a read of the same queue never meet in one cycle, so each has its own bus.
-    assign notice_current = dram_count[notice_queue];
-    assign issue_current  = dram_count[issue_queue];
-    assign notice_count   = rst ? 12'd0 : notice_current + 12'd1;
-    assign issue_count    = rst ? 12'd0 : issue_current - {11'd0, issue_fire};
+    // A notice and a read of the same queue never write in one cycle, so each has its own bus.
+    assign notice_write_count = rst ? 12'd0 : notice_count;
+    assign issue_write_count  = rst ? 12'd0 : issue_count;
 
     // READ PORTS
-    assign dequeue_hit       = hit[dequeue_queue];
-    assign dequeue_empty     = empty[dequeue_queue];
-    assign dequeue_extension = head_extension[dequeue_queue];
-    // Slot s of queue q lies in bank (s + q) mod 4. The old head slot stays reserved for
-    // the extension tracker's link read.
-    assign dequeue_bank      = head_slot[dequeue_queue] + dequeue_queue[1:0];
-
-    assign notice_dram_zero  = (notice_current == 12'd0);
-    assign notice_space_two  = space_two[notice_queue];
-
-    assign issue_space_one   = space_one[issue_queue];
-    assign issue_dram_one    = (issue_current == 12'd1);
+    // A notice in N2 has been counted, though its count is written only at the end of the cycle.
+    assign dequeue_empty     = dequeue_stored_empty && !(notice_valid && notice_queue == dequeue_queue);
 
     assign retire_tail       = tail_slot[retire_queue];
     assign retire_rewrite    = rewrite[retire_queue];
-
-    assign commit_fill_zero  = fill_zero[commit_queue];
-    assign commit_space_one  = space_one[commit_queue];
 
     assign pick_bank         = head_slot[pick_queue] - 2'd1 + pick_queue[1:0];
 

@@ -61,6 +61,8 @@ module dqp_read_issue (
     replay_state_t replay_state;
     logic [7:0]    replay_tag;
     logic [8:0]    reads_out;                    // reads sent and not yet returned
+    logic          issued_late;
+    logic          returned_late;
     logic [8:0]    replay_left;                  // reads still to be sent again
     logic          replay_needed;
     logic          replay_send;
@@ -215,13 +217,22 @@ module dqp_read_issue (
     // with the address from the tag table. New reads wait until the scan is through. The scan
     // stops after the last read that was out, so that it does not hold new reads for a
     // sweep of all 256 tags when few or none were out.
+    // Reads and returns are counted a cycle late, which keeps the grant and the return
+    // handshake out of the count. The scan reads the count at least two cycles after the
+    // last grant, and the count only ends the scan early.
     always_ff @(posedge clk) begin
         if (rst) begin
-            reads_out <= '0;
-        end else if (issue && !returned_valid) begin
-            reads_out <= reads_out + 9'd1;
-        end else if (returned_valid && !issue) begin
-            reads_out <= reads_out - 9'd1;
+            issued_late   <= 1'b0;
+            returned_late <= 1'b0;
+            reads_out     <= '0;
+        end else begin
+            issued_late   <= issue;
+            returned_late <= returned_valid;
+            if (issued_late && !returned_late) begin
+                reads_out <= reads_out + 9'd1;
+            end else if (returned_late && !issued_late) begin
+                reads_out <= reads_out - 9'd1;
+            end
         end
     end
 

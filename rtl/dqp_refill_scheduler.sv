@@ -9,7 +9,8 @@ module dqp_refill_scheduler (
     output logic         bind_fire
 );
 
-    logic [7:0]   round_pointer;
+    logic [7:0]   last_pick;                     // round-robin position
+    logic         search_all;
     logic [255:0] pick_mask;
     logic [15:0]  above_high;
     logic [15:0]  equal_high;
@@ -32,15 +33,16 @@ module dqp_refill_scheduler (
         .onehot (pick_mask)
     );
 
-    // Queues at or above the round-robin pointer, from a 16 by 16 split of the pointer.
+    // Queues above the last pick, from a 16 by 16 split of its number. Holding the pick
+    // itself rather than the pick plus one keeps an adder out of the search loop.
     for (genvar j = 0; j < 16; j++) begin : g_pointer
-        assign above_high[j] = (4'(j) > round_pointer[7:4]);
-        assign equal_high[j] = (4'(j) == round_pointer[7:4]);
-        assign above_low[j]  = (4'(j) >= round_pointer[3:0]);
+        assign above_high[j] = (4'(j) > last_pick[7:4]);
+        assign equal_high[j] = (4'(j) == last_pick[7:4]);
+        assign above_low[j]  = (4'(j) > last_pick[3:0]);
     end
 
     for (genvar i = 0; i < 256; i++) begin : g_upper
-        assign upper_half[i] = above_high[i/16] || (equal_high[i/16] && above_low[i%16]);
+        assign upper_half[i] = search_all || above_high[i/16] || (equal_high[i/16] && above_low[i%16]);
     end
 
     assign candidates       = eligible & ~pick_mask;
@@ -53,20 +55,22 @@ module dqp_refill_scheduler (
     );
 
     // PICK REGISTER
-    // A search that finds nothing at or above the pointer moves the pointer to queue 0, so a
+    // A search that finds nothing above the last pick searches from queue 0 next, so a
     // single find-first serves the round robin at the cost of one cycle on each wrap.
     always_ff @(posedge clk) begin
         if (rst) begin
-            pick_valid    <= 1'b0;
-            pick_queue    <= '0;
-            round_pointer <= '0;
+            pick_valid <= 1'b0;
+            pick_queue <= '0;
+            last_pick  <= '0;
+            search_all <= 1'b1;
         end else if (pick_leaves) begin
             pick_valid <= upper_found;
             if (upper_found) begin
-                pick_queue    <= upper_index;
-                round_pointer <= upper_index + 8'd1;
+                pick_queue <= upper_index;
+                last_pick  <= upper_index;
+                search_all <= (upper_index == 8'd255);
             end else begin
-                round_pointer <= '0;
+                search_all <= 1'b1;
             end
         end
     end

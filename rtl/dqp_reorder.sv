@@ -25,8 +25,6 @@ module dqp_reorder #(
     input  logic [3:0]             extension_entry,
 
     // walker and tracker hand-over
-    output logic                   return_capture,
-    output logic [WALKER_BITS-1:0] return_capture_walker,
     output logic [31:0]            return_link,
     input  logic                   pointer_ready,
     output logic                   extension_capture,
@@ -37,6 +35,9 @@ module dqp_reorder #(
     output logic [7:0]             retire_queue,
     input  logic [1:0]             retire_tail,
     input  logic                   retire_rewrite,
+    output logic [15:0]            retire_high,
+    output logic [15:0]            retire_low,
+    input  logic                   retire_space_one,
     input  logic                   handoff_space,
 
     // bank port
@@ -54,7 +55,7 @@ module dqp_reorder #(
 
     // reorder buffer bookkeeping in the walkers
     output logic                   rob_store,
-    output logic [WALKER_BITS-1:0] rob_store_walker,
+    output logic [WALKERS-1:0]     rob_store_select,       // one-hot walker of the stored word
     input  logic                   rob_waiting,
     input  logic [WALKER_BITS-1:0] rob_walker,
     input  logic [7:0]             rob_tag,
@@ -65,8 +66,11 @@ module dqp_reorder #(
 
     // commit
     output logic                   commit_valid,
-    output logic [WALKER_BITS-1:0] commit_walker,
+    output logic [WALKERS-1:0]     commit_select,          // one-hot walker of the commit
     output logic [7:0]             commit_queue,
+    output logic [15:0]            commit_high,
+    output logic [15:0]            commit_low,
+    output logic                   commit_space,
     output logic [7:0]             commit_tag,
     output logic [31:0]            commit_address,
     output logic                   commit_last,
@@ -86,6 +90,7 @@ module dqp_reorder #(
     logic [127:0]           r1_data;
     logic [7:0]             r1_tag;
     logic [WALKER_BITS-1:0] r1_walker;
+    logic [WALKERS-1:0]     r1_select;
     logic [7:0]             r1_queue;
     logic [31:0]            r1_address;
     logic                   r1_last;
@@ -101,6 +106,8 @@ module dqp_reorder #(
     logic [7:0]             ra_tag;
     logic [WALKER_BITS-1:0] ra_walker;
     logic [7:0]             ra_queue;
+    logic [15:0]            ra_high;
+    logic [15:0]            ra_low;
     logic [31:0]            ra_address;
     logic                   ra_last;
     logic                   ra_extension;
@@ -145,8 +152,6 @@ module dqp_reorder #(
     // The tag is compared with the reads that walkers and the tracker hold; the tag table is
     // not read on this path.
     assign lookup_tag            = rt_tag;
-    assign return_capture        = return_taken && walker_found;
-    assign return_capture_walker = walker_index;
     assign return_link           = rt_data[79:48];
 
     always_ff @(posedge clk) begin
@@ -173,6 +178,7 @@ module dqp_reorder #(
         r1_data    <= rt_data;
         r1_tag     <= rt_tag;
         r1_walker  <= walker_index;
+        r1_select  <= WALKERS'(1) << walker_index;
         r1_queue   <= walker_queue;
         r1_address <= walker_address;
         r1_last    <= walker_last;
@@ -208,6 +214,8 @@ module dqp_reorder #(
     assign read_request  = ra_valid && ra_phase == READ_PRED;
     assign read_bank     = previous_bank;
     assign read_queue    = ra_queue;
+    assign retire_high   = ra_high;
+    assign retire_low    = ra_low;
 
     always_ff @(posedge clk) begin
         if (rst) begin
@@ -258,6 +266,8 @@ module dqp_reorder #(
             ra_tag       <= rob_stage_tag[1];
             ra_walker    <= rob_stage_walker[1];
             ra_queue     <= rob_stage_queue[1];
+            ra_high      <= 16'd1 << rob_stage_queue[1][7:4];
+            ra_low       <= 16'd1 << rob_stage_queue[1][3:0];
             ra_address   <= rob_stage_address[1];
             ra_last      <= rob_stage_last[1];
             ra_extension <= (rob_read_data[2:0] >= 3'd3);
@@ -267,6 +277,8 @@ module dqp_reorder #(
             ra_tag       <= r1_tag;
             ra_walker    <= r1_walker;
             ra_queue     <= r1_queue;
+            ra_high      <= 16'd1 << r1_queue[7:4];
+            ra_low       <= 16'd1 << r1_queue[3:0];
             ra_address   <= r1_address;
             ra_last      <= r1_last;
             ra_extension <= (r1_data[2:0] >= 3'd3);
@@ -295,6 +307,8 @@ module dqp_reorder #(
     end
 
     // COMMIT
+    // The room behind the word is read while the word tries its bank. Until the commit only a
+    // dequeue or an extension read can change it, and both add room.
     always_ff @(posedge clk) begin
         if (rst) begin
             commit_valid <= 1'b0;
@@ -313,8 +327,11 @@ module dqp_reorder #(
     );
 
     always_ff @(posedge commit_clk) begin
-        commit_walker    <= ra_walker;
+        commit_select    <= WALKERS'(1) << ra_walker;
         commit_queue     <= ra_queue;
+        commit_high      <= ra_high;
+        commit_low       <= ra_low;
+        commit_space     <= retire_space_one;
         commit_tag       <= ra_tag;
         commit_address   <= ra_address;
         commit_last      <= ra_last;
@@ -326,7 +343,7 @@ module dqp_reorder #(
     // A word that loses its bank twice is written here by tag. It is read back as soon as the
     // retire stage can take it, ahead of R1, which then waits until the word has arrived.
     assign rob_store        = (retry_valid && !write_grant) || r1_to_rob;
-    assign rob_store_walker = retry_valid ? commit_walker : r1_walker;
+    assign rob_store_select = retry_valid ? commit_select : r1_select;
     assign rob_read         = rob_waiting && ra_can_take && !retry_valid && !rob_window;
     assign rob_take         = rob_read;
 

@@ -39,7 +39,7 @@ module dqp_walker (
     output logic        wants_write_back,
     output logic        ready,
     output logic        waiting,
-    output logic        bound,
+    output logic        staying,                 // bound now and after this cycle
     output logic        in_rob,
     output logic [7:0]  queue,
     output logic [31:0] address,
@@ -62,6 +62,7 @@ module dqp_walker (
     walker_state_t state;
     logic [31:0]   next_address;
     logic          next_valid;
+    logic          bound;
 
     logic          queue_load;
     logic          address_load;
@@ -81,6 +82,8 @@ module dqp_walker (
                               (state == RETURNED && commit && !last && commit_space);
     assign waiting          = (state == INFLIGHT);
     assign bound            = (state != FREE);
+    assign staying          = bound && !(state == RETURNED && commit && commit_unbind) &&
+                              !(state == WRITE_BACK && write_back_grant);
 
     // A word read as the last one counted has no trusted link. Without a forwarded notice
     // the queue has nothing left in DRAM, so the walker lets it go.

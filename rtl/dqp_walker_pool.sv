@@ -7,7 +7,9 @@ module dqp_walker_pool #(
     input  logic                   rst,
     input  logic                   scan_enable,
 
-    // notice placement
+    // notice placement: owner search in N1, placement in N2
+    input  logic [7:0]             notice_read_queue,
+    input  logic                   notice_may_bind,
     input  logic [7:0]             notice_queue,
     input  logic [31:0]            notice_address,
     output logic                   notice_owner_found,
@@ -32,14 +34,26 @@ module dqp_walker_pool #(
     output logic                   release_valid,
     output logic [7:0]             release_queue,
 
-    // read candidate
-    output logic                   candidate_valid,
-    output logic [7:0]             candidate_queue,
-    output logic [31:0]            candidate_address,
+    // notices in flight, for the candidate's count
+    input  logic                   notice_read_valid,
+    input  logic                   notice_valid,
+    input  logic [11:0]            notice_count,
+
+    // read candidate: table read in C1, request from C2
+    output logic [15:0]            candidate_high,
+    output logic [15:0]            candidate_low,
+    input  logic [11:0]            candidate_count,
     input  logic                   candidate_space_one,
-    input  logic                   candidate_dram_one,
-    input  logic                   candidate_blocked,
+    output logic [31:0]            candidate_address,
     output logic                   walker_request,
+    output logic [7:0]             request_queue,
+
+    // DRAM count and in-flight mark of the granted read, written one cycle after the grant
+    output logic                   issue_update_valid,
+    output logic [7:0]             issue_update_queue,
+    output logic [15:0]            issue_update_high,
+    output logic [15:0]            issue_update_low,
+    output logic [11:0]            issue_update_count,
     input  logic                   walker_grant,
     input  logic [7:0]             grant_tag,
 
@@ -50,13 +64,12 @@ module dqp_walker_pool #(
     output logic [7:0]             return_queue,
     output logic [31:0]            return_address,
     output logic                   return_last,
-    input  logic                   return_capture,
-    input  logic [WALKER_BITS-1:0] return_capture_walker,
+    input  logic                   return_taken,
     input  logic [31:0]            return_link,
 
     // reorder buffer
     input  logic                   rob_store,
-    input  logic [WALKER_BITS-1:0] rob_store_walker,
+    input  logic [WALKERS-1:0]     rob_store_select,
     output logic                   rob_waiting,
     output logic [WALKER_BITS-1:0] rob_walker,
     output logic [7:0]             rob_tag,
@@ -67,7 +80,7 @@ module dqp_walker_pool #(
 
     // retire commit
     input  logic                   commit_valid,
-    input  logic [WALKER_BITS-1:0] commit_walker,
+    input  logic [WALKERS-1:0]     commit_select,
     input  logic                   commit_space,
     output logic                   commit_unbind
 );
@@ -77,7 +90,7 @@ module dqp_walker_pool #(
     logic [WALKERS-1:0]   wants_write_back;
     logic [WALKERS-1:0]   ready;
     logic [WALKERS-1:0]   waiting;
-    logic [WALKERS-1:0]   bound;
+    logic [WALKERS-1:0]   staying;
     logic [WALKERS-1:0]   in_rob;
     logic [WALKERS-1:0]   unbind;
     logic [7:0]           queue   [WALKERS];
@@ -87,6 +100,8 @@ module dqp_walker_pool #(
     logic [WALKERS-1:0]   last;
 
     logic [WALKERS-1:0]   owner_match;
+    logic                 owner_found;
+    logic [WALKER_BITS-1:0] owner_search_index;
     logic [WALKER_BITS-1:0] owner_index;
     logic [WALKER_BITS-1:0] free_low_index;
     logic [WALKERS-1:0]   free_reversed;
@@ -103,10 +118,28 @@ module dqp_walker_pool #(
 
     logic                 ready_found;
     logic [WALKER_BITS-1:0] ready_index;
+    logic                 candidate_valid;       // C1
     logic [WALKER_BITS-1:0] candidate_walker;
+    logic [7:0]           candidate_queue;
+    logic [31:0]          candidate_read_address;
     logic                 candidate_leaves;
+    logic [11:0]          candidate_current;
+    logic                 request_valid;         // C2
+    logic [WALKER_BITS-1:0] request_walker;
+    logic [15:0]          request_high;
+    logic [15:0]          request_low;
+    logic                 request_room;
+    logic                 request_last;
+    logic [11:0]          request_count;
+    logic                 request_notice;        // a notice of this queue writes its count now
+    logic                 request_release;
+    logic                 request_leaves;
+    logic                 notice_read_on_candidate;
+    logic                 notice_read_on_request;
 
     logic [WALKERS-1:0]   return_match;
+    logic                 rob_stored;
+    logic [WALKERS-1:0]   rob_stored_select;
 
     // WALKERS
     for (genvar w = 0; w < WALKERS; w++) begin : g_walker
@@ -116,7 +149,7 @@ module dqp_walker_pool #(
             .scan_enable      (scan_enable),
             .bind_schedule    (schedule_bind && free_high_index == WALKER_BITS'(w)),
             .bind_notice      (notice_bind && free_low_index == WALKER_BITS'(w)),
-            .bind_queue       ((notice_bind && free_low_index == WALKER_BITS'(w)) ?
+            .bind_queue       ((notice_may_bind && free_low_index == WALKER_BITS'(w)) ?
                                notice_queue : schedule_queue),
             .bind_address     (notice_address),
             .fetch_grant      (fetch_grant && fetch_index == WALKER_BITS'(w)),
@@ -124,18 +157,17 @@ module dqp_walker_pool #(
             .fetch_data       (queue_state_data),
             .write_back_grant (write_back_grant && write_back_index == WALKER_BITS'(w)),
             .select           (candidate_leaves && ready_found && ready_index == WALKER_BITS'(w)),
-            .issue            (walker_grant && candidate_walker == WALKER_BITS'(w)),
+            .issue            (walker_grant && request_walker == WALKER_BITS'(w)),
             .issue_tag        (grant_tag),
-            .issue_last       (candidate_dram_one),
-            .release_queue    (candidate_valid && !candidate_space_one &&
-                               candidate_walker == WALKER_BITS'(w)),
-            .return_capture   (return_capture && return_capture_walker == WALKER_BITS'(w)),
+            .issue_last       (request_last),
+            .release_queue    (request_release && request_walker == WALKER_BITS'(w)),
+            .return_capture   (return_taken && return_match[w]),
             .return_link      (return_link),
             .forward          (notice_forward && owner_index == WALKER_BITS'(w)),
             .forward_address  (notice_address),
-            .rob_store        (rob_store && rob_store_walker == WALKER_BITS'(w)),
+            .rob_store        (rob_stored && rob_stored_select[w]),
             .rob_take         (rob_take && rob_walker == WALKER_BITS'(w)),
-            .commit           (commit_valid && commit_walker == WALKER_BITS'(w)),
+            .commit           (commit_valid && commit_select[w]),
             .commit_space     (commit_space),
             .commit_unbind    (unbind[w]),
             .free             (free[w]),
@@ -143,7 +175,7 @@ module dqp_walker_pool #(
             .wants_write_back (wants_write_back[w]),
             .ready            (ready[w]),
             .waiting          (waiting[w]),
-            .bound            (bound[w]),
+            .staying          (staying[w]),
             .in_rob           (in_rob[w]),
             .queue            (queue[w]),
             .address          (address[w]),
@@ -152,7 +184,7 @@ module dqp_walker_pool #(
             .last             (last[w])
         );
 
-        assign owner_match[w]  = bound[w] && queue[w] == notice_queue;
+        assign owner_match[w]  = staying[w] && queue[w] == notice_read_queue;
         assign return_match[w] = waiting[w] && tag[w] == return_tag;
         assign free_reversed[w] = free[WALKERS-1-w];
     end
@@ -162,9 +194,16 @@ module dqp_walker_pool #(
     // bind in one cycle unless a single walker is free.
     dqp_find_first #(.WIDTH(WALKERS)) u_owner (
         .request (owner_match),
-        .found   (notice_owner_found),
-        .index   (owner_index)
+        .found   (owner_found),
+        .index   (owner_search_index)
     );
+
+    // The owner is searched in N1 among the walkers that stay bound into N2. No walker can
+    // bind a queue whose count is zero in the meantime.
+    always_ff @(posedge clk) begin
+        notice_owner_found <= owner_found;
+        owner_index        <= owner_search_index;
+    end
 
     dqp_find_first #(.WIDTH(WALKERS)) u_free_low (
         .request (free),
@@ -179,7 +218,9 @@ module dqp_walker_pool #(
     );
 
     assign free_high_index     = WALKER_BITS'(WALKERS - 1) - free_high_reversed;
-    assign schedule_free_found = free_high_found && !(notice_bind && free_low_index == free_high_index);
+    // The scheduler keeps off the notice's walker whenever the notice may bind, which leaves
+    // the owner search out of the scheduler's path.
+    assign schedule_free_found = free_high_found && !(notice_may_bind && free_low_index == free_high_index);
 
     // QUEUE STATE REQUESTS
     dqp_find_first #(.WIDTH(WALKERS)) u_fetch (
@@ -225,8 +266,13 @@ module dqp_walker_pool #(
         .index   (ready_index)
     );
 
-    assign walker_request   = candidate_valid && candidate_space_one && !candidate_blocked;
-    assign candidate_leaves = !candidate_valid || walker_grant || !candidate_space_one;
+    // C1 holds the walker picked from the ready ones and reads its queue's room and DRAM
+    // count. C2 requests the read with those values, so the grant does not wait for the
+    // table. A walker's queue changes room only by a dequeue or an extension read while the
+    // walker is a candidate, which adds room, so the room read in C1 stays valid.
+    assign request_release  = request_valid && !request_room;
+    assign request_leaves   = !request_valid || walker_grant || request_release;
+    assign candidate_leaves = !candidate_valid || request_leaves;
 
     always_ff @(posedge clk) begin
         if (rst) begin
@@ -236,11 +282,71 @@ module dqp_walker_pool #(
         end
     end
 
+    // The table read of an empty C1 is not used, so the predecode goes without a valid.
     always_ff @(posedge clk) begin
         if (candidate_leaves) begin
-            candidate_walker  <= ready_index;
-            candidate_queue   <= queue[ready_index];
-            candidate_address <= read_address[ready_index];
+            candidate_walker       <= ready_index;
+            candidate_queue        <= queue[ready_index];
+            candidate_high         <= 16'd1 << queue[ready_index][7:4];
+            candidate_low          <= 16'd1 << queue[ready_index][3:0];
+            candidate_read_address <= read_address[ready_index];
+        end
+    end
+
+    // A notice of the same queue in N2 writes its count at the end of this cycle.
+    assign candidate_current = (notice_valid && notice_queue == candidate_queue) ? notice_count :
+                               candidate_count;
+
+    // The read waits while a notice of its queue writes its count (N2), and takes the new
+    // count along. A notice in N1 allows for a read granted in the same cycle.
+    assign notice_read_on_candidate = notice_read_valid && notice_read_queue == candidate_queue;
+    assign notice_read_on_request   = notice_read_valid && notice_read_queue == request_queue;
+    assign walker_request           = request_valid && request_room && !request_notice;
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            request_valid  <= 1'b0;
+            request_notice <= 1'b0;
+        end else if (request_leaves) begin
+            request_valid  <= candidate_valid;
+            request_notice <= notice_read_on_candidate;
+        end else begin
+            request_notice <= notice_read_on_request;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (request_leaves) begin
+            request_walker    <= candidate_walker;
+            request_high      <= candidate_high;
+            request_queue     <= candidate_queue;
+            request_low       <= candidate_low;
+            request_room      <= candidate_space_one;
+            request_last      <= (candidate_current == 12'd1);
+            request_count     <= candidate_current;
+            candidate_address <= candidate_read_address;
+        end else if (request_notice) begin
+            request_last      <= (notice_count == 12'd1);
+            request_count     <= notice_count;
+        end
+    end
+
+    // ISSUE UPDATE
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            issue_update_valid <= 1'b0;
+            issue_update_high  <= '0;
+        end else begin
+            issue_update_valid <= walker_grant;
+            issue_update_high  <= walker_grant ? request_high : 16'd0;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (walker_grant) begin
+            issue_update_queue <= request_queue;
+            issue_update_low   <= request_low;
+            issue_update_count <= request_count - 12'd1;
         end
     end
 
@@ -256,6 +362,20 @@ module dqp_walker_pool #(
     assign return_last    = last[return_walker];
 
     // REORDER BUFFER
+    // A walker is marked a cycle after its word is stored, which keeps the bank grant out of
+    // the mark. The buffer takes the word at that same edge, so a read still follows the write.
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            rob_stored <= 1'b0;
+        end else begin
+            rob_stored <= rob_store;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        rob_stored_select <= rob_store_select;
+    end
+
     dqp_find_first #(.WIDTH(WALKERS)) u_rob (
         .request (in_rob),
         .found   (rob_waiting),
@@ -268,6 +388,6 @@ module dqp_walker_pool #(
     assign rob_last    = last[rob_walker];
 
     // COMMIT
-    assign commit_unbind = unbind[commit_walker];
+    assign commit_unbind = |(unbind & commit_select);
 
 endmodule
