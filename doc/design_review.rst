@@ -215,3 +215,12 @@ interface specification were changed as stated.
        as in a normal switch.
      - seen in the reset_all sweep by reading the enables; the switchover simulation does not
        assert resets during a switch
+   * - R22
+     - The walker round trip measured about 28 core cycles with the testbench's 8 ns controller,
+       against 23.1 planned, because the crossings take about 11 ns and the core gained a candidate
+       stage and a notice stage when it was pipelined. At the 15 ns controller of the first memory
+       contract *R* would exceed 32 cycles, and 16 walkers would fall short of 0.5.
+     - high
+     - The memory contract now asks for 11 ns. Shortening the crossings back to the plan's 15
+       cycles is open.
+     - workload run at 8 ns only; no run at the contract's bound

@@ -304,6 +304,10 @@ Meeting requests
    * - a notice arriving while its queue is being bound to a walker or walked
      - the notice is counted at once and forwarded to the walker that owns the queue; the word is
        fetched in list order
+   * - a list read of a queue granted in the cycle after its notice was accepted
+     - the read takes the word counted before the notice, and the notice's word follows it in list
+       order; if the read took the last counted word, the notice's word goes to the walker that
+       owns the queue
    * - a dequeue while the head's extension read is in flight
      - not ready; the head stays until its extension is cached
    * - a retire and a dequeue on the same bank in one cycle
@@ -335,7 +339,7 @@ every read whose return the core has not taken from the return crossing. List wo
 are read alike.
 
 The sustained figure holds for a controller that accepts one read per ``mem_clk`` cycle and
-answers within 17 core cycles (15 ns in FAST), and a packet mix with at most 78% of packets
+answers within 11 ``mem_clk`` cycles (11 ns), and a packet mix with at most 78% of packets
 of three to seven cells, over at least 32 queues. The testbench controller answers in 8
 ``mem_clk`` cycles.
 

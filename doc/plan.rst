@@ -230,6 +230,12 @@ Refill
 Each notice adds one to its queue's count of words in DRAM, a 12-bit count in the queue table's
 flops. The queue state macro is touched only at the start and end of a walk.
 
+A notice is placed in two cycles. In N1 the intake registers the queue's one-hot select and reads
+its count and room, and in N2 it places the notice and writes the count. Bypasses cover a notice
+still in N2, a read whose count is not yet written, a list read of the same queue granted in N1,
+and a dequeue's empty status. A list read is held while a notice of its queue is in N2. The read
+candidate also takes two stages: C1 reads the queue table and C2 requests from registers.
+
 - A queue needs words when 4 less its fill count, its words in flight and its reserved slot is at
   least 2, and its DRAM count is not zero. The refill scheduler moves a pointer round robin over
   all 256 queues and stops at a queue that needs words until a walker is free to bind it, so a
@@ -309,6 +315,15 @@ cycles for the controller, 15.1 ns or 15 ``mem_clk`` cycles in FAST. In SLOW the
 The testbench controller answers in 8 ``mem_clk`` cycles (9 core cycles in FAST), which gives
 *R* = 23.1 core cycles. Sixteen walkers then deliver 0.69 words per cycle against the 0.5 needed.
 Twelve would deliver 0.52, which is why we keep 16.
+
+The workload run measured more. The crossings take about 11 ns together (``rd`` to ``mrd`` about
+5 ns, ``mrt`` to ``rt`` about 5.7 ns), and since the core was pipelined for its clock the read
+candidate takes two stages (C1 and C2) and a notice two cycles. With the testbench controller *R*
+is about 28 core cycles, so the block's share is about 19 core cycles instead of 15. That leaves
+the controller 13 core cycles at 16 walkers, and the memory contract in the interface
+specification was tightened from 15 ns to 11 ns to match (design review, finding R22). The
+workload gives 0.548 dequeues per cycle with the memory port about 94% busy, and twelve walkers
+give 0.465.
 
 One queue gets one word per round trip, and a queue that is dequeued every *2Q* cycles in a round
 robin over *Q* queues needs *2Q* >= *R*. Sixteen queues would just keep up at *R* = 32. The
