@@ -22,8 +22,8 @@ repair_design
 if {[info exists ::env(PLACE_REPAIR_TIMING)]} {
     set place_repair_timing $::env(PLACE_REPAIR_TIMING)
 }
-# Repair works on the worst share of the failing endpoints only. A pass over all of them did not
-# finish its first iteration in ten minutes at this size, and the worst 5% took 1,244 moves.
+# The iteration limit does not stop repair_timing in this version (it ran 1,244 moves under a limit
+# of 400). On the pipelined netlist a pass over every failing endpoint takes about 7 minutes.
 if {$place_repair_timing} {
     repair_timing -setup -skip_last_gasp -repair_tns $place_repair_tns_percent \
         -max_iterations $place_repair_iterations -verbose

@@ -149,6 +149,6 @@ set place_dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQN
 set place_density 0.60
 set place_timing_driven 1
 set place_repair_timing 1
-set place_repair_tns_percent 5
+set place_repair_tns_percent 100
 set place_repair_iterations 400
 set report_path_count 20
