@@ -1,0 +1,110 @@
+Lionrock-DQP runs
+=================
+
+Each run below decided something. Timing is setup at SS with 5% OCV and 3% uncertainty, hold at FF
+with 8 ps, from the flow's own report (``flow/report.tcl``) unless the record says otherwise. Area is
+the standard-cell area without macros. A dash means the stage did not produce the figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit (RTL)
+     - stage reached
+     - WNS FAST (ps)
+     - TNS FAST (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - cells
+     - area (um\ :sup:`2`)
+   * - `01 first synthesis <01_first_synthesis.rst>`_
+     - eee18b2
+     - synthesis
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 111,340
+     - 15,129
+   * - `02 first placement <02_first_placement.rst>`_
+     - eee18b2
+     - detailed placement with repair
+     - -564.1
+     - -5,436,638
+     - -14.7
+     - -
+     - -
+     - 124,490
+     - 16,764
+   * - `03 throughput and area <03_throughput_area.rst>`_
+     - e228cc9
+     - synthesis, testbench
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 98,476
+     - -
+   * - `04 placed paths without repair <04_placed_paths.rst>`_
+     - between e228cc9 and 3018c89
+     - detailed placement, no timing repair
+     - -2,379.2
+     - -24,165,380
+     - -14.7
+     - -
+     - -
+     - -
+     - -
+   * - `05 mutants <05_mutants.rst>`_
+     - e228cc9 and later
+     - testbench
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - `06 SHIFT constraints <06_shift_constraints.rst>`_
+     - e228cc9 and later
+     - synthesis, early sign-off
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 98,423
+     - -
+   * - `07 first clock tree <07_first_clock_tree.rst>`_
+     - uncommitted, between eee18b2 and e228cc9
+     - clock tree; global route stopped
+     - -1,079.8
+     - -4,681,173
+     - -61.2
+     - -
+     - -
+     - -
+     - -
+   * - `08 pipelining for the core clock <08_pipelining.rst>`_
+     - 3018c89
+     - synthesis, unplaced STA
+     - -59.1 (unplaced)
+     - -306 (unplaced)
+     - -
+     - -
+     - -
+     - 101,194
+     - -
+   * - `09 placement of the pipelined RTL <09_placement.rst>`_
+     - 3018c89
+     - RUN9_STAGE
+     - RUN9_WNS
+     - RUN9_TNS
+     - RUN9_HOLD
+     - -
+     - -
+     - RUN9_CELLS
+     - RUN9_AREA
