@@ -1037,6 +1037,34 @@ module dqp_tb;
     send_command(11, OP_DEQUEUE, EXPECT_EMPTY);
     wait_responses();
 
+    // refill from two cached words
+    // Two dequeues of a full queue leave two cached words, two in DRAM and no read out. The
+    // queue must refill from there without a further dequeue, so four dequeues in a row all hit.
+    for (int i = 0; i < 6; i++)
+      for (int q = 96; q < 104; q++)
+        void'(send_notice(q, random_range(1, 2)));
+    wait_sources();
+    wait_cycles(REFILL_WAIT);
+    for (int q = 96; q < 104; q++) begin
+      send_command(q, OP_DEQUEUE, EXPECT_HIT);
+      send_command(q, OP_DEQUEUE, EXPECT_HIT);
+    end
+    wait_responses();
+    wait_cycles(REFILL_WAIT);
+    accept_edges.delete();
+    record_accepts = 1'b1;
+    for (int q = 96; q < 104; q++)
+      for (int i = 0; i < 4; i++)
+        send_command(q, OP_DEQUEUE, EXPECT_HIT);
+    wait_responses();
+    record_accepts = 1'b0;
+    if (accept_edges[31] - accept_edges[0] != 31)
+      bench_fail($sformatf("refill from two words: 32 dequeues took %0d cycles, the test needs one per cycle",
+                           accept_edges[31] - accept_edges[0] + 1));
+    for (int q = 96; q < 104; q++)
+      send_command(q, OP_DEQUEUE, EXPECT_EMPTY);
+    wait_responses();
+
     // a multi-cell packet that arrives in an empty queue becomes a hit without a dequeue
     void'(send_notice(20, 4));
     void'(send_notice(21, 7));
