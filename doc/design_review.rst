@@ -211,10 +211,12 @@ interface specification were changed as stated.
        enables are high for about 0.85 ns and the output gate passes both clocks. The core is in
        reset then, and no port shows it.
      - medium
-     - Open. The forced start of the fast leg must wait for the slow leg's enable to be seen low,
-       as in a normal switch.
-     - seen in the reset_all sweep by reading the enables; the switchover simulation does not
-       assert resets during a switch
+     - The fast leg's forced start waits until nine flops in a row have seen the slow enable low
+       on consecutive ``core_fast`` edges (8.0 ns).
+     - reset_all sweep; a standalone simulation of the switch with all resets asserted at 379
+       offsets after a switch and six phases of ``core_slow`` (fails on the earlier switch with
+       pulses down to 6 ps, passes now). The switchover simulation does not yet assert resets
+       during a switch.
    * - R22
      - The walker round trip measured about 28 core cycles with the testbench's 8 ns controller,
        against 23.1 planned, because the crossings take about 11 ns and the core gained a candidate

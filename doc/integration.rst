@@ -121,7 +121,8 @@ The full contract is in the plan (section Memory interface contract). In short:
 - On ``mem_rst_n`` the controller drops all reads it has accepted, returns none of them later,
   and finishes its reset within 100 ns. The block then sends the unanswered reads again.
 - The sustained rate of one dequeue per two core cycles needs a round trip in the controller of at
-  most 15 ``mem_clk`` cycles (17 core cycles in FAST) and one read accepted per ``mem_clk`` cycle.
+  most 11 ``mem_clk`` cycles (12 core cycles in FAST) and one read accepted per ``mem_clk`` cycle.
+  Only 8 cycles have been simulated.
 
 Power
 -----
@@ -145,7 +146,8 @@ Scan
      - shift enable and the test enable of each clock gate
    * - ``scan_in[15:0]``, ``scan_out[15:0]``
      - 16 chains. Chains 0 to 14 hold rising-edge flops, each chain within one clock domain.
-       Chain 15 holds the clock switch's falling-edge flops.
+       Chain 15 holds the clock switch's falling-edge flops between an entry flop and a lock-up
+       latch, so that its ports change on the rising edge of ``scan_clk`` like the others.
    * - ``scan_clk``
      - shift clock, 100 MHz
 

@@ -948,6 +948,15 @@ tree sees no edge in that time. The select lives only in the switch's flops. A r
 domain alone leaves it, and the switch returns to FAST only when the core and ring resets are
 asserted together.
 
+That forced return must not race a slow leg that has just started. The slow leg drops its enable as
+soon as its synchronizers see both resets, but the fast leg's peer synchronizer may still show the
+old low value. A fast leg that is not running therefore waits until nine flops in a row have seen
+the slow enable low on consecutive ``core_fast`` edges (8.0 ns), which covers the slow leg's
+reaction with one edge lost to metastability (4 x 1.333 = 5.3 ns) and the synchronizer (1.8 ns).
+A row of flops is used rather than a counter, because a counter's unknown start value would never
+clear while the reset is held (design review, finding R21). A fast leg that is already running
+stays on through the reset.
+
 Switchover measurement
 ^^^^^^^^^^^^^^^^^^^^^^
 
@@ -1022,11 +1031,12 @@ synchronizer.
        5.3 ns), pointers flushed (2 cycles of each clock, 4.7 ns)
      - 14.0 ns
    * - all three
-     - the above, and the switch's leg synchronizers (3 ``core_slow`` cycles, 4.0 ns), the switch
-       back to FAST (6.7 ns) and 3 ``core_fast`` cycles of reset on the restarted tree (2.7 ns)
-     - 70 ns
+     - the above, and the switch's leg synchronizers (3 ``core_slow`` cycles, 4.0 ns), the forced
+       switch back to FAST (at most 14.6 ns) and 3 ``core_fast`` cycles of reset on the restarted
+       tree (2.7 ns)
+     - 78 ns
 
-The longest is 70 ns. The minimum length is 100 ns, ten ``ring_clk`` cycles, which leaves three ring
+The longest is 78 ns. The minimum length is 100 ns, ten ``ring_clk`` cycles, which leaves two ring
 cycles of margin. The memory controller's reset must also fit in 100 ns.
 
 Ports in reset
@@ -1075,8 +1085,9 @@ one clock domain, because in SHIFT each domain's tree carries ``scan_clk`` on a 
      - about 300
    * - 15
      - the clock switch's ``SDFL`` flops, chained in the RTL from ``scan_in[15]`` to
-       ``scan_out[15]``
-     - about 10
+       ``scan_out[15]``, with an entry flop on the inverted leg clock and a lock-up latch at the
+       exit, so that both ports change on the rising edge of ``scan_clk``
+     - 28 and a latch
 
 The longest chain takes about 11.3 us to load at 100 MHz. No chain ends on the first stage of a
 synchronizer. The test enable of each clock gate is ``scan_enable``. In ``scan_mode`` the test muxes
@@ -1084,7 +1095,9 @@ give ``scan_clk`` to ``mem_clk``'s and ``ring_clk``'s registers and to the switc
 output gate's third pair gives it to the core tree without an extra mux level. The switch's enables
 are gated by the inverse of ``scan_mode``.
 
-SHIFT mode is timed at 100 MHz with ``scan_mode`` and ``scan_enable`` held at 1. The scan shift
+SHIFT mode is timed at 100 MHz with ``scan_mode`` held at 1 and the scan flops' SE pins held at 1.
+The constant is not put on the ``scan_enable`` port, because the timer then drops every clock
+gate's clock arc (design review, finding R19). The scan shift
 simulation shifts a pattern through all 16 chains on the stitched netlist while ``core_fast`` and
 ``core_slow`` toggle, and compares it at ``scan_out``.
 

@@ -36,6 +36,26 @@ module dqp_clock_switch (
         .clock_out  (slow_leg_clock)
     );
 
+    // SCAN ENTRY
+    // The chain enters on a rising edge of scan_clk, so scan_in keeps a whole cycle for its port
+    // budget. The stage is an SDFL on the inverted leg clock to stay out of the layout's stitching,
+    // and its D is tied low so that scan_in still reaches only a scan input in functional modes.
+    logic fast_leg_clock_n;
+    logic scan_entry;
+
+    INVx1_ASAP7_75t_R u_scan_entry_clock_inverter (
+        .A (fast_leg_clock),
+        .Y (fast_leg_clock_n)
+    );
+
+    SDFLx1_ASAP7_75t_R u_scan_entry_flop (
+        .CLK (fast_leg_clock_n),
+        .D   (1'b0),
+        .SE  (scan_enable),
+        .SI  (scan_in),
+        .QN  (scan_entry)
+    );
+
     // FAST LEG
     // Every leg flop is a falling-edge scan flop with only QN. Synchronizer stages come in pairs, so
     // the second QN carries the true value; the enable flop takes its D inverted for the same reason.
@@ -54,7 +74,7 @@ module dqp_clock_switch (
         .CLK (fast_leg_clock),
         .D   (core_rst_n),
         .SE  (scan_enable),
-        .SI  (scan_in),
+        .SI  (scan_entry),
         .QN  (fast_core_reset_stage0_n)
     );
 
@@ -114,15 +134,45 @@ module dqp_clock_switch (
         .QN  (fast_peer_seen)
     );
 
-    // Both resets together force FAST, but the leg still waits for the slow enable to drop
+    // FORCED START
+    // Both resets can meet a switch just after the slow enable rose, while the peer synchronizer
+    // still reads it low. The forced start waits until the peer has read low on FAST_START_EDGES
+    // edges in a row after both resets were seen. Nine edges (8.0 ns) cover the slow leg's reset
+    // synchronizer and enable flop with one edge lost to metastability (5.3 ns) and the peer
+    // synchronizer (1.8 ns). A shift register is used rather than a counter, so that unknown
+    // start values flush out under reset.
+    localparam int FAST_START_EDGES = 9;
+
+    logic                        fast_settle_step;
+    logic [FAST_START_EDGES-1:0] fast_settle;        // stage k set: k + 1 edges with the peer low
+    logic [FAST_START_EDGES-1:0] fast_settle_next;
+    logic [FAST_START_EDGES:0]   fast_settle_scan;
+    logic                        fast_forced_start;
+
     assign fast_reset_both = ~fast_core_rst_n_seen & ~fast_ring_rst_n_seen;
-    assign fast_enable_next = ~fast_peer_seen & (fast_reset_both | ~fast_select_seen);
+    assign fast_settle_step = fast_reset_both & ~fast_peer_seen;
+    assign fast_settle_next = {fast_settle[FAST_START_EDGES-2:0], 1'b1} & {FAST_START_EDGES{fast_settle_step}};
+    assign fast_settle_scan = {fast_settle, fast_peer_seen};
+
+    for (genvar stage = 0; stage < FAST_START_EDGES; stage++) begin : g_fast_settle
+        SDFLx1_ASAP7_75t_R u_flop (
+            .CLK (fast_leg_clock),
+            .D   (~fast_settle_next[stage]),
+            .SE  (scan_enable),
+            .SI  (fast_settle_scan[stage]),
+            .QN  (fast_settle[stage])
+        );
+    end
+
+    // A leg already running stays on through the reset, so the core tree keeps its clock
+    assign fast_forced_start = fast_active | fast_settle[FAST_START_EDGES-1];
+    assign fast_enable_next = ~fast_peer_seen & (fast_reset_both ? fast_forced_start : ~fast_select_seen);
 
     SDFLx1_ASAP7_75t_R u_fast_enable_flop (
         .CLK (fast_leg_clock),
         .D   (~fast_enable_next),
         .SE  (scan_enable),
-        .SI  (fast_peer_seen),
+        .SI  (fast_settle[FAST_START_EDGES-1]),
         .QN  (fast_active)
     );
 
@@ -213,8 +263,14 @@ module dqp_clock_switch (
         .QN  (slow_active)
     );
 
-    // The chain holds an even number of inverting flops, so scan_out repeats scan_in
-    assign scan_out = slow_active;
+    // SCAN EXIT
+    // A lock-up latch, open while the leg clock is high, moves scan_out to the rising edge of
+    // scan_clk. The chain holds an even number of inverting flops, so scan_out repeats scan_in.
+    DHLx1_ASAP7_75t_R u_scan_exit_latch (
+        .CLK (slow_leg_clock),
+        .D   (slow_active),
+        .Q   (scan_out)
+    );
 
     // OUTPUT GATE
     // In scan mode both enables are forced low here, so only scan_clk reaches the tree

@@ -91,6 +91,11 @@ what = "unread_input"
 names = ["ntc_data[40]", "ntc_data[41]", "ntc_data[42]", "ntc_data[43]", "ntc_data[44]", "ntc_data[45]", "ntc_data[46]", "ntc_data[47]"]
 reason = "notice bits 47:40 are reserved and ignored on input, as the interface specification states"
 
+[[allow]]
+what = "latch"
+names = ["u_clock_switch.u_scan_exit_latch"]
+reason = "lock-up latch at the end of scan chain 15, open while the slow leg's clock is high, so scan_out[15] changes on the rising edge of scan_clk after the chain's falling-edge flops"
+
 # SCAN
 
 [[inserted]]
