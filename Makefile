@@ -108,7 +108,7 @@ endef
 
 # The sign-off verdict must be the last line, so a crash before it fails the step.
 SIGNOFF_EARLY := signoff run signoff/dqp.toml --early $(CI_DIR)/4_place.odb --out $(CI_DIR)/early
-SIGNOFF_SOURCES := signoff run signoff/dqp.toml --only lock,design,bench,mutants -j 8 --out $(CI_DIR)/signoff
+SIGNOFF_SOURCES := signoff run signoff/dqp.toml --only lock,design,bench,mutants,coverage -j 8 --out $(CI_DIR)/signoff
 define signoff_step
 	bash -c 'set -o pipefail; $(1) 2>&1 | tee /dev/stderr | tail -n 1 | grep -Eq "^SIGNOFF (PASS|OPEN|PARTIAL)"'
 endef

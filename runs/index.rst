@@ -99,12 +99,12 @@ the standard-cell area without macros. A dash means the stage did not produce th
      - 101,194
      - -
    * - `09 placement of the pipelined RTL <09_placement.rst>`_
-     - 3018c89
-     - RUN9_STAGE
-     - RUN9_WNS
-     - RUN9_TNS
-     - RUN9_HOLD
+     - 1c17da7 (RTL of 3018c89)
+     - detailed placement with repair
+     - -53.3
+     - -5,670
+     - -16.0
      - -
      - -
-     - RUN9_CELLS
-     - RUN9_AREA
+     - 106,846
+     - 14,928
