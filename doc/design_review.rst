@@ -115,8 +115,10 @@ only under some conditions, or a fault that a test could not have shown.
 Later findings
 --------------
 
-A second reading of the plan, after the fixes above, found five more faults. The plan and the
-interface specification were changed as stated.
+A second reading of the plan, after the fixes above, found five more faults (R12 to R16). The
+first runs of the testbench, synthesis, placement and the project's own simulations found six more
+(R17 to R22). The plan, the interface specification or the design were changed as stated, and the
+fix column says where a finding is still open.
 
 .. list-table::
    :header-rows: 1
