@@ -108,3 +108,13 @@ the standard-cell area without macros. A dash means the stage did not produce th
      - -
      - 106,846
      - 14,928
+   * - `10 scan and clock tree on the pipelined RTL <10_clock_tree.rst>`_
+     - 1c17da7 (RTL of 3018c89)
+     - clock tree, no repair after it
+     - -197.6
+     - -61,520
+     - -157.1
+     - -
+     - -
+     - 111,746
+     - 16,074

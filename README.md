@@ -34,8 +34,8 @@ entry flop and lock-up latch of scan chain 15). CI on a clean clone
 | hold at FF | slack not negative | -16.0 ps placed (no hold repair before the clock tree) | run 09 |
 | utilization, outline | 53%, 3:2 | 52.7% at floorplan, 55% after repair; die 268.92 x 179.28 um | run 09 |
 | SLVT share | at most 32% | 5.2% | run 09 |
-| core tree insertion delay | at most 350 ps | 327 to 451 ps to flops, 530 ps to a bank (SS) | run 07, earlier netlist |
-| core tree skew | at most 80 ps | 184 ps (SS) | run 07, earlier netlist |
+| core tree insertion delay | at most 350 ps | 705 ps at SS, 529 ps at FF in FAST; 817 ps at SS in SLOW (first tree, placement wires) | run 10, commit 1c17da7 |
+| core tree skew | at most 80 ps | 305 ps at SS in FAST, 319 ps in SLOW | run 10 |
 | switchover simulation | no pulse under 444 ps, no lost state | shortest pulse 444 ps, 888 commands and 406 hits compared, on the synthesized netlist | CI run, `check-switchover` |
 | scan shift | every chain | chain 15 on the synthesized netlist; all 16 chains on a stitched netlist of an earlier RTL | runs 07 and 08 |
 | static IR drop | at most 3% per rail | not run | |
@@ -93,11 +93,13 @@ Closed:
 Open, each listed in `signoff/pending` with its figure:
 
 - Not signed off. There is no routed database, GDS or whole `signoff run` yet. Scan stitching and
-  a first clock tree ran (run 07) on an earlier netlist; global route did not finish.
+  a first clock tree run on the current netlist (run 10). Global route did not finish on an earlier
+  netlist (run 07) and has not been started on this one.
 - FAST setup after placement is -53.3 ps, 9 ps beyond the 5% goal for this stage, all on paths
   from the dequeue lookup in D1 (run 09). Hold is not repaired before the clock tree.
-- The first clock tree misses the 350 ps insertion and 80 ps skew limits (451 ps and 184 ps at SS,
-  run 07). The planned trunk from the output gate is not built yet.
+- The first clock tree misses the 350 ps insertion and 80 ps skew limits (705 ps and 305 ps at SS
+  in FAST, run 10), and setup after it is -197.6 ps. The planned trunk from the output gate is not
+  built yet.
 - The design has about 101,000 cells against the planned 50,000. The queue table alone is about
   57,000 (design review R20). `WALKERS` cannot close the gap, since 12 walkers miss the sustained
   rate.
