@@ -16,17 +16,18 @@ the routed database, GDS and whole sign-off run are not done yet. See [Open item
 
 Figures from the commits and runs named; the run records are in `runs/`. After run 09 the RTL
 changed only in the clock switch (commit b8f5c38: the forced return to FAST under reset, and the
-entry flop and lock-up latch of scan chain 15). CI on a clean clone
-(commit 3018c89, empty HOME) passed all 14 steps in 23.5 minutes.
+entry flop and lock-up latch of scan chain 15). CI on a clean clone with an
+empty HOME (commit 48a4ee4) ran its 14 steps in 21.8 minutes; the floorplan check failed there on
+the new lock-up latch of chain 15, which its tracer now passes (commit 8c18a52).
 
 | target | required | measured | from |
 |---|---|---|---|
-| burst rate | at least 1.0 dequeue per cycle | 1.000 | testbench `burst`, commit 3018c89, CI run |
-| sustained rate | at least 0.5 dequeue per cycle | 0.548 (testbench controller, 8 `mem_clk` cycles) | testbench `workload`, commit 3018c89, CI run |
+| burst rate | at least 1.0 dequeue per cycle | 1.000 | testbench `burst`, CI run on 48a4ee4 |
+| sustained rate | at least 0.5 dequeue per cycle | 0.548 (testbench controller, 8 `mem_clk` cycles) | testbench `workload`, CI run on 48a4ee4 |
 | cached dequeue latency | at most 7 cycles | 6 cycles, asserted on every hit | testbench, every run |
-| testbench | every run passes | 12 of 12 | CI run, commit 3018c89 |
-| mutants | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 | `signoff --only mutants`, testbench of commit 889aa2b |
-| line and branch coverage | 90% (from RTL freeze) | 99.4% of lines, 99.1% of branches | `signoff --only coverage`, commit 1c17da7 |
+| testbench | every run passes | 12 of 12 | CI run on 48a4ee4 |
+| mutants | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 | CI run on 48a4ee4 |
+| line and branch coverage | 90% (from RTL freeze) | 99.4% of lines, 99.1% of branches | CI run on 48a4ee4 |
 | cells | about 50,000 | 101,060 after synthesis (91,457 without buffers and ties), 106,846 placed | runs 08 and 09 |
 | `WALKERS` | 12 to 24 | 16 (12 gives 0.465 dequeues per cycle) | run 03 |
 | setup at SS, FAST | slack not negative at sign-off; placed WNS at most -44 ps | -53.3 ps placed (TNS -5,670 ps) | run 09, commit 1c17da7 |
@@ -36,7 +37,7 @@ entry flop and lock-up latch of scan chain 15). CI on a clean clone
 | SLVT share | at most 32% | 5.2% | run 09 |
 | core tree insertion delay | at most 350 ps | 705 ps at SS, 529 ps at FF in FAST; 817 ps at SS in SLOW (first tree, placement wires) | run 10, commit 1c17da7 |
 | core tree skew | at most 80 ps | 305 ps at SS in FAST, 319 ps in SLOW | run 10 |
-| switchover simulation | no pulse under 444 ps, no lost state | shortest pulse 444 ps, 888 commands and 406 hits compared, on the synthesized netlist | CI run, `check-switchover` |
+| switchover simulation | no pulse under 444 ps, no lost state | shortest pulse 444 ps, on the synthesized netlist | CI run on 48a4ee4, `check-switchover` |
 | scan shift | every chain | chain 15 on the synthesized netlist; all 16 chains on a stitched netlist of an earlier RTL | runs 07 and 08 |
 | static IR drop | at most 3% per rail | not run | |
 | DRC, LVS, antennas | no error | not run: no routed database | |
