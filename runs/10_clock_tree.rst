@@ -50,4 +50,19 @@ The latest sink in every case is bank 0's clock pin, which hangs on a register l
 away, and the earliest is a register near the switch. Setup got 144 ps worse from placement to the
 tree, mostly from the late bank clocks. The plan's tree (from the output gate, an own trunk on M6
 and M7, leaf buffers for the macros matched to the register latency) is the next step, before any
-routing. Global routing was not started on this database.
+routing.
+
+A probe of global routing on this database (``global_route -congestion_iterations 20
+-allow_congestion`` on 8 threads, from a script outside the flow) went through three rounds of
+extra iterations to remove overflow in 31 minutes without printing an overflow figure, and was
+stopped. The tool's own lines:
+
+.. code-block:: text
+
+   [INFO GRT-0101] Running extra iterations to remove overflow.
+   [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clknet_0_u_return_crossing.output_clk
+   [INFO GRT-0102] Start extra iteration 1/20
+
+Routing is therefore not judged yet. The congestion map has to be read from a run that finishes
+(for example with fewer iterations) before detailed routing is tried, and the queue table's
+select and read trees, which spread across the middle of the die, are the first suspect.
