@@ -65,6 +65,8 @@ place from `$FLOW_HOME`, default `/opt/orfs/flow`). `make model` needs Debian's 
 
 ## Commands
 
+The test command is `make ci`, which `.ci/run` calls after installing what it needs.
+
 | command | what it does | time |
 |---|---|---|
 | `make ci` | the test command: `signoff run --only lock,design,bench,mutants,coverage`, then the CI flow (synthesis through detailed placement without timing repair, a constraint check per mode, macro and supply check, `signoff run --early` on the placed database, floorplan check and its selftest, the switchover and four-state reset simulations on the synthesized netlist); ends with a count of steps passed and failed | about 25 min |
