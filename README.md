@@ -71,8 +71,8 @@ The test command is `make ci`, which `.ci/run` calls after installing what it ne
 |---|---|---|
 | `make ci` | the test command: `signoff run --only lock,design,bench,mutants,coverage`, then the CI flow (synthesis through detailed placement without timing repair, a constraint check per mode, macro and supply check, `signoff run --early` on the placed database, floorplan check and its selftest, the switchover and four-state reset simulations on the synthesized netlist); ends with a count of steps passed and failed | about 25 min |
 | `make bench` | the testbench runs (`tb/run.sh`) | about 50 s |
-| `make place` | synthesis, floorplan, power grid and placement with timing repair, reports per mode and a picture | about 35 min |
-| `make finish`, `make views` | clock tree, routing, fill and GDS; hand-off views | see `runs/` |
+| `make place` | synthesis, floorplan, power grid and placement with timing repair, reports per mode and a picture | about 25 min on 6 threads (run 09) |
+| `make cts`, `make route`, `make finish`, `make views` | scan stitching and clock tree; routing; fill and GDS; hand-off views | the clock tree stage took 6 min (run 10); routing has not finished yet |
 | `make signoff` | rebuilds every stage and runs `signoff run signoff/dqp.toml` | hours |
 | `make checks`, `make checks-selftest` | the project's own checks on the final netlist and database, and their selftests | minutes |
 | `make model` | both Murphi models (outside CI) | about 8 min |
