@@ -688,8 +688,8 @@ Macro placement
 Macros are placed R0 or MY only. In R0 all pins are on the left edge, on M4, and in MY on the
 right, so each macro's pins face a channel. Macros sit flush with the north or south core edge.
 A column may hold a north and a south macro only if their heights leave a channel of at least
-20 um. The tallest stacks, a bank over the tag table and the pointer store over the reorder
-buffer, are 84 + 42 = 126 um and leave 154.44 - 126 = 28.4 um.
+20 um. The tallest stack, the pointer store over the reorder buffer, is 42 + 84 = 126 um and
+leaves 154.44 - 126 = 28.4 um.
 
 The positions below are planned on the estimated outline, in core coordinates from the southwest
 corner. The flow computes them from the measured outline by the same rules (order, edges, channel
@@ -757,19 +757,26 @@ widths and offsets as fractions of the width).
      - MY
      - south
      - 80.7 to 89.1
-     - 10 um channel with the tag table
+     - pins east toward the return path
    * - tag table
-     - R0
-     - south
-     - 99.1 to 107.4
-     - behind the ``mrd_`` pins, next to read issue
+     - MY
+     - north
+     - 155.6 to 164.0 on the measured core
+     - between B3 and P0, pins east into a 20 um channel with the back of P0 (on the estimated
+       outline it would overlap B3, so it needs the measured width)
 
 The first 2:1 of the bank mux and the D3 registers sit in the bank channels, and the write data and
 address registers of the refill path sit there too. The channels get a partial placement blockage
 (40% density), so that they keep room for those cells without filling up at their mouths. Each
 macro has a 2 um halo. The queue table cluster lies west-center, under and west of B0, between the
 ``deq_`` pins and the banks. Walkers, the refill scheduler, read issue and the tracker lie in the
-center between the tag table and the banks. Retire lies south-east around the reorder buffer. The
+center between the return FIFOs and the banks.
+
+The tag table first stood on the south edge east of F2. There it walled off the return data's way
+east along the south edge, and global routing overflowed by about 3,700 on the gcells over it,
+because M6 is the only horizontal layer that crosses a macro (run 11). It is written at issue and
+read only by the replay after a memory reset, so its distance from read issue costs no cycle on
+the dequeue or return path. Retire lies south-east around the reorder buffer. The
 response unit takes the strip east of P1 and the room under the pointer store.
 
 Pins

@@ -173,9 +173,8 @@ set queue_state [macros_of queue_state]
 set queue_state_x [expr {$clock_switch_size + $macro_halo}]
 place_at $queue_state $queue_state_x 0 R0
 
-# Return FIFOs and tag table: south edge behind the memory pins
+# Return FIFOs: south edge behind the memory pins
 lassign [macros_of fifo] fifo0 fifo1 fifo2
-set tag [macros_of tag]
 set fifo_width [macro_width $fifo0]
 set fifo_height [macro_height $fifo0]
 set x [expr {max(round($fifo_west_offset * $core_width), $queue_state_x + [macro_width $queue_state] + 2 * $macro_halo)}]
@@ -185,9 +184,14 @@ set x [expr {$x + $fifo_width + $fifo_channel}]
 place_at $fifo1 $x 0 R0
 set x [expr {$x + $fifo_width}]
 place_at $fifo2 $x 0 MY
-set x [expr {$x + $fifo_width + $fifo_channel}]
-place_at $tag $x 0 R0
-set south_east [expr {$x + [macro_width $tag]}]
+set south_east [expr {$x + $fifo_width}]
+
+# Tag table: north edge between the banks and the pointer store, pins east toward the pointer
+# channel. On the south edge beside the FIFOs it walled off the return data's way east, and
+# global routing overflowed on M6, the only horizontal layer over a macro (run 11).
+set tag [macros_of tag]
+set x [expr {$pointer_west - $bank_channel - [macro_width $tag]}]
+place_at $tag $x [expr {$core_height - [macro_height $tag]}] MY
 
 # A column may not stack two macros past the core height less the channel.
 set macros {}
@@ -314,7 +318,7 @@ set regions [list \
     west [format "left:%.2f-%.2f" $west_low [expr {$west_low + $west_pin_span * $core_height}]] \
     east right:* \
     north top:*]
-dict set regions south [format "bottom:%.2f-%.2f" [expr {$core_llx + $south_west}] [expr {$core_llx + $south_east + 40.0}]]
+dict set regions south [format "bottom:%.2f-%.2f" [expr {$core_llx + $south_west}] [expr {$core_llx + $south_east + 60.0}]]
 foreach {prefix side} $pin_sides {
     if {$prefix in $corner_pins} {
         continue
