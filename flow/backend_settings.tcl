@@ -27,23 +27,26 @@ set clock_vt_swaps {
     u_mem_clock_mux.u_gate       AO22x2_ASAP7_75t_SL
     u_ring_clock_mux.u_gate      AO22x2_ASAP7_75t_SL
 }
-set clock_gate_cell ICGx1_ASAP7_75t_SL
+set clock_gate_cell ICGx4_ASAP7_75t_SL
 
 set cts_root_buffer BUFx12f_ASAP7_75t_SL
 set cts_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set cts_macro_buffer BUFx12f_ASAP7_75t_SL
+set cts_macro_reach 40 ;# um from a macro clock pin to its leaf, beyond which it gets two buffers
 set cts_cluster_size 16
 set cts_cluster_diameter 40
 set cts_clock_wire_layer M5
+set cts_gate_leaf_limit 16 ;# registers on one gate or clone
+set cts_gate_cluster_size 16
+set cts_gate_cluster_diameter 40
 
-# Hold repair aims this far past zero at FF, in ps. It is off for now: with 5,101 failing
-# endpoints after the tree, mostly SRAM inputs, its first iteration had not ended after ten minutes.
+# Hold repair aims this far past zero at FF, in ps. It took about 400 s on 6 threads.
 set hold_margin 10
-set hold_repair 0
+set hold_repair 1
 set setup_margin 0
-# Setup repair is off while the netlist misses FAST by about 1 ns after the tree: a pass over the
-# worst 5% of the failing endpoints had not ended its first iteration after ten minutes.
+# Setup repair works on the worst 5% of the failing endpoints only, which took about 230 s.
 set setup_repair_tns_percent 5
-set setup_repair_passes 0
+set setup_repair_passes 20
 
 # ROUTE
 
@@ -53,5 +56,11 @@ set detailed_route_iterations 64
 
 # FINISH
 
-set fill_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R}
+# The filler placer fills each threshold-voltage implant with its own flavor (DPL-0050 otherwise).
+set fill_cells {}
+foreach vt {L R SL} {
+    foreach base {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+        lappend fill_cells ${base}_ASAP7_75t_$vt
+    }
+}
 set gds_allow_empty {fake.*}

@@ -32,7 +32,7 @@ puts "cts: $gates clock gates swapped to $clock_gate_cell"
 
 # MACRO CLOCK PINS
 # The tree builder would give the macros a tree of their own, clocked well ahead of the
-# registers. Their clock pins are taken off here and hung on the nearest register leaf below.
+# registers. Their clock pins are taken off here and put on the register tree below.
 set macro_clocks {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
@@ -50,53 +50,142 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [llength $macro_clocks] macro clock pins held out of the tree build"
 
+# GATE CLONES
+# A gate that drives more registers than a leaf takes is cloned, one clone for each group of
+# nearby registers, so that every gate is the last level of the tree and gating adds no level.
+# The clones share the gate's enable and test enable.
+proc register_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        set master_name [[[$iterm getInst] getMaster] getName]
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK" && ![string match ICG* $master_name]} {
+            lappend pins $iterm
+        }
+    }
+    return $pins
+}
+
+# Halves a group of pins across its longer side until each part fits a leaf.
+proc split_pins {pins limit} {
+    if {[llength $pins] <= $limit} {
+        return [list $pins]
+    }
+    set points {}
+    set x_min 1e12
+    set x_max -1e12
+    set y_min 1e12
+    set y_max -1e12
+    foreach pin $pins {
+        lassign [$pin getAvgXY] found x y
+        lappend points [list $pin $x $y]
+        set x_min [expr {min($x_min, $x)}]
+        set x_max [expr {max($x_max, $x)}]
+        set y_min [expr {min($y_min, $y)}]
+        set y_max [expr {max($y_max, $y)}]
+    }
+    set axis [expr {($x_max - $x_min) >= ($y_max - $y_min) ? 1 : 2}]
+    set sorted {}
+    foreach point [lsort -real -index $axis $points] {
+        lappend sorted [lindex $point 0]
+    }
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [split_pins [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+        [split_pins [lrange $sorted $half end] $limit]]
+}
+
+# Every gate is placed at the center of its registers.
+proc move_to_center {inst pins} {
+    set x_sum 0
+    set y_sum 0
+    foreach pin $pins {
+        lassign [$pin getAvgXY] found x y
+        set x_sum [expr {$x_sum + $x}]
+        set y_sum [expr {$y_sum + $y}]
+    }
+    $inst setLocation [expr {int($x_sum / [llength $pins])}] [expr {int($y_sum / [llength $pins])}]
+    $inst setPlacementStatus PLACED
+}
+
+set clones 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set gated [[$inst findITerm GCLK] getNet]
+    if {$gated eq "NULL"} {
+        continue
+    }
+    set groups [split_pins [register_pins $gated] $cts_gate_leaf_limit]
+    if {[llength [lindex $groups 0]] > 0} {
+        move_to_center $inst [lindex $groups 0]
+    }
+    set index 0
+    foreach group [lrange $groups 1 end] {
+        incr index
+        set clone [odb::dbInst_create $block [$inst getMaster] [$inst getName]_clone$index]
+        set net [odb::dbNet_create $block [$gated getName]_clone$index]
+        $net setSigType CLOCK
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                [$clone findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+            }
+        }
+        [$clone findITerm GCLK] connect $net
+        foreach pin $group {
+            $pin disconnect
+            $pin connect $net
+        }
+        move_to_center $clone $group
+        incr clones
+    }
+}
+global_connect
+puts "cts: $clones gate clones for leaves of at most $cts_gate_leaf_limit registers"
+
 # TREES
-# The platform's clock wire estimate is for M2. The trees are routed on M4 to M7, and M5 is taken
-# as their typical layer.
+# The gates drive their registers themselves, so only the root nets are handed to the tree
+# builder. None of them gets a non-default rule, because global routing cannot settle with
+# hundreds of them.
+set tree_nets {}
+dict for {domain root_name} $domain_roots {
+    lappend tree_nets [[[[$block findInst $root_name] findITerm Y] getNet] getName]
+}
+
+# The platform's clock wire estimate is for M2, and the trees are routed on M4 to M7.
 set_wire_rc -clock -layer $cts_clock_wire_layer
 clock_tree_synthesis \
+    -clk_nets [join $tree_nets " "] \
     -root_buf $cts_root_buffer \
     -buf_list $cts_buffers \
     -sink_clustering_enable \
     -sink_clustering_size $cts_cluster_size \
     -sink_clustering_max_diameter $cts_cluster_diameter \
-    -balance_levels \
+    -macro_clustering_size $cts_gate_cluster_size \
+    -macro_clustering_max_diameter $cts_gate_cluster_diameter \
+    -apply_ndr none \
     -repair_clock_nets
 
-# A leaf net drives register clock pins and is driven by a tree buffer.
-proc leaf_nets {} {
-    global block
-    set leaves {}
-    foreach net [$block getNets] {
-        if {[$net getSigType] ne "CLOCK"} {
-            continue
-        }
-        set driver ""
-        set registers 0
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set driver $iterm
-            } elseif {[[$iterm getMTerm] getName] eq "CLK" && [string match *DF* [[[$iterm getInst] getMaster] getName]]} {
-                incr registers
-            }
-        }
-        if {$driver ne "" && $registers > 0 && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
-            lappend leaves [list $net $driver]
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
         }
     }
-    return $leaves
+    return ""
 }
 
-# The root net of a leaf, found by walking up through tree buffers. A leaf behind a clock gate has
-# none, since a macro must not be gated with it.
+proc is_buffer {iterm} {
+    return [string match BUF* [[[$iterm getInst] getMaster] getName]]
+}
+
+# MACRO CLOCK PINS
+# Each macro pin gets a buffer of its own, fed from the net that feeds the nearest register leaf
+# of its domain and placed halfway to that leaf. A pin far from every leaf gets a second buffer
+# at the leaf, so that the long wire does not load the leaves' net. A register leaf has no gate
+# above it.
 proc root_net_of {net} {
     while {1} {
-        set driver ""
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set driver $iterm
-            }
-        }
+        set driver [driver_of $net]
         if {$driver eq ""} {
             return $net
         }
@@ -112,13 +201,33 @@ proc root_net_of {net} {
 }
 
 set leaves_by_root {}
-foreach leaf [leaf_nets] {
-    set root [root_net_of [lindex $leaf 0]]
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    set driver [driver_of $net]
+    if {$driver eq "" || ![is_buffer $driver] || [llength [register_pins $net]] == 0} {
+        continue
+    }
+    set root [root_net_of $net]
     if {$root ne ""} {
-        dict lappend leaves_by_root [$root getName] $leaf
+        dict lappend leaves_by_root [$root getName] $driver
     }
 }
 
+proc add_clock_buffer {name input x y} {
+    global block db cts_macro_buffer
+    set buffer [odb::dbInst_create $block [$db findMaster $cts_macro_buffer] $name]
+    set net [odb::dbNet_create $block clknet_[string range $name 7 end]]
+    $net setSigType CLOCK
+    $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm Y] connect $net
+    return $net
+}
+
+set macro_index 0
 foreach entry $macro_clocks {
     lassign $entry iterm root_name
     lassign [$iterm getAvgXY] found pin_x pin_y
@@ -127,18 +236,28 @@ foreach entry $macro_clocks {
     }
     set best ""
     set best_distance 0
-    foreach leaf [dict get $leaves_by_root $root_name] {
-        lassign [[lindex $leaf 1] getAvgXY] found x y
+    foreach driver [dict get $leaves_by_root $root_name] {
+        lassign [$driver getAvgXY] found x y
         set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
         if {$best eq "" || $distance < $best_distance} {
-            set best [lindex $leaf 0]
+            set best $driver
             set best_distance $distance
         }
     }
-    $iterm connect $best
-    puts [format "cts: %s/%s on %s, %.1f um from its driver" [plain [[$iterm getInst] getName]] \
-        [[$iterm getMTerm] getName] [plain [$best getName]] [expr {$best_distance / 1000.0}]]
+    set parent [[[$best getInst] findITerm A] getNet]
+    lassign [$best getAvgXY] found leaf_x leaf_y
+    if {$best_distance > $cts_macro_reach * [$block getDbUnitsPerMicron]} {
+        set parent [add_clock_buffer clkbuf_macro_${macro_index}_near $parent $leaf_x $leaf_y]
+        set leaf_x $pin_x
+        set leaf_y $pin_y
+    }
+    $iterm connect [add_clock_buffer clkbuf_macro_$macro_index $parent \
+        [expr {($pin_x + $leaf_x) / 2}] [expr {($pin_y + $leaf_y) / 2}]]
+    puts [format "cts: %s/%s on its own buffer, fed from %s, %.1f um from the leaf" [plain [[$iterm getInst] getName]] \
+        [[$iterm getMTerm] getName] [plain [$parent getName]] [expr {$best_distance / 1000.0}]]
+    incr macro_index
 }
+global_connect
 repair_clock_nets
 
 # LEGALIZATION
@@ -175,13 +294,19 @@ utl::teeFileEnd
 write_db $build_dir/5_2_cts_tree.odb
 
 # REPAIR
+set start [clock seconds]
 repair_design
+puts "cts: repair_design [expr {[clock seconds] - $start}] s"
 if {$setup_repair_passes > 0} {
+    set start [clock seconds]
     repair_timing -setup -setup_margin $setup_margin -skip_last_gasp \
         -repair_tns $setup_repair_tns_percent -max_passes $setup_repair_passes
+    puts "cts: setup repair [expr {[clock seconds] - $start}] s"
 }
 if {$hold_repair} {
+    set start [clock seconds]
     repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
+    puts "cts: hold repair [expr {[clock seconds] - $start}] s"
 }
 
 foreach inst $switch_insts {
