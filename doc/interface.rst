@@ -115,7 +115,7 @@ Ports
 "Core" is the clock that the glitch-free clock mux selects: ``core_fast`` after reset, or
 ``core_slow`` after a switch to SLOW. The neighbors that drive the core ports run on the same
 selected rate (see `Clock switch`_). In functional mode ``scan_mode`` and ``scan_enable`` are
-low, and ``scan_out`` carries no function.
+low. ``scan_out`` then carries no function, and bits 0 to 14 are held low.
 
 Field layouts
 -------------
@@ -311,8 +311,8 @@ Meeting requests
    * - a dequeue while the head's extension read is in flight
      - not ready; the head stays until its extension is cached
    * - a retire and a dequeue on the same bank in one cycle
-     - the dequeue reads the bank; the retire tries the bank again in the next cycle and goes to
-       the reorder buffer only if it loses again
+     - the dequeue reads the bank; the retire tries the bank again in the next cycle, writing a
+       copy into the reorder buffer, and is served from the buffer only if it loses again
    * - a clock-select write while traffic runs
      - the select is stored; the switch waits until the ports are held and closed
    * - a reserved opcode

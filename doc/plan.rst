@@ -256,7 +256,8 @@ candidate also takes two stages: C1 reads the queue table and C2 requests from r
 A word read while it was the queue's tail holds whatever link it had in DRAM at that time. When the
 next word, fetched by its notice's address, retires behind it while it is still cached, the retire
 first rewrites the cached predecessor's link with the new word's address (one bank read and one
-bank write of the predecessor's slot). Only then does the new word count in the fill count. A bit
+bank write of the predecessor's slot, with one cycle to check that the write landed, and a
+retry in each cycle while the bank is taken). Only then does the new word count in the fill count. A bit
 per queue marks that the last cached word was read as the tail. Without the rewrite the next
 extension read would use the stale link (design review, finding R12).
 
@@ -370,10 +371,16 @@ Tags, retire and replay
 - A returned bit per tag is set when the return is taken on the core side of the return crossing
   and cleared at allocation.
 - A list word retires into its bank slot in list order. When its bank is busy with a dequeue
-  read, it tries again in the next cycle from the registers that already hold it. It goes into the
-  reorder buffer, at its tag, only when it loses the bank a second time or an older word of the
-  same queue has not retired. Words in the buffer are read back ahead of new returns as soon as
-  both have cleared. Its tag is freed when it retires.
+  read, it tries again in the next cycle from the registers that already hold it, and that retry
+  also writes a copy of the word into the reorder buffer at its tag. The copy is used only when
+  the retry loses the bank too, or when an older word of the same queue has not retired. Words in
+  the buffer are read back ahead of new returns as soon as both have cleared. Its tag is freed
+  when it retires, so an unused copy is never read.
+- The bank-conflict outcome of a retire is registered in the line cache next to the bank
+  registers, and retire reads it in the next cycle. Commits keep their cycle; a retry that loses
+  twice marks its walker one cycle later than the conflict, so its read-back from the buffer
+  starts a cycle later. This keeps the 256:1 head lookup of D1 out of the retire logic's cycle
+  (run 12).
 - While no read is out, a memory reset has nothing to replay, and the replay scan is skipped. It
   otherwise ends after the last tag that is out.
 - While the memory side is in reset the core sends nothing on ``rd``. When the reset ends, the core
@@ -413,7 +420,7 @@ sustained case is one dequeue per two cycles.
      - at most 89%
      - 0.5 x (1 + *m*), at most 89%
    * - reorder buffer
-     - 1 write and 1 read per return that cannot retire at once
+     - 1 write per return that loses its bank once, 1 read per return that loses it twice
      - about 45% (a return meets a dequeue in its bank one cycle in four)
      - about 12% (one cycle in eight)
    * - return FIFO
@@ -1100,7 +1107,9 @@ The longest chain takes about 11.3 us to load at 100 MHz. No chain ends on the f
 synchronizer. The test enable of each clock gate is ``scan_enable``. In ``scan_mode`` the test muxes
 give ``scan_clk`` to ``mem_clk``'s and ``ring_clk``'s registers and to the switch's legs, and the
 output gate's third pair gives it to the core tree without an extra mux level. The switch's enables
-are gated by the inverse of ``scan_mode``.
+are gated by the inverse of ``scan_mode``. The flow ends each of chains 0 to 14 in an AND gate
+with ``scan_mode``, so that their outputs stay low outside scan mode rather than showing the
+last flop, which no reset clears (run 12).
 
 SHIFT mode is timed at 100 MHz with ``scan_mode`` held at 1 and the scan flops' SE pins held at 1.
 The constant is not put on the ``scan_enable`` port, because the timer then drops every clock

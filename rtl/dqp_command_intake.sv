@@ -38,7 +38,6 @@ module dqp_command_intake (
     logic [5:0] d0_id;
     logic [1:0] d0_opcode;
     logic       reserved_opcode;
-    logic       lookup_valid;
     logic       dequeue_read;
 
     // PORT REGISTER
@@ -63,7 +62,6 @@ module dqp_command_intake (
 
     // D1
     assign reserved_opcode = d0_opcode[1];
-    assign lookup_valid    = d0_valid && !reserved_opcode;
     assign lookup_queue    = d0_queue;
     assign lookup_high     = d0_high;
     assign lookup_low      = d0_low;
@@ -83,7 +81,9 @@ module dqp_command_intake (
 
     assign command_valid        = d0_valid;
     assign command_id           = d0_id;
-    assign dequeue_read         = lookup_valid && lookup_hit;
+    // The high predecode is zero without a valid lookup, so the hit needs no qualifier, which
+    // keeps the pointer store decision short behind the queue table read.
+    assign dequeue_read         = lookup_hit;
     assign dequeue_pointer_read = dequeue_read && lookup_extension;
     assign command_pointers     = dequeue_pointer_read;
     assign command_pair         = lookup_bank[1];

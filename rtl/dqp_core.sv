@@ -126,12 +126,12 @@ module dqp_core #(
     logic [1:0]             extension_read_bank;
     logic [7:0]             extension_read_queue;
     logic [3:0]             extension_read_owner;
-    logic                   extension_read_grant;
+    logic                   extension_read_granted;
     logic                   pointer_ready;
     logic                   pointer_write_request;
     logic [7:0]             pointer_write_queue;
     logic [119:0]           pointer_write_data;
-    logic                   pointer_write_grant;
+    logic                   pointer_write_done;
     logic                   cached_valid;
     logic [7:0]             cached_queue;
     logic                   free_extension_valid;
@@ -161,11 +161,13 @@ module dqp_core #(
     logic [1:0]             write_bank;
     logic [7:0]             write_queue;
     logic [127:0]           write_data;
-    logic                   write_grant;
+    logic                   write_commit;
+    logic                   write_refused;
+    logic                   write_committed;
     logic                   rewrite_read_request;
     logic [1:0]             rewrite_read_bank;
     logic [7:0]             rewrite_read_queue;
-    logic                   rewrite_read_grant;
+    logic                   rewrite_read_granted;
     logic                   side_valid_a;
     logic                   side_valid_b;
     logic [3:0]             side_owner;
@@ -289,16 +291,18 @@ module dqp_core #(
         .write_bank            (write_bank),
         .write_queue           (write_queue),
         .write_data            (write_data),
-        .write_grant           (write_grant),
+        .write_commit          (write_commit),
+        .write_refused         (write_refused),
+        .write_committed       (write_committed),
         .read_a_request        (rewrite_read_request),
         .read_a_bank           (rewrite_read_bank),
         .read_a_queue          (rewrite_read_queue),
-        .read_a_grant          (rewrite_read_grant),
+        .read_a_granted        (rewrite_read_granted),
         .read_b_request        (extension_read_request),
         .read_b_bank           (extension_read_bank),
         .read_b_queue          (extension_read_queue),
         .read_b_owner          (extension_read_owner),
-        .read_b_grant          (extension_read_grant),
+        .read_b_granted        (extension_read_granted),
         .side_valid_a          (side_valid_a),
         .side_valid_b          (side_valid_b),
         .side_owner            (side_owner),
@@ -306,7 +310,7 @@ module dqp_core #(
         .pointer_write_request (pointer_write_request),
         .pointer_write_queue   (pointer_write_queue),
         .pointer_write_data    (pointer_write_data),
-        .pointer_write_grant   (pointer_write_grant),
+        .pointer_write_done    (pointer_write_done),
         .pair_data             (pair_data),
         .pointer_data          (pointer_data)
     );
@@ -472,7 +476,7 @@ module dqp_core #(
         .read_bank             (extension_read_bank),
         .read_queue            (extension_read_queue),
         .read_owner            (extension_read_owner),
-        .read_grant            (extension_read_grant),
+        .read_granted          (extension_read_granted),
         .side_valid            (side_valid_b),
         .side_owner            (side_owner),
         .side_link             (side_data[79:48]),
@@ -491,7 +495,7 @@ module dqp_core #(
         .pointer_write_request (pointer_write_request),
         .pointer_write_queue   (pointer_write_queue),
         .pointer_write_data    (pointer_write_data),
-        .pointer_write_grant   (pointer_write_grant),
+        .pointer_write_done    (pointer_write_done),
         .cached_valid          (cached_valid),
         .cached_queue          (cached_queue),
         .free_tag_valid        (free_extension_valid),
@@ -560,11 +564,13 @@ module dqp_core #(
         .write_bank              (write_bank),
         .write_queue             (write_queue),
         .write_data              (write_data),
-        .write_grant             (write_grant),
+        .write_commit            (write_commit),
+        .write_refused           (write_refused),
+        .write_committed         (write_committed),
         .read_request            (rewrite_read_request),
         .read_bank               (rewrite_read_bank),
         .read_queue              (rewrite_read_queue),
-        .read_grant              (rewrite_read_grant),
+        .read_granted            (rewrite_read_granted),
         .side_valid              (side_valid_a),
         .side_data               (side_data),
         .rob_store               (rob_store),

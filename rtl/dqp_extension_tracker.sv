@@ -22,7 +22,7 @@ module dqp_extension_tracker (
     output logic [1:0]   read_bank,
     output logic [7:0]   read_queue,
     output logic [3:0]   read_owner,
-    input  logic         read_grant,
+    input  logic         read_granted,           // for the request of the last cycle
     input  logic         side_valid,
     input  logic [3:0]   side_owner,
     input  logic [31:0]  side_link,
@@ -47,7 +47,7 @@ module dqp_extension_tracker (
     output logic         pointer_write_request,
     output logic [7:0]   pointer_write_queue,
     output logic [119:0] pointer_write_data,
-    input  logic         pointer_write_grant,
+    input  logic         pointer_write_done,     // the write of the last cycle was granted
 
     // completion
     output logic         cached_valid,
@@ -112,6 +112,8 @@ module dqp_extension_tracker (
     logic                writer_read;
     logic                writer_write;
     logic [1:0]          writer_count;
+    logic                writer_next;            // slot of the next write
+    logic [1:0]          writer_waiting;         // words not yet granted
     logic                done_valid;
     logic                write_clk;
     logic [3:0]          done_entry;
@@ -215,18 +217,16 @@ module dqp_extension_tracker (
 
     // LINK READS
     // The request is registered, so the bank arbitration does not wait for the search. The
-    // grant depends on the dequeue of this cycle, so it is registered before it frees the
-    // request and moves the entry on. The request pauses for that cycle, which limits link
-    // reads to one every two cycles.
+    // grant depends on the dequeue of this cycle, so the line cache registers it before it
+    // frees the request and moves the entry on. The request pauses for that cycle, which
+    // limits link reads to one every two cycles.
+    assign link_granted = read_granted;
+
     always_ff @(posedge clk) begin
         if (rst) begin
             link_request <= 1'b0;
-            link_granted <= 1'b0;
-        end else begin
-            if (!link_request || link_granted) begin
-                link_request <= link_found;
-            end
-            link_granted <= read_grant;
+        end else if (!link_request || link_granted) begin
+            link_request <= link_found;
         end
     end
 
@@ -380,31 +380,28 @@ module dqp_extension_tracker (
     end
 
     // POINTER STORE WRITER
-    // Two returns can wait for the port, which a dequeue takes first. The granted word moves
-    // to the data register that drives the macro pins, and completes in the next cycle.
-    assign pointer_ready         = (writer_count != 2'd2);
-    assign pointer_write_request = (writer_count != 2'd0);
-    assign pointer_write_queue   = queue[writer_entry[writer_read]];
+    // Two returns can wait for the port, which a dequeue takes first. The granted word is in
+    // the data register that drives the macro pins, and completes in the next cycle.
+    // The grant depends on the dequeue's queue table read, so the line cache registers it. The
+    // read pointer and the count take it a cycle later, and done_valid corrects them until then.
+    assign done_valid            = pointer_write_done;
+    assign writer_next           = writer_read ^ done_valid;
+    assign writer_waiting        = writer_count - 2'(done_valid);
+    assign pointer_ready         = (writer_waiting != 2'd2);
+    assign pointer_write_request = (writer_waiting != 2'd0);
+    assign pointer_write_queue   = queue[writer_entry[writer_next]];
 
     always_ff @(posedge clk) begin
         if (rst) begin
             writer_read  <= 1'b0;
             writer_write <= 1'b0;
             writer_count <= '0;
-            done_valid   <= 1'b0;
         end else begin
             if (return_capture) begin
                 writer_write <= !writer_write;
             end
-            if (pointer_write_grant) begin
-                writer_read <= !writer_read;
-            end
-            if (return_capture && !pointer_write_grant) begin
-                writer_count <= writer_count + 2'd1;
-            end else if (pointer_write_grant && !return_capture) begin
-                writer_count <= writer_count - 2'd1;
-            end
-            done_valid <= pointer_write_grant;
+            writer_read  <= writer_next;
+            writer_count <= writer_waiting + 2'(return_capture);
         end
     end
 
@@ -429,16 +426,18 @@ module dqp_extension_tracker (
         assign writer_data[k]  = slot_data;
     end
 
+    // The data register follows every request, so its gate does not wait for the dequeue. A
+    // refused word is loaded again in the next cycle.
     dqp_clock_gate u_write_gate (
         .clk         (clk),
-        .enable      (pointer_write_grant),
+        .enable      (pointer_write_request),
         .test_enable (scan_enable),
         .gated_clk   (write_clk)
     );
 
     always_ff @(posedge write_clk) begin
-        pointer_write_data <= writer_data[writer_read];
-        done_entry         <= writer_entry[writer_read];
+        pointer_write_data <= writer_data[writer_next];
+        done_entry         <= writer_entry[writer_next];
     end
 
     assign cached_valid   = done_valid;

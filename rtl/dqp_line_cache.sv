@@ -14,18 +14,20 @@ module dqp_line_cache (
     input  logic [1:0]   write_bank,
     input  logic [7:0]   write_queue,
     input  logic [127:0] write_data,             // registered by the retire stage
-    output logic         write_grant,
+    input  logic         write_commit,           // the write completes a retire if it wins
+    output logic         write_refused,          // the write of the last cycle met a dequeue
+    output logic         write_committed,        // the retire of the last cycle won its bank
 
     // side reads: port a for link rewrites, port b for extension links
     input  logic         read_a_request,
     input  logic [1:0]   read_a_bank,
     input  logic [7:0]   read_a_queue,
-    output logic         read_a_grant,
+    output logic         read_a_granted,         // the request of the last cycle was granted
     input  logic         read_b_request,
     input  logic [1:0]   read_b_bank,
     input  logic [7:0]   read_b_queue,
     input  logic [3:0]   read_b_owner,
-    output logic         read_b_grant,
+    output logic         read_b_granted,         // the request of the last cycle was granted
     output logic         side_valid_a,
     output logic         side_valid_b,
     output logic [3:0]   side_owner,
@@ -35,7 +37,7 @@ module dqp_line_cache (
     input  logic         pointer_write_request,
     input  logic [7:0]   pointer_write_queue,
     input  logic [119:0] pointer_write_data,     // registered by the extension tracker
-    output logic         pointer_write_grant,
+    output logic         pointer_write_done,     // the write of the last cycle was granted
 
     // D3 registers
     output logic [127:0] pair_data [2],
@@ -43,14 +45,20 @@ module dqp_line_cache (
 );
 
     logic [7:0]   bank_address [4];
+    logic [3:0]   write_target;
     logic [1:0]   pair_use;
     logic [3:0]   bank_enable;
     logic [3:0]   bank_write;
     logic [127:0] bank_read_data [4];
 
-    logic         read_a_bank_free;
-    logic         read_b_bank_free;
+    logic         read_a_clear;
+    logic         read_b_clear;
+    logic [1:0]   read_a_pair;
+    logic [1:0]   read_b_pair;
+    logic [1:0]   pair_free;
     logic [1:0]   side_bank;
+    logic         read_a_grant;
+    logic         read_b_grant;
 
     logic [1:0]   pair_read;
     logic [1:0]   pair_select;
@@ -70,54 +78,63 @@ module dqp_line_cache (
 
     // ARBITRATION
     // A side read shares its pair's D3 register with the dequeue, so it avoids the whole pair.
-    assign pair_use    = {dequeue_use[3] || dequeue_use[2], dequeue_use[1] || dequeue_use[0]};
-    assign write_grant = write_request && !dequeue_use[write_bank];
+    // The dequeue's bank arrives at the end of the queue table read. Every request is therefore
+    // decoded from registers first, and each grant is a short AND-OR of the free pairs. A
+    // refused write is only registered here, and the retire stage acts on it a cycle later.
+    assign pair_use     = {dequeue_use[3] || dequeue_use[2], dequeue_use[1] || dequeue_use[0]};
+    assign pair_free    = ~pair_use;
+    assign write_target = {4{write_request}} & (4'd1 << write_bank);
 
-    assign read_a_bank_free = !pair_use[read_a_bank[1]] &&
-                              !(write_request && write_bank == read_a_bank);
-    assign read_b_bank_free = !pair_use[read_b_bank[1]] &&
-                              !(write_request && write_bank == read_b_bank);
-    assign read_a_grant = read_a_request && read_a_bank_free;
-    assign read_b_grant = read_b_request && read_b_bank_free && !read_a_grant;
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            write_refused   <= 1'b0;
+            write_committed <= 1'b0;
+        end else begin
+            write_refused   <= |(write_target & dequeue_use);
+            write_committed <= write_commit && !(|(write_target & dequeue_use));
+        end
+    end
+
+    assign read_a_clear = read_a_request && !(write_request && write_bank == read_a_bank);
+    assign read_b_clear = read_b_request && !(write_request && write_bank == read_b_bank);
+    assign read_a_pair  = {2{read_a_clear}} & (2'd1 << read_a_bank[1]);
+    assign read_b_pair  = {2{read_b_clear}} & (2'd1 << read_b_bank[1]);
+
+    // Port b yields to port a in its own pair, and to a grant of port a in the other pair.
+    assign read_a_grant = |(read_a_pair & pair_free);
+    assign read_b_grant = |(read_b_pair & pair_free & ~read_a_pair &
+                            ~({read_a_pair[0], read_a_pair[1]} & {pair_free[0], pair_free[1]}));
 
     assign side_bank  = read_a_grant ? read_a_bank : read_b_bank;
 
-    assign pointer_write_grant = pointer_write_request && !dequeue_pointer_read;
-
     // BANK INPUT REGISTERS
     // A dequeue takes its bank ahead of the write, which therefore needs no grant here. An
-    // idle bank ignores its address, so a side read's address is loaded with or without its
-    // grant, and only the enables wait for the dequeue's bank.
+    // idle bank ignores its address, so the address register loads in every cycle, and the
+    // dequeue's bank only picks between its queue and the address chosen from registers.
     for (genvar b = 0; b < 4; b++) begin : g_bank
-        logic write_here;
-        logic read_a_here;
-        logic read_b_here;
+        logic       read_a_here;
+        logic       read_b_here;
+        logic       side_here;
+        logic [7:0] other_address;
 
-        assign write_here  = write_request && write_bank == 2'(b);
-        assign read_a_here = read_a_request && read_a_bank == 2'(b);
-        assign read_b_here = read_b_request && read_b_bank == 2'(b);
+        assign read_a_here = read_a_clear && read_a_bank == 2'(b);
+        assign read_b_here = read_b_clear && read_b_bank == 2'(b) && !read_a_pair[b/2];
+        assign side_here   = read_a_here || (read_b_here && !(read_a_pair[1-b/2] && pair_free[1-b/2]));
 
         always_ff @(posedge clk) begin
             if (rst) begin
                 bank_enable[b] <= 1'b0;
                 bank_write[b]  <= 1'b0;
             end else begin
-                bank_enable[b] <= dequeue_use[b] || write_here || (read_a_grant && read_a_bank == 2'(b)) ||
-                                  (read_b_grant && read_b_bank == 2'(b));
-                bank_write[b]  <= write_here && !dequeue_use[b];
+                bank_enable[b] <= dequeue_use[b] || write_target[b] || (side_here && pair_free[b/2]);
+                bank_write[b]  <= write_target[b] && !dequeue_use[b];
             end
         end
 
+        assign other_address = write_target[b] ? write_queue : read_a_here ? read_a_queue : read_b_queue;
+
         always_ff @(posedge clk) begin
-            if (dequeue_use[b]) begin
-                bank_address[b] <= dequeue_queue;
-            end else if (write_here) begin
-                bank_address[b] <= write_queue;
-            end else if (read_a_here) begin
-                bank_address[b] <= read_a_queue;
-            end else if (read_b_here) begin
-                bank_address[b] <= read_b_queue;
-            end
+            bank_address[b] <= dequeue_use[b] ? dequeue_queue : other_address;
         end
 
         dqp_sram_256x128 u_bank (
@@ -176,10 +193,12 @@ module dqp_line_cache (
         side_owner_stage[2] <= side_owner_stage[1];
     end
 
-    assign side_valid_a = side_a_stage[2];
-    assign side_valid_b = side_b_stage[2];
-    assign side_owner   = side_owner_stage[2];
-    assign side_data    = pair_data[side_pair_stage[2]];
+    assign read_a_granted = side_a_stage[0];
+    assign read_b_granted = side_b_stage[0];
+    assign side_valid_a   = side_a_stage[2];
+    assign side_valid_b   = side_b_stage[2];
+    assign side_owner     = side_owner_stage[2];
+    assign side_data      = pair_data[side_pair_stage[2]];
 
     // POINTER STORE
     always_ff @(posedge clk) begin
@@ -193,12 +212,10 @@ module dqp_line_cache (
     end
 
     always_ff @(posedge clk) begin
-        if (dequeue_pointer_read) begin
-            pointer_address <= dequeue_queue;
-        end else if (pointer_write_request) begin
-            pointer_address <= pointer_write_queue;
-        end
+        pointer_address <= dequeue_pointer_read ? dequeue_queue : pointer_write_queue;
     end
+
+    assign pointer_write_done = pointer_write;
 
     dqp_sram_256x64 u_pointer_low (
         .clk          (clk),

@@ -45,17 +45,19 @@ module dqp_reorder #(
     output logic [1:0]             write_bank,
     output logic [7:0]             write_queue,
     output logic [127:0]           write_data,
-    input  logic                   write_grant,
+    output logic                   write_commit,
+    input  logic                   write_refused,          // for the write of the last cycle
+    input  logic                   write_committed,
     output logic                   read_request,
     output logic [1:0]             read_bank,
     output logic [7:0]             read_queue,
-    input  logic                   read_grant,
+    input  logic                   read_granted,           // for the read of the last cycle
     input  logic                   side_valid,
     input  logic [127:0]           side_data,
 
     // reorder buffer bookkeeping in the walkers
     output logic                   rob_store,
-    output logic [WALKERS-1:0]     rob_store_select,       // one-hot walker of the stored word
+    output logic [WALKERS-1:0]     rob_store_select,       // walkers of the stored words
     input  logic                   rob_waiting,
     input  logic [WALKER_BITS-1:0] rob_walker,
     input  logic [7:0]             rob_tag,
@@ -77,11 +79,12 @@ module dqp_reorder #(
     output logic                   commit_extension
 );
 
-    typedef enum logic [1:0] {
+    typedef enum logic [2:0] {
         MAIN,
         READ_PRED,
         WAIT_PRED,
-        WRITE_PRED
+        WRITE_PRED,
+        CHECK_PRED
     } retire_phase_t;
 
     // steered return
@@ -116,7 +119,12 @@ module dqp_reorder #(
     logic                   ra_can_take;
     logic                   retry_valid;             // a refused write tries its bank once more
     logic [1:0]             retry_bank;
+    logic                   retry_lost;
+    logic                   attempt_done;
+    logic                   retry_done;
     logic                   rewrite_request;
+    logic                   read_done;
+    logic                   read_refused;
     logic                   word_load;
     logic                   rewrite_load;
     logic                   r1_clk;
@@ -128,6 +136,7 @@ module dqp_reorder #(
     logic [1:0]             previous_bank;
 
     // reorder buffer
+    logic                   rob_write_request;
     logic                   rob_read;
     logic [1:0]             rob_stage;
     logic [WALKER_BITS-1:0] rob_stage_walker  [2];
@@ -207,11 +216,16 @@ module dqp_reorder #(
 
     // A write refused for a dequeue is tried once more from the write data and commit
     // registers, which already hold the word. Only a second refusal sends it to the reorder buffer.
-    assign rewrite_request = ra_valid && ra_phase == WRITE_PRED && !retry_valid;
+    // A refused link rewrite is tried again in every cycle until it is written. A retry ends
+    // long before a rewrite can start, which first waits for its predecessor's read.
+    assign rewrite_request = ra_valid && !retry_valid &&
+                             (ra_phase == WRITE_PRED || (ra_phase == CHECK_PRED && write_refused));
     assign write_request   = ra_attempt || retry_valid || rewrite_request;
-    assign write_bank      = retry_valid ? retry_bank : (ra_phase == WRITE_PRED) ? previous_bank : tail_bank;
+    assign write_bank      = retry_valid ? retry_bank : (ra_phase == MAIN) ? tail_bank : previous_bank;
     assign write_queue     = retry_valid ? commit_queue : ra_queue;
-    assign read_request  = ra_valid && ra_phase == READ_PRED;
+    // The predecessor read is tried at once and again in every cycle after a refusal, while the
+    // stage already waits for the data.
+    assign read_request  = ra_valid && (ra_phase == READ_PRED || (ra_phase == WAIT_PRED && read_refused));
     assign read_bank     = previous_bank;
     assign read_queue    = ra_queue;
     assign retire_high   = ra_high;
@@ -232,9 +246,7 @@ module dqp_reorder #(
         end else if (ra_valid) begin
             case (ra_phase)
                 READ_PRED: begin
-                    if (read_grant) begin
-                        ra_phase <= WAIT_PRED;
-                    end
+                    ra_phase <= WAIT_PRED;
                 end
                 WAIT_PRED: begin
                     if (side_valid) begin
@@ -242,7 +254,10 @@ module dqp_reorder #(
                     end
                 end
                 WRITE_PRED: begin
-                    if (rewrite_request && write_grant) begin
+                    ra_phase <= CHECK_PRED;
+                end
+                CHECK_PRED: begin
+                    if (!write_refused) begin
                         ra_phase <= MAIN;
                     end
                 end
@@ -309,15 +324,27 @@ module dqp_reorder #(
     // COMMIT
     // The room behind the word is read while the word tries its bank. Until the commit only a
     // dequeue or an extension read can change it, and both add room.
+    // The dequeue's bank is known only at the end of the cycle, so the line cache registers
+    // the outcome of every bank request, and of a commit directly. The stage notes what it
+    // asked for and acts on the outcome in the next cycle. A link rewrite is always followed
+    // by CHECK_PRED.
     always_ff @(posedge clk) begin
         if (rst) begin
-            commit_valid <= 1'b0;
-            retry_valid  <= 1'b0;
+            attempt_done <= 1'b0;
+            retry_done   <= 1'b0;
+            read_done    <= 1'b0;
         end else begin
-            commit_valid <= (ra_attempt || retry_valid) && write_grant;
-            retry_valid  <= ra_attempt && !write_grant;
+            attempt_done <= ra_attempt;
+            retry_done   <= retry_valid;
+            read_done    <= read_request;
         end
     end
+
+    assign write_commit = ra_attempt || retry_valid;
+    assign retry_valid  = attempt_done && write_refused;
+    assign retry_lost   = retry_done && write_refused;
+    assign commit_valid = write_committed;
+    assign read_refused = read_done && !read_granted;
 
     dqp_clock_gate u_commit_gate (
         .clk         (clk),
@@ -342,10 +369,16 @@ module dqp_reorder #(
     // REORDER BUFFER
     // A word that loses its bank twice is written here by tag. It is read back as soon as the
     // retire stage can take it, ahead of R1, which then waits until the word has arrived.
-    assign rob_store        = (retry_valid && !write_grant) || r1_to_rob;
-    assign rob_store_select = retry_valid ? commit_select : r1_select;
-    assign rob_read         = rob_waiting && ra_can_take && !retry_valid && !rob_window;
-    assign rob_take         = rob_read;
+    // Every retry is written to the buffer in the cycle of its bank attempt, won or not, so the
+    // buffer port never waits for the conflict. The copy of a won retry is never read, because
+    // its tag is freed by the commit and cannot return before that write. A lost retry marks
+    // its walker in the next cycle, from the commit registers, which may be the cycle of a
+    // word from R1 for another walker.
+    assign rob_write_request = retry_valid || r1_to_rob;
+    assign rob_store         = retry_lost || r1_to_rob;
+    assign rob_store_select  = ({WALKERS{retry_lost}} & commit_select) | ({WALKERS{r1_to_rob}} & r1_select);
+    assign rob_read          = rob_waiting && ra_can_take && !retry_valid && !rob_window;
+    assign rob_take          = rob_read;
 
     always_ff @(posedge clk) begin
         if (rst) begin
@@ -353,8 +386,8 @@ module dqp_reorder #(
             rob_write  <= 1'b0;
             rob_stage  <= '0;
         end else begin
-            rob_enable <= rob_store || rob_read;
-            rob_write  <= rob_store;
+            rob_enable <= rob_write_request || rob_read;
+            rob_write  <= rob_write_request;
             rob_stage  <= {rob_stage[0], rob_read};
         end
     end
