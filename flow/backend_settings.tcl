@@ -15,6 +15,7 @@ set domain_roots {
 # Height of the rows that a chain walks in a serpentine, in um
 set scan_row_height 4.32
 set scan_buffer_cell BUFx4_ASAP7_75t_R
+set scan_out_gate_cell AND2x2_ASAP7_75t_R
 
 # First flops of data and reset synchronizers, which no chain may end on
 set synchronizer_first_stage {(sync_stage\[0\]|reset_stage_reg\[0\])}

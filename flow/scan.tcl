@@ -129,13 +129,20 @@ proc safe_end {chain} {
     return [concat [lreplace $chain $index $index] [list $last]]
 }
 
-proc port_x {name} {
+# A bus bit is named plainly when the netlist keeps its buses, and escaped when it splits them.
+proc find_port {name index} {
     global block
-    set bterm [$block findBTerm $name]
-    if {$bterm eq "NULL"} {
-        error "scan: no port $name"
+    foreach candidate [list "$name\[$index\]" "$name\\\[$index\\\]"] {
+        set bterm [$block findBTerm $candidate]
+        if {$bterm ne "NULL"} {
+            return $bterm
+        }
     }
-    lassign [$bterm getFirstPinLocation] found x y
+    error "scan: no port $name\[$index\]"
+}
+
+proc port_x {name index} {
+    lassign [[find_port $name $index] getFirstPinLocation] found x y
     return $x
 }
 
@@ -143,7 +150,7 @@ proc port_x {name} {
 # in the order of their scan_in pins along the north edge.
 set core_flops [sort_by_x [dict get $flops core]]
 set stripe_count [llength $core_chains]
-set chains_by_pin [lsort -integer -index 1 [lmap chain $core_chains {list $chain [port_x "scan_in\\\[$chain\\\]"]}]]
+set chains_by_pin [lsort -integer -index 1 [lmap chain $core_chains {list $chain [port_x scan_in $chain]}]]
 set chains {}
 for {set stripe 0} {$stripe < $stripe_count} {incr stripe} {
     set first [expr {$stripe * [llength $core_flops] / $stripe_count}]
@@ -176,11 +183,16 @@ proc add_buffer {name input output x y} {
     return $buffer
 }
 
+set scan_mode_net [[$block findBTerm scan_mode] getNet]
+if {$scan_mode_net eq "NULL"} {
+    error "scan: the scan_mode port has no net"
+}
+
 set chain_file [open $report_dir/scan_chains.txt w]
 set added 0
 dict for {chain members} $chains {
-    set in_port [$block findBTerm "scan_in\\\[$chain\\\]"]
-    set out_port [$block findBTerm "scan_out\\\[$chain\\\]"]
+    set in_port [find_port scan_in $chain]
+    set out_port [find_port scan_out $chain]
 
     # Port buffer into the first flop's scan input
     set in_net [$in_port getNet]
@@ -213,10 +225,16 @@ dict for {chain members} $chains {
         }
         odb::dbNet_destroy $old_net
     }
+    # The interface holds scan_out low outside scan mode, so the chain's end is gated by scan_mode.
     set out_net [odb::dbNet_create $block "scan_out_$chain"]
     $out_port connect $out_net
     lassign [location [lindex $members end]] x y
-    add_buffer "scan_out_${chain}_buffer" $previous $out_net $x $y
+    set gate [odb::dbInst_create $block [$db findMaster $scan_out_gate_cell] "scan_out_${chain}_gate"]
+    [$gate findITerm A] connect $previous
+    [$gate findITerm B] connect $scan_mode_net
+    [$gate findITerm Y] connect $out_net
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
     incr added
 
     puts $chain_file "chain $chain length [llength $members]"
@@ -226,7 +244,7 @@ dict for {chain members} $chains {
     puts "scan: chain $chain, [llength $members] flops, ends at [plain [[lindex $members end] getName]]"
 }
 close $chain_file
-puts "scan: $added port buffers added"
+puts "scan: $added port buffers and gates added"
 
 # LEGALIZATION
 # The scan inputs are new loads on functional nets, so slew and capacitance are repaired again.

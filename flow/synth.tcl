@@ -102,7 +102,6 @@ abc {*}$liberty_args {*}$dont_use_args -constr $constraint_file -D $synth_period
 opt_clean -purge
 
 hilomap -singleton -hicell $tie_high_cell H -locell $tie_low_cell L
-splitnets -ports
 opt_clean -purge
 
 # PER-UNIT COUNT

@@ -264,7 +264,7 @@ result scan_flops [expr {[llength $plain_flops] == 0 && [llength $open_scan_pins
     "$scan_flops scan flops, [llength $plain_flops] plain flops, [llength $open_scan_pins] open SE or SI\
     [join [lrange [concat $plain_flops $open_scan_pins] 0 4] {, }]"
 
-# A chain is traced from its scan output back through buffers, inverters and lock-up latches,
+# A chain is traced from its scan output back through buffers, inverters, its scan_mode gate and lock-up latches,
 # flop by flop through SI, until it reaches a scan input port.
 proc driver_of {net} {
     foreach iterm [$net getITerms] {
@@ -306,6 +306,9 @@ foreach bterm [$block getBTerms] {
             incr length
             set net [[$inst findITerm SI] getNet]
         } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+            set net [[$inst findITerm A] getNet]
+        } elseif {[regexp {^AND2} $master]} {
+            # the scan_mode gate at a chain's output passes the chain through its A input
             set net [[$inst findITerm A] getNet]
         } elseif {[regexp {^(DHL|DLL)} $master]} {
             # a lock-up latch passes the chain through its D input
