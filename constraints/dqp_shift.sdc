@@ -15,6 +15,20 @@ foreach flop [all_registers -edge_triggered] {
 }
 set_case_analysis 1 $scan_enable_pins
 
+# SHIFT EXCEPTIONS
+# With SE high a scan flop takes SI, and its D input is not selected. The kit gives the checks on D
+# only under "!SE", but the timer does not apply these conditions, so it would time every
+# functional path and crossing against scan_clk. Hold repair in SHIFT then put delay cells on
+# 2,985 functional paths, up to 477 ps each, which FAST would pay for. Paths into D are not timed
+# in SHIFT, because the specification gives scan_clk to shift alone.
+set scan_data_pins {}
+foreach flop [all_registers -edge_triggered] {
+    if {[llength [get_pins -quiet [get_full_name $flop]/SE]] > 0} {
+        lappend scan_data_pins [get_pins [get_full_name $flop]/D]
+    }
+}
+set_false_path -to $scan_data_pins
+
 # ENVIRONMENT
 source constraints/derates.sdc
 source constraints/boundary.sdc
