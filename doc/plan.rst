@@ -689,6 +689,20 @@ sqrt(35,812 / 1.5) = 154.5 um and the width 231.8 um. On the row and site grid (
 utilization. The die adds 3.24 um east and west and 2.16 um north and south for the pins, which
 keeps it at 3:2 (238.14 x 158.76 um).
 
+RTL freeze
+^^^^^^^^^^
+
+The RTL is frozen at commit 2992184. The routed runs showed one change that the RTL needed, the
+retire's bank-conflict decision moved out of the D1 lookup's cycle, and no other. From the
+freeze on, an RTL change needs a reason from a report, a review finding or a failing test.
+
+The frozen netlist measures 12,870.4 um\ :sup:`2` of cells, 1,205.8 um\ :sup:`2` more once every
+flop is a scan flop, and 10,182.5 um\ :sup:`2` of macros, 24,258.7 um\ :sup:`2` in all. At 53%
+and 3:2 on the row and site grid this gives a core of 262.44 x 174.96 um (648 rows by 4,860
+sites, 52.8%) and a die of 268.92 x 179.28 um, which the flow now uses as a fixed outline. The
+estimate above was 9% smaller in width, because the design has about twice the planned cells
+(design review, finding R20).
+
 Macro placement
 ^^^^^^^^^^^^^^^
 
@@ -1130,15 +1144,15 @@ Estimates and measurements
    * - cells, flops
      - 55,800 and 15,300 at ``WALKERS`` = 16
      - first synthesis, count per unit
-     - to be measured
+     - 101,381 and 16,541 at the freeze
    * - cell area, outline
      - 8,614 um\ :sup:`2`, core 231.66 x 154.44 um
      - first synthesis, fixed at RTL freeze
-     - to be measured
+     - 12,870.4 um\ :sup:`2` (14,076.2 with scan flops), core 262.44 x 174.96 um
    * - insertion delay, skew
      - 315 ps with derate, 80 ps budget
      - insertion and skew script on the routed database
-     - to be measured
+     - 480 ps and 183 ps at SS in FAST on the tree of commit 4d8cba9, placement wire estimates
    * - power, IR drop
      - 27.7 mW, 3.7 mV
      - sign-off power and IR checks on the workload

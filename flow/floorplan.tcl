@@ -48,6 +48,15 @@ set site_width [microns [$site getWidth]]
 set height_step [expr {8 * $row_height}]
 set core_height [expr {round(sqrt($placed_area / $core_utilization / $core_aspect) / $height_step) * $height_step}]
 set core_width [expr {round($core_height * $core_aspect / $site_width) * $site_width}]
+puts [format "floorplan: the netlist alone would give a core of %.3f x %.3f um" $core_width $core_height]
+
+# The frozen outline is used as long as the netlist still fills it to the target.
+lassign $frozen_core core_width core_height
+set frozen_utilization [expr {$placed_area / ($core_width * $core_height)}]
+if {abs($frozen_utilization - $core_utilization) > $utilization_tolerance} {
+    error [format "floorplan: the frozen core is %.1f%% full, against %.0f%%" \
+        [expr {100 * $frozen_utilization}] [expr {100 * $core_utilization}]]
+}
 set die_width [expr {$core_width + 2 * $core_margin_x}]
 set die_height [expr {$core_height + 2 * $core_margin_y}]
 

@@ -68,6 +68,9 @@ set synth_unit_parents {dqp_top dqp_core}
 # FLOORPLAN
 
 set core_utilization 0.53
+# Core outline fixed at RTL freeze (commit 2992184): 53% utilization of that netlist with scan
+# flops and macros (24,258.7 um2) at 3:2, on the row and site grid
+set frozen_core {262.440 174.960}
 set utilization_tolerance 0.02
 set core_aspect 1.5
 set core_margin_y 2.16
