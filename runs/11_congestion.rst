@@ -49,7 +49,5 @@ Fix
 The tag table moves to the north edge, between bank 3 and the pointer store, with its pins east
 into a 20 um channel. It is written at issue and read only by the replay after a memory reset, so
 the distance costs no cycle. The south strip behind the return FIFOs is then open to the east.
-The memory pins keep their former span. For the rule problem, the tree stage builds without
-non-default rules except on the trunk.
-
-Not checked here: the routing of the new floorplan, which run 12 does.
+The memory pins keep their former span (commit 1800698). The tree stage now builds without
+non-default rules (commit 4d8cba9). Run 12 routes the new floorplan.

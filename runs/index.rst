@@ -118,3 +118,23 @@ the standard-cell area without macros. A dash means the stage did not produce th
      - -
      - 111,746
      - 16,074
+   * - `11 global-route congestion <11_congestion.rst>`_
+     - 1c17da7 (RTL of 3018c89)
+     - global route, two rounds, outside the flow
+     - -
+     - -
+     - -
+     - 3,730
+     - -
+     - 111,746
+     - 16,074
+   * - `12 first routed database and sign-off run <12_first_route.rst>`_
+     - 1800698 (RTL of 3018c89)
+     - detailed route, GDS, whole sign-off run
+     - -276.0 (sign-off)
+     - -198,300 (sign-off)
+     - -63.5 (sign-off)
+     - 0
+     - 0
+     - 112,835
+     - 16,232
