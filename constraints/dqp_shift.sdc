@@ -21,11 +21,23 @@ set_case_analysis 1 $scan_enable_pins
 # functional path and crossing against scan_clk. Hold repair in SHIFT then put delay cells on
 # 2,985 functional paths, up to 477 ps each, which FAST would pay for. Paths into D are not timed
 # in SHIFT, because the specification gives scan_clk to shift alone.
+# The reset synchronizers' first stages keep the bound that the reset inputs get below.
+set reset_first_stages {^(u_clock_switch\.u_\w+_reset_sync0|u_(core|mem|ring)_reset_sync\.reset_stage_reg\[0\])$}
 set scan_data_pins {}
+set reset_stages 0
 foreach flop [all_registers -edge_triggered] {
-    if {[llength [get_pins -quiet [get_full_name $flop]/SE]] > 0} {
-        lappend scan_data_pins [get_pins [get_full_name $flop]/D]
+    set name [get_full_name $flop]
+    if {[llength [get_pins -quiet $name/SE]] == 0} {
+        continue
     }
+    if {[regexp $reset_first_stages $name]} {
+        incr reset_stages
+        continue
+    }
+    lappend scan_data_pins [get_pins $name/D]
+}
+if {$reset_stages != 7} {
+    error "shift constraints: $reset_stages reset synchronizer first stages found, 7 expected"
 }
 set_false_path -to $scan_data_pins
 
