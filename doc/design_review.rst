@@ -228,3 +228,18 @@ fix column says where a finding is still open.
      - The memory contract now asks for 11 ns. Shortening the crossings back to the plan's 15
        cycles is open.
      - workload run at 8 ns only; no run at the contract's bound
+   * - R23
+     - After reset in functional mode, the outputs of scan chains 0 to 14 showed the last flop of
+       each chain, which no reset clears, so ``scan_out`` was unknown (four-state simulation of
+       the routed netlist, run 12).
+     - low
+     - The flow ends chains 0 to 14 in an AND gate with ``scan_mode``, and the interface holds
+       those outputs low outside scan mode.
+     - four-state reset check on the final netlist
+   * - R24
+     - The retire's bank-conflict decision took the 256:1 head lookup of D1 in the same cycle,
+       20 cells deep, and the routed run missed FAST setup by 276 ps on it (run 12).
+     - high
+     - The conflict outcome is registered in the line cache beside the bank registers, and
+       retire reads it a cycle later. Each first-try loss writes a copy into the reorder buffer.
+     - all twelve testbench runs, mutants; run 13 for timing
