@@ -141,11 +141,12 @@ def wrapper(netlist, arguments):
 
 # SCAN CHAINS
 def next_stage(netlist, net, end):
-    # Breadth-first through buffers, inverters and lock-up latches to the nearest scan input or to
-    # scan_out, because a chain's net often also feeds functional inverters
+    # Breadth-first through buffers, inverters, lock-up latches and the scan_mode gate to the
+    # nearest scan input or to scan_out, because a chain's net often also feeds functional
+    # inverters. Hold repair can put a few dozen buffers on one scan path.
     frontier = [(net, 0)]
     seen = {net}
-    for depth in range(8):
+    for depth in range(64):
         found = []
         following = []
         for current, inversions in frontier:
@@ -160,6 +161,9 @@ def next_stage(netlist, net, end):
                 if pin == "A" and re.match(r"(BUF|INV|HB)", cell):
                     output = netlist.pins[instance].get("Y")
                     flip = 1 if cell.startswith("INV") else 0
+                elif pin == "A" and re.match(r"AND2", cell):
+                    output = netlist.pins[instance].get("Y")
+                    flip = 0
                 elif pin == "D" and re.match(r"(DHL|DLL)", cell):
                     output = netlist.pins[instance].get("Q")
                     flip = 0
