@@ -138,3 +138,13 @@ the standard-cell area without macros. A dash means the stage did not produce th
      - 0
      - 112,835
      - 16,232
+   * - `13 frozen RTL routed with the rebuilt tree <13_frozen_route.rst>`_
+     - f9cca0d (RTL of 2992184)
+     - detailed route, GDS, views, whole sign-off run
+     - -259.1 (sign-off)
+     - -190,100 (sign-off)
+     - +1.3 (extracted, FF)
+     - 0
+     - 0
+     - 123,109
+     - 16,551

@@ -6,42 +6,48 @@ dequeue a packet every cycle, and walks the queues' linked lists in external DRA
 The block is one flat level (`dqp`, top module `dqp_top`) in ASAP7 with 12 SRAM macros. It runs
 at 1.125 GHz in mode FAST and 0.75 GHz in mode SLOW on one layout, with scan in mode SHIFT.
 
-**Status: not signed off.** The RTL, testbench, constraints and the flow through placement are in
-place, and CI runs them. Placed FAST timing is 53 ps short, the cell count is twice the plan, and
-the routed database, GDS and whole sign-off run are not done yet. See [Open items](#open-items).
+**Status: not signed off.** The whole flow runs from RTL to GDS, and the RTL is frozen at
+commit 2992184. The routed database of run 13 has no routing or DRC violation, its gate-level
+simulations pass, and the layout, equivalence and crossing checks pass. With the pending list of
+this commit, every remaining miss of the sign-off run falls under one of its rows. FAST setup misses by
+259 ps at SS, the clock tree misses its insertion and skew limits, slew misses at 321 pins, and
+the design has 123,109 cells against a ceiling of 100,000. See [Open items](#open-items).
 
-![Placed layout](runs/images/place.png)
+![Routed layout, run 13](runs/images/route_13.png)
 
 ## Targets and results
 
-Figures from the commits and runs named; the run records are in `runs/`. After run 09 the RTL
-changed only in the clock switch (commit b8f5c38: the forced return to FAST under reset, and the
-entry flop and lock-up latch of scan chain 15). CI on a clean clone with an
-empty HOME passed all 14 steps in 20.0 minutes at commit aae277d. An earlier run on 48a4ee4 gave
-the same sign-off figures and failed only the floorplan check, on chain 15's new lock-up latch,
-which its tracer now passes.
+Figures from run 13 (commit f9cca0d, RTL of 2992184, sign-off constraints of ff92d6d) unless a row
+names another run; the run records are in `runs/`, and `runs/signoff.csv`, written by `signoff run --record`, holds the sign-off
+figures of run 13. CI on a clean clone with an empty HOME passed all 14 steps in 22 minutes at
+commit 3457351; later commits touched only the scan chain tracer (outside CI), records and
+documents.
 
 | target | required | measured | from |
 |---|---|---|---|
-| burst rate | at least 1.0 dequeue per cycle | 1.000 | testbench `burst`, CI runs on 48a4ee4 and aae277d |
-| sustained rate | at least 0.5 dequeue per cycle | 0.548 (testbench controller, 8 `mem_clk` cycles) | testbench `workload`, CI runs on 48a4ee4 and aae277d |
+| burst rate | at least 1.0 dequeue per cycle | 1.000 | testbench `burst`, CI at 3457351 |
+| sustained rate | at least 0.5 dequeue per cycle | 0.554 (testbench controller, 8 `mem_clk` cycles) | testbench `workload`, RTL of 2992184 |
 | cached dequeue latency | at most 7 cycles | 6 cycles, asserted on every hit | testbench, every run |
-| testbench | every run passes | 12 of 12 | CI runs on 48a4ee4 and aae277d |
-| mutants | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 | CI runs on 48a4ee4 and aae277d |
-| line and branch coverage | 90% (from RTL freeze) | 99.4% of lines, 99.1% of branches | CI runs on 48a4ee4 and aae277d |
-| cells | about 50,000 | 101,060 after synthesis (91,457 without buffers and ties), 106,846 placed | runs 08 and 09 |
+| testbench, gate-level simulation | every run passes | 12 of 12 on RTL; every run on the synthesized and the final netlist | sign-off run 13 |
+| mutants | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 | RTL of 2992184 |
+| line and branch coverage | 90% | 99.35% of lines, 99.05% of branches | RTL of 2992184 |
+| cells | about 50,000; ceiling 100,000 | 101,381 after synthesis, 107,260 placed, 123,109 final (14,037 hold buffers) | run 13 |
 | `WALKERS` | 12 to 24 | 16 (12 gives 0.465 dequeues per cycle) | run 03 |
-| setup at SS, FAST | slack not negative at sign-off; placed WNS at most -44 ps | -53.3 ps placed (TNS -5,670 ps) | run 09, commit 1c17da7 |
-| setup at SS, SLOW | slack not negative | +28.6 ps placed | run 09 |
-| hold at FF | slack not negative | -16.0 ps placed (no hold repair before the clock tree) | run 09 |
-| utilization, outline | 53%, 3:2 | 52.7% at floorplan, 55% after repair; die 268.92 x 179.28 um | run 09 |
-| SLVT share | at most 32% | 5.2% | run 09 |
-| core tree insertion delay | at most 350 ps | 705 ps at SS, 529 ps at FF in FAST; 817 ps at SS in SLOW (first tree, placement wires) | run 10, commit 1c17da7 |
-| core tree skew | at most 80 ps | 305 ps at SS in FAST, 319 ps in SLOW | run 10 |
-| switchover simulation | no pulse under 444 ps, no lost state | shortest pulse 444 ps, on the synthesized netlist | CI runs on 48a4ee4 and aae277d, `check-switchover` |
-| scan shift | every chain | chain 15 on the synthesized netlist; all 16 chains on a stitched netlist of an earlier RTL | runs 07 and 08 |
-| static IR drop | at most 3% per rail | not run | |
-| DRC, LVS, antennas | no error | not run: no routed database | |
+| setup at SS, FAST | slack not negative | -259.1 ps, 2,782 of 35,262 endpoints | sign-off, run 13 |
+| setup at SS, SLOW | slack not negative | -56.1 ps on 5 endpoints from the memory reset synchronizer; `mrt_ready` output -218.6 ps | sign-off, run 13 |
+| hold, FAST and SLOW | slack not negative | met at SS, TT and FF | sign-off, run 13 |
+| hold, SHIFT | slack not negative | -15.2 ps on 2 endpoints from `scan_in[5]` | sign-off, run 13 |
+| utilization, outline | 53%, 3:2 | 52.8% at floorplan, 58.2% final; core 262.44 x 174.96 um, die 268.92 x 179.28 um, fixed at RTL freeze | run 13 |
+| SLVT share | at most 32% | 5.9% | run 13 |
+| core tree insertion delay | at most 350 ps | 476.9 ps at SS, 331.9 ps at FF in FAST; 474.4 ps at SS in SLOW (extracted) | run 13, `check-physical` |
+| core tree skew | at most 80 ps | 233.3 ps at SS in FAST, 233.9 ps in SLOW | run 13 |
+| slew, capacitance | within Liberty and the kit's limits | 321 pins over 0.32 ns at SS, worst 0.60 ns; 2 pins over capacitance | sign-off, run 13 |
+| switchover simulation | no pulse under 444 ps, no lost state | shortest pulse 444 ps, on the final netlist | run 13, `check-switchover` |
+| scan shift | every chain | all 16 chains on the final netlist | run 13, `check-scan` |
+| four-state reset | no unknown control output | 25 checks pass on the final netlist | run 13, `check-reset-x` |
+| routing, DRC, LVS, antennas | no error | 0 detailed-route violations; sign-off DRC, LVS and antenna pass | run 13 |
+| static IR drop, power | IR at most 3% per rail | 4.22% on VDD and 3.81% on VSS at a return FIFO; power 85.1 mW on the workload | sign-off, run 13 |
+| clock slew, port-register skew | 60 ps at TT; 44.4 ps in FAST | 206.8 ps at 132 of 16,570 clock pins; 62.8 ps at one port register | sign-off, run 13 |
 
 ## Layout of the repository
 
@@ -72,10 +78,10 @@ The test command is `make ci`, which `.ci/run` calls after installing what it ne
 |---|---|---|
 | `make ci` | the test command: `signoff run --only lock,design,bench,mutants,coverage`, then the CI flow (synthesis through detailed placement without timing repair, a constraint check per mode, macro and supply check, `signoff run --early` on the placed database, floorplan check and its selftest, the switchover and four-state reset simulations on the synthesized netlist); ends with a count of steps passed and failed | about 25 min |
 | `make bench` | the testbench runs (`tb/run.sh`) | about 50 s |
-| `make place` | synthesis, floorplan, power grid and placement with timing repair, reports per mode and a picture | about 25 min on 6 threads (run 09) |
-| `make cts`, `make route`, `make finish`, `make views` | scan stitching and clock tree; routing; fill and GDS; hand-off views | the clock tree stage took 6 min (run 10); routing has not finished yet |
-| `make signoff` | rebuilds every stage and runs `signoff run signoff/dqp.toml` | hours |
-| `make checks`, `make checks-selftest` | the project's own checks on the final netlist and database, and their selftests | minutes |
+| `make place` | synthesis, floorplan, power grid and placement with timing repair, reports per mode and a picture | about 22 min on 8 threads (run 13) |
+| `make cts`, `make route`, `make finish`, `make views` | scan stitching and clock tree with repair; SHIFT hold repair, global and detailed routing; fill, final netlist and GDS; hand-off views (GDS, LEF, netlist, SPEF, Liberty per mode and corner) | on 8 threads (run 13): scan 2 min, tree 14 min, SHIFT hold 18 min, routing 75 min, finish 2 min; views about 15 min with `-j 3` |
+| `make signoff` | rebuilds every stage and runs `signoff run signoff/dqp.toml` | about 2 h 15 min to GDS and 40 min of sign-off on 8 cores (run 13's stages, run as separate make calls) |
+| `make checks`, `make checks-selftest` | the project's own checks on the final netlist and database (pass `CHECK_SPEF=build/dqp/views/dqp_top.spef` for extracted clock figures), and their selftests | about 10 min |
 | `make model` | both Murphi models (outside CI) | about 8 min |
 
 Build results go to `build/` (`BUILD_DIR`, default `build/dqp`), which is not committed.
@@ -85,29 +91,36 @@ Build results go to `build/` (`BUILD_DIR`, default `build/dqp`), which is not co
 Closed:
 
 - Specification (`doc/plan.rst`, `doc/interface.rst`), integration notes and the design review
-  table R1 to R22, with the test or run that covers each finding.
-- Murphi models of the messages and of the walker, extension and retire pipeline (`make model`,
-  both pass in under five minutes each). The pipeline model has not been rerun since the retire
-  retry and the read order changed (see `doc/model.rst`).
-- Full RTL at `WALKERS` = 16; testbench of 12 runs with the reference model, both throughput
-  figures met, mutants and coverage above their bars.
-- Per-mode constraints; early sign-off on the synthesized and placed netlists passes its checks.
-- Flow through detailed placement with the designed floorplan and power grid, in CI.
+  table R1 to R24, with the test or run that covers each finding.
+- Murphi models of the messages and of the walker, extension and retire pipeline (`make model`).
+  The pipeline model has not been rerun since the retire retry, the read order and the registered
+  retire decision changed (see `doc/model.rst`).
+- Full RTL at `WALKERS` = 16, frozen at commit 2992184 with the outline fixed; testbench of 12
+  runs with the reference model, both throughput figures met, mutants and coverage above their
+  bars, gate-level simulation of both netlists.
+- Per-mode constraints, flow from RTL to GDS and hand-off views by make, scan stitching, the clock
+  tree with hold repair, routing without violation (runs 12 and 13).
+- The project's own checks pass on the final netlist: switchover, scan shift through all 16
+  chains, four-state reset.
 
 Open, each listed in `signoff/pending` with its figure:
 
-- Not signed off. There is no routed database, GDS or whole `signoff run` yet. Scan stitching and
-  a first clock tree run on the current netlist (run 10). Global route did not finish on an earlier
-  netlist (run 07) and has not been started on this one.
-- FAST setup after placement is -53.3 ps, 9 ps beyond the 5% goal for this stage, all on paths
-  from the dequeue lookup in D1 (run 09). Hold is not repaired before the clock tree.
-- The first clock tree misses the 350 ps insertion and 80 ps skew limits (705 ps and 305 ps at SS
-  in FAST, run 10), and setup after it is -197.6 ps. The planned trunk from the output gate is not
-  built yet.
-- The design has about 101,000 cells against the planned 50,000. The queue table alone is about
-  57,000 (design review R20). `WALKERS` cannot close the gap, since 12 walkers miss the sustained
-  rate.
+- Not signed off. FAST setup misses by 259.1 ps at SS on 2,782 endpoints, SLOW setup by 56.1 ps
+  on five paths from the memory reset synchronizer, `mrt_ready` by 218.6 ps, SHIFT hold by
+  15.2 ps on two scan inputs. No ECO stage after routing exists yet.
+- The core tree misses its limits: insertion 476.9 ps and skew 233.3 ps at SS in FAST, against
+  350 ps and 80 ps. The planned trunk from the output gate is not built, and enable paths lose a
+  gate delay because the clock gates are the tree's last level (run 13).
+- Slew misses at 321 pins, worst on the clock gates' SE pins, since the `scan_enable` tree is not
+  repaired after the gates are cloned. Clock slew misses at 132 clock pins below cloned gates.
+  Sixteen ports meet logic without a buffer (the clock ports at the switch, `scan_enable`, and
+  `scan_out[0..14]` at their `scan_mode` gates).
+- Static IR drop is 4.22% on VDD and 3.81% on VSS against 3%, worst at a return FIFO in the
+  south macro row.
+- The design has 123,109 cells against the ceiling of 100,000 and utilization 58.2% against 53%.
+  The queue table alone is about 57,000 cells (design review R20), and hold repair adds 14,037
+  buffers. `WALKERS` cannot close the gap, since 12 walkers miss the sustained rate.
+- The SHIFT port registers of the ring and memory domains are clocked far earlier than the core
+  registers' mean, so `ring_out_data` needed about 400 ps of hold buffers in SHIFT.
 - The sustained figure holds at the testbench's 8-cycle memory latency. The memory contract asks
   for 11 cycles, which no run covers (R22). Refill stalls while dequeues flood one bank (R18).
-- RTL freeze is not declared, and the outline (268.92 x 179.28 um die from run 09) is not fixed.
-- Hand-off views (`make views`) have not been built from a routed database.
