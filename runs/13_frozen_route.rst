@@ -120,7 +120,12 @@ The sign-off run's other misses:
 
 Power on the workload was 85.1 mW. The run read the pending list of run 12, so its verdict listed
 the checks whose stale rows had nothing under them as failed. The list now holds slack,
-electrical, clocks and IR drop with these figures.
+electrical, clocks and IR drop with these figures, and a second run on the same database with it
+(``-j 6``, 36 minutes, without ``--record``) ended:
+
+.. code-block:: text
+
+   SIGNOFF OPEN dqp (not signed off): 25 passed; open: ir, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults
 
 Not done in this run: no ECO after detailed routing, so the slew misses and the setup misses stand
 as routed.

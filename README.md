@@ -8,8 +8,9 @@ at 1.125 GHz in mode FAST and 0.75 GHz in mode SLOW on one layout, with scan in 
 
 **Status: not signed off.** The whole flow runs from RTL to GDS, and the RTL is frozen at
 commit 2992184. The routed database of run 13 has no routing or DRC violation, its gate-level
-simulations pass, and the layout, equivalence and crossing checks pass. With the pending list of
-this commit, every remaining miss of the sign-off run falls under one of its rows. FAST setup misses by
+simulations pass, and the layout, equivalence and crossing checks pass. A second sign-off run on the
+same database with this pending list gave `SIGNOFF OPEN dqp (not signed off): 25 passed; open:
+ir, slack, clocks, electrical`. FAST setup misses by
 259 ps at SS, the clock tree misses its insertion and skew limits, slew misses at 321 pins, and
 the design has 123,109 cells against a ceiling of 100,000. See [Open items](#open-items).
 
@@ -19,9 +20,8 @@ the design has 123,109 cells against a ceiling of 100,000. See [Open items](#ope
 
 Figures from run 13 (commit f9cca0d, RTL of 2992184, sign-off constraints of ff92d6d) unless a row
 names another run; the run records are in `runs/`, and `runs/signoff.csv`, written by `signoff run --record`, holds the sign-off
-figures of run 13. CI on a clean clone with an empty HOME passed all 14 steps in 22 minutes at
-commit 3457351; later commits touched only the scan chain tracer (outside CI), records and
-documents.
+figures of run 13. CI on a clean clone with an empty HOME passed all 14 steps in 22 minutes
+at commit 4e1ccbf, whose figures these are; later commits touch only this file.
 
 | target | required | measured | from |
 |---|---|---|---|
