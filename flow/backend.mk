@@ -62,11 +62,18 @@ $(BUILD_DIR)/6_final.lyt: $(BUILD_DIR)/6_final.odb
 	        $(foreach macro,fakeram_256x128 fakeram_256x64 fakeram7_256x32 fakeregfile_64x64,$(FLOW_HOME)/platforms/asap7/lef/$(macro).lef) \
 	    --reference-dir $(BUILD_DIR)
 
+# The GDS is streamed from a copy of the DEF whose short path ends get the extension that the
+# database draws (scripts/def_wire_ends.py says why); the copy stays in the build folder, since
+# the .lyt finds its LEFs from the DEF's folder.
+$(BUILD_DIR)/6_final_stream.def: $(BUILD_DIR)/6_final.odb scripts/def_wire_ends.py
+	python3 scripts/def_wire_ends.py $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+	    $(BUILD_DIR)/6_final.def $@
+
 # The fakerams have no layout, so they stay empty cells in the GDS.
-$(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.lyt
+$(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_final_stream.def $(BUILD_DIR)/6_final.lyt
 	$(call stage,6_gds,env GDS_ALLOW_EMPTY='fake.*' $(KLAYOUT) -zz \
 	    -rd design_name=dqp_top \
-	    -rd in_def=$(BUILD_DIR)/6_final.def \
+	    -rd in_def=$(BUILD_DIR)/6_final_stream.def \
 	    -rd in_files="$(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)" \
 	    -rd seal_file= \
 	    -rd out_file=$@ \
