@@ -5,7 +5,7 @@ KLAYOUT ?= klayout
 PYTHON_EXE ?= python3
 SIGNOFF_OUT ?= build/signoff/dqp
 
-.PHONY: scan cts route eco eco-route finish views signoff
+.PHONY: scan cts route eco finish route-image views signoff
 
 BACKEND_DEPS := flow/open.tcl flow/backend_settings.tcl $(STAMPS)/COMMON.settings
 
@@ -35,22 +35,29 @@ $(BUILD_DIR)/5_5_route.odb: $(BUILD_DIR)/5_3_scan_hold.odb flow/route.tcl $(COMM
 	$(call stage,5_5_route,$(OPENROAD) flow/route.tcl)
 
 # ECO
-# The stage in the chain swaps threshold-voltage flavors only, which needs no routing. The
-# repair with routing (flow/eco.tcl) is kept apart as eco-route until its detailed route works.
-eco: $(BUILD_DIR)/5_6_eco.odb
-$(BUILD_DIR)/5_6_eco.odb: $(BUILD_DIR)/5_5_route.odb flow/eco_swap.tcl $(COMMON_DEPS) $(STAMPS)/ECO.backend $(SDC_FILES)
-	$(call stage,5_6_eco,$(OPENROAD) flow/eco_swap.tcl)
+# Two stages on the routed block. 5_6_eco swaps threshold-voltage flavors on failing setup
+# paths, which needs no routing. 5_7_eco_route lists SHIFT's hold misses in a SHIFT session, then
+# in a FAST session repairs the test enable nets' slew, setup and hold, puts delay buffers ahead
+# of the listed pins and routes the changed nets. Both read the SPEF of the routed block from a
+# session of its own, since extraction re-encodes the wires of the database in its session.
+eco: $(BUILD_DIR)/5_7_eco_route.odb
+$(BUILD_DIR)/5_5_route.spef: $(BUILD_DIR)/5_5_route.odb flow/extract.tcl $(COMMON_DEPS)
+	$(call stage,5_5_extract,env EXTRACT_DATABASE=$< EXTRACT_SPEF=$@ $(OPENROAD) flow/extract.tcl)
 
-eco-route: $(BUILD_DIR)/5_5_route.odb flow/eco.tcl $(COMMON_DEPS) $(STAMPS)/ECO.backend $(SDC_FILES)
-	$(call stage,5_6_eco_route,env ECO_STEP=repair $(OPENROAD) flow/eco.tcl)
-	$(call stage,5_6_eco_slow_before,env ECO_STEP=report ECO_MODE=SLOW SDC_SLOW=$(SDC_SLOW) \
-	    ECO_DATABASE=$(BUILD_DIR)/5_5_route.odb ECO_REPORT=$(REPORTS)/5_6_eco_slow_before.txt $(OPENROAD) flow/eco.tcl)
+$(BUILD_DIR)/5_6_eco.odb: $(BUILD_DIR)/5_5_route.odb $(BUILD_DIR)/5_5_route.spef flow/eco_swap.tcl $(COMMON_DEPS) $(STAMPS)/ECO.backend $(SDC_FILES)
+	$(call stage,5_6_eco,env ECO_SPEF=$(BUILD_DIR)/5_5_route.spef $(OPENROAD) flow/eco_swap.tcl)
+
+ECO_ROUTE_ENV = ECO_DATABASE=$(BUILD_DIR)/5_6_eco.odb ECO_SPEF=$(BUILD_DIR)/5_5_route.spef \
+    ECO_SHIFT_LIST=$(BUILD_DIR)/5_7_eco_shift.txt SDC_SHIFT=$(SDC_SHIFT)
+$(BUILD_DIR)/5_7_eco_route.odb: $(BUILD_DIR)/5_6_eco.odb $(BUILD_DIR)/5_5_route.spef flow/eco.tcl $(COMMON_DEPS) $(STAMPS)/ECO.backend $(SDC_FILES)
+	$(call stage,5_7_eco_shift,env ECO_STEP=shift OPEN_CORNERS=ff $(ECO_ROUTE_ENV) $(OPENROAD) flow/eco.tcl)
+	$(call stage,5_7_eco_route,env ECO_STEP=repair $(ECO_ROUTE_ENV) $(OPENROAD) flow/eco.tcl)
 
 # FINISH
 # The GDS is streamed by KLayout from the final DEF, with the cells' layouts merged in. The
 # technology file lists its LEFs relative to the DEF's folder, so it is written beside it.
 finish: $(BUILD_DIR)/6_final.gds
-$(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/5_6_eco.odb flow/finish.tcl $(COMMON_DEPS) $(STAMPS)/FINISH.backend
+$(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/5_7_eco_route.odb flow/finish.tcl $(COMMON_DEPS) $(STAMPS)/FINISH.backend
 	$(call stage,6_final,$(OPENROAD) flow/finish.tcl)
 
 $(BUILD_DIR)/6_final.lyt: $(BUILD_DIR)/6_final.odb
@@ -80,6 +87,13 @@ $(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_final_stream.def $(BUILD_DIR)/6_final.l
 	    -rd tech_file=$(BUILD_DIR)/6_final.lyt \
 	    -rd layer_map= \
 	    -r $(FLOW_HOME)/util/def2stream.py)
+
+# Pictures of the final database: the routed wires and the core clock tree.
+route-image: $(REPORTS)/6_route.png $(REPORTS)/6_clock_tree.png
+$(REPORTS)/6_route.png: $(BUILD_DIR)/6_final.odb flow/route_image.tcl
+	$(call stage,6_route_image,env IMAGE_DATABASE=$< IMAGE_FILE=$@ QT_QPA_PLATFORM=offscreen openroad -gui -no_init flow/route_image.tcl)
+$(REPORTS)/6_clock_tree.png: $(BUILD_DIR)/6_final.odb flow/clock_image.tcl
+	$(call stage,6_clock_image,env IMAGE_DATABASE=$< IMAGE_FILE=$@ QT_QPA_PLATFORM=offscreen openroad -gui -no_init flow/clock_image.tcl)
 
 # HAND-OFF VIEWS
 # Each view prints its own run time through the stage runner.

@@ -103,10 +103,15 @@ set detailed_route_iterations 64
 
 # The routed block is repaired at its extracted parasitics. Setup repair works on the worst 5% of
 # the failing endpoints, as after the tree.
+# Run 15 had 375 failing endpoints after the swaps, so the routed repair takes the worst 20%.
 set eco_setup_margin 0
-set eco_setup_tns_percent 5
+set eco_setup_tns_percent 20
 set eco_setup_passes 20
 set eco_hold_margin 5 ;# ps past zero at FF
+# SHIFT hold: delay buffers ahead of each listed pin, at an assumed 10 ps each at FF (a BUFx2 of
+# the L flavor read 12.5 ps on run 15's scan_out[15] path).
+set eco_shift_buffer BUFx2_ASAP7_75t_L
+set eco_shift_buffer_delay 10
 set eco_slvt_share_max 0.32
 # The threshold-voltage ECO on the routed block takes the worst paths of every failing endpoint.
 set eco_swap_rounds 4

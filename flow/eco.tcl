@@ -1,13 +1,26 @@
 source flow/settings.tcl
 source flow/backend_settings.tcl
 
+# ROUTED ECO
+# The last repairs on the routed block, with new and resized cells routed by detailed_route on
+# the nets that they change. Three steps, each a session of its own:
+#   shift   reads SHIFT and lists the pins whose hold at FF is under the margin (the functional
+#           modes hold scan_enable low, so the repair session cannot see those paths);
+#   repair  reads FAST, repairs the test enable nets' slew with scan_enable free, setup, hold,
+#           and puts delay buffers ahead of the listed SHIFT pins; then routes the changed nets;
+#   report  reads one mode and reports it.
 # The timer in one session keeps the constants of every mode it has read (STA-1521 on every SE
-# pin with SHIFT beside FAST), and the port budgets refuse a second clock on a port, so the
-# repair session times FAST alone and each mode is reported in a session of its own.
+# pin with SHIFT beside FAST), and the port budgets refuse a second clock on a port, hence the
+# sessions. Parasitics come from a SPEF written by a session of its own (flow/extract.tcl): an
+# extraction re-encodes the wires of the database in its session and drops the router's patches.
 set step $::env(ECO_STEP)
 switch $step {
+    shift {
+        set open_database $::env(ECO_DATABASE)
+        set mode SHIFT
+    }
     repair {
-        set open_database $build_dir/5_5_route.odb
+        set open_database $::env(ECO_DATABASE)
         set mode FAST
     }
     report {
@@ -31,12 +44,8 @@ proc elapsed {name} {
 # PARASITICS
 # The kit has one set of extraction rules, so both scenes read the same SPEF. The constraints
 # are read after it, since the port budgets measure the tree as loaded then.
-define_process_corner -ext_model_index 0 rcx
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-set spef_file $build_dir/[file rootname [file tail $open_database]].spef
-write_spef $spef_file
-read_spef $spef_file
-elapsed extraction
+read_spef $::env(ECO_SPEF)
+elapsed parasitics
 
 set ::clock_tree_built 1
 read_constraints $::env(SDC_$mode)
@@ -64,6 +73,55 @@ proc report_stage {file} {
 if {$step eq "report"} {
     report_stage $::env(ECO_REPORT)
     elapsed report
+    exit
+}
+
+# SHIFT HOLD LIST
+# Each endpoint whose hold at FF fails in SHIFT, with its slack in ps. A port's
+# endpoint is listed as the input pin of the cell that drives the port (its port buffer).
+if {$step eq "shift"} {
+    if {$open_corners ne "ff"} {
+        error "eco: the SHIFT list is made with FF alone (OPEN_CORNERS=ff)"
+    }
+    utl::teeFileBegin $report_dir/5_7_eco_shift_before.txt
+    report_worst_slack -min -digits 1
+    report_tns -min -digits 1
+    report_checks -path_delay min -digits 1
+    utl::teeFileEnd
+    set list [open $::env(ECO_SHIFT_LIST) w]
+    set listed 0
+    foreach path [find_timing_paths -path_delay min -scenes ff -group_path_count 100000 \
+                      -endpoint_path_count 1 -slack_max 0] {
+        set pin [get_property $path endpoint]
+        set slack [get_property $path slack] ;# ps, the constraints' unit
+        set name [get_full_name $pin]
+        if {[get_property $pin is_port]} {
+            set bterm [$block findBTerm $name]
+            set driver ""
+            foreach iterm [[$bterm getNet] getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set driver $iterm
+                }
+            }
+            if {$driver eq ""} {
+                error "eco: no driver for port $name"
+            }
+            set inputs {}
+            foreach iterm [[$driver getInst] getITerms] {
+                if {[$iterm isInputSignal]} {
+                    lappend inputs "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+                }
+            }
+            if {[llength $inputs] != 1} {
+                error "eco: the driver of port $name has [llength $inputs] inputs"
+            }
+            set name [lindex $inputs 0]
+        }
+        puts $list [format "%s %.1f" $name $slack]
+        incr listed
+    }
+    close $list
+    puts "eco: $listed SHIFT endpoints fail hold at FF"
     exit
 }
 
@@ -169,7 +227,7 @@ proc slvt_share {} {
 
 snapshot
 elapsed snapshot
-report_stage $report_dir/5_6_eco_route_before.txt
+report_stage $report_dir/5_7_eco_route_before.txt
 elapsed "report before"
 
 # Only the nets that change from here on are routed again, globally and in detail.
@@ -177,8 +235,15 @@ set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $clock_lay
 set_global_routing_layer_adjustment $signal_layer_min-$signal_layer_max $global_route_adjustment
 global_route -start_incremental
 
-# ELECTRICAL REPAIR
-repair_design
+# TEST ENABLE SLEW
+# FAST holds scan_enable and scan_mode low, and a net held constant is not repaired. After
+# routing, run 15's test enable nets reached 0.464 ns at the gate clones' SE pins (limit 0.32),
+# so they are repaired here with both free, then held low again.
+unset_case_analysis [get_ports {scan_enable scan_mode}]
+puts "eco: with scan_enable free, [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations"
+repair_design -slew_margin $balance_slew_margin -cap_margin $balance_slew_margin
+puts "eco: after repair, [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations"
+set_case_analysis 0 [get_ports {scan_enable scan_mode}]
 elapsed repair_design
 
 # SETUP REPAIR
@@ -191,6 +256,38 @@ elapsed "repair_timing -setup"
 repair_timing -hold -hold_margin $eco_hold_margin -allow_setup_violations
 elapsed "repair_timing -hold"
 
+# SHIFT HOLD
+# Delay buffers ahead of each listed pin, enough for the margin at the assumed delay per buffer.
+# The pins are scan inputs and scan_out port buffers, which FAST does not time.
+set shift_buffers 0
+set list [open $::env(ECO_SHIFT_LIST) r]
+foreach line [split [string trim [read $list]] "\n"] {
+    if {$line eq ""} {
+        continue
+    }
+    if {[llength $line] != 2 || ![string is double [lindex $line 1]]} {
+        error "eco: cannot read '$line' in $::env(ECO_SHIFT_LIST)"
+    }
+    lassign $line name slack
+    set pin [get_pins [string map {\[ \\\[ \] \\\]} $name]]
+    if {[llength $pin] != 1} {
+        error "eco: $name matches [llength $pin] pins"
+    }
+    set count [expr {int(ceil(($eco_hold_margin - $slack) / $eco_shift_buffer_delay))}]
+    if {$count < 1 || $count > 8} {
+        error "eco: $count delay buffers for $name (slack $slack ps) is outside 1 to 8"
+    }
+    set inst [[sta::sta_to_db_pin $pin] getInst]
+    for {set i 0} {$i < $count} {incr i} {
+        insert_buffer -buffer_cell $eco_shift_buffer -load_pins $pin -location [$inst getLocation]
+        incr shift_buffers
+    }
+    puts [format "eco: %d delay buffers ahead of %s (SHIFT hold %.1f ps)" $count $name $slack]
+}
+close $list
+puts "eco: $shift_buffers delay buffers for SHIFT hold"
+elapsed "SHIFT hold"
+
 set share [slvt_share]
 puts [format "eco: SLVT %.1f%% of cells" [expr {100 * $share}]]
 if {$share > $eco_slvt_share_max} {
@@ -199,23 +296,21 @@ if {$share > $eco_slvt_share_max} {
 
 legalize
 elapsed legalization
-report_stage $report_dir/5_6_eco_route_repair.txt
+report_stage $report_dir/5_7_eco_route_repair.txt
 unroute_changed
-global_route -end_incremental -congestion_report_file $report_dir/5_6_eco_route_congestion.rpt
+global_route -end_incremental -congestion_report_file $report_dir/5_7_eco_route_congestion.rpt
 elapsed "incremental global_route"
-write_db $build_dir/5_6_eco_route_global_route.odb
 
 # DETAILED ROUTE
-# On run 13's routed database this read 2.1 million violations at 30% of the first iteration
-# (11,440 in the full route) and grew to 27 GB at 4 threads, both with guides on every net and
-# with the guides of the untouched nets cleared. The stage is not wired ahead of FINISH until
-# that is solved.
+# Only the nets without wires are routed; the rest keep theirs.
 detailed_route \
-    -output_drc $report_dir/5_6_eco_route_drc.rpt \
+    -output_drc $report_dir/5_7_eco_route_drc.rpt \
     -droute_end_iter $detailed_route_iterations \
     -verbose 1
 set violations [detailed_route_num_drvs]
 puts "eco: $violations violations after detailed routing"
 elapsed detailed_route
-
-write_db $build_dir/5_6_eco_route.odb
+if {$violations > 0} {
+    error "eco: $violations routing violations"
+}
+write_db $build_dir/5_7_eco_route.odb

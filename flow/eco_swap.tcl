@@ -11,12 +11,11 @@ set db [ord::get_db]
 # the scan shift paths keep their hold.
 
 # PARASITICS
-# The kit has one set of extraction rules, so both scenes read the same SPEF.
-set spef_file $build_dir/5_6_eco.spef
-define_process_corner -ext_model_index 0 rcx
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $spef_file
-read_spef $spef_file
+# The kit has one set of extraction rules, so both scenes read the same SPEF. It comes from a
+# session of its own (flow/extract.tcl), since extraction re-encodes the wires of the database
+# in its session, and this one writes the database. A swap keeps the wires, so the SPEF of the
+# routed block stands for the swapped one.
+read_spef $::env(ECO_SPEF)
 
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FAST)

@@ -6,13 +6,15 @@ suppress_message STA 1212
 
 # CORNERS
 # Setup is judged at SS and hold at FF. The macros ship one typical view, which both corners read.
-define_corners ss ff
+# A session that judges hold alone loads FF alone (OPEN_CORNERS=ff): with both loaded, a generated
+# clock's latency mixes the corners, and hold at FF reads worse than in a session of one corner.
+set open_corners [expr {[info exists ::env(OPEN_CORNERS)] ? $::env(OPEN_CORNERS) : {ss ff}}]
+define_corners {*}$open_corners
 suppress_message STA 1140
-foreach lib [concat [cell_libs SS] $macro_libs] {
-    read_liberty -corner ss $lib
-}
-foreach lib [concat [cell_libs FF] $macro_libs] {
-    read_liberty -corner ff $lib
+foreach corner $open_corners {
+    foreach lib [concat [cell_libs [string toupper $corner]] $macro_libs] {
+        read_liberty -corner $corner $lib
+    }
 }
 
 # DESIGN
