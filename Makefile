@@ -134,7 +134,6 @@ ci-flow:
 	$(call ci_step,check_floorplan_selftest,$(MAKE) BUILD_DIR=$(CI_DIR) CHECK_STAGE=place -o $(CI_DIR)/4_place.odb check-floorplan-selftest)
 	$(call ci_step,check_switchover,$(MAKE) CHECK_NETLIST=$(CI_DIR)/1_synth.v CHECKS_DIR=$(CI_DIR)/checks check-switchover)
 	$(call ci_step,check_reset_x,$(MAKE) CHECK_NETLIST=$(CI_DIR)/1_synth.v CHECKS_DIR=$(CI_DIR)/checks check-reset-x)
-	$(call ci_step,def_wire_ends,$(MAKE) BUILD_DIR=$(CI_DIR) test-def-wire-ends)
 	@passed=$$(grep -c ' PASS ' $(CI_STEPS) || true); failed=$$(grep -c ' FAIL ' $(CI_STEPS) || true); \
 	echo "ci: $$passed steps passed, $$failed failed"; \
 	[ "$$failed" -eq 0 ]
@@ -158,19 +157,6 @@ check-floorplan-selftest: $(BUILD_DIR)/4_place.odb
 	@echo "check-floorplan-selftest: failed as expected"
 
 # OTHER TARGETS
-# The GDS's DEF copy (scripts/def_wire_ends.py) on a small case: of its four path ends, only the
-# 3 nm end behind a point with the default extension changes, to 6; a file without a NETS
-# section fails.
-TECH_LEF := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
-test-def-wire-ends:
-	@mkdir -p $(BUILD_DIR)
-	python3 scripts/def_wire_ends.py $(TECH_LEF) tests/cases/def_wire_ends.def $(BUILD_DIR)/def_wire_ends.def \
-	    | grep -qx 'def_wire_ends: 1 path ends given the extension that the database draws'
-	{ diff tests/cases/def_wire_ends.def $(BUILD_DIR)/def_wire_ends.def || true; } | grep -qx '> .*VIA23 ( 57000 \* ) ( 56997 \* 6 )'
-	@if python3 scripts/def_wire_ends.py $(TECH_LEF) $(TECH_LEF) $(BUILD_DIR)/def_wire_ends_bad.def 2>/dev/null; then \
-	    echo "def_wire_ends: a file without NETS passed"; exit 1; fi
-	@echo "def_wire_ends: PASS"
-
 model:
 	$(MAKE) -C model
 

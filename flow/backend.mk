@@ -49,16 +49,22 @@ $(BUILD_DIR)/5_6_eco.odb: $(BUILD_DIR)/5_5_route.odb $(BUILD_DIR)/5_5_route.spef
 
 ECO_ROUTE_ENV = ECO_DATABASE=$(BUILD_DIR)/5_6_eco.odb ECO_SPEF=$(BUILD_DIR)/5_5_route.spef \
     ECO_SHIFT_LIST=$(BUILD_DIR)/5_7_eco_shift.txt SDC_SHIFT=$(SDC_SHIFT)
-$(BUILD_DIR)/5_7_eco_route.odb: $(BUILD_DIR)/5_6_eco.odb $(BUILD_DIR)/5_5_route.spef flow/eco.tcl $(COMMON_DEPS) $(STAMPS)/ECO.backend $(SDC_FILES)
+$(BUILD_DIR)/5_7_eco_route_global_route.odb: $(BUILD_DIR)/5_6_eco.odb $(BUILD_DIR)/5_5_route.spef flow/eco.tcl $(COMMON_DEPS) $(STAMPS)/ECO.backend $(SDC_FILES)
 	$(call stage,5_7_eco_shift,env ECO_STEP=shift OPEN_CORNERS=ff $(ECO_ROUTE_ENV) $(OPENROAD) flow/eco.tcl)
-	$(call stage,5_7_eco_route,env ECO_STEP=repair $(ECO_ROUTE_ENV) $(OPENROAD) flow/eco.tcl)
+	$(call stage,5_7_eco_repair,env ECO_STEP=repair $(ECO_ROUTE_ENV) $(OPENROAD) flow/eco.tcl)
+
+$(BUILD_DIR)/5_7_eco_route.odb: $(BUILD_DIR)/5_7_eco_route_global_route.odb
+	$(call stage,5_7_eco_route,env ECO_STEP=droute ECO_LOG=$(LOGS)/5_7_eco_route.log $(OPENROAD) flow/eco.tcl)
 
 # FINISH
 # The GDS is streamed by KLayout from the final DEF, with the cells' layouts merged in. The
 # technology file lists its LEFs relative to the DEF's folder, so it is written beside it.
 finish: $(BUILD_DIR)/6_final.gds
-$(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/5_7_eco_route.odb flow/finish.tcl $(COMMON_DEPS) $(STAMPS)/FINISH.backend
-	$(call stage,6_final,$(OPENROAD) flow/finish.tcl)
+# The routed ECO (5_7) is taken only with ECO_ROUTE=1, until its detailed route ends clean.
+ECO_ROUTE ?= 0
+FINISH_INPUT := $(BUILD_DIR)/$(if $(filter 1,$(ECO_ROUTE)),5_7_eco_route.odb,5_6_eco.odb)
+$(BUILD_DIR)/6_final.odb: $(FINISH_INPUT) flow/finish.tcl $(COMMON_DEPS) $(STAMPS)/FINISH.backend
+	$(call stage,6_final,env FINISH_DATABASE=$(FINISH_INPUT) $(OPENROAD) flow/finish.tcl)
 
 $(BUILD_DIR)/6_final.lyt: $(BUILD_DIR)/6_final.odb
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
@@ -69,18 +75,11 @@ $(BUILD_DIR)/6_final.lyt: $(BUILD_DIR)/6_final.odb
 	        $(foreach macro,fakeram_256x128 fakeram_256x64 fakeram7_256x32 fakeregfile_64x64,$(FLOW_HOME)/platforms/asap7/lef/$(macro).lef) \
 	    --reference-dir $(BUILD_DIR)
 
-# The GDS is streamed from a copy of the DEF whose short path ends get the extension that the
-# database draws (scripts/def_wire_ends.py says why); the copy stays in the build folder, since
-# the .lyt finds its LEFs from the DEF's folder.
-$(BUILD_DIR)/6_final_stream.def: $(BUILD_DIR)/6_final.odb scripts/def_wire_ends.py
-	python3 scripts/def_wire_ends.py $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
-	    $(BUILD_DIR)/6_final.def $@
-
 # The fakerams have no layout, so they stay empty cells in the GDS.
-$(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_final_stream.def $(BUILD_DIR)/6_final.lyt
+$(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.lyt
 	$(call stage,6_gds,env GDS_ALLOW_EMPTY='fake.*' $(KLAYOUT) -zz \
 	    -rd design_name=dqp_top \
-	    -rd in_def=$(BUILD_DIR)/6_final_stream.def \
+	    -rd in_def=$(BUILD_DIR)/6_final.def \
 	    -rd in_files="$(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)" \
 	    -rd seal_file= \
 	    -rd out_file=$@ \

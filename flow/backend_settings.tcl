@@ -112,6 +112,8 @@ set eco_hold_margin 5 ;# ps past zero at FF
 # the L flavor read 12.5 ps on run 15's scan_out[15] path).
 set eco_shift_buffer BUFx2_ASAP7_75t_L
 set eco_shift_buffer_delay 10
+set eco_route_attempts 4
+set eco_route_rip_all 1
 set eco_slvt_share_max 0.32
 # The threshold-voltage ECO on the routed block takes the worst paths of every failing endpoint.
 set eco_swap_rounds 4

@@ -27,6 +27,10 @@ switch $step {
         set open_database $::env(ECO_DATABASE)
         set mode $::env(ECO_MODE)
     }
+    droute {
+        set open_database $build_dir/5_7_eco_route_global_route.odb
+        set mode FAST
+    }
     default {
         error "eco: unknown step $step"
     }
@@ -39,6 +43,86 @@ proc elapsed {name} {
     global started
     puts [format "eco: %-28s %5d s" $name [expr {[clock seconds] - $started}]]
     set started [clock seconds]
+}
+
+# DETAILED ROUTE
+# A session of its own on the repaired database, whose guides the incremental global route left
+# in it. Only the nets without wires are routed; the rest keep theirs. The router can stop with
+# DRT-1231 (a pin without an access point) at a cell next to a new one, on a net that the repair
+# did not touch (u_core.u_queue_table.g_entry[144].u_entry.rst_reg/SE, run 16). The nets of
+# every cell so named lose their wires too, and the route is run again, up to
+# eco_route_attempts times.
+if {$step eq "droute"} {
+    set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $clock_layer_min-$signal_layer_max
+    # With the old wires kept, run 16's route stayed at 4,348 violations (shorts and end-of-line
+    # spacing between the new nets and old wires) through 64 iterations. With
+    # eco_route_rip_all, every signal and clock net loses its wires and is routed again from the
+    # guides that the incremental global route left.
+    if {$eco_route_rip_all} {
+        set ripped 0
+        foreach net [$block getNets] {
+            if {[$net getSigType] ni {POWER GROUND} && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+                incr ripped
+            }
+        }
+        puts "eco: wires of $ripped nets removed; all are routed from their guides"
+    }
+    set handled [dict create]
+    for {set attempt 1} {1} {incr attempt} {
+        set failed [catch {
+            detailed_route \
+                -output_drc $report_dir/5_7_eco_route_drc.rpt \
+                -droute_end_iter $detailed_route_iterations \
+                -verbose 1
+        } message]
+        if {!$failed} {
+            break
+        }
+        if {![string match *DRT-1231* $message] || $attempt >= $eco_route_attempts} {
+            error "eco: detailed route failed on attempt $attempt: $message"
+        }
+        set log [open $::env(ECO_LOG) r]
+        set text [read $log]
+        close $log
+        set unrouted 0
+        set new_pins 0
+        foreach {match pin_name} [regexp -all -inline {Pin (\S+) does not have access point} $text] {
+            if {[dict exists $handled $pin_name]} {
+                continue
+            }
+            dict set handled $pin_name 1
+            incr new_pins
+            # The database keeps the escapes of the names; the log prints them too.
+            regexp {^(.*)/[^/]+$} $pin_name -> inst_name
+            set inst [$block findInst $inst_name]
+            if {$inst eq "NULL"} {
+                set inst [$block findInst [string map {\\ {}} $inst_name]]
+            }
+            if {$inst eq "NULL"} {
+                error "eco: no cell for pin $pin_name"
+            }
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+                    odb::dbWire_destroy [$net getWire]
+                    incr unrouted
+                }
+            }
+        }
+        if {$new_pins == 0} {
+            error "eco: DRT-1231 on attempt $attempt, but no new pin is named in $::env(ECO_LOG)"
+        }
+        puts "eco: attempt $attempt stopped at $new_pins pins without access; wires of $unrouted nets removed"
+    }
+    set violations [detailed_route_num_drvs]
+    puts "eco: detailed route in $attempt attempts, $violations violations"
+    elapsed detailed_route
+    if {$violations > 0} {
+        error "eco: $violations routing violations"
+    }
+    write_db $build_dir/5_7_eco_route.odb
+    exit
 }
 
 # PARASITICS
@@ -279,7 +363,9 @@ foreach line [split [string trim [read $list]] "\n"] {
     }
     set inst [[sta::sta_to_db_pin $pin] getInst]
     for {set i 0} {$i < $count} {incr i} {
-        insert_buffer -buffer_cell $eco_shift_buffer -load_pins $pin -location [$inst getLocation]
+        # Named here: without -buffer_name, insert_buffer crashed in makeNewInstName (signal 11).
+        insert_buffer -buffer_cell $eco_shift_buffer -load_pins $pin -location [$inst getLocation] \
+            -buffer_name eco_shift_hold_$shift_buffers -net_name eco_shift_hold_net_$shift_buffers
         incr shift_buffers
     }
     puts [format "eco: %d delay buffers ahead of %s (SHIFT hold %.1f ps)" $count $name $slack]
@@ -301,16 +387,4 @@ unroute_changed
 global_route -end_incremental -congestion_report_file $report_dir/5_7_eco_route_congestion.rpt
 elapsed "incremental global_route"
 
-# DETAILED ROUTE
-# Only the nets without wires are routed; the rest keep theirs.
-detailed_route \
-    -output_drc $report_dir/5_7_eco_route_drc.rpt \
-    -droute_end_iter $detailed_route_iterations \
-    -verbose 1
-set violations [detailed_route_num_drvs]
-puts "eco: $violations violations after detailed routing"
-elapsed detailed_route
-if {$violations > 0} {
-    error "eco: $violations routing violations"
-}
-write_db $build_dir/5_7_eco_route.odb
+write_db $build_dir/5_7_eco_route_global_route.odb

@@ -1,6 +1,6 @@
 source flow/settings.tcl
 source flow/backend_settings.tcl
-set open_database $build_dir/5_7_eco_route.odb
+set open_database $::env(FINISH_DATABASE)
 source flow/open.tcl
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FAST)
