@@ -159,12 +159,22 @@ the standard-cell area without macros. A dash means the stage did not produce th
      - -
      - -
    * - `15 closure build <15_closure.rst>`_
-     - 87f46b8 to fd12c84 (RTL of 843018c)
-     - detailed route, fill, GDS; not signed off
-     - -52.6 (global route)
-     - -18,893 (global route)
-     - +10.0
+     - 87f46b8 to b540d05 (RTL of 843018c)
+     - detailed route, ECO, GDS, views, whole sign-off run
+     - -90.9 (sign-off)
+     - -6,677 (sign-off)
+     - -29.7 (SHIFT, sign-off)
+     - 0
+     - fail (the ECO's extraction)
+     - 113,497
+     - 15,728
+   * - `16 ECO stages reworked <16_eco.rst>`_
+     - af71233 (on run 15's routed block)
+     - extraction apart, swaps, GDS, views, whole sign-off run; routed ECO tried twice
+     - -90.9 (sign-off)
+     - -6,677 (sign-off)
+     - -29.7 (SHIFT, sign-off)
      - 0
      - 0
-     - 113,116 placed after the tree
-     - 26,123
+     - 113,497
+     - 15,728
