@@ -2,21 +2,26 @@ Lionrock-DQP integration notes
 ==============================
 
 Lionrock-DQP is handed to the chip top as one hard block, ``dqp_top``, a flat netlist around 12
-SRAM macros (123,097 placed cells in run 13). The die is 268.92 x 179.28 um and the core 262.44 x 174.96 um, both fixed at RTL
+SRAM macros (113,497 placed cells in run 16). The die is 268.92 x 179.28 um and the core 262.44 x 174.96 um, both fixed at RTL
 freeze. Signals use M1 to M7 and the block's power mesh uses M8 and M9, so the top routes nothing
 across the block. The supply pins are the M9 straps, 12 of VDD and 12 of VSS, 1.6 um wide on a
 21.6 um pitch per net.
 
-The block is not signed off yet. Figures marked "run 13" come from run 13's routed database and
-the views made from it, and are replaced after the final run. The ports and ring registers are
-specified in the interface specification (Lionrock-DQP interface), and the sizes and budgets are
-derived in the plan (Lionrock-DQP plan).
+The block is not signed off. The figures come from run 16, which took run 15's routed block (RTL
+of commit 843018c) through the threshold-voltage ECO, fill and GDS, and from the views made from
+its final database. Sign-off of run 16 still fails FAST setup at SS (-90.9 ps on 375 endpoints),
+hold at FF on ``ntc_data[12]`` (-0.3 ps in FAST, -0.5 ps in SLOW), SHIFT hold at FF (-2.4 ps from
+``scan_in[5]``, -29.7 ps at the output ``scan_out[15]``) and the slew limit at 235 test enable
+pins. The few figures that were measured only on run 13 are marked "run 13". All of them are
+replaced after the final run. The ports and ring registers are specified in the interface
+specification (Lionrock-DQP interface), and the sizes and budgets are derived in the plan
+(Lionrock-DQP plan).
 
 Pins
 ----
 
 Positions are the pin centers along the edge, in um from the west end of the north and south
-edges and from the south end of the west and east edges (run 13).
+edges and from the south end of the west and east edges (run 16, the same as in run 13).
 
 .. list-table::
    :header-rows: 1
@@ -72,12 +77,13 @@ ring. Both are asynchronous to the core and to each other. ``scan_clk`` (100 MHz
 ``scan_mode`` high.
 
 The insertion delay from the corner pins to each core register may be at most 350 ps in both modes,
-with at most 80 ps of skew, to match the neighbors' trees. Run 13 misses both. The table gives the
-core tree's latency from the pin to the latest and earliest core registers for balancing with the
-neighbors. The model columns are the rising ``max_clock_tree_path`` of ``core_fast`` or
-``core_slow`` in the Liberty view, written without a driver at the pin and without the 5% OCV
-derate. The check columns come from our physical check on run 13, which times the pin with a
-``BUFx4_ASAP7_75t_R`` driver and the derate, as sign-off does.
+with at most 80 ps of skew, to match the neighbors' trees. Run 16 misses both at SS and TT and
+meets both at FF. The table gives the core tree's latency from the pin to the latest and earliest
+core sinks (register and macro clock pins) for balancing with the neighbors. The model columns are the rising ``max_clock_tree_path`` of ``core_fast`` or
+``core_slow`` in the Liberty view of run 16, written without a driver at the pin and without the
+5% OCV derate. The check columns come from our physical check on run 16 with the extracted
+parasitics, which times the pin with a ``BUFx4_ASAP7_75t_R`` driver and the derate, as sign-off
+does.
 
 .. list-table::
    :header-rows: 1
@@ -90,46 +96,53 @@ derate. The check columns come from our physical check on run 13, which times th
      - check, skew (ps)
    * - FAST
      - SS
-     - 445.1
-     - 476.9
-     - 243.7
-     - 233.3
+     - 417.0
+     - 444.8
+     - 336.0
+     - 108.8
    * - FAST
      - TT
-     - 356.8
-     - 380.7
-     - 191.5
-     - 189.2
+     - 337.7
+     - 359.0
+     - 271.7
+     - 87.3
    * - FAST
      - FF
-     - 311.9
-     - 331.9
-     - 164.4
-     - 167.5
+     - 296.8
+     - 314.8
+     - 238.0
+     - 76.7
    * - SLOW
      - SS
-     - 443.8
-     - 474.4
-     - 240.6
-     - 233.9
+     - 415.5
+     - 443.2
+     - 333.9
+     - 109.3
    * - SLOW
      - TT
-     - 355.7
-     - 378.9
-     - 189.1
-     - 189.7
+     - 336.4
+     - 357.6
+     - 269.9
+     - 87.7
    * - SLOW
      - FF
-     - 311.0
-     - 330.5
-     - 162.4
-     - 168.1
+     - 295.7
+     - 313.7
+     - 236.5
+     - 77.2
 
-The latest register is ``u_core.u_reorder.commit_high_reg[9]`` and the earliest
-``u_core.u_line_cache.pair_data_reg[248]`` in every row. Each model also has a rising
-``min_clock_tree_path`` of 23.0 to 55.3 ps, which is the clock switch's own flops next to the pin, not
-the tree. The falling arcs of the models belong to the switch's falling-edge flops. In SHIFT the
-model gives ``scan_clk`` a latest latency of 700.3 ps at SS, 539.8 ps at TT and 455.0 ps at FF (run 13).
+The latest sink is the clock pin of the reorder buffer macro ``u_core.u_reorder.u_buffer.u_macro``
+at SS and ``u_core.u_queue_table.g_entry[154].u_entry.extension_cached_reg`` at TT and FF. The
+earliest is the port register ``events_reg[5]`` in every row. Each model also has a rising
+``min_clock_tree_path`` of 31.1 to 68.6 ps, which is the clock switch's own flops next to the pin,
+not the tree. The models of run 16 also carry falling and negative-unate clock tree arcs of up to
+752.1 ps (FAST, SS). In run 13 the falling arcs were traced to the switch's falling-edge flops, but
+run 16's have not been traced, so only the rising positive-unate arcs in the table should be used
+for balancing. In SHIFT the model gives ``scan_clk`` a latest latency of 644.3 ps at SS, 508.2 ps at
+TT and 438.0 ps at FF.
+
+Sign-off of run 16 finds the core port registers within 30.9 ps of their mean arrival (FAST, SS,
+at most 44.4 ps allowed) and a worst clock slew of 59.7 ps (at most 60 ps).
 
 Port budgets
 ------------
@@ -181,8 +194,10 @@ In SHIFT every data port and ``scan_enable`` gets 50% of ``scan_clk`` (5000 ps) 
 The block is signed off with a ``BUFx4_ASAP7_75t_R`` driving each input, clocks included, and 4 fF
 on each output. The SDC and Liberty views leave the driver out, because the top's own drivers take
 its place. Input hold at FF counts on the driver's delay. Timed without it, in the FF sessions that
-write the views, run 13's ``mrt_data`` inputs miss hold by up to 3.1 ps. The Liberty views carry
-that hold requirement, so the top sees it when it times the block's inputs with them.
+write the views, run 16's inputs miss hold by up to 2.2 ps in FAST and 2.4 ps in SLOW, worst at
+``ntc_data[12]``. Even with the driver, sign-off finds that input 0.3 ps (FAST) and 0.5 ps (SLOW)
+short at FF. The Liberty views carry the hold requirement, so the top sees it when it times the
+block's inputs with them.
 
 Clock switch
 ------------
@@ -199,9 +214,9 @@ specification describes (section Clock switch). For the top the sequence is:
 
 The mux stops the old clock in its low phase and starts the new one after synchronization. A
 switch takes at most three cycles of each clock (6.7 ns), and the tree sees no edge meanwhile. Walks,
-reads and returns go on through it, and the ``mem_clk`` side does not stop. The switchover
-simulation on run 13's netlist shows no pulse shorter than 444 ps at the mux output and at a
-register's clock pin.
+reads and returns go on through it, and the ``mem_clk`` side does not stop. The switchover set on
+run 16's netlist passes all 44 cases and shows no pulse shorter than 444 ps at the mux output or
+at a register's clock pin (Clock switchover, section Results).
 
 The select returns to FAST only when ``core_rst_n`` and ``ring_rst_n`` are asserted together. A
 reset of one domain alone keeps the running rate.
@@ -265,37 +280,38 @@ Power and IR drop
 -----------------
 
 Sign-off measured power in FAST only, at TT, with the activity of the testbench's workload run
-(12.7 us of traffic at the plan's packet mix). SLOW and SHIFT have not been measured. The activity
+(12.8 us of traffic at the plan's packet mix). SLOW and SHIFT have not been measured. The activity
 comes from a simulation without cell delays, so glitch power is left out.
 
 .. list-table::
    :header-rows: 1
 
-   * - part (run 13, FAST, TT, workload)
+   * - part (run 16, FAST, TT, workload)
      - mW
    * - macros
      - 58.9
    * - clock network
-     - 8.5
+     - 13.8
    * - registers
-     - 8.0
+     - 7.8
    * - logic
-     - 9.7
-   * - total, leakage included (1.8)
-     - 85.1
+     - 9.0
+   * - total, leakage included (1.9)
+     - 89.6
 
-The macro share is what the kit's fakeram Liberty gives for the workload, about 4.7 mW for each
-256x128, 4.2 mW for each 256x64, 3.9 mW for the 256x32 and 6.4 mW for each 64x64 register file. It
-is three to thirteen times the specification's figures (1.5, 1.0, 0.7 and 0.5 mW), so it and the
-total are estimates. The plan carried 27.7 mW, with the macros at the specification's 12.7 mW.
+The macro share is what the kit's fakeram Liberty gives for the workload (about 3.2 mW for each
+SRAM and 5.9 mW for each register file) with the specification's figure for each macro added, so
+about 4.7 mW for each 256x128, 4.2 mW for each 256x64, 3.9 mW for the 256x32 and 6.4 mW for each
+64x64 register file. It is three to thirteen times the specification's figures (1.5, 1.0, 0.7 and
+0.5 mW), so it and the total are estimates. The plan carried 27.7 mW, with the macros at the specification's 12.7 mW.
 
 The static drop inside the block may be at most 3% per rail (21 mV of 0.70 V), measured from its
 M9 pins. Drops add through a hierarchy, so this is the block's share only, and the top must budget
-its own drop down to our M9 pins within the chip's limit. Run 13 drops 4.22% on VDD (29.5 mV) and
-3.81% on VSS (26.7 mV), worst at the return FIFO ``u_return_crossing.storage[1]``. Sign-off took
-the instance powers of the workload above, so the macros drew their Liberty figures rather than
-the specification's, and the drop is an estimate. The grid over the south macro row is being
-reworked, and the top should plan on the 3% share.
+its own drop down to our M9 pins within the chip's limit. Run 16 drops 1.92% on VDD (13.5 mV) and
+1.75% on VSS (12.3 mV), both worst at the return FIFO's register file
+``u_return_crossing.storage[1].u_regfile.u_macro`` (82.78, 16.08). Sign-off took the instance
+powers of the workload above, so the macros drew their Liberty figures rather than the
+specification's, and the drop is an estimate. The top should still plan on the full 3% share.
 
 Scan
 ----
@@ -324,13 +340,13 @@ of a chain inverts its data. Each chain stays within one clock domain.
 
    * - chain
      - domain
-     - length (run 13)
+     - length (run 16)
    * - 0 to 12
      - core, stitched by location in stripes
-     - 1,244 each, 1,243 in chain 9
+     - 1,246 each, 1,247 in chains 0 and 3
    * - 13
      - ``mem_clk``
-     - 248
+     - 250
    * - 14
      - ``ring_clk``
      - 122
@@ -338,15 +354,16 @@ of a chain inverts its data. Each chain stays within one clock domain.
      - the clock switch's falling-edge flops, from an entry flop to a lock-up latch
      - 28 and the latch
 
-The longest chain loads in 12.44 us at 100 MHz. Our scan shift simulation shifted a pattern through
-all 16 chains of run 13's netlist.
+The longest chain loads in 12.47 us at 100 MHz. Our scan shift simulation shifted a pattern through
+all 16 chains of run 16's netlist.
 
 SHIFT is timed at 100 MHz with ``scan_mode`` at 1 and the SE pin of every scan flop at 1. It covers
 the shift paths from ``scan_in`` through the chains to ``scan_out``, ``scan_enable`` into the clock
 gates, and the reset inputs, which are bounded at 5000 ps. Paths into the D pins of scan flops are
 not timed in SHIFT. Capture at ``scan_clk`` is therefore not a signed-off mode, and a capture test
-at 100 MHz rests on the functional modes' timing only. Run 13 misses SHIFT hold by 15.2 ps on two
-paths from ``scan_in[5]``.
+at 100 MHz rests on the functional modes' timing only. At FF run 16 misses SHIFT hold by 2.4 ps on
+the path from ``scan_in[5]`` to ``u_counters.read_data_reg[26]``, and output hold at
+``scan_out[15]`` by 29.7 ps from the clock switch's scan exit latch.
 
 Estimates
 ---------
@@ -378,12 +395,12 @@ corner loaded, because with several corners loaded the fast model gets the slow 
      - ``dqp_top.gds``
      - a copy of the final GDS, in which the SRAM macros are empty cells, since the kit has no
        layout for them
-     - under 1
+     - under 1 (run 13)
    * - LEF
      - ``dqp_top.lef``
      - ``write_abstract_lef -bloat_occupied_layers`` on the final database. M1 to M8 are obstructed
        over the whole outline. M9 holds only the supply pins, so its obstruction is taken out.
-     - 92 (with the netlist and SPEF)
+     - 91 (with the netlist and SPEF)
    * - netlist
      - ``dqp_top.v``
      - ``write_verilog`` of the final database, without supply ports
@@ -396,7 +413,7 @@ corner loaded, because with several corners loaded the fast model gets the slow 
    * - Liberty
      - ``dqp_top_MODE_CORNER.lib``, FAST, SLOW and SHIFT at SS, TT and FF
      - ``write_timing_model`` with the mode's constraints, propagated clocks and that corner's SPEF
-     - 157 to 182 each
+     - 117 to 142 each
    * - SDC
      - ``dqp_top_MODE.sdc``, FAST, SLOW and SHIFT
      - ``write_sdc`` in the TT session of each mode: the constraints with the port budgets resolved to
@@ -407,11 +424,11 @@ corner loaded, because with several corners loaded the fast model gets the slow 
      - ``make check-switchover`` on the final netlist
      -
 
-The views of run 13's database took 15.5 minutes with two sessions at a time on one thread each
-(``make -j2 THREADS=1 views``). The Liberty models list ``VDD`` and ``VSS`` as inputs without
+The views of run 16's database took about 8 minutes with three sessions at a time, each OpenROAD
+session on 8 threads. ``make check-views`` passes on them. The Liberty models list ``VDD`` and ``VSS`` as inputs without
 timing, which a top netlist leaves unconnected. The SDC names the block's internal pins
 (reference pins, case analysis and exceptions) by their flat names inside ``dqp_top``.
 
-Each SDC view of run 13 was read back onto the database at TT without a warning, and gave the same
-worst setup and hold slack as the session that wrote it. The LEF has not been placed and routed in
+Each SDC view of run 13 was read back onto run 13's database at TT without a warning, and gave the
+same worst setup and hold slack as the session that wrote it. This has not been repeated on run 16. The LEF has not been placed and routed in
 a top, and the Liberty models have not been compared with flat timing of a top.
