@@ -36,9 +36,10 @@ $(BUILD_DIR)/5_5_route.odb: $(BUILD_DIR)/5_3_scan_hold.odb flow/route.tcl $(COMM
 
 # ECO
 # Two stages on the routed block. 5_6_eco swaps threshold-voltage flavors on failing setup
-# paths, which needs no routing. 5_7_eco_route lists SHIFT's hold misses in a SHIFT session, then
-# in a FAST session repairs the test enable nets' slew, setup and hold, puts delay buffers ahead
-# of the listed pins and routes the changed nets. Both read the SPEF of the routed block from a
+# paths, which needs no routing. 5_7 lists SHIFT's hold misses in a SHIFT session with FF alone,
+# then in a FAST session repairs the test enable nets' slew, setup and hold and puts delay
+# buffers ahead of the listed pins (5_7_eco_repair), and routes in a session of its own
+# (5_7_eco_route). Both read the SPEF of the routed block from a
 # session of its own, since extraction re-encodes the wires of the database in its session.
 eco: $(BUILD_DIR)/5_7_eco_route.odb
 $(BUILD_DIR)/5_5_route.spef: $(BUILD_DIR)/5_5_route.odb flow/extract.tcl $(COMMON_DEPS)
@@ -60,8 +61,9 @@ $(BUILD_DIR)/5_7_eco_route.odb: $(BUILD_DIR)/5_7_eco_route_global_route.odb
 # The GDS is streamed by KLayout from the final DEF, with the cells' layouts merged in. The
 # technology file lists its LEFs relative to the DEF's folder, so it is written beside it.
 finish: $(BUILD_DIR)/6_final.gds
-# The routed ECO (5_7) is taken only with ECO_ROUTE=1, until its detailed route ends clean.
-ECO_ROUTE ?= 0
+# The routed ECO (5_7) reroutes every net from its guides (run 17, 73 min at 6 threads); with
+# ECO_ROUTE=0 the finish takes the swap stage's database instead.
+ECO_ROUTE ?= 1
 FINISH_INPUT := $(BUILD_DIR)/$(if $(filter 1,$(ECO_ROUTE)),5_7_eco_route.odb,5_6_eco.odb)
 $(BUILD_DIR)/6_final.odb: $(FINISH_INPUT) flow/finish.tcl $(COMMON_DEPS) $(STAMPS)/FINISH.backend
 	$(call stage,6_final,env FINISH_DATABASE=$(FINISH_INPUT) $(OPENROAD) flow/finish.tcl)

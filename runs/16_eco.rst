@@ -6,7 +6,8 @@ follows with extraction in a session of its own (``flow/extract.tcl``): the thre
 stage, fill, GDS, views, the own checks, the switchover set and a full ``signoff run -j 6
 --record``. Commits: af71233 for the flow; the sign-off run read the pending list of 45e4b12.
 A routed ECO stage (``5_7``, ``flow/eco.tcl``) was built and run twice on the same block; it is not
-in the chain (``ECO_ROUTE=0``), for the reasons below.
+in the chain for this run (``ECO_ROUTE=0``), for the reasons below. Run 17 (``runs/17_eco_route.rst``)
+took the second attempt's result and put the stage into the chain.
 
 .. image:: images/route_16.png
    :width: 600
@@ -71,7 +72,7 @@ worst path left is ``rsp_ready`` into a response buffer clock gate's enable.
    wires), so no database came out.
 2. Every net's wires removed (114,257 nets) and routed again from the guides, at 6 threads: the
    first iteration took 22 minutes to 51,878 violations and the second 17 minutes to 10,034; the
-   route had not ended when this record was written, so it has no result here.
+   route ended with 0 violations after 73 minutes and became run 17.
 
 Hold buffers
 ------------

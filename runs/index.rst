@@ -178,3 +178,13 @@ the standard-cell area without macros. A dash means the stage did not produce th
      - 0
      - 113,497
      - 15,728
+   * - `17 routed ECO, full reroute <17_eco_route.rst>`_
+     - af71233 with ECO_ROUTE=1 (on run 16's swap database)
+     - routed ECO, GDS, views, whole sign-off run (SIGNOFF OPEN)
+     - -80.1 (sign-off)
+     - -6,544 (sign-off)
+     - met (sign-off)
+     - 0
+     - 0
+     - 113,629
+     - 15,742
