@@ -12,7 +12,7 @@ BACKEND_DEPS := flow/open.tcl flow/backend_settings.tcl $(STAMPS)/COMMON.setting
 # Each backend stage depends on its own section of flow/backend_settings.tcl.
 $(STAMPS)/%.backend: FORCE
 	@mkdir -p $(STAMPS)
-	@awk -v section=$* '/^# [A-Z]+$$/ { current = $$2 } current == section' flow/backend_settings.tcl > $@.new
+	@awk -v section=$* '/^# [A-Z0-9]+$$/ { current = $$2 } current == section' flow/backend_settings.tcl > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # SCAN
@@ -41,7 +41,11 @@ $(BUILD_DIR)/5_5_route.odb: $(BUILD_DIR)/5_3_scan_hold.odb flow/route.tcl $(COMM
 # buffers ahead of the listed pins (5_7_eco_repair), and routes in a session of its own
 # (5_7_eco_route). Both read the SPEF of the routed block from a
 # session of its own, since extraction re-encodes the wires of the database in its session.
-eco: $(BUILD_DIR)/5_7_eco_route.odb
+# Each routed ECO round (5_7, 5_8) reroutes every net from its guides (run 17, 73 min at 6
+# threads). ECO_ROUTE names how many rounds the finish takes: 0 takes the swap stage's database.
+ECO_ROUTE ?= 2
+FINISH_INPUT := $(BUILD_DIR)/$(word $(shell expr $(ECO_ROUTE) + 1),5_6_eco.odb 5_7_eco_route.odb 5_8_eco_route.odb)
+eco: $(FINISH_INPUT)
 $(BUILD_DIR)/5_5_route.spef: $(BUILD_DIR)/5_5_route.odb flow/extract.tcl $(COMMON_DEPS)
 	$(call stage,5_5_extract,env EXTRACT_DATABASE=$< EXTRACT_SPEF=$@ $(OPENROAD) flow/extract.tcl)
 
@@ -57,14 +61,30 @@ $(BUILD_DIR)/5_7_eco_route_global_route.odb: $(BUILD_DIR)/5_6_eco.odb $(BUILD_DI
 $(BUILD_DIR)/5_7_eco_route.odb: $(BUILD_DIR)/5_7_eco_route_global_route.odb
 	$(call stage,5_7_eco_route,env ECO_STEP=droute ECO_LOG=$(LOGS)/5_7_eco_route.log $(OPENROAD) flow/eco.tcl)
 
+# SECOND ECO ROUND
+# On the first round's routed block, extracted in a session of its own: the repair (FAST) with
+# clock gate skew, setup to a margin and hold, then SHIFT's hold misses listed on the repaired
+# block (SHIFT, FF alone), since the gate skew moves registers' clocks, then their delay buffers
+# and the incremental global route, then the detailed route.
+ECO2_ENV = ECO_NAME=5_8_eco_route ECO_ROUND=2 ECO_SPEF=$(BUILD_DIR)/5_7_eco_route.spef SDC_SHIFT=$(SDC_SHIFT)
+$(BUILD_DIR)/5_7_eco_route.spef: $(BUILD_DIR)/5_7_eco_route.odb flow/extract.tcl $(COMMON_DEPS)
+	$(call stage,5_7_extract,env EXTRACT_DATABASE=$< EXTRACT_SPEF=$@ $(OPENROAD) flow/extract.tcl)
+
+$(BUILD_DIR)/5_8_eco_route_global_route.odb: $(BUILD_DIR)/5_7_eco_route.odb $(BUILD_DIR)/5_7_eco_route.spef flow/eco.tcl $(COMMON_DEPS) $(STAMPS)/ECO.backend $(STAMPS)/ECO2.backend $(SDC_FILES)
+	$(call stage,5_8_eco_repair,env ECO_STEP=repair ECO_DATABASE=$(BUILD_DIR)/5_7_eco_route.odb ECO_SHIFT_LIST= \
+	    ECO_OUTPUT=$(BUILD_DIR)/5_8_eco_repair.odb $(ECO2_ENV) $(OPENROAD) flow/eco.tcl)
+	$(call stage,5_8_eco_shift,env ECO_STEP=shift OPEN_CORNERS=ff ECO_DATABASE=$(BUILD_DIR)/5_8_eco_repair.odb \
+	    ECO_SHIFT_LIST=$(BUILD_DIR)/5_8_eco_shift.txt $(ECO2_ENV) $(OPENROAD) flow/eco.tcl)
+	$(call stage,5_8_eco_shift_buffers,env ECO_STEP=shift_buffers ECO_DATABASE=$(BUILD_DIR)/5_8_eco_repair.odb \
+	    ECO_SHIFT_LIST=$(BUILD_DIR)/5_8_eco_shift.txt $(ECO2_ENV) $(OPENROAD) flow/eco.tcl)
+
+$(BUILD_DIR)/5_8_eco_route.odb: $(BUILD_DIR)/5_8_eco_route_global_route.odb
+	$(call stage,5_8_eco_route,env ECO_STEP=droute ECO_LOG=$(LOGS)/5_8_eco_route.log $(ECO2_ENV) $(OPENROAD) flow/eco.tcl)
+
 # FINISH
 # The GDS is streamed by KLayout from the final DEF, with the cells' layouts merged in. The
 # technology file lists its LEFs relative to the DEF's folder, so it is written beside it.
 finish: $(BUILD_DIR)/6_final.gds
-# The routed ECO (5_7) reroutes every net from its guides (run 17, 73 min at 6 threads); with
-# ECO_ROUTE=0 the finish takes the swap stage's database instead.
-ECO_ROUTE ?= 1
-FINISH_INPUT := $(BUILD_DIR)/$(if $(filter 1,$(ECO_ROUTE)),5_7_eco_route.odb,5_6_eco.odb)
 $(BUILD_DIR)/6_final.odb: $(FINISH_INPUT) flow/finish.tcl $(COMMON_DEPS) $(STAMPS)/FINISH.backend
 	$(call stage,6_final,env FINISH_DATABASE=$(FINISH_INPUT) $(OPENROAD) flow/finish.tcl)
 

@@ -119,6 +119,38 @@ set eco_slvt_share_max 0.32
 set eco_swap_rounds 4
 set eco_swap_paths 5000
 
+# ECO2
+
+# The second routed ECO round works on the first one's extracted block, whose parasitics the
+# repair then reads for every net that it does not change. The first round's repair reached
+# -42.7 ps on global-route parasitics for its changed nets, and the extracted block read -80.1
+# (run 17), so this round repairs every failing endpoint to a margin of 10 ps.
+# Clock gate skew: enables that miss setup get their gate's clock delayed (flow/eco.tcl, CLOCK
+# GATE SKEW) toward 10 ps past zero, by at most 70 ps at SS, leaving 60 ps of setup slack on the
+# paths that the gate's registers launch. BUFx2 of the R flavor, each measured after it goes in;
+# the first read 29 to 34 ps at SS ahead of a gate's clock pin in the trial of this round, so an
+# enable that needs under half of that is left to the repair.
+# Slew: repair_design left run 17's 35 pins over the limit as they were, so each driver of such
+# a net goes to its next larger size, for up to three rounds, and the sinks of a net that still
+# misses are split into groups of at most 16 within 10 um of a pin over the limit, each behind a
+# BUFx6f of its own.
+set eco2_settings {
+    setup_margin 10
+    setup_tns_percent 100
+    setup_passes 20
+    gate_skew 1
+    gate_skew_target 10
+    gate_skew_max 70
+    gate_skew_room 60
+    gate_skew_cell BUFx2_ASAP7_75t_R
+    gate_skew_step 31
+    gate_skew_buffers_max 3
+    slew_upsize_rounds 3
+    slew_split_cell BUFx6f_ASAP7_75t_R
+    slew_split_radius 10
+    slew_split_fanout 16
+}
+
 # FINISH
 
 # The filler placer fills each threshold-voltage implant with its own flavor (DPL-0050 otherwise).

@@ -3,16 +3,39 @@ source flow/backend_settings.tcl
 
 # ROUTED ECO
 # The last repairs on the routed block, with new and resized cells routed by detailed_route on
-# the nets that they change. Three steps, each a session of its own:
+# the nets that they change. Steps, each a session of its own:
 #   shift   reads SHIFT and lists the pins whose hold at FF is under the margin (the functional
 #           modes hold scan_enable low, so the repair session cannot see those paths);
 #   repair  reads FAST, repairs the test enable nets' slew with scan_enable free, setup, hold,
-#           and puts delay buffers ahead of the listed SHIFT pins; then routes the changed nets;
+#           and puts delay buffers ahead of the listed SHIFT pins; then routes the changed nets
+#           globally;
+#   shift_buffers  puts the delay buffers ahead of the listed SHIFT pins on the repaired database
+#           and routes them globally (second round, whose repair moves clock gates' clocks and so
+#           lists SHIFT's misses after it);
+#   droute  routes in detail;
 #   report  reads one mode and reports it.
 # The timer in one session keeps the constants of every mode it has read (STA-1521 on every SE
 # pin with SHIFT beside FAST), and the port budgets refuse a second clock on a port, hence the
 # sessions. Parasitics come from a SPEF written by a session of its own (flow/extract.tcl): an
 # extraction re-encodes the wires of the database in its session and drops the router's patches.
+#
+# Rounds: ECO_NAME names the round's files (5_7_eco_route for the first, 5_8_eco_route for the
+# second) and ECO_ROUND picks its settings (flow/backend_settings.tcl, sections ECO and ECO2).
+set eco_name [expr {[info exists ::env(ECO_NAME)] ? $::env(ECO_NAME) : "5_7_eco_route"}]
+set eco_round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
+set eco_gate_skew 0
+set eco_slew_upsize_rounds 0
+switch $eco_round {
+    1 {}
+    2 {
+        dict for {key value} $eco2_settings {
+            set eco_$key $value
+        }
+    }
+    default {
+        error "eco: unknown round $eco_round"
+    }
+}
 set step $::env(ECO_STEP)
 switch $step {
     shift {
@@ -27,8 +50,12 @@ switch $step {
         set open_database $::env(ECO_DATABASE)
         set mode $::env(ECO_MODE)
     }
+    shift_buffers {
+        set open_database $::env(ECO_DATABASE)
+        set mode FAST
+    }
     droute {
-        set open_database $build_dir/5_7_eco_route_global_route.odb
+        set open_database $build_dir/${eco_name}_global_route.odb
         set mode FAST
     }
     default {
@@ -72,7 +99,7 @@ if {$step eq "droute"} {
     for {set attempt 1} {1} {incr attempt} {
         set failed [catch {
             detailed_route \
-                -output_drc $report_dir/5_7_eco_route_drc.rpt \
+                -output_drc $report_dir/${eco_name}_drc.rpt \
                 -droute_end_iter $detailed_route_iterations \
                 -verbose 1
         } message]
@@ -121,7 +148,7 @@ if {$step eq "droute"} {
     if {$violations > 0} {
         error "eco: $violations routing violations"
     }
-    write_db $build_dir/5_7_eco_route.odb
+    write_db $build_dir/${eco_name}.odb
     exit
 }
 
@@ -167,7 +194,8 @@ if {$step eq "shift"} {
     if {$open_corners ne "ff"} {
         error "eco: the SHIFT list is made with FF alone (OPEN_CORNERS=ff)"
     }
-    utl::teeFileBegin $report_dir/5_7_eco_shift_before.txt
+    regsub {_route$} $eco_name {} eco_prefix
+    utl::teeFileBegin $report_dir/${eco_prefix}_shift_before.txt
     report_worst_slack -min -digits 1
     report_tns -min -digits 1
     report_checks -path_delay min -digits 1
@@ -309,14 +337,307 @@ proc slvt_share {} {
     return [expr {double($slvt) / $cells}]
 }
 
+# Names of new cells carry the round, since each round's names must be new in the block.
+set eco_tag [expr {$eco_round == 1 ? "eco" : "eco$eco_round"}]
+
+# SHIFT HOLD
+# Delay buffers ahead of each listed pin, enough for the margin at the assumed delay per buffer.
+# The pins are scan inputs and scan_out port buffers, which FAST does not time.
+proc shift_hold_buffers {list_file} {
+    global eco_hold_margin eco_shift_buffer_delay eco_shift_buffer eco_tag
+    set shift_buffers 0
+    set list [open $list_file r]
+    foreach line [split [string trim [read $list]] "\n"] {
+        if {$line eq ""} {
+            continue
+        }
+        if {[llength $line] != 2 || ![string is double [lindex $line 1]]} {
+            error "eco: cannot read '$line' in $list_file"
+        }
+        lassign $line name slack
+        set pin [get_pins [string map {\[ \\\[ \] \\\]} $name]]
+        if {[llength $pin] != 1} {
+            error "eco: $name matches [llength $pin] pins"
+        }
+        set count [expr {int(ceil(($eco_hold_margin - $slack) / $eco_shift_buffer_delay))}]
+        if {$count < 1 || $count > 8} {
+            error "eco: $count delay buffers for $name (slack $slack ps) is outside 1 to 8"
+        }
+        set inst [[sta::sta_to_db_pin $pin] getInst]
+        for {set i 0} {$i < $count} {incr i} {
+            # Named here: without -buffer_name, insert_buffer crashed in makeNewInstName (signal 11).
+            insert_buffer -buffer_cell $eco_shift_buffer -load_pins $pin -location [$inst getLocation] \
+                -buffer_name ${eco_tag}_shift_hold_$shift_buffers -net_name ${eco_tag}_shift_hold_net_$shift_buffers
+            incr shift_buffers
+        }
+        puts [format "eco: %d delay buffers ahead of %s (SHIFT hold %.1f ps)" $count $name $slack]
+    }
+    close $list
+    puts "eco: $shift_buffers delay buffers for SHIFT hold"
+}
+
+# CLOCK GATE SKEW
+# A clock gate is the last level of the core tree, so its clock pin is reached one leaf level
+# and the gate's own delay ahead of the registers' mean: run 17's response gates took their
+# enables (from rsp_ready, whose budget counts from that mean) 92 ps early, and their registers
+# were clocked about 50 ps ahead of the ungated ones. Where an enable misses setup, delay buffers
+# go ahead of the gate's clock pin, up to the enable's need plus the target, and no further
+# than the setup slack of the paths that its registers launch allows less a margin, nor past a
+# bound. Each buffer's delay is measured after it is put in. The registers' hold (FAST, FF)
+# is repaired after this, and SHIFT's hold is listed on the repaired block.
+proc pin_slack {pin} {
+    set slack [get_property $pin slack_max]
+    if {$slack eq "" || $slack eq "INF"} {
+        return 1e9
+    }
+    return $slack
+}
+
+proc gate_skew {} {
+    global eco_gate_skew_target eco_gate_skew_room eco_gate_skew_max eco_gate_skew_cell \
+        eco_gate_skew_buffers_max eco_gate_skew_step eco_tag
+    set buffers 0
+    set gates 0
+    foreach gate [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
+        set name [get_full_name $gate]
+        set ena [get_pins $name/ENA]
+        set clk [get_pins $name/CLK]
+        set slack [pin_slack $ena]
+        if {$slack >= $eco_gate_skew_target} {
+            continue
+        }
+        # The launch slack of the gate's registers bounds the delay.
+        set room 1e9
+        set sinks [get_pins -of_objects [get_nets -of_objects [get_pins $name/GCLK]] -filter "direction == input"]
+        foreach sink $sinks {
+            if {![get_property $sink is_register_clock]} {
+                error "eco: clock gate $name drives [get_full_name $sink], which is not a register's clock"
+            }
+            set cell [get_full_name [get_cells -of_objects $sink]]
+            set outputs [get_pins -quiet $cell/* -filter "direction == output"]
+            if {[llength $outputs] == 0} {
+                error "eco: clock gate $name drives $cell, which has no output"
+            }
+            foreach out $outputs {
+                set room [expr {min($room, [pin_slack $out])}]
+            }
+        }
+        set allowed [expr {min($eco_gate_skew_target - $slack, $room - $eco_gate_skew_room)}]
+        if {$allowed < $eco_gate_skew_step / 2} {
+            puts [format "eco: gate %s enable %.1f ps, launch slack %.1f ps: left to the repair" $name $slack $room]
+            continue
+        }
+        # A buffer goes in while the enable is under the target and the delay expected after it
+        # (the step of the one before, eco_gate_skew_step for the first) stays inside the bound
+        # and the launch room; once the enable is met, only while that delay rounds to within
+        # the allowed one.
+        set start [get_property $clk arrival_max_rise]
+        set added 0
+        set step $eco_gate_skew_step
+        set count 0
+        set location [[sta::sta_to_db_inst $gate] getLocation]
+        while {$count < $eco_gate_skew_buffers_max} {
+            set now_slack [pin_slack $ena]
+            set expected [expr {$added + $step}]
+            if {$now_slack >= $eco_gate_skew_target || $expected > $eco_gate_skew_max
+                || $expected > $room - $eco_gate_skew_room
+                || ($now_slack >= 0 && $expected > $allowed + $step / 2.0)} {
+                break
+            }
+            insert_buffer -buffer_cell $eco_gate_skew_cell -load_pins $clk -location $location \
+                -buffer_name ${eco_tag}_gate_skew_$buffers -net_name ${eco_tag}_gate_skew_net_$buffers
+            incr buffers
+            incr count
+            set now [expr {[get_property $clk arrival_max_rise] - $start}]
+            set step [expr {$now - $added}]
+            set added $now
+        }
+        incr gates
+        puts [format "eco: gate %s enable %.1f ps, launch slack %.1f ps: %d buffers, clock %.1f ps later, enable now %.1f ps" \
+                  $name $slack $room $count $added [pin_slack $ena]]
+    }
+    puts "eco: $buffers delay buffers ahead of $gates clock gates"
+}
+
+# SLEW BY DRIVER SIZE
+# repair_design left run 17's 35 slew misses as they were (on long routed nets of the test
+# enable and behind buffers of the first round), so the driver of each net with a pin over the
+# limit goes to the next larger cell of its function and flavor, for a few rounds.
+proc slew_violator_pins {} {
+    utl::redirectStringBegin
+    report_check_types -max_slew -violators
+    set text [utl::redirectStringEnd]
+    set pins {}
+    foreach line [split $text "\n"] {
+        if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
+            lappend pins $pin
+        }
+    }
+    set pins [lsort -unique $pins]
+    set count [sta::max_slew_violation_count]
+    if {$count > 0 && [llength $pins] == 0} {
+        error "eco: the timer counts $count slew violators and none was read from the report"
+    }
+    puts "eco: [llength $pins] slew violator pins read, the timer counts $count"
+    return $pins
+}
+
+proc size_key {master} {
+    if {![regexp {^(.+?)(x[0-9p]+f?)_ASAP7_75t_(L|R|SL)$} [$master getName] -> base size flavor]} {
+        return ""
+    }
+    return "$base/$flavor"
+}
+
+proc upsize_slew_drivers {} {
+    global block eco_slew_upsize_rounds
+    set sizes [dict create]
+    foreach lib [[ord::get_db] getLibs] {
+        foreach master [$lib getMasters] {
+            set key [size_key $master]
+            if {$key ne ""} {
+                dict lappend sizes $key [list [expr {[$master getWidth] * [$master getHeight]}] $master]
+            }
+        }
+    }
+    for {set round 1} {$round <= $eco_slew_upsize_rounds} {incr round} {
+        set drivers [dict create]
+        foreach name [slew_violator_pins] {
+            set pin [get_pins -quiet [string map {\[ \\\[ \] \\\]} $name]]
+            if {[llength $pin] != 1} {
+                error "eco: slew violator $name matches [llength $pin] pins"
+            }
+            foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+                dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+            }
+        }
+        set resized 0
+        foreach name [dict keys $drivers] {
+            set inst [$block findInst $name]
+            if {$inst eq "NULL"} {
+                set inst [$block findInst [string map {\\ {}} $name]]
+            }
+            if {$inst eq "NULL"} {
+                error "eco: no cell $name"
+            }
+            set master [$inst getMaster]
+            set key [size_key $master]
+            if {$key eq "" || [regexp {^(DFF|SDF|DHL|DLL|ICG)} [$master getName]]} {
+                puts "eco: [$master getName] at $name is not resized"
+                continue
+            }
+            set area [expr {[$master getWidth] * [$master getHeight]}]
+            set next ""
+            foreach candidate [lsort -integer -index 0 [dict get $sizes $key]] {
+                if {[lindex $candidate 0] > $area} {
+                    set next [lindex $candidate 1]
+                    break
+                }
+            }
+            if {$next eq ""} {
+                puts "eco: $name is the largest [$master getName]"
+                continue
+            }
+            $inst swapMaster $next
+            incr resized
+        }
+        puts "eco: slew round $round, $resized drivers resized, [sta::max_slew_violation_count] slew violations left"
+        if {$resized == 0} {
+            break
+        }
+    }
+}
+
+# Where the largest driver is not enough (80 test enable pins on one BUFx24 in run 17), or the
+# pins over the limit sit far from their driver (92 um on a BUFx6f), the sinks over the limit and
+# those near them are split off in groups of a bounded fanout, each behind a buffer of its own at
+# the group's centre.
+proc split_slew_loads {} {
+    global block eco_tag eco_slew_split_cell eco_slew_split_radius eco_slew_split_fanout
+    set by_net [dict create]
+    set net_objects [dict create]
+    foreach name [slew_violator_pins] {
+        set pin [get_pins [string map {\[ \\\[ \] \\\]} $name]]
+        set net [get_nets -of_objects $pin]
+        dict lappend by_net [get_full_name $net] [get_full_name $pin]
+        dict set net_objects [get_full_name $net] $net
+    }
+    set radius [expr {$eco_slew_split_radius * [$block getDbUnitsPerMicron]}]
+    set buffers 0
+    dict for {net_name violators} $by_net {
+        set net [dict get $net_objects $net_name]
+        # Keyed by the timer's names, which carry escapes; the pins go to insert_buffer as objects.
+        set places [dict create]
+        set objects [dict create]
+        foreach sink [get_pins -of_objects $net -filter "direction == input"] {
+            dict set places [get_full_name $sink] [[[sta::sta_to_db_pin $sink] getInst] getLocation]
+            dict set objects [get_full_name $sink] $sink
+        }
+        set group {}
+        dict for {sink place} $places {
+            lassign $place x y
+            foreach violator $violators {
+                if {![dict exists $places $violator]} {
+                    continue
+                }
+                lassign [dict get $places $violator] vx vy
+                if {abs($x - $vx) + abs($y - $vy) <= $radius} {
+                    lappend group [list $x $y $sink]
+                    break
+                }
+            }
+        }
+        if {[llength $group] == 0} {
+            puts "eco: net $net_name: no sink over the slew limit, left as it is"
+            continue
+        }
+        set xs [lmap item $group {lindex $item 0}]
+        set ys [lmap item $group {lindex $item 1}]
+        set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+        set group [lsort -integer -index $axis $group]
+        set chunks [expr {int(ceil([llength $group] / double($eco_slew_split_fanout)))}]
+        set size [expr {int(ceil([llength $group] / double($chunks)))}]
+        for {set first 0} {$first < [llength $group]} {incr first $size} {
+            set chunk [lrange $group $first [expr {$first + $size - 1}]]
+            set cx [expr {round(([tcl::mathfunc::max {*}[lmap item $chunk {lindex $item 0}]] + [tcl::mathfunc::min {*}[lmap item $chunk {lindex $item 0}]]) / 2.0)}]
+            set cy [expr {round(([tcl::mathfunc::max {*}[lmap item $chunk {lindex $item 1}]] + [tcl::mathfunc::min {*}[lmap item $chunk {lindex $item 1}]]) / 2.0)}]
+            set loads [lmap item $chunk {dict get $objects [lindex $item 2]}]
+            if {[llength $loads] == 0} {
+                error "eco: no loads for a slew split buffer on $net_name"
+            }
+            insert_buffer -buffer_cell $eco_slew_split_cell -load_pins $loads -location [list $cx $cy] \
+                -buffer_name ${eco_tag}_slew_$buffers -net_name ${eco_tag}_slew_net_$buffers
+            incr buffers
+        }
+        puts "eco: net $net_name, [llength $violators] pins over the slew limit: [llength $group] sinks split into $chunks groups"
+    }
+    puts "eco: $buffers buffers split slew loads, [sta::max_slew_violation_count] slew violations left"
+}
+
 snapshot
 elapsed snapshot
-report_stage $report_dir/5_7_eco_route_before.txt
-elapsed "report before"
 
 # Only the nets that change from here on are routed again, globally and in detail.
 set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $clock_layer_min-$signal_layer_max
 set_global_routing_layer_adjustment $signal_layer_min-$signal_layer_max $global_route_adjustment
+
+if {$step eq "shift_buffers"} {
+    global_route -start_incremental
+    shift_hold_buffers $::env(ECO_SHIFT_LIST)
+    elapsed "SHIFT hold"
+    legalize
+    elapsed legalization
+    report_stage $report_dir/${eco_name}_shift_buffers.txt
+    unroute_changed
+    global_route -end_incremental -congestion_report_file $report_dir/${eco_name}_congestion.rpt
+    elapsed "incremental global_route"
+    write_db $build_dir/${eco_name}_global_route.odb
+    exit
+}
+
+report_stage $report_dir/${eco_name}_before.txt
+elapsed "report before"
 global_route -start_incremental
 
 # TEST ENABLE SLEW
@@ -327,8 +648,17 @@ unset_case_analysis [get_ports {scan_enable scan_mode}]
 puts "eco: with scan_enable free, [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations"
 repair_design -slew_margin $balance_slew_margin -cap_margin $balance_slew_margin
 puts "eco: after repair, [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations"
+if {$eco_slew_upsize_rounds > 0} {
+    upsize_slew_drivers
+    split_slew_loads
+}
 set_case_analysis 0 [get_ports {scan_enable scan_mode}]
 elapsed repair_design
+
+if {$eco_gate_skew} {
+    gate_skew
+    elapsed "clock gate skew"
+}
 
 # SETUP REPAIR
 # Sizing, threshold-voltage swaps, pin swaps and buffers only: gate cloning would add logic.
@@ -340,39 +670,14 @@ elapsed "repair_timing -setup"
 repair_timing -hold -hold_margin $eco_hold_margin -allow_setup_violations
 elapsed "repair_timing -hold"
 
-# SHIFT HOLD
-# Delay buffers ahead of each listed pin, enough for the margin at the assumed delay per buffer.
-# The pins are scan inputs and scan_out port buffers, which FAST does not time.
-set shift_buffers 0
-set list [open $::env(ECO_SHIFT_LIST) r]
-foreach line [split [string trim [read $list]] "\n"] {
-    if {$line eq ""} {
-        continue
-    }
-    if {[llength $line] != 2 || ![string is double [lindex $line 1]]} {
-        error "eco: cannot read '$line' in $::env(ECO_SHIFT_LIST)"
-    }
-    lassign $line name slack
-    set pin [get_pins [string map {\[ \\\[ \] \\\]} $name]]
-    if {[llength $pin] != 1} {
-        error "eco: $name matches [llength $pin] pins"
-    }
-    set count [expr {int(ceil(($eco_hold_margin - $slack) / $eco_shift_buffer_delay))}]
-    if {$count < 1 || $count > 8} {
-        error "eco: $count delay buffers for $name (slack $slack ps) is outside 1 to 8"
-    }
-    set inst [[sta::sta_to_db_pin $pin] getInst]
-    for {set i 0} {$i < $count} {incr i} {
-        # Named here: without -buffer_name, insert_buffer crashed in makeNewInstName (signal 11).
-        insert_buffer -buffer_cell $eco_shift_buffer -load_pins $pin -location [$inst getLocation] \
-            -buffer_name eco_shift_hold_$shift_buffers -net_name eco_shift_hold_net_$shift_buffers
-        incr shift_buffers
-    }
-    puts [format "eco: %d delay buffers ahead of %s (SHIFT hold %.1f ps)" $count $name $slack]
+# The first round puts the SHIFT delay buffers in here, from a list made before the repair; the
+# second lists them after it (ECO_SHIFT_LIST empty here) and puts them in with shift_buffers.
+if {$::env(ECO_SHIFT_LIST) ne ""} {
+    shift_hold_buffers $::env(ECO_SHIFT_LIST)
+    elapsed "SHIFT hold"
+} else {
+    puts "eco: SHIFT delay buffers are put in by the shift_buffers step"
 }
-close $list
-puts "eco: $shift_buffers delay buffers for SHIFT hold"
-elapsed "SHIFT hold"
 
 set share [slvt_share]
 puts [format "eco: SLVT %.1f%% of cells" [expr {100 * $share}]]
@@ -382,9 +687,10 @@ if {$share > $eco_slvt_share_max} {
 
 legalize
 elapsed legalization
-report_stage $report_dir/5_7_eco_route_repair.txt
+report_stage $report_dir/${eco_name}_repair.txt
 unroute_changed
-global_route -end_incremental -congestion_report_file $report_dir/5_7_eco_route_congestion.rpt
+global_route -end_incremental -congestion_report_file $report_dir/${eco_name}_congestion.rpt
 elapsed "incremental global_route"
 
-write_db $build_dir/5_7_eco_route_global_route.odb
+set output [expr {[info exists ::env(ECO_OUTPUT)] ? $::env(ECO_OUTPUT) : "$build_dir/${eco_name}_global_route.odb"}]
+write_db $output

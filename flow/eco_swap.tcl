@@ -1,6 +1,9 @@
 source flow/settings.tcl
 source flow/backend_settings.tcl
-set open_database $build_dir/5_5_route.odb
+# SWAP_NAME names the stage's database and reports (5_6_eco after routing; 5_9_eco after the
+# second routed ECO round), SWAP_DATABASE the routed database that it reads.
+set swap_name [expr {[info exists ::env(SWAP_NAME)] ? $::env(SWAP_NAME) : "5_6_eco"}]
+set open_database [expr {[info exists ::env(SWAP_DATABASE)] ? $::env(SWAP_DATABASE) : "$build_dir/5_5_route.odb"}]
 source flow/open.tcl
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -32,7 +35,7 @@ proc report_stage {file} {
     report_checks -path_delay min -scenes ff -digits 1
     utl::teeFileEnd
 }
-report_stage $report_dir/5_6_eco_before.txt
+report_stage $report_dir/${swap_name}_before.txt
 
 proc flavor_of {master_name} {
     set flavor ""
@@ -152,5 +155,5 @@ if {$share > $eco_slvt_share_max} {
     error [format "eco: SLVT share %.1f%% over %.0f%%" [expr {100 * $share}] [expr {100 * $eco_slvt_share_max}]]
 }
 
-report_stage $report_dir/5_6_eco.txt
-write_db $build_dir/5_6_eco.odb
+report_stage $report_dir/${swap_name}.txt
+write_db $build_dir/${swap_name}.odb
