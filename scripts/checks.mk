@@ -102,3 +102,46 @@ check-views-selftest:
 	$(call expect_failure,scripts/check_views.py --views $(CHECK_VIEW_DIR) --database $(CHECK_DATABASE) --lef $(SELFTEST_DIR)/views_dropped_pin.lef,check-views-dropped-pin,1 extra: rsp_data)
 	sed -f tests/cases/views_narrow_outline.sed $(CHECK_VIEW_DIR)/dqp_top.lef > $(SELFTEST_DIR)/views_narrow_outline.lef
 	$(call expect_failure,scripts/check_views.py --views $(CHECK_VIEW_DIR) --database $(CHECK_DATABASE) --lef $(SELFTEST_DIR)/views_narrow_outline.lef,check-views-narrow-outline,FAIL outline: LEF 267.920)
+
+# VIEW TIMING
+# The SDC views read back onto the database at TT against the project's constraints, and the
+# models' clock tree arcs traced to their sinks in the database. Two sessions run at a time.
+VIEW_CHECK_THREADS ?= 4
+VIEW_CHECK_JOBS ?= 2
+VIEW_CHECK_OPTIONS = --database $(CHECK_DATABASE) --views $(CHECK_VIEW_DIR) --threads $(VIEW_CHECK_THREADS) \
+    --jobs $(VIEW_CHECK_JOBS)
+
+.PHONY: check-sdc-views check-liberty-clock-arcs check-sdc-views-selftest check-liberty-clock-arcs-selftest
+
+checks: check-sdc-views check-liberty-clock-arcs
+
+check-sdc-views:
+	scripts/check_sdc_views.py $(VIEW_CHECK_OPTIONS) --out $(CHECKS_DIR)/sdc_views
+
+check-liberty-clock-arcs:
+	scripts/liberty_clock_arcs.py $(VIEW_CHECK_OPTIONS) --out $(CHECKS_DIR)/liberty_clock_arcs
+
+checks-selftest: check-sdc-views-selftest check-liberty-clock-arcs-selftest
+
+# The FAST view with core_fast at 800 ps and one register of a set_max_delay renamed, which must
+# fail on setup and on the warning.
+check-sdc-views-selftest:
+	@mkdir -p $(SELFTEST_DIR)
+	sed -f tests/cases/sdc_views_short_period.sed -f tests/cases/sdc_views_unknown_cell.sed \
+	    $(CHECK_VIEW_DIR)/dqp_top_FAST.sdc > $(SELFTEST_DIR)/sdc_views_FAST.sdc
+	$(call expect_failure,scripts/check_sdc_views.py $(VIEW_CHECK_OPTIONS) --modes FAST \
+	    --view-sdc FAST=$(SELFTEST_DIR)/sdc_views_FAST.sdc --out $(SELFTEST_DIR)/sdc_views,check-sdc-views-selftest,FAIL FAST setup)
+	@grep -q "FAIL FAST warnings" $(SELFTEST_DIR)/check-sdc-views-selftest.log || \
+	    { echo "check-sdc-views-selftest: no failure on the warning"; exit 1; }
+	@echo "check-sdc-views-selftest: $$(grep -m 1 "FAIL FAST warnings" $(SELFTEST_DIR)/check-sdc-views-selftest.log | cut -c 1-160)"
+
+# The FAST model at TT with every max arc 1000 ps late and every min arc's value followed by a unit,
+# which must fail on the values and on the parse.
+check-liberty-clock-arcs-selftest:
+	@mkdir -p $(SELFTEST_DIR)
+	sed -f tests/cases/liberty_arcs_late_values.sed $(CHECK_VIEW_DIR)/dqp_top_FAST_TT.lib > $(SELFTEST_DIR)/dqp_top_FAST_TT.lib
+	$(call expect_failure,scripts/liberty_clock_arcs.py $(VIEW_CHECK_OPTIONS) --modes FAST --corners TT \
+	    --lib FAST_TT=$(SELFTEST_DIR)/dqp_top_FAST_TT.lib --out $(SELFTEST_DIR)/liberty_clock_arcs,check-liberty-clock-arcs-selftest,FAIL FAST TT core_fast max positive_unate rise: model 1)
+	@grep -q "FAIL FAST TT unparsed arc" $(SELFTEST_DIR)/check-liberty-clock-arcs-selftest.log || \
+	    { echo "check-liberty-clock-arcs-selftest: no failure on the unparsed arc"; exit 1; }
+	@echo "check-liberty-clock-arcs-selftest: $$(grep -m 1 "FAIL FAST TT unparsed arc" $(SELFTEST_DIR)/check-liberty-clock-arcs-selftest.log | cut -c 1-160)"
