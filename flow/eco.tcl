@@ -337,6 +337,13 @@ proc slvt_share {} {
     return [expr {double($slvt) / $cells}]
 }
 
+# insert_buffer takes its location in microns; the database gives database units. Run 18's first
+# trial gave database units, and the legalizer then moved the new buffers 60 to 270 um.
+proc microns {location} {
+    set unit [[ord::get_db_block] getDbUnitsPerMicron]
+    return [lmap value $location {expr {double($value) / $unit}}]
+}
+
 # Names of new cells carry the round, since each round's names must be new in the block.
 set eco_tag [expr {$eco_round == 1 ? "eco" : "eco$eco_round"}]
 
@@ -366,7 +373,7 @@ proc shift_hold_buffers {list_file} {
         set inst [[sta::sta_to_db_pin $pin] getInst]
         for {set i 0} {$i < $count} {incr i} {
             # Named here: without -buffer_name, insert_buffer crashed in makeNewInstName (signal 11).
-            insert_buffer -buffer_cell $eco_shift_buffer -load_pins $pin -location [$inst getLocation] \
+            insert_buffer -buffer_cell $eco_shift_buffer -load_pins $pin -location [microns [$inst getLocation]] \
                 -buffer_name ${eco_tag}_shift_hold_$shift_buffers -net_name ${eco_tag}_shift_hold_net_$shift_buffers
             incr shift_buffers
         }
@@ -435,7 +442,7 @@ proc gate_skew {} {
         set added 0
         set step $eco_gate_skew_step
         set count 0
-        set location [[sta::sta_to_db_inst $gate] getLocation]
+        set location [microns [[sta::sta_to_db_inst $gate] getLocation]]
         while {$count < $eco_gate_skew_buffers_max} {
             set now_slack [pin_slack $ena]
             set expected [expr {$added + $step}]
@@ -606,7 +613,7 @@ proc split_slew_loads {} {
             if {[llength $loads] == 0} {
                 error "eco: no loads for a slew split buffer on $net_name"
             }
-            insert_buffer -buffer_cell $eco_slew_split_cell -load_pins $loads -location [list $cx $cy] \
+            insert_buffer -buffer_cell $eco_slew_split_cell -load_pins $loads -location [microns [list $cx $cy]] \
                 -buffer_name ${eco_tag}_slew_$buffers -net_name ${eco_tag}_slew_net_$buffers
             incr buffers
         }
