@@ -188,3 +188,13 @@ the standard-cell area without macros. A dash means the stage did not produce th
      - 0
      - 113,629
      - 15,742
+   * - `18 second routed ECO round <18_eco_round2.rst>`_
+     - add4d18 (on run 17's routed block; RTL 843018c)
+     - second routed ECO round, GDS, views, whole sign-off run (SIGNOFF FAIL on a stale pending row; slack open)
+     - -75.8 (sign-off)
+     - -3,141 (sign-off)
+     - -0.8 (sign-off)
+     - 0
+     - 0
+     - 114,669
+     - 15,826
