@@ -147,11 +147,25 @@ $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view
 # A full rebuild from the checked-out sources into the default build folder at a pinned thread
 # count, then the project's own checks, the switchover set and every sign-off check. A failed
 # check does not stop the ones after it, and any failure fails the target.
-SIGNOFF_THREADS ?= 8
+# The stages take SIGNOFF_THREADS threads (14 of this machine's 15 cores), and the views are made
+# three at a time. After the views, the own
+# checks and the switchover set run beside the sign-off command, each with its log in
+# build/dqp/logs; the sign-off command takes SIGNOFF_JOBS jobs and SIGNOFF_OPTIONS (--record, say).
+SIGNOFF_THREADS ?= 14
+SIGNOFF_JOBS ?= 8
+SIGNOFF_OPTIONS ?=
+SIGNOFF_LOGS := build/dqp/logs
 signoff:
-	$(MAKE) BUILD_DIR=build/dqp THREADS=$(SIGNOFF_THREADS) views
+	$(MAKE) BUILD_DIR=build/dqp THREADS=$(SIGNOFF_THREADS) finish route-image
+	$(MAKE) -j 3 BUILD_DIR=build/dqp THREADS=$(SIGNOFF_THREADS) views
+	mkdir -p $(SIGNOFF_LOGS)
 	status=0; \
-	$(MAKE) -k BUILD_DIR=build/dqp THREADS=$(SIGNOFF_THREADS) CHECK_SPEF=build/dqp/views/dqp_top_SS.spef checks || status=1; \
-	$(MAKE) BUILD_DIR=build/dqp THREADS=$(SIGNOFF_THREADS) switchover || status=1; \
-	signoff run signoff/dqp.toml -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT) || status=1; \
+	$(MAKE) -k BUILD_DIR=build/dqp THREADS=$(SIGNOFF_THREADS) VIEW_CHECK_THREADS=2 CHECK_SPEF=build/dqp/views/dqp_top_SS.spef checks \
+	    > $(SIGNOFF_LOGS)/signoff_checks.log 2>&1 & checks=$$!; \
+	$(MAKE) BUILD_DIR=build/dqp THREADS=$(SIGNOFF_THREADS) switchover > $(SIGNOFF_LOGS)/signoff_switchover.log 2>&1 & switchover=$$!; \
+	signoff run signoff/dqp.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_OPTIONS) --out $(SIGNOFF_OUT) || status=1; \
+	wait $$checks || { status=1; echo "signoff: own checks FAIL"; }; \
+	grep -E "(PASS|FAIL)" $(SIGNOFF_LOGS)/signoff_checks.log | tail -n 40; \
+	wait $$switchover || { status=1; echo "signoff: switchover set FAIL"; }; \
+	tail -n 5 $(SIGNOFF_LOGS)/signoff_switchover.log; \
 	exit $$status

@@ -134,8 +134,12 @@ set eco_swap_paths 5000
 # a net goes to its next larger size, for up to three rounds, and the sinks of a net that still
 # misses are split into groups of at most 16 within 10 um of a pin over the limit, each behind a
 # BUFx6f of its own.
+# Hold: run 18 repaired hold to 5 ps past zero at FF and its sign-off read -0.8 ps on 3 response
+# registers and -0.4 ps on 2 scan inputs after the full reroute, so the reroute moved them by up to
+# 5.8 ps; this round repairs hold, and lists SHIFT's hold, to 10 ps.
 set eco2_settings {
     setup_margin 10
+    hold_margin 10
     setup_tns_percent 100
     setup_passes 20
     gate_skew 1
