@@ -43,8 +43,12 @@ $(BUILD_DIR)/5_5_route.odb: $(BUILD_DIR)/5_3_scan_hold.odb flow/route.tcl $(COMM
 # session of its own, since extraction re-encodes the wires of the database in its session.
 # Each routed ECO round (5_7, 5_8) reroutes every net from its guides (run 17, 73 min at 6
 # threads). ECO_ROUTE names how many rounds the finish takes: 0 takes the swap stage's database.
+# ECO_FINAL_SWAP=1 with ECO_ROUTE=2 takes the threshold-voltage swaps on the second round's
+# extracted block (5_9_eco).
 ECO_ROUTE ?= 2
-FINISH_INPUT := $(BUILD_DIR)/$(word $(shell expr $(ECO_ROUTE) + 1),5_6_eco.odb 5_7_eco_route.odb 5_8_eco_route.odb)
+ECO_FINAL_SWAP ?= 1
+FINISH_INPUT := $(BUILD_DIR)/$(word $(shell expr $(ECO_ROUTE) + 1),5_6_eco.odb 5_7_eco_route.odb \
+    $(if $(filter 1,$(ECO_FINAL_SWAP)),5_9_eco.odb,5_8_eco_route.odb))
 eco: $(FINISH_INPUT)
 $(BUILD_DIR)/5_5_route.spef: $(BUILD_DIR)/5_5_route.odb flow/extract.tcl $(COMMON_DEPS)
 	$(call stage,5_5_extract,env EXTRACT_DATABASE=$< EXTRACT_SPEF=$@ $(OPENROAD) flow/extract.tcl)
@@ -80,6 +84,15 @@ $(BUILD_DIR)/5_8_eco_route_global_route.odb: $(BUILD_DIR)/5_7_eco_route.odb $(BU
 
 $(BUILD_DIR)/5_8_eco_route.odb: $(BUILD_DIR)/5_8_eco_route_global_route.odb
 	$(call stage,5_8_eco_route,env ECO_STEP=droute ECO_LOG=$(LOGS)/5_8_eco_route.log $(ECO2_ENV) $(OPENROAD) flow/eco.tcl)
+
+# The second round's block is extracted in a session of its own, and its failing setup paths at
+# SS get SLVT cells as in 5_6, without the XOR2, XNOR2 and HA cells (flow/eco_swap.tcl).
+$(BUILD_DIR)/5_8_eco_route.spef: $(BUILD_DIR)/5_8_eco_route.odb flow/extract.tcl $(COMMON_DEPS)
+	$(call stage,5_8_extract,env EXTRACT_DATABASE=$< EXTRACT_SPEF=$@ $(OPENROAD) flow/extract.tcl)
+
+$(BUILD_DIR)/5_9_eco.odb: $(BUILD_DIR)/5_8_eco_route.odb $(BUILD_DIR)/5_8_eco_route.spef flow/eco_swap.tcl $(COMMON_DEPS) $(STAMPS)/ECO.backend $(SDC_FILES)
+	$(call stage,5_9_eco,env SWAP_NAME=5_9_eco SWAP_DATABASE=$(BUILD_DIR)/5_8_eco_route.odb \
+	    SWAP_KEEP='^(DFF|SDF|DHL|DLL|ICG|XOR2|XNOR2|HA)' ECO_SPEF=$(BUILD_DIR)/5_8_eco_route.spef $(OPENROAD) flow/eco_swap.tcl)
 
 # FINISH
 # The GDS is streamed by KLayout from the final DEF, with the cells' layouts merged in. The

@@ -52,6 +52,11 @@ foreach inst [$block getInsts] {
 # Every logic cell on a failing setup path at SS goes to its SLVT twin, worst paths first, and
 # the timer is updated after each round. Registers and clock cells keep their flavor.
 # repair_timing -sequence vt_swap crashed (signal 11) on this database, hence the loop.
+# SWAP_KEEP names the masters that keep their flavor. After the second routed round it adds the
+# XOR2, XNOR2 and HA cells, whose SLVT twins load with other arcs at FF than at SS (STA-1111):
+# run 18's trial of this stage stopped in OpenSTA (Path::prevArc, signal 6) once such a cell was
+# swapped and hold paths were listed.
+set swap_keep [expr {[info exists ::env(SWAP_KEEP)] ? $::env(SWAP_KEEP) : {^(DFF|SDF|DHL|DLL|ICG)}}]
 proc slvt_master {master} {
     global db
     if {![regsub {_ASAP7_75t_(L|R)$} [$master getName] {_ASAP7_75t_SL} name]} {
@@ -69,7 +74,7 @@ for {set round 1} {$round <= $eco_swap_rounds} {incr round} {
                 continue
             }
             set inst [$iterm getInst]
-            if {[regexp {^(DFF|SDF|DHL|DLL|ICG)} [[$inst getMaster] getName]]} {
+            if {[regexp $swap_keep [[$inst getMaster] getName]]} {
                 continue
             }
             dict set candidates [$inst getName] 1
