@@ -198,3 +198,13 @@ the standard-cell area without macros. A dash means the stage did not produce th
      - 0
      - 114,669
      - 15,826
+   * - `19 full rebuild for release 1.0 <19_release.rst>`_
+     - 5d07b34 (RTL 843018c; stages up to the second round built by the same command at c7c585f)
+     - every stage by ``make signoff`` at 14 threads, with swaps after the second routed round, GDS, views, own checks, switchover set, whole sign-off run (SIGNOFF OPEN; slack open)
+     - -28.9 (sign-off)
+     - -1,356 (sign-off)
+     - met (sign-off)
+     - 0
+     - 0
+     - 115,926
+     - 15,917

@@ -3,16 +3,16 @@ dqp,bench_burst_deq_per_cycle,1
 dqp,bench_cycles,14393
 dqp,bench_memory_latency_cycles,11
 dqp,bench_sustained_deq_per_cycle,0.511
-dqp,cell_area_um2,15825.8
+dqp,cell_area_um2,15916.6
 dqp,core_area_um2,45916.5
 dqp,die_area_um2,48212
 dqp,excepted_endpoints,17215
 dqp,exceptions,42
-dqp,hold_slack_ns,-0.00078
+dqp,hold_slack_ns,0.003579
 dqp,max_delays_ns,8.2221
 dqp,period_ns,0.8888
-dqp,power_mw,89.9784
-dqp,setup_slack_ns,-0.075772
+dqp,power_mw,90.0397
+dqp,setup_slack_ns,-0.028937
 dqp,synth_cells,101573
 dqp,timed_endpoints,93463
-dqp,wire_length_um,1.02424e+06
+dqp,wire_length_um,1.02525e+06
