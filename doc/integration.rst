@@ -2,32 +2,33 @@ Lionrock-DQP integration notes
 ==============================
 
 Lionrock-DQP is handed to the chip top as one hard block, ``dqp_top``, a flat netlist around 12
-SRAM macros (114,669 placed cells in run 18). The die is 268.92 x 179.28 um and the core 262.44 x 174.96 um, both fixed at RTL
-freeze. Signals use M1 to M7 and the block's power mesh uses M8 and M9, so the top routes nothing
-across the block. The supply pins are the M9 straps, 12 of VDD and 12 of VSS, 1.6 um wide on a
-21.6 um pitch per net.
+SRAM macros (115,926 placed cells in run 19). The die is 268.92 x 179.28 um and the core 262.44 x
+174.96 um, both fixed at RTL freeze. Signals use M1 to M7 and the block's power mesh uses M8 and
+M9, so the top routes nothing across the block. The supply pins are the M9 straps, 12 of VDD and
+12 of VSS, 1.6 um wide on a 21.6 um pitch per net.
 
-The block is not signed off. The figures come from run 18, which took run 17's routed block (RTL
-of commit 843018c) through a second routed ECO round, fill and GDS, and from the views made from
-its final database. That round delayed the clocks of the response buffer's gates whose enables
-missed setup, repaired slew, setup and hold, and routed every net again. Sign-off of run 18 ends
-with this line::
+The block is not signed off. The figures come from run 19, one ``make signoff`` in a clean clone
+(flow of commit 5d07b34, RTL of commit 843018c) that rebuilt every stage at 14 threads, and from
+the views made from its final database. Its second routed ECO round delayed the clocks of the
+response buffer's gates whose enables missed setup, repaired slew, setup and hold (hold to 10 ps
+at FF), and routed every net again. A last stage then put SLVT cells on the failing setup paths of
+that round's extracted block (45 cells). The command was started twice, and the second start
+rebuilt every stage from that round's extraction on. Sign-off of run 19 ends with this line::
 
-    SIGNOFF FAIL dqp (not signed off): 26 passed; failed: electrical; open: slack; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF OPEN dqp (not signed off): 26 passed; open: slack; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
 
-Slack is open on FAST setup at SS (-75.8 ps on 261 endpoints) and on hold at FF inside the response
-buffer (-0.8 ps on three endpoints in FAST and in SLOW, -0.4 ps on two scan links in SHIFT).
-Electrical failed only on its pending entry, which had no miss left to cover because every pin now
-meets the slew limit, and the entry has since been removed. The few figures that were measured only on run 13 are marked "run 13". All
-of them are replaced after the final run. The ports and ring registers are specified in the
-interface specification (Lionrock-DQP interface), and the sizes and budgets are derived in the
-plan (Lionrock-DQP plan).
+Slack is open on FAST setup at SS alone (-28.9 ps on 146 of 35,819 endpoints, TNS -1.36 ns). Hold
+is met in every mode at every corner. Our physical check fails on the core tree's insertion
+delay and skew (section Clocks) and on utilization (57.3% against 53% within 2 points). The few
+figures that were measured only on run 13 are marked "run 13". The ports and ring registers are
+specified in the interface specification (Lionrock-DQP interface), and the sizes and budgets are
+derived in the plan (Lionrock-DQP plan).
 
 Pins
 ----
 
 Positions are the pin centers along the edge, in um from the west end of the north and south
-edges and from the south end of the west and east edges (run 18, the same as in run 13).
+edges and from the south end of the west and east edges (run 19, the same as in run 13).
 
 .. list-table::
    :header-rows: 1
@@ -83,12 +84,12 @@ ring. Both are asynchronous to the core and to each other. ``scan_clk`` (100 MHz
 ``scan_mode`` high.
 
 The insertion delay from the corner pins to each core register may be at most 350 ps in both modes,
-with at most 80 ps of skew, to match the neighbors' trees. Run 18 misses the insertion delay at SS
+with at most 80 ps of skew, to match the neighbors' trees. Run 19 misses the insertion delay at SS
 and TT and meets it at FF, and it misses the skew at every corner. The table gives the core tree's
 latency from the pin to the latest and earliest core sinks (register and macro clock pins) for
 balancing with the neighbors. The model columns are the rising ``max_clock_tree_path`` of
-``core_fast`` or ``core_slow`` in the Liberty view of run 18, written without a driver at the pin
-and without the 5% OCV derate. The check columns come from our physical check on run 18 with the
+``core_fast`` or ``core_slow`` in the Liberty view of run 19, written without a driver at the pin
+and without the 5% OCV derate. The check columns come from our physical check on run 19 with the
 extracted parasitics, which times the pin with a ``BUFx4_ASAP7_75t_R`` driver and the derate, as
 sign-off does.
 
@@ -103,68 +104,69 @@ sign-off does.
      - check, skew (ps)
    * - FAST
      - SS
-     - 461.7
-     - 491.8
-     - 338.5
-     - 153.3
+     - 460.6
+     - 490.6
+     - 337.7
+     - 152.9
    * - FAST
      - TT
-     - 365.6
-     - 388.3
-     - 274.0
-     - 114.3
+     - 364.5
+     - 387.1
+     - 273.3
+     - 113.8
    * - FAST
-     - FF
-     - 314.5
-     - 333.4
-     - 240.2
-     - 93.2
-   * - SLOW
-     - SS
-     - 460.1
-     - 490.0
-     - 336.3
-     - 153.7
-   * - SLOW
-     - TT
-     - 364.3
-     - 386.9
-     - 272.2
-     - 114.7
-   * - SLOW
      - FF
      - 313.4
      - 332.2
-     - 238.6
-     - 93.6
+     - 239.5
+     - 92.7
+   * - SLOW
+     - SS
+     - 458.9
+     - 488.8
+     - 335.4
+     - 153.4
+   * - SLOW
+     - TT
+     - 363.0
+     - 385.6
+     - 271.3
+     - 114.2
+   * - SLOW
+     - FF
+     - 312.1
+     - 330.9
+     - 237.8
+     - 93.1
 
-The latest sink is the response buffer register ``u_core.u_response.buffer_data_reg[161]`` in every
-row. Its clock gate is one of those that the second ECO round delayed by two buffers so that the
-gate's enable meets setup, and the registers behind these gates are clocked later than the rest of
-the tree. The earliest sink is the port register ``events_reg[5]`` in every row.
+The latest sink is a response buffer register, ``u_core.u_response.buffer_data_reg[552]`` at SS
+and ``u_core.u_response.buffer_data_reg[161]`` at TT and FF, in both modes and in the model as in
+the check. The clock gate of each is one of those that the second ECO round delayed by two buffers
+so that the gate's enable meets setup, and the registers behind these gates are clocked later than
+the rest of the tree. The earliest sink is the port register ``events_reg[5]`` in every row.
 
-``make check-liberty-clock-arcs`` traces every clock tree arc of the nine models of run 18 to its
+``make check-liberty-clock-arcs`` traces every clock tree arc of the nine models of run 19 to its
 sink in the database, and all 150 arcs match the database within 0.1 ps. Only the rising
 positive-unate arcs that reach a rising-edge register through the tree should be used for
 balancing:
 
 - the ``max_clock_tree_path`` of ``core_fast`` (FAST) or ``core_slow`` (SLOW) in the table
-- both arcs of ``mem_clk`` (131.3 to 188.8 ps latest, 89.8 to 143.1 ps earliest, FF to SS) and of
-  ``ring_clk`` (63.3 to 92.0 ps latest, 47.4 to 73.0 ps earliest)
-- in SHIFT the ``max_clock_tree_path`` of ``scan_clk``, 688.7 ps at SS, 536.0 ps at TT and 455.4 ps
+- both arcs of ``mem_clk`` (128.0 to 185.3 ps latest, 89.5 to 142.3 ps earliest, FF to SS) and of
+  ``ring_clk`` (63.4 to 92.2 ps latest, 47.4 to 72.9 ps earliest)
+- in SHIFT the ``max_clock_tree_path`` of ``scan_clk``, 686.2 ps at SS, 533.3 ps at TT and 452.9 ps
   at FF
 
 The other arcs are not for balancing. The positive-unate ``min_clock_tree_path`` arcs of the
-selected clock (30.9 to 68.5 ps rising in FAST and SLOW, 174.6 to 297.3 ps in SHIFT) and every arc
+selected clock (30.8 to 68.3 ps rising in FAST and SLOW, 173.1 to 295.2 ps in SHIFT) and every arc
 of the unselected core clock end at the clock switch's falling-edge flops next to the pin. The
-negative-unate arcs through the switch's scan entry inverter (up to 361.6 ps, in SHIFT at SS) end at
+negative-unate arcs through the switch's scan entry inverter (up to 359.8 ps, in SHIFT at SS) end at
 its scan entry flop. The falling arcs of ``mem_clk``, ``ring_clk`` and ``scan_clk`` follow the
-falling edge through the same tree. The remaining arcs of the selected core clock, of up to 799.4 ps
+falling edge through the same tree. The remaining arcs of the selected core clock, of up to 798.5 ps
 (FAST, SS), are data paths from the switch's enable flops, launched on the falling edge, through the
 enable and output gates into the tree.
 
-Sign-off of run 18 finds the core port registers within 34.5 ps of their mean arrival (FAST, SS,
-at most 44.4 ps allowed) and a worst clock slew of 59.5 ps (at most 60 ps).
+Sign-off of run 19 finds the core port registers within 35.1 ps of their mean arrival (FAST, SS,
+at most 44.4 ps allowed) and a worst clock slew of 59.4 ps (at most 60 ps).
 
 Port budgets
 ------------
@@ -215,12 +217,12 @@ In SHIFT every data port and ``scan_enable`` gets 50% of ``scan_clk`` (5000 ps) 
 
 The block is signed off with a ``BUFx4_ASAP7_75t_R`` driving each input, clocks included, and 4 fF
 on each output. The SDC and Liberty views leave the driver out, because the top's own drivers take
-its place. Input hold at FF counts on the driver's delay. Timed without it, in an FF session set up
-as the view sessions are, run 18's inputs miss hold by up to 0.7 ps in FAST and 0.6 ps in SLOW on
-two endpoints each, worst from ``deq_data[1]`` to ``u_core.u_command_intake.lookup_low_reg[4]``.
-With the driver, sign-off of run 18 meets input hold at FF by at least 7.1 ps (``ntc_data[38]``).
-The Liberty views carry the hold requirement, so the top sees it when it times the block's inputs
-with them.
+its place. Input hold at FF has little margin without the driver. Timed without it, in an FF
+session set up as the view sessions are, run 19's inputs meet hold by at least 4.6 ps in FAST and
+3.9 ps in SLOW, worst from ``deq_data[0]`` to ``u_core.u_command_intake.lookup_low_reg[8]``. With
+the driver, sign-off of run 19 meets hold at FF everywhere, and the closest path that it reports
+from an input holds by 12.2 ps (``deq_data[10]`` in SLOW). The Liberty views carry the hold
+requirement, so the top sees it when it times the block's inputs with them.
 
 Clock switch
 ------------
@@ -238,8 +240,9 @@ specification describes (section Clock switch). For the top the sequence is:
 The mux stops the old clock in its low phase and starts the new one after synchronization. A
 switch takes at most three cycles of each clock (6.7 ns), and the tree sees no edge meanwhile. Walks,
 reads and returns go on through it, and the ``mem_clk`` side does not stop. The switchover set on
-run 18's netlist passes all 44 cases and shows no pulse shorter than 444 ps at the mux output or
-at a register's clock pin (Clock switchover, section Results).
+run 19's netlist passes all 44 cases. Its zero-delay runs show no pulse shorter than 444 ps at the
+mux output or at a register's clock pin, and in its runs with SDF delays every phase next to a
+switch is an ordinary phase of one clock (Clock switchover, section Results).
 
 The select returns to FAST only when ``core_rst_n`` and ``ring_rst_n`` are asserted together. A
 reset of one domain alone keeps the running rate.
@@ -297,7 +300,7 @@ The full contract is in the plan (section Memory interface contract). In short:
   and finishes its reset within 100 ns. The block then sends the unanswered reads again.
 - The sustained rate of one dequeue per two core cycles needs a round trip in the controller of at
   most 11 ``mem_clk`` cycles (12 core cycles in FAST) and one read accepted per ``mem_clk`` cycle.
-  Only 8 cycles have been simulated.
+  The sign-off bench of run 19 ran the workload at 11 cycles and measured 0.511 dequeues per cycle.
 
 Power and IR drop
 -----------------
@@ -309,7 +312,7 @@ comes from a simulation without cell delays, so glitch power is left out.
 .. list-table::
    :header-rows: 1
 
-   * - part (run 18, FAST, TT, workload)
+   * - part (run 19, FAST, TT, workload)
      - mW
    * - macros
      - 58.9
@@ -318,7 +321,7 @@ comes from a simulation without cell delays, so glitch power is left out.
    * - registers
      - 7.8
    * - logic
-     - 9.1
+     - 9.2
    * - total, leakage included (1.9)
      - 90.0
 
@@ -330,7 +333,7 @@ about 4.7 mW for each 256x128, 4.2 mW for each 256x64, 3.9 mW for the 256x32 and
 
 The static drop inside the block may be at most 3% per rail (21 mV of 0.70 V), measured from its
 M9 pins. Drops add through a hierarchy, so this is the block's share only, and the top must budget
-its own drop down to our M9 pins within the chip's limit. Run 18 drops 1.92% on VDD (13.5 mV) and
+its own drop down to our M9 pins within the chip's limit. Run 19 drops 1.92% on VDD (13.5 mV) and
 1.75% on VSS (12.3 mV), both worst at the return FIFO's register file
 ``u_return_crossing.storage[1].u_regfile.u_macro`` (82.78, 16.08). Sign-off took the instance
 powers of the workload above, so the macros drew their Liberty figures rather than the
@@ -363,7 +366,7 @@ of a chain inverts its data. Each chain stays within one clock domain.
 
    * - chain
      - domain
-     - length (run 18)
+     - length (run 19)
    * - 0 to 12
      - core, stitched by location in stripes
      - 1,246 each, 1,247 in chains 0 and 3
@@ -378,17 +381,17 @@ of a chain inverts its data. Each chain stays within one clock domain.
      - 28 and the latch
 
 The longest chain loads in 12.47 us at 100 MHz. Our scan shift simulation shifted a pattern through
-all 16 chains of run 18's netlist.
+all 16 chains of run 19's netlist.
 
 SHIFT is timed at 100 MHz with ``scan_mode`` at 1 and the SE pin of every scan flop at 1. It covers
 the shift paths from ``scan_in`` through the chains to ``scan_out``, ``scan_enable`` into the clock
 gates, and the reset inputs, which are bounded at 5000 ps. Paths into the D pins of scan flops are
 not timed in SHIFT. Capture at ``scan_clk`` is therefore not a signed-off mode, and a capture test
-at 100 MHz rests on the functional modes' timing only. At FF run 18 misses SHIFT hold by 0.4 ps on
-the chain link from ``u_core.u_response.rsp_data_reg[217]`` to
-``u_core.u_response.buffer_data_reg[1223]`` and by 0.3 ps on one more link in the response buffer.
-The path from ``scan_in[5]`` to ``u_counters.read_data_reg[26]`` holds by 2.9 ps, and output hold
-at ``scan_out[15]`` from the clock switch's scan exit latch by 128.9 ps.
+at 100 MHz rests on the functional modes' timing only. At FF run 19 meets SHIFT hold. The closest
+chain link, from ``u_core.u_response.rsp_data_reg[163]`` to
+``u_core.u_response.buffer_data_reg[1181]``, holds by 5.3 ps. The path from ``scan_in[0]`` to
+``u_core.u_response.d5_data_reg[191]`` holds by 15.8 ps, and output hold at ``scan_out[15]`` from
+the clock switch's scan exit latch by 3.6 ps.
 
 Estimates
 ---------
@@ -425,7 +428,7 @@ corner loaded, because with several corners loaded the fast model gets the slow 
      - ``dqp_top.lef``
      - ``write_abstract_lef -bloat_occupied_layers`` on the final database. M1 to M8 are obstructed
        over the whole outline. M9 holds only the supply pins, so its obstruction is taken out.
-     - 74 (with the netlist and SPEF)
+     - 65 (with the netlist and SPEF)
    * - netlist
      - ``dqp_top.v``
      - ``write_verilog`` of the final database, without supply ports
@@ -438,7 +441,7 @@ corner loaded, because with several corners loaded the fast model gets the slow 
    * - Liberty
      - ``dqp_top_MODE_CORNER.lib``, FAST, SLOW and SHIFT at SS, TT and FF
      - ``write_timing_model`` with the mode's constraints, propagated clocks and that corner's SPEF
-     - 93 to 129 each
+     - 99 to 114 each
    * - SDC
      - ``dqp_top_MODE.sdc``, FAST, SLOW and SHIFT
      - ``write_sdc`` in the TT session of each mode: the constraints with the port budgets resolved to
@@ -449,12 +452,12 @@ corner loaded, because with several corners loaded the fast model gets the slow 
      - ``make check-switchover`` on the final netlist
      -
 
-The views of run 18's database took about 7 minutes with three sessions at a time, each OpenROAD
-session on 8 threads. ``make check-views`` passes on them. The Liberty models list ``VDD`` and
+The views of run 19's database took 6.3 minutes with three sessions at a time, each OpenROAD
+session on 14 threads. ``make check-views`` passes on them. The Liberty models list ``VDD`` and
 ``VSS`` as inputs without timing, which a top netlist leaves unconnected. The SDC names the block's
 internal pins (reference pins, case analysis and exceptions) by their flat names inside ``dqp_top``.
 
-``make check-sdc-views`` reads each SDC view back onto run 18's database at TT, as a top would read
+``make check-sdc-views`` reads each SDC view back onto run 19's database at TT, as a top would read
 it, and compares it with a session that reads the project's constraints as the view sessions do.
 Every view read without a warning, and the two sessions gave the same worst slack, to 0.001 ps, in
 every mode:
@@ -462,26 +465,26 @@ every mode:
 .. list-table::
    :header-rows: 1
 
-   * - mode (run 18, TT)
+   * - mode (run 19, TT)
      - setup, project (ps)
      - setup, view (ps)
      - hold, project (ps)
      - hold, view (ps)
    * - FAST
-     - 94.2
-     - 94.2
-     - 5.0
-     - 5.0
+     - 103.4
+     - 103.4
+     - 11.3
+     - 11.3
    * - SLOW
-     - 216.8
-     - 216.8
-     - 5.3
-     - 5.3
+     - 215.7
+     - 215.7
+     - 11.5
+     - 11.5
    * - SHIFT
-     - 2925.6
-     - 2925.6
-     - 6.5
-     - 6.5
+     - 2941.8
+     - 2941.8
+     - 13.3
+     - 13.3
 
 Setup TNS is 0 in both sessions of every mode. The LEF has not been placed and routed in a top,
 and the Liberty models have not been compared with flat timing of a top.
