@@ -36,7 +36,7 @@ define stage
 	echo "$(1) done in $$(( $$(date +%s) - start )) s"
 endef
 
-.PHONY: all synth floorplan pdn place reports image ci ci-flow check-floorplan \
+.PHONY: all synth floorplan pdn place reports image readme-image ci ci-flow check-floorplan \
 	check-floorplan-selftest model bench clean FORCE
 
 all: place
@@ -76,8 +76,13 @@ $(REPORTS)/4_place_%.txt: $(BUILD_DIR)/4_place.odb flow/report.tcl $(SDC_FILES)
 $(REPORTS)/4_place.png: $(BUILD_DIR)/4_place.odb flow/image.tcl
 	$(call stage,4_image,env IMAGE_DATABASE=$< IMAGE_FILE=$@ QT_QPA_PLATFORM=offscreen openroad -gui -no_init flow/image.tcl)
 
+# The README's picture is the placement scaled to 600 pixels with ImageMagick.
+$(REPORTS)/4_place_small.png: $(REPORTS)/4_place.png
+	convert $< -resize 600x -colors 32 $@
+
 reports: $(foreach mode,fast slow shift,$(REPORTS)/4_place_$(mode).txt)
 image: $(REPORTS)/4_place.png
+readme-image: $(REPORTS)/4_place_small.png
 place: reports image
 	@grep -h "^mode\|^worst slack\|^tns\|^cells" $(REPORTS)/4_place_{fast,slow,shift}.txt
 

@@ -878,12 +878,14 @@ estimate above was 9% smaller in width, because the design has about twice the p
 Release 1.0
 ^^^^^^^^^^^
 
-Release 1.0 is flow commit 5d07b34 with the RTL of 843018c, built by one ``make signoff`` as run
-19. Its database, hand-off views and switchover result come from that run. It is not signed off.
-Sign-off is open on FAST setup at SS (-28.9 ps on 146 endpoints), and the core clock tree misses
-its insertion and skew limits at SS and TT (490.6 ps and 152.9 ps at SS). Each miss is listed
-with its figure, cause and the attempts made on it in the pending list of the sign-off
-configuration.
+Release 1.0 is flow commit 5d07b34 with the RTL of 843018c, built by ``make signoff`` as run 19.
+The command ran at c7c585f up to the second routed ECO round and was restarted at 5d07b34 from
+that round's extraction. Between the two commits the earlier stages' inputs differ only in a new
+parameter of the swap script whose default keeps the first swap stage as it was. The database,
+hand-off views and switchover result come from that run. It is not signed off. Sign-off is open
+on FAST setup at SS (-28.9 ps on 146 endpoints), and the core clock tree misses its insertion and
+skew limits at SS and TT (490.6 ps and 152.9 ps at SS). Each miss is listed with its figure, cause
+and the attempts made on it in the pending list of the sign-off configuration.
 
 Macro placement
 ^^^^^^^^^^^^^^^

@@ -6,15 +6,20 @@ dequeue a packet every cycle, and walks the queues' linked lists in external DRA
 The block is one flat level (`dqp`, top module `dqp_top`) in ASAP7 with 12 SRAM macros. It runs
 at 1.125 GHz in mode FAST and 0.75 GHz in mode SLOW on one layout, with scan in mode SHIFT.
 
-**Status: not signed off. Release 1.0** is flow commit 5d07b34 (RTL of 843018c), built by one
-`make signoff` in a clean clone as run 19 (`runs/19_release.rst`): `SIGNOFF OPEN`, 26 checks
+**Status: not signed off. Release 1.0** is flow commit 5d07b34 (RTL of 843018c), built by
+`make signoff` in a clean clone as run 19 (`runs/19_release.rst`; the command was started at
+c7c585f and restarted at 5d07b34 from the second ECO round's extraction; the earlier stages'
+inputs differ only in a swap-script parameter whose default is unchanged): `SIGNOFF OPEN`, 26 checks
 passed, open slack. FAST setup misses by 28.9 ps at SS on 146 of 35,819 endpoints. Hold, SLOW
 setup, electrical, clocks, IR drop, power, routing, DRC and LVS pass. Our physical script fails on
 the core clock tree (490.6 ps and 152.9 ps at SS against 350 ps and 80 ps) and on utilization.
 Every miss stands in `signoff/pending` with the attempts made on it. The hand-off views and the
 switchover result come from the same database.
 
-![Routed layout, run 19](runs/images/route_19.png)
+![Placed block of run 19](runs/images/place_19.png)
+
+Placement of run 19 (`make readme-image`): the 12 SRAM macros on the north and south edges and
+the cell density between them. The routed wires are in `runs/images/route_19.png`.
 
 ## Targets and results
 
@@ -68,7 +73,8 @@ with a full reroute each, swaps on the second round's extracted block, fill, GDS
 
 The project needs the installed `signoff` command (the sign-off), Yosys with `read_slang`,
 OpenROAD, Verilator, Icarus Verilog, KLayout and OpenROAD-flow-scripts' ASAP7 platform (read in
-place from `$FLOW_HOME`, default `/opt/orfs/flow`). `make model` needs Debian's `rumur`.
+place from `$FLOW_HOME`, default `/opt/orfs/flow`). `make model` needs Debian's `rumur`, and
+`make readme-image` ImageMagick's `convert`.
 
 ## Commands
 
@@ -80,7 +86,7 @@ The test command is `make ci`, which `.ci/run` calls after installing what it ne
 | `make bench` | the testbench runs (`tb/run.sh`) | about 50 s |
 | `make place` | synthesis, floorplan, power grid and placement with timing repair, reports per mode and a picture | about 18 min on 14 threads (run 19) |
 | `make cts`, `make route`, `make eco`, `make finish`, `make views` | scan stitching and clock tree with repair; SHIFT hold repair, global and detailed routing; extraction in its own session and threshold-voltage swaps on failing setup paths, then two routed ECO rounds, each with a full reroute, and swaps again on the second round's extracted block (`finish` takes these; `ECO_FINAL_SWAP=0` takes the second round, `ECO_ROUTE=1` the first, `ECO_ROUTE=0` the first swaps); fill, final netlist and GDS; hand-off views (GDS, LEF, netlist, SPEF per corner, SDC per mode, Liberty per mode and corner, each from `6_final.odb`) | on 14 threads (run 19): scan 2 min, tree 14 min, SHIFT hold 1.5 min, routing 48 min, extraction 1 min each, swaps 2 min each; first ECO round's repair 4.5 min and full reroute 31 min; second round's repair 9.5 min, SHIFT list and buffers 3 min, full reroute 31 min; finish 1 min, GDS 0.3 min, views 6.5 min three at a time |
-| `make route-image` | pictures of the routed wires and of the core clock tree | about 1 min |
+| `make route-image`, `make readme-image` | pictures of the routed wires and of the core clock tree; the placement scaled down for this page (ImageMagick) | about 1 min |
 | `make signoff` | rebuilds every stage at 14 threads (`SIGNOFF_THREADS`), then the own checks, the switchover set and `signoff run signoff/dqp.toml` side by side, each with its log in `build/dqp/logs`; fails while sign-off is open or an own check fails | run 19: about 3 h of stages to the views (sum of the stage times), then 33 min of sign-off beside the checks (24 min) and the switchover set (15 min) |
 | `make checks`, `make checks-selftest` | the project's own checks on the final netlist and database (pass `CHECK_SPEF=build/dqp/views/dqp_top_SS.spef` for extracted clock figures), the SDC views read back and the Liberty clock arcs traced, and their selftests | about 25 min beside a sign-off run (run 19) |
 | `make model` | both Murphi models (outside CI) | about 8 min |
