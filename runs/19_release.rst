@@ -140,9 +140,32 @@ Setup by class at SS in FAST, from ``timing/FAST/SS/sta.tsv`` (endpoints and wor
 
 The worst path launches from ``lookup_low_reg[13]`` with its clock 427.1 ps late and is captured
 with 357.8 ps, so the tree's skew takes 69 ps of it. Every cell on it is already SLVT, and one
-OR3x2 driving a long net takes 196.5 ps. The reorder class starts at ``commit_low_reg`` and ends at
-the extension tracker's hand-off slots. The port class is the response buffer behind the skewed
-gates, where ``rsp_ready`` arrives at the budget's edge.
+OR3x2 driving a long net takes 196.5 ps. The two clock paths share the trunk and the H-tree's
+first level and then part (SS, launch against capture edge, from a session of 6_final.odb with
+the SS SPEF view and ``report_checks -format full_clock_expanded``)::
+
+    launch                               capture
+    clock_htree_0_0    47.1  227.8       clock_htree_0_0    41.4  (shared)
+    clock_htree_1_0    31.3  259.1       clock_htree_1_1    25.5
+    clock_htree_2_1    28.4  287.5       clock_htree_2_3    21.9
+    clock_htree_3_3    25.1  312.6       clock_htree_3_7    20.0
+    clock_htree_4_6    23.6  336.3       clock_htree_4_15   18.0
+    clock_htree_5_13   28.3  364.6       clock_htree_5_30   24.1
+    clock_local_208    29.2  393.8       clock_local_182    27.0
+    clock_leaf_82      32.2  426.0       clock_leaf_100     23.9
+
+Each level of the H-tree's branch under ``clock_htree_1_0`` is 4.2 to 6.5 ps slower on the launch
+side than the same level under ``clock_htree_1_1`` on the capture side, and the local and leaf
+buffers 10.5 ps more. About 2.5 ps a level is the 5% derate (late on launch, early on capture); the
+rest, about 20 ps of the 38 ps between the two branches, is their own delay. So the tree's branches,
+not the leaves alone, make the skew.
+
+The reorder class's worst path (``commit_low_reg[12]`` to ``handoff_queue_slot[0]_reg[2]``) has the
+same shape: launch at 430.4 ps through ``clock_htree_1_2`` and a commit gate clone, capture at 357.6
+ps through ``clock_htree_1_1``. Balancing the H-tree's branches by their measured delay is the next
+fix for both the tree and setup, and it needs the clock tree stage and everything after it again.
+The port class is the response buffer behind the skewed gates, where ``rsp_ready`` arrives at the
+budget's edge.
 
 Own checks
 ----------

@@ -117,7 +117,8 @@ Open, each in `signoff/pending` with its figure and cause:
   (run 16, -90.9 ps), routed ECO with a full reroute (run 17, -80.1 ps), a second routed round
   with clock gate skew and repair on the extracted block (run 18, -75.8 ps), and swaps on that
   round's extracted block (run 19, -28.9 ps). The worst path is all SLVT, and the tree clocks its
-  launch register 69 ps later than its capture register.
+  launch register 69 ps later than its capture register, because one H-tree branch is slower than
+  the other at every level; balancing the branches by measured delay is the next fix.
 - The core tree misses 350 ps and 80 ps at SS (490.6/152.9 ps), TT (387.1/113.8 ps) and in skew at
   FF (92.7 ps); three tree attempts in `runs/14_clock_tree.rst`, and 350 ps at SS is out of reach
   from the corner entry (budget 425 ps with derate). The clock gate skew of the second ECO round,
