@@ -259,3 +259,13 @@ fix column says where a finding is still open.
      - reset_mem, reset_core and reset_all runs (ports low by the third edge, an access in the
        first cycle after each reset), all twelve testbench runs; timing waits for the next routed
        run
+   * - R26
+     - ``rsp_ready`` reached the enables of the response buffer's 146 clock gates through the
+       buffer's push decision. Run 19 missed FAST setup at SS on 86 of them by up to 17.1 ps, and
+       the second ECO round had already delayed their gates' clocks by up to 57 ps, which took the
+       core tree's skew from 108.7 ps (run 17) to 152.9 ps.
+     - high
+     - Every valid D5 response is written into the free entry under the write pointer, and only
+       the pointer depends on ``rsp_ready``. The port register's data select is the registered
+       count. The handshake, the six-cycle answer and the credit of nine are unchanged.
+     - all testbench runs, mutants and coverage at the change; timing in the next routed run

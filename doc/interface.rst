@@ -276,7 +276,9 @@ high) from edge *n* + 6 when ``rsp_ready`` has been high, and at the latest seve
 *n* for a hit of a cached head. While ``rsp_ready`` is low, responses wait in a buffer of eight
 entries. ``deq_ready`` falls only when that buffer could not take every command in flight, so
 with ``rsp_ready`` held high ``deq_ready`` stays high and a dequeue can be accepted in every
-cycle. No response is ever dropped.
+cycle. No response is ever dropped. The block owes at most nine responses (eight in the buffer
+and one on offer) before ``deq_ready`` falls. Change R26, which took ``rsp_ready`` off the
+buffer's clock gates, left this credit as it was.
 
 Notices
 -------

@@ -117,6 +117,10 @@ module dqp_response (
 
     // RESPONSE BUFFER
     // D5 goes straight to the port register when nothing waits, else through the buffer.
+    // rsp_ready reaches only the pointers, the count, rsp_valid and the port register's gate:
+    // every valid D5 is written into the entry under the write pointer, which is free, and the
+    // pointer moves only when the response stays in the buffer. The entries' gates and the port
+    // data select are thus decided from registered state alone (change R26).
     assign port_load   = (!rsp_valid || rsp_ready) && !port_hold;
     assign buffer_pop  = port_load && buffer_count != 4'd0;
     assign buffer_push = d5_valid && !(port_load && buffer_count == 4'd0);
@@ -146,7 +150,7 @@ module dqp_response (
 
         dqp_clock_gate u_gate (
             .clk         (clk),
-            .enable      (buffer_push && buffer_write == 3'(i)),
+            .enable      (d5_valid && buffer_write == 3'(i)),
             .test_enable (scan_enable),
             .gated_clk   (gated_clk)
         );
@@ -181,7 +185,7 @@ module dqp_response (
     );
 
     always_ff @(posedge port_clk) begin
-        rsp_data <= buffer_pop ? buffer_data[buffer_read] : d5_data;
+        rsp_data <= (buffer_count != 4'd0) ? buffer_data[buffer_read] : d5_data;
     end
 
     // COMMAND CREDIT
