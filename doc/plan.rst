@@ -239,6 +239,17 @@ single cycle.
 The response buffer holds eight responses while ``rsp_ready`` is low. ``deq_ready`` is registered
 and falls early enough that the buffer can take all commands already accepted.
 
+``rsp_ready`` arrives late in the cycle from the port's budget, so it must not reach the buffer
+entries' clock gates. Every valid D5 response is therefore written into the entry under the write
+pointer, which is always free, and the pointer advances only when the response stays in the
+buffer because the port register could not take it. The port register's data select is the
+registered buffer count (nonzero picks the oldest entry, zero picks D5). ``rsp_ready`` then
+reaches only the two pointers, the count, the outstanding count, ``rsp_valid`` and the port
+register's own clock gates. The port register still loads on the raw ``rsp_ready``, so the
+handshake, the six-cycle answer and the credit of nine responses (eight entries and the port
+register) are unchanged. A response that passes straight to the port register also writes its
+entry, which costs one entry write for each such response.
+
 Refill
 ------
 
@@ -516,8 +527,8 @@ Clocks
      - every register in SHIFT
 
 The glitch-free mux sits at the southwest corner, next to the clock pins, and its output gate
-drives the one core tree. A trunk on M6 and M7 with a double-width, double-spacing rule runs from
-the corner to the die center, and a balanced tree spreads from there. Clock gates (``ICGx1`` behind
+drives the one core tree. A trunk on M6 and M7 with a double-spacing rule runs from the corner to
+the die center, and a balanced tree spreads from there. Clock gates (``ICGx1`` behind
 ``dqp_clock_gate``) form the last level of the tree, so that gating adds no level. The macros'
 clock pins are balanced with the register leaves and do not get a separate tree. ``mem_clk``
 and ``ring_clk`` each pass a test mux and drive small local trees near their pins.
@@ -525,7 +536,9 @@ and ``ring_clk`` each pass a test mux and drive small local trees near their pin
 Insertion delay from the corner pin to each core sink must be at most 350 ps, and skew at most
 80 ps, in FAST and in SLOW at all corners. The slow corner binds. Everything below the output
 gate is shared by both modes, so the modes differ only by the gate's two input arcs, a few ps. The
-budget below uses SLVT clock cells and the slow-corner Liberty tables (estimate).
+budget below uses SLVT clock cells and the slow-corner Liberty tables (estimate). It is the
+first budget of this plan, kept for the record. The flow builds the tree of `Four-way core tree`_,
+whose budget replaces it.
 
 .. list-table::
    :header-rows: 1
@@ -585,6 +598,9 @@ limit on port-register skew in ASAP7.
 
 Core tree as built
 ^^^^^^^^^^^^^^^^^^
+
+This is the binary tree that the flow built from run 14 to run 19. It is kept with its budget
+and measurements for the record, and the flow no longer builds it (see `Four-way core tree`_).
 
 The core tree starts at the ``core_fast`` and ``core_slow`` pins at the southwest corner. Each pin
 has its own SLVT port buffer, which drives the switch's output gate (``AO222x2``, SLVT). From the
@@ -740,6 +756,220 @@ are faster because most leaf nets are shorter than the 30 um of the budget.
 SLVT is limited to 32% of cells. The clock tree and gates use about 1,500 SLVT cells (3%, estimate),
 which leaves 29% for the paths that need it (the queue table loop, the find-first, the reads after
 the SRAMs).
+
+Four-way core tree
+^^^^^^^^^^^^^^^^^^
+
+The flow builds this tree from now on. The port buffers, the output gate, the trunk, the local
+buffers and the leaves stay as in the binary tree above. The six binary H-tree levels are replaced
+by three levels in which every buffer drives an H of wire to four children at the centers of the
+quarters of its box. Level 1 has 4 buffers at (+-W/4, +-H/4) from the trunk's end, level 2 has 16
+and level 3 holds the 64 taps, where W x H is the leaves' box. The trunk and the H-tree nets are
+routed on M6 (horizontal bars) and M7 (vertical bars) at the minimum width of 32 nm with double
+spacing.
+
+The delays below are computed, not measured. We make these assumptions:
+
+- The leaves' box is taken as 250 x 165 um inside the 262.44 x 174.96 um core. The H driven by the
+  trunk's end then has 290 um of wire, level 1 drives 145 um and level 2 drives 72.5 um. The trunk
+  is 210 um in two segments of 105 um (a buffer every 110 um), 60% on M6 and 40% on M7.
+- Cell delays and output slews come from the SS NLDM tables of the SLVT cells, rising edge, at the
+  input slew propagated from the level above and at the whole net capacitance (wire and pins). The
+  clock ports are ideal. A leaf drives 16 registers (``SDFHx1``, 0.46 fF clock pin) on 20 um of M2
+  and M3.
+- Wires use the platform's values at minimum width: M6 at 11.86 ohm/um and 0.176 fF/um, M7 at
+  12.53 ohm/um and 0.147 fF/um, M5 for the tap and local nets. Wire delay is the Elmore delay to the
+  farthest pin. The slew there is the driver's slew combined in quadrature with ln 9 times that
+  delay.
+- A level's delay holds the wire into it and its cell, as in the measured tables above. The
+  measured column gives the old tree's late arrivals at SS in FAST for the levels that the new
+  tree keeps (run 14 on placement parasitics, and run 19 extracted, on the launch clock of its
+  worst setup path).
+
+.. list-table:: Four-way core tree at SS (estimate)
+   :header-rows: 1
+
+   * - level
+     - cell
+     - load (fF)
+     - input slew (ps)
+     - delay (ps)
+     - with derate (ps)
+     - cumulative with derate (ps)
+     - old tree, measured (ps)
+   * - port buffer
+     - ``BUFx6f``
+     - 2.3
+     - 0
+     - 11.9
+     - 12.5
+     - 12.5
+     -
+   * - output gate
+     - ``AO222x2``
+     - 4.1
+     - 8.9
+     - 32.1
+     - 33.7
+     - 46.2
+     - 49.8 with the port buffer (run 14)
+   * - trunk buffer at the gate
+     - ``BUFx16f``
+     - 19.6
+     - 28.2
+     - 26.1
+     - 27.4
+     - 73.6
+     - 23.3 (run 14)
+   * - trunk buffer after 105 um
+     - ``BUFx16f``
+     - 19.6
+     - 37.5
+     - 41.0
+     - 43.0
+     - 116.6
+     - 49.4 (run 14)
+   * - trunk's end at the center, H of 290 um
+     - ``BUFx16f``
+     - 55.6
+     - 37.8
+     - 52.1
+     - 54.7
+     - 171.3
+     -
+   * - level 1, 4 buffers, H of 145 um
+     - ``BUFx16f``
+     - 32.5
+     - 63.8
+     - 53.2
+     - 55.9
+     - 227.2
+     -
+   * - level 2, 16 buffers, H of 72.5 um
+     - ``BUFx16f``
+     - 20.9
+     - 34.9
+     - 33.0
+     - 34.6
+     - 261.8
+     -
+   * - level 3, 64 taps, 3 local buffers on 60 um
+     - ``BUFx16f``
+     - 17.3
+     - 23.2
+     - 26.0
+     - 27.3
+     - 289.1
+     -
+   * - local buffer, 12 leaves on 40 um
+     - ``BUFx16f``
+     - 33.3
+     - 19.9
+     - 30.0
+     - 31.5
+     - 320.5
+     - 29.2 (run 19)
+   * - leaf, 16 registers on 20 um
+     - ``ICGx4``
+     - 10.8
+     - 31.7
+     - 34.8
+     - 36.5
+     - 357.1
+     - 32.2 (run 19)
+   * - register clock pin
+     - ``SDFHx1``
+     - 0.46
+     - 32.9
+     - 1.2
+     - 1.3
+     - 358.3
+     - 1.1 (run 19)
+   * - sum
+     -
+     -
+     -
+     - 341.3
+     - 358.3
+     -
+     -
+
+The tree comes to 341 ps at SS, 358 ps with the 5% late derate, which is 8 ps over the 350 ps cap.
+The first H-tree level dominates. The trunk's end drives 290 um of wire and four buffers (56 fF),
+which takes 38 ps in the cell and 19 ps in the wire, and the 64 ps slew that it leaves at level 1
+also slows that level. The same cells and wires give 274 ps at TT (288 ps with derate) and 238 ps
+at FF (250 ps) from the TT and FF tables. Run 19's measured ratios of TT and FF to SS insertion
+(387.1/490.6 and 332.2/490.6) would give 283 and 243 ps with derate.
+
+The estimate errs high in two places. It loads each driver with the whole net, while the timer
+sees a smaller effective load behind the resistance of the long H nets. And the platform's
+capacitance assumes neighbors at minimum spacing, which the rule doubles. The budget holds only
+while the trunk and the H-tree stay on M6 and M7. The binary tree was budgeted at 425 ps and read
+490.6 ps on the extracted parasitics of run 19.
+
+A wider wire and a single trunk segment were estimated the same way. At 160 nm the resistance
+falls to a fifth. The capacitance is taken as a plate share of 20% of the minimum-width value,
+which grows with the width, and a fringe and coupling share of 80%, which is kept, so it rises to
+1.8 times (M6 2.37 ohm/um and 0.317 fF/um, M7 2.51 ohm/um and 0.265 fF/um). A plate on each side
+at about 60 nm with a relative permittivity near 3 gives about 16% at 32 nm, so 20% is on the safe
+side.
+
+.. list-table:: Four-way tree by trunk and wire width (estimate, ps)
+   :header-rows: 1
+
+   * - trunk, M6 and M7 width
+     - SS
+     - SS with derate
+     - TT with derate
+     - FF with derate
+   * - two segments of 105 um, 32 nm (built)
+     - 341.3
+     - 358.3
+     - 287.8
+     - 250.3
+   * - one segment of 210 um, 32 nm
+     - 348.6
+     - 366.0
+     - 298.4
+     - 262.5
+   * - two segments of 105 um, 160 nm
+     - 334.2
+     - 350.9
+     - 267.4
+     - 222.4
+   * - one segment of 210 um, 160 nm
+     - 324.8
+     - 341.0
+     - 262.1
+     - 219.3
+
+At minimum width two trunk segments are about 7 ps faster than one. At 160 nm one segment is about
+9 ps faster than two, because the wide trunk's wire delay is small and the middle buffer costs more
+than it saves. That variant is the only one under the cap at SS with derate, by 9 ps.
+
+The skew limit of 80 ps is read as the latest late arrival less the earliest early arrival, with the
+5% derate on both sides. One path read late and early already differs by 1.05 *D* - 0.95 *D* =
+0.10 *D*, and the shared trunk and upper levels get no credit for it, so the derate alone takes
+about 0.1 times the insertion, 34 ps at 341 ps. That leaves 46 ps for the spread of the tree itself.
+
+.. list-table::
+   :header-rows: 1
+
+   * - skew contribution
+     - budget (ps)
+   * - 5% derate, late against early, on the whole insertion
+     - 34
+   * - leaf loads, 4 to 16 registers on an ``ICGx4`` (22.1 to 31.2 ps at SS)
+     - 9
+   * - local buffer loads after the balance pass (its 6 ps tolerance)
+     - 6
+   * - H-tree branches and taps, routed wire against the ideal H (run 19 measured about 20 ps
+       between two first-level branches of the binary tree)
+     - 20
+   * - reserve
+     - 11
+   * - limit
+     - 80
 
 Port budgets
 ------------
@@ -1519,13 +1749,14 @@ Estimates and measurements
      - first synthesis, fixed at RTL freeze
      - 12,870.4 um\ :sup:`2` (14,076.2 with scan flops), core 262.44 x 174.96 um
    * - insertion delay, skew
-     - 315 ps with derate, 80 ps budget
+     - 358 ps with derate at SS on the four-way tree, 80 ps limit
      - insertion and skew script on the routed database
-     - 480 ps and 183 ps at SS in FAST on the tree of commit 4d8cba9, placement wire estimates
+     - 490.6 ps and 152.9 ps at SS in FAST on the binary tree, extracted (run 19)
    * - power, IR drop
      - 27.7 mW, 3.7 mV
      - sign-off power and IR checks on the workload
-     - to be measured
+     - 90.04 mW, of which the clock takes 14.17 mW and the macros 58.94 mW, and a static drop of
+       1.92% on VDD and 1.75% on VSS (run 19)
    * - burst and sustained rate
      - 1.0 and 0.5 dequeues per cycle required
      - testbench runs burst and workload

@@ -31,7 +31,7 @@ $(BUILD_DIR)/5_3_scan_hold.odb: $(BUILD_DIR)/5_2_cts.odb flow/scan_hold.tcl $(CO
 
 # ROUTING
 route: $(BUILD_DIR)/5_5_route.odb
-$(BUILD_DIR)/5_5_route.odb: $(BUILD_DIR)/5_3_scan_hold.odb flow/route.tcl $(COMMON_DEPS) $(STAMPS)/ROUTE.backend
+$(BUILD_DIR)/5_5_route.odb: $(BUILD_DIR)/5_3_scan_hold.odb flow/route.tcl flow/clock_guides.tcl $(COMMON_DEPS) $(STAMPS)/ROUTE.backend
 	$(call stage,5_5_route,$(OPENROAD) flow/route.tcl)
 
 # ECO

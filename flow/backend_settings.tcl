@@ -41,16 +41,14 @@ set cts_leaf_spread 24
 set cts_leaf_buffer BUFx5_ASAP7_75t_SL
 set cts_macro_leaf_buffer BUFx6f_ASAP7_75t_SL
 
-# Core trunk from the output gate, on a double-width and double-spacing rule
+# Core trunk from the output gate, on a double-spacing rule and routed on M6 and M7
 set cts_trunk_buffer BUFx16f_ASAP7_75t_SL
 set cts_trunk_step 110 ;# um between trunk buffers
 set cts_trunk_layers {M6 M7}
 
-# Core H-tree from the trunk's end, one buffer master for each level, then local buffers
-set cts_htree_levels 6
-set cts_htree_wide_levels 3
-set cts_htree_buffers {BUFx16f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
-    BUFx16f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+# Core H-tree from the trunk's end, four children a buffer, one master for each level, then local buffers
+set cts_htree_levels 3
+set cts_htree_buffers {BUFx16f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set cts_tap_buffers {2 BUFx12f_ASAP7_75t_SL 1000 BUFx16f_ASAP7_75t_SL} ;# by local buffers driven
 set cts_local_buffer BUFx16f_ASAP7_75t_SL
 set cts_local_limit 12

@@ -223,7 +223,7 @@ proc driver_of {net} {
 
 # CORE TRUNK
 # The trunk runs from the output gate to the middle of the leaves' box, with a large buffer every
-# cts_trunk_step um and the last one at that middle. Only these few nets get the wide rule.
+# cts_trunk_step um and the last one at that middle. Only these few nets get the spaced rule.
 set x_min 1e12
 set x_max -1e12
 set y_min 1e12
@@ -249,7 +249,9 @@ foreach iterm $leaf_pins {
     $iterm disconnect
 }
 
-# The rule needs an entry for every routing layer. Without one for the layer that a segment lands
+# The rule keeps the default width, since the deck rejects M6 and M7 wires at twice the minimum
+# width (M6.W.3, M7.W.3), and doubles the spacing on the trunk layers. It needs an entry for every
+# routing layer. Without one for the layer that a segment lands
 # on, global routing crashed while it estimated that net's parasitics (signal 11 in layerRC).
 set trunk_rule [odb::dbTechNonDefaultRule_create $block clock_trunk_rule]
 foreach layer [[$db getTech] getLayers] {
@@ -258,7 +260,7 @@ foreach layer [[$db getTech] getLayers] {
     }
     set factor [expr {[lsearch $cts_trunk_layers [$layer getName]] >= 0 ? 2 : 1}]
     set layer_rule [odb::dbTechLayerRule_create $trunk_rule $layer]
-    $layer_rule setWidth [expr {$factor * [$layer getWidth]}]
+    $layer_rule setWidth [$layer getWidth]
     $layer_rule setSpacing [expr {$factor * [$layer getSpacing]}]
 }
 
@@ -285,9 +287,10 @@ puts [format "cts: core trunk of %d buffers over %.1f um to (%.1f, %.1f)" [expr 
     [expr {$center_x / $dbu}] [expr {$center_y / $dbu}]]
 
 # CORE DISTRIBUTION
-# An H-tree from the trunk's end splits the leaves' box in x, then in y, cts_htree_levels times, so
-# that every tap is the same number of buffers and the same wire length from the trunk. The nets of
-# its first cts_htree_wide_levels levels get the trunk's wide rule.
+# An H-tree from the trunk's end: every buffer drives an H of wire to four children at the
+# centres of the quarters of its box, cts_htree_levels times, so that every tap is the same number
+# of buffers and the same wire length from the trunk. Its nets get the trunk's rule, and
+# flow/clock_guides.tcl routes them on M6 and M7.
 set taps [list [list $trunk_net $center_x $center_y [expr {$x_max - $x_min}] [expr {$y_max - $y_min}]]]
 set htree_buffers {}
 for {set level 0} {$level < $cts_htree_levels} {incr level} {
@@ -295,20 +298,15 @@ for {set level 0} {$level < $cts_htree_levels} {incr level} {
     set next {}
     foreach tap $taps {
         lassign $tap net x y width height
-        if {$level < $cts_htree_wide_levels} {
-            $net setNonDefaultRule $trunk_rule
-        }
-        if {$level % 2 == 0} {
-            foreach side {-1 1} {
-                lappend htree_buffers clock_htree_${level}_[llength $next]
-                lappend next [list [add_tree_buffer clock_htree_${level}_[llength $next] $master $net \
-                    [expr {$x + $side * $width / 4.0}] $y] [expr {$x + $side * $width / 4.0}] $y [expr {$width / 2.0}] $height]
-            }
-        } else {
-            foreach side {-1 1} {
-                lappend htree_buffers clock_htree_${level}_[llength $next]
-                lappend next [list [add_tree_buffer clock_htree_${level}_[llength $next] $master $net \
-                    $x [expr {$y + $side * $height / 4.0}]] $x [expr {$y + $side * $height / 4.0}] $width [expr {$height / 2.0}]]
+        $net setNonDefaultRule $trunk_rule
+        foreach side_y {-1 1} {
+            foreach side_x {-1 1} {
+                set name clock_htree_${level}_[llength $next]
+                set child_x [expr {$x + $side_x * $width / 4.0}]
+                set child_y [expr {$y + $side_y * $height / 4.0}]
+                lappend htree_buffers $name
+                lappend next [list [add_tree_buffer $name $master $net $child_x $child_y] \
+                    $child_x $child_y [expr {$width / 2.0}] [expr {$height / 2.0}]]
             }
         }
     }

@@ -69,6 +69,7 @@ check_placement -verbose
 global_connect
 estimate_parasitics -global_routing
 report_stage $report_dir/5_4_global_route.txt
+source flow/clock_guides.tcl
 write_guides $build_dir/5_4_route.guide
 write_db $build_dir/5_4_global_route.odb
 
