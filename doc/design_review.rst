@@ -269,3 +269,35 @@ fix column says where a finding is still open.
        the pointer depends on ``rsp_ready``. The port register's data select is the registered
        count. The handshake, the six-cycle answer and the credit of nine are unchanged.
      - all testbench runs, mutants and coverage at the change; timing in the next routed run
+   * - R27
+     - The four-way core tree's own budget is 341.3 ps at SS and 358.3 ps with the 5% late derate,
+       8 ps over the 350 ps cap in FAST and in SLOW, since both modes share everything below the
+       output gate. Its levels recompute from their stated loads and input slews within about
+       1 ps on the SLVT SS tables (trunk end 38.1 ps at 55.6 fF, level 1 33.9 ps at 32.5 fF and
+       63.8 ps, leaf 31.2 ps at 10.8 fF), so the miss is not an arithmetic slip. The trunk from the
+       core corner to the center of the 262.44 x 174.96 um core is 218.7 um rather than 210 um,
+       about 3 ps more. No margin is left for detours or extraction, which took the binary tree
+       from 425 ps budgeted to 490.6 ps (run 19). The one variant under the cap, a single 210 um
+       trunk segment at 160 nm (341.0 ps), is not the one the flow builds. TT (288 ps) and FF
+       (250 ps) are within the cap.
+     - high
+     - The flow builds a core tree only once its SS budget with derate is within 350 ps including
+       a line for routing and extraction, sized from the binary tree's 65 ps. The 160 nm single
+       segment is the starting point, and a tree with fewer stages or wider H bars is budgeted the
+       same way to find the rest. The insertion limit stays listed as open until then.
+     - insertion and skew script on the routed, extracted database at SS, TT and FF in FAST and
+       SLOW; open
+   * - R28
+     - A port hold is set, response X is on offer, the buffer is empty and Y is in D5 when
+       ``rsp_ready`` takes X. The port register loads on the raw ``rsp_ready`` and a count of 0
+       selects D5, so Y passes into the port register and the write pointer stays. The hold then
+       keeps ``rsp_valid`` low, and neither the count nor a pointer records Y. On the next edge
+       response Z from D5 overwrites Y's entry, and the port register, empty by ``rsp_valid``,
+       loads Z over Y, so Y is lost. If ``rsp_valid`` rose for Y instead, a response would be
+       offered while the neighbor may be changing clocks, the case of R14.
+     - high
+     - The plan now states the hold in the port register's load. The RTL's load term has held
+       the port register and kept the D5 response in the buffer during a hold since R14, and
+       R26 left that term as it was, so Y advances the write pointer and waits.
+     - clock_switch run (every accepted command answered once, none offered during a hold);
+       whether it meets this exact edge is not yet counted

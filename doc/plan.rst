@@ -245,9 +245,11 @@ pointer, which is always free, and the pointer advances only when the response s
 buffer because the port register could not take it. The port register's data select is the
 registered buffer count (nonzero picks the oldest entry, zero picks D5). ``rsp_ready`` then
 reaches only the two pointers, the count, the outstanding count, ``rsp_valid`` and the port
-register's own clock gates. The port register still loads on the raw ``rsp_ready``, so the
+register's own clock gates. The port register still loads on the raw ``rsp_ready`` (when it is
+empty or its offer is taken, and never while the ports are held for a clock switch), so the
 handshake, the six-cycle answer and the credit of nine responses (eight entries and the port
-register) are unchanged. A response that passes straight to the port register also writes its
+register) are unchanged. During a hold the port register takes nothing, so every D5 response
+advances the write pointer and waits in the buffer. A response that passes straight to the port register also writes its
 entry, which costs one entry write for each such response.
 
 Refill

@@ -76,6 +76,11 @@ set cts_gate_cluster_diameter 30
 set hold_margin 10
 set hold_repair 1
 set setup_margin 0
+# Run 19's worst path crossed the reorder buffer macro on one 210 um net of the queue table's hit
+# tree (115 um apart, 99 ps of wire, 297 ps of slew at its load). The resizer's own limit of
+# 151 um left it without a repeater, so design repair after the tree and on routed wires splits
+# nets at 80 um.
+set repair_max_wire_length 80
 # Setup repair works on the worst 5% of the failing endpoints only, which took about 230 s.
 set setup_repair_tns_percent 5
 set setup_repair_passes 20

@@ -596,7 +596,7 @@ write_db $build_dir/5_2_cts_tree.odb
 
 # REPAIR
 set start [clock seconds]
-repair_design
+repair_design -max_wire_length $repair_max_wire_length
 puts "cts: repair_design [expr {[clock seconds] - $start}] s"
 if {$setup_repair_passes > 0} {
     set start [clock seconds]

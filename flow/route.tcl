@@ -49,7 +49,7 @@ estimate_parasitics -global_routing
 report_stage $report_dir/5_4_global_route_before_repair.txt
 
 # REPAIR ON ROUTED WIRES
-repair_design
+repair_design -max_wire_length $repair_max_wire_length
 global_route -start_incremental
 legalize
 global_route -end_incremental -congestion_report_file $report_dir/5_4_congestion_repair_design.rpt
