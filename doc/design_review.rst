@@ -299,5 +299,6 @@ fix column says where a finding is still open.
      - The plan now states the hold in the port register's load. The RTL's load term has held
        the port register and kept the D5 response in the buffer during a hold since R14, and
        R26 left that term as it was, so Y advances the write pointer and waits.
-     - clock_switch run (every accepted command answered once, none offered during a hold);
-       whether it meets this exact edge is not yet counted
+     - clock_switch run: every accepted command answered once, none offered during a hold, and
+       the edge counted (``FIGURE hold_take_with_d5``, 4 in the run at this change); the run
+       fails when the count is zero

@@ -727,6 +727,15 @@ module dqp_tb;
     hold_active = 1'b0;
   endtask
 
+  // Offer taken under a port hold while D5 is full and the buffer is empty (design review,
+  // finding R28). The D5 response must wait in the buffer until the hold ends.
+  longint hold_takes_with_d5 = 0;
+
+  always @(posedge dut.core_clock)
+    if (dut.u_core.u_response.port_hold && dut.u_core.u_response.rsp_valid && dut.u_core.u_response.rsp_ready &&
+        dut.u_core.u_response.d5_valid && dut.u_core.u_response.buffer_count == 4'd0)
+      hold_takes_with_d5++;
+
   // The bench keeps a command and a notice offered through the switch and moves its own
   // sources to the new clock only some cycles after the mux has switched.
   task automatic switch_clock_body(bit to_slow, int queue);
@@ -1808,6 +1817,10 @@ module dqp_tb;
     traffic_on = 1'b0;
     drain("clock switch");
     check_counters(1'b1, "clock switch");
+    $display("FIGURE hold_take_with_d5 %0d", hold_takes_with_d5);
+    if (hold_takes_with_d5 == 0)
+      bench_fail({"clock switch: no response was taken under a port hold with D5 full and the buffer empty, ",
+                  "the test misses its case"});
   endtask
 
   task automatic test_backpressure();
