@@ -21,8 +21,15 @@ set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_sdc constraints/dqp_[string tolower $mode].sdc
 set_propagated_clock [all_clocks]
-source $platform_dir/setRC.tcl
-estimate_parasitics -placement
+if {[info exists ::env(LEVELS_SPEF)] && $::env(LEVELS_SPEF) ne ""} {
+    read_spef $::env(LEVELS_SPEF)
+} else {
+    source $platform_dir/setRC.tcl
+    if {[info exists ::env(LEVELS_CLOCK_LAYER)] && $::env(LEVELS_CLOCK_LAYER) ne ""} {
+        set_wire_rc -clock -layer $::env(LEVELS_CLOCK_LAYER)
+    }
+    estimate_parasitics -placement
+}
 set_disable_timing [get_cells {u_clock_switch.u_fast_leg_mux.* u_clock_switch.u_slow_leg_mux.*}]
 
 proc arrival {pin_name} {
