@@ -5,7 +5,7 @@ KLAYOUT ?= klayout
 PYTHON_EXE ?= python3
 SIGNOFF_OUT ?= build/signoff/dqp
 
-.PHONY: scan cts route eco finish route-image views signoff
+.PHONY: scan cts route eco finish route-image clock-layers views signoff
 
 BACKEND_DEPS := flow/open.tcl flow/backend_settings.tcl $(STAMPS)/COMMON.settings
 
@@ -62,7 +62,7 @@ $(BUILD_DIR)/5_7_eco_route_global_route.odb: $(BUILD_DIR)/5_6_eco.odb $(BUILD_DI
 	$(call stage,5_7_eco_shift,env ECO_STEP=shift OPEN_CORNERS=ff $(ECO_ROUTE_ENV) $(OPENROAD) flow/eco.tcl)
 	$(call stage,5_7_eco_repair,env ECO_STEP=repair $(ECO_ROUTE_ENV) $(OPENROAD) flow/eco.tcl)
 
-$(BUILD_DIR)/5_7_eco_route.odb: $(BUILD_DIR)/5_7_eco_route_global_route.odb
+$(BUILD_DIR)/5_7_eco_route.odb: $(BUILD_DIR)/5_7_eco_route_global_route.odb flow/clock_guides.tcl
 	$(call stage,5_7_eco_route,env ECO_STEP=droute ECO_LOG=$(LOGS)/5_7_eco_route.log $(OPENROAD) flow/eco.tcl)
 
 # SECOND ECO ROUND
@@ -82,7 +82,7 @@ $(BUILD_DIR)/5_8_eco_route_global_route.odb: $(BUILD_DIR)/5_7_eco_route.odb $(BU
 	$(call stage,5_8_eco_shift_buffers,env ECO_STEP=shift_buffers ECO_DATABASE=$(BUILD_DIR)/5_8_eco_repair.odb \
 	    ECO_SHIFT_LIST=$(BUILD_DIR)/5_8_eco_shift.txt $(ECO2_ENV) $(OPENROAD) flow/eco.tcl)
 
-$(BUILD_DIR)/5_8_eco_route.odb: $(BUILD_DIR)/5_8_eco_route_global_route.odb
+$(BUILD_DIR)/5_8_eco_route.odb: $(BUILD_DIR)/5_8_eco_route_global_route.odb flow/clock_guides.tcl
 	$(call stage,5_8_eco_route,env ECO_STEP=droute ECO_LOG=$(LOGS)/5_8_eco_route.log $(ECO2_ENV) $(OPENROAD) flow/eco.tcl)
 
 # The second round's block is extracted in a session of its own, and its failing setup paths at
@@ -128,6 +128,12 @@ $(REPORTS)/6_route.png: $(BUILD_DIR)/6_final.odb flow/route_image.tcl
 	$(call stage,6_route_image,env IMAGE_DATABASE=$< IMAGE_FILE=$@ QT_QPA_PLATFORM=offscreen openroad -gui -no_init flow/route_image.tcl)
 $(REPORTS)/6_clock_tree.png: $(BUILD_DIR)/6_final.odb flow/clock_image.tcl
 	$(call stage,6_clock_image,env IMAGE_DATABASE=$< IMAGE_FILE=$@ QT_QPA_PLATFORM=offscreen openroad -gui -no_init flow/clock_image.tcl)
+
+# The trunk and H-tree wires by layer: a table and a picture.
+clock-layers: $(REPORTS)/6_clock_layers.png
+$(REPORTS)/6_clock_layers.png: $(BUILD_DIR)/6_final.odb flow/clock_layers.py
+	$(call stage,6_clock_layers,openroad -python -no_init -exit flow/clock_layers.py $< $@)
+	@cat $(LOGS)/6_clock_layers.log | grep -A8 "^nets" | tee $(REPORTS)/6_clock_layers.txt
 
 # HAND-OFF VIEWS
 # Each view prints its own run time through the stage runner.

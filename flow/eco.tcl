@@ -95,6 +95,8 @@ if {$step eq "droute"} {
         }
         puts "eco: wires of $ripped nets removed; all are routed from their guides"
     }
+    # The incremental global route may have replaced the trunk and H-tree guides with its own.
+    source flow/clock_guides.tcl
     set handled [dict create]
     for {set attempt 1} {1} {incr attempt} {
         set failed [catch {
