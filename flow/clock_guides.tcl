@@ -26,7 +26,7 @@ proc grid_box {column_low column_high row_low row_high} {
     set row_high [expr {min([llength $rows] - 1, $row_high + 1)}]
     set x_high [expr {$column_high + 1 < [llength $columns] ? [lindex $columns [expr {$column_high + 1}]] : [$die xMax]}]
     set y_high [expr {$row_high + 1 < [llength $rows] ? [lindex $rows [expr {$row_high + 1}]] : [$die yMax]}]
-    return [odb::Rect [lindex $columns $column_low] [lindex $rows $row_low] $x_high $y_high]
+    return [odb::new_Rect [lindex $columns $column_low] [lindex $rows $row_low] $x_high $y_high]
 }
 
 proc add_guide {net layer via box {term 0}} {
