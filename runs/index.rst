@@ -208,3 +208,13 @@ the standard-cell area without macros. A dash means the stage did not produce th
      - 0
      - 115,926
      - 15,917
+   * - `20 four-way tree and M6/M7 guides, trial <20_tree_trial.rst>`_
+     - 809cfbb and ef561c5 (RTL 843018c)
+     - tree stage on run 19's scan database; trunk and H-tree nets of run 19's routed block rerouted from the new guides (0 violations)
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - -
