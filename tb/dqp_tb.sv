@@ -728,12 +728,13 @@ module dqp_tb;
   endtask
 
   // Offer taken under a port hold while D5 is full and the buffer is empty (design review,
-  // finding R28). The D5 response must wait in the buffer until the hold ends.
+  // finding R28). deq_ready after the edge shows the hold that the edge saw, and the oldest
+  // command left was accepted six edges back, so it sits in D5 with nothing ahead of it.
   longint hold_takes_with_d5 = 0;
 
-  always @(posedge dut.core_clock)
-    if (dut.u_core.u_response.port_hold && dut.u_core.u_response.rsp_valid && dut.u_core.u_response.rsp_ready &&
-        dut.u_core.u_response.d5_valid && dut.u_core.u_response.buffer_count == 4'd0)
+  always @(core_tick)
+    if (hold_active && core_rst_n && sampled_deq_ready === 1'b0 && last_rsp_transfer_edge == edge_count &&
+        u_model.pending_count() > 0 && u_model.front_edge() == edge_count - RESPONSE_LATENCY)
       hold_takes_with_d5++;
 
   // The bench keeps a command and a notice offered through the switch and moves its own
