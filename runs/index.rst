@@ -218,3 +218,13 @@ the standard-cell area without macros. A dash means the stage did not produce th
      - 0
      - -
      - -
+   * - `21 full rebuild for release 1.1 <21_release.rst>`_
+     - ef561c5, clone moved to f34353f (testbench only) during routing (RTL 2b34a87)
+     - every stage by ``make signoff`` at 11 threads, four-way tree on M6 and M7, R26, whole sign-off run (SIGNOFF FAIL: electrical; slack open)
+     - -19.7 (sign-off)
+     - -339 (sign-off)
+     - met (sign-off)
+     - 0
+     - 0
+     - 116,824
+     - 16,275
