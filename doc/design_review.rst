@@ -285,8 +285,8 @@ fix column says where a finding is still open.
        a line for routing and extraction, sized from the binary tree's 65 ps. The 160 nm single
        segment is the starting point, and a tree with fewer stages or wider H bars is budgeted the
        same way to find the rest. The insertion limit stays listed as open until then.
-     - insertion and skew script on the routed, extracted database at SS, TT and FF in FAST and
-       SLOW; open
+     - physical check on run 21's extracted database: 363.3 ps and 94.0 ps at SS (346.0 and
+       62.5 ps without the derate), TT and FF within both limits; the SS miss stays open
    * - R28
      - A port hold is set, response X is on offer, the buffer is empty and Y is in D5 when
        ``rsp_ready`` takes X. The port register loads on the raw ``rsp_ready`` and a count of 0

@@ -770,7 +770,9 @@ and level 3 holds the 64 taps, where W x H is the leaves' box. The trunk and the
 routed on M6 (horizontal bars) and M7 (vertical bars) at the minimum width of 32 nm with double
 spacing.
 
-The delays below are computed, not measured. We make these assumptions:
+The delays below are computed, not measured. Run 21 measured the built tree at 363.3 ps of
+insertion and 94.0 ps of skew at SS with the derate (346.0 and 62.5 ps without it), and within
+both limits at TT and FF (``runs/21_release.rst``). We make these assumptions:
 
 - The leaves' box is taken as 250 x 165 um inside the 262.44 x 174.96 um core. The H driven by the
   trunk's end then has 290 um of wire, level 1 drives 145 um and level 2 drives 72.5 um. The trunk
