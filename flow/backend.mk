@@ -45,10 +45,12 @@ $(BUILD_DIR)/5_5_route.odb: $(BUILD_DIR)/5_3_scan_hold.odb flow/route.tcl flow/c
 # threads). ECO_ROUTE names how many rounds the finish takes: 0 takes the swap stage's database.
 # ECO_FINAL_SWAP=1 with ECO_ROUTE=2 takes the threshold-voltage swaps on the second round's
 # extracted block (5_9_eco).
+# ECO_FINAL=1 with both takes the final ECO (5_10 and 5_11, flow/eco_final.tcl).
 ECO_ROUTE ?= 2
 ECO_FINAL_SWAP ?= 1
+ECO_FINAL ?= 1
 FINISH_INPUT := $(BUILD_DIR)/$(word $(shell expr $(ECO_ROUTE) + 1),5_6_eco.odb 5_7_eco_route.odb \
-    $(if $(filter 1,$(ECO_FINAL_SWAP)),5_9_eco.odb,5_8_eco_route.odb))
+    $(if $(filter 1,$(ECO_FINAL_SWAP)),$(if $(filter 1,$(ECO_FINAL)),5_11_eco.odb,5_9_eco.odb),5_8_eco_route.odb))
 eco: $(FINISH_INPUT)
 $(BUILD_DIR)/5_5_route.spef: $(BUILD_DIR)/5_5_route.odb flow/extract.tcl $(COMMON_DEPS)
 	$(call stage,5_5_extract,env EXTRACT_DATABASE=$< EXTRACT_SPEF=$@ $(OPENROAD) flow/extract.tcl)
@@ -93,6 +95,26 @@ $(BUILD_DIR)/5_8_eco_route.spef: $(BUILD_DIR)/5_8_eco_route.odb flow/extract.tcl
 $(BUILD_DIR)/5_9_eco.odb: $(BUILD_DIR)/5_8_eco_route.odb $(BUILD_DIR)/5_8_eco_route.spef flow/eco_swap.tcl $(COMMON_DEPS) $(STAMPS)/ECO.backend $(SDC_FILES)
 	$(call stage,5_9_eco,env SWAP_NAME=5_9_eco SWAP_DATABASE=$(BUILD_DIR)/5_8_eco_route.odb \
 	    SWAP_KEEP='^(DFF|SDF|DHL|DLL|ICG|XOR2|XNOR2|HA)' ECO_SPEF=$(BUILD_DIR)/5_8_eco_route.spef $(OPENROAD) flow/eco_swap.tcl)
+
+# FINAL ECO
+# On the swapped block of the second round, by flavor swaps alone (flow/eco_final.tcl), so the
+# SPEF of that round's routed block stands for every step: drivers of nets near the slew limit
+# to SLVT (5_10_eco_slew), useful skew by clock buffer and register flavors (5_11_eco_skew, SS,
+# TT and FF), and the swaps on SHIFT hold misses taken back in a SHIFT session with FF alone
+# (5_11_eco_shift).
+ECO3_DEPS = flow/eco_final.tcl $(COMMON_DEPS) $(STAMPS)/ECO3.backend $(SDC_FILES)
+$(BUILD_DIR)/5_10_eco_slew.odb: $(BUILD_DIR)/5_9_eco.odb $(BUILD_DIR)/5_8_eco_route.spef $(ECO3_DEPS)
+	$(call stage,5_10_eco_slew,env ECO_FINAL_STEP=slew ECO_FINAL_NAME=5_10_eco_slew ECO_FINAL_DATABASE=$(BUILD_DIR)/5_9_eco.odb \
+	    ECO_FINAL_SPEF=$(BUILD_DIR)/5_8_eco_route.spef ECO_FINAL_OUTPUT=$@ $(OPENROAD) flow/eco_final.tcl)
+
+$(BUILD_DIR)/5_11_eco.odb: $(BUILD_DIR)/5_10_eco_slew.odb $(BUILD_DIR)/5_8_eco_route.spef $(ECO3_DEPS)
+	$(call stage,5_11_eco_skew,env ECO_FINAL_STEP=skew OPEN_CORNERS='ss tt ff' ECO_FINAL_NAME=5_11_eco_skew \
+	    ECO_FINAL_DATABASE=$(BUILD_DIR)/5_10_eco_slew.odb ECO_FINAL_SPEF=$(BUILD_DIR)/5_8_eco_route.spef \
+	    ECO_FINAL_SWAPS=$(BUILD_DIR)/5_11_eco_swaps.txt ECO_FINAL_OUTPUT=$(BUILD_DIR)/5_11_eco_skew.odb $(OPENROAD) flow/eco_final.tcl)
+	$(call stage,5_11_eco_shift,env ECO_FINAL_STEP=shift OPEN_CORNERS=ff ECO_FINAL_NAME=5_11_eco \
+	    ECO_FINAL_DATABASE=$(BUILD_DIR)/5_11_eco_skew.odb ECO_FINAL_SPEF=$(BUILD_DIR)/5_8_eco_route.spef \
+	    ECO_FINAL_SWAPS=$(BUILD_DIR)/5_11_eco_swaps.txt ECO_FINAL_OUTPUT=$@ SDC_SHIFT=$(SDC_SHIFT) \
+	    $(OPENROAD) flow/eco_final.tcl)
 
 # FINISH
 # The GDS is streamed by KLayout from the final DEF, with the cells' layouts merged in. The

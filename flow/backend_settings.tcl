@@ -158,6 +158,27 @@ set eco2_settings {
     slew_split_fanout 16
 }
 
+# ECO3
+
+# The final ECO (flow/eco_final.tcl) on the second round's swapped block, by flavor swaps alone.
+# Run 21's full reroute in that round raised two test enable pins from under the round's 10% slew
+# margin to 0.3228 ns at FF (limit 0.32 ns). Pins over the limit less this margin get their
+# net's driver swapped to SLVT (3.5 ps less on that pin in sign-off's FF timing of run 21's block).
+# No wire changes after this stage, so a small margin serves.
+set eco_final_slew_limit 320 ;# ps, the kit's max_transition, which sign-off checks
+set eco_final_slew_margin 3 ;# percent
+# Useful skew by flavor: run 21's 33 failing endpoints were captured up to 31 ps ahead of their
+# launch after the common-path credit, on all-SLVT data paths. Swaps toward the target worst
+# setup slack at SS; hold at FF may not fall under the floor (nor under its value if lower),
+# and clock pins stay under the bound at TT (the limit is 60 ps; run 21's worst, off the tree,
+# read 59.0 ps). SHIFT's hold at FF may not fall under its floor: swaps on such paths go back.
+set eco_final_skew_target 5 ;# ps
+set eco_final_skew_passes 6
+set eco_final_skew_endpoints 500
+set eco_final_skew_hold_floor 5 ;# ps at FF
+set eco_final_skew_clock_slew_max 50 ;# ps at TT
+set eco_final_shift_hold_floor 2 ;# ps at FF
+
 # FINISH
 
 # The filler placer fills each threshold-voltage implant with its own flavor (DPL-0050 otherwise).

@@ -1,0 +1,403 @@
+source flow/settings.tcl
+source flow/backend_settings.tcl
+
+# FINAL ECO
+# The last repairs on the second routed ECO round's block (after its threshold-voltage swaps),
+# each step a session of its own (flow/backend.mk, stages 5_10 and 5_11), by threshold-voltage
+# swaps alone: the flavors share footprint and pins, so no wire changes, and the SPEF of the
+# second round's routed block stands for every step.
+#   slew    reads FAST with the SPEF; the pins over the slew target (the limit less a margin),
+#           in FAST as it stands and, for test enable (SE) pins, with scan_enable free, get the
+#           driver of their net swapped to its SLVT twin;
+#   skew    reads FAST at SS, TT and FF, and moves the capture clock of failing setup endpoints
+#           later by swaps of the clock buffers above them (leaf, local, tap) to slower flavors,
+#           and makes their capture registers SLVT; each swap is kept only if the worst setup
+#           slack (or, equal, the total) improves, hold at FF stays above its floor, and the clock
+#           slew at TT on the swapped buffer's sinks below its bound;
+#   shift   reads SHIFT at FF alone and takes back every swap of the skew step on a path that
+#           misses the SHIFT hold floor (its launch or capture register, or the clock buffers
+#           above the capture register).
+# Settings: flow/backend_settings.tcl, ECO3.
+#
+# Why (run 21): after the second round's full reroute, two SE pins of queue-table clock gate
+# clones read 0.3228 ns of slew at FF (limit 0.32), which the round's repair had seen under its
+# margin before the reroute. Buffers on those nets with only the changed nets routed again left
+# 322 shorts and spacing violations with the old wires after 64 iterations (trial on run 21's
+# block), so the slew step swaps drivers instead. FAST setup read -19.7 ps on 33 endpoints, all
+# launched by u_command_intake.lookup_low, whose data paths were all SLVT and whose capture clocks
+# were 31 ps earlier than their launch clocks after the common-path credit.
+
+set step $::env(ECO_FINAL_STEP)
+set final_name $::env(ECO_FINAL_NAME)
+set open_database $::env(ECO_FINAL_DATABASE)
+switch $step {
+    slew - skew { set mode FAST }
+    shift { set mode SHIFT }
+    default { error "eco_final: unknown step $step" }
+}
+source flow/open.tcl
+set block [ord::get_db_block]
+set db [ord::get_db]
+set started [clock seconds]
+
+proc elapsed {name} {
+    global started
+    puts [format "eco_final: %-28s %5d s" $name [expr {[clock seconds] - $started}]]
+    set started [clock seconds]
+}
+
+# PARASITICS AND CONSTRAINTS
+read_spef $::env(ECO_FINAL_SPEF)
+set ::clock_tree_built 1
+read_constraints $::env(SDC_$mode)
+set_propagated_clock [all_clocks]
+elapsed "parasitics and constraints"
+
+proc ps {value} {
+    format %.1f $value
+}
+
+# Worst setup slack, total negative setup slack and worst hold slack, in ps.
+proc timing_now {} {
+    list [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::total_negative_slack_cmd max] * 1e12}] \
+        [expr {[sta::worst_slack_cmd min] * 1e12}]
+}
+
+proc report_final {file} {
+    global mode
+    utl::teeFileBegin $file
+    puts "mode $mode"
+    report_worst_slack -max -digits 1
+    report_tns -max -digits 1
+    report_worst_slack -min -digits 1
+    report_tns -min -digits 1
+    report_checks -path_delay max -digits 1 -format full_clock_expanded
+    report_checks -path_delay min -digits 1
+    report_check_types -violators -max_slew -max_capacitance
+    utl::teeFileEnd
+}
+
+# The cell that drives the net of an input pin (an odb iterm), or NULL.
+proc driver_of {iterm} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        return NULL
+    }
+    foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} {
+            return [$other getInst]
+        }
+    }
+    return NULL
+}
+
+proc flavor_of {name} {
+    if {![regexp {_ASAP7_75t_(L|R|SL)$} $name -> flavor]} {
+        return ""
+    }
+    return $flavor
+}
+
+proc with_flavor {name flavor} {
+    regsub {_ASAP7_75t_(L|R|SL)$} $name "_ASAP7_75t_$flavor" result
+    return $result
+}
+
+# SLEW
+if {$step eq "slew"} {
+    # Pins over the target in FAST as it stands, then the test enable (SE) pins with scan_enable
+    # free, since FAST holds it low. scan_mode stays held, and only SE pins are taken from the
+    # second reading: with scan_enable free, 64 macro write-mask pins behind test logic read
+    # 329.7 ps on the port's input transition, which no mode has (trial on run 21's block).
+    set target [expr {$eco_final_slew_limit * (1.0 - $eco_final_slew_margin / 100.0)}]
+    set_max_transition $target [current_design]
+    set over [dict create]
+    foreach reading {held free} {
+        if {$reading eq "free"} {
+            unset_case_analysis [get_ports scan_enable]
+        }
+        utl::redirectStringBegin
+        report_check_types -max_slew -violators
+        set text [utl::redirectStringEnd]
+        set read_pins 0
+        set taken 0
+        foreach line [split $text "\n"] {
+            if {[regexp {^(\S+)\s+[-0-9.]+\s+([-0-9.]+)\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name slew]} {
+                incr read_pins
+                if {$reading eq "held" || [string match */SE $name]} {
+                    if {![dict exists $over $name]} {
+                        incr taken
+                    }
+                    dict set over $name $slew
+                }
+            }
+        }
+        set counted [sta::max_slew_violation_count]
+        if {$counted > 0 && $read_pins == 0} {
+            error "eco_final: the timer counts $counted pins over [ps $target] ps and none was read"
+        }
+        puts "eco_final: scan_enable $reading: $read_pins pins over the slew target of [ps $target] ps, $taken taken"
+    }
+
+    # The driver of each net with a pin over the target goes to its SLVT twin, when it is not
+    # SLVT already and is no tie cell (a tie net is a constant, and a tie cell has no timing arc).
+    set drivers [dict create]
+    set listed [dict create]
+    dict for {name slew} $over {
+        set pin [sta::find_pin $name]
+        if {$pin eq "NULL" || $pin eq ""} {
+            set pin [sta::find_pin [string map {\\ {}} $name]]
+        }
+        if {$pin eq "NULL" || $pin eq ""} {
+            error "eco_final: no pin $name"
+        }
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm eq "NULL" || $iterm eq ""} {
+            puts "eco_final: [get_full_name $pin] [ps $slew] ps is a port, left as it is"
+            continue
+        }
+        set driver [driver_of $iterm]
+        if {$driver eq "NULL"} {
+            puts "eco_final: [get_full_name $pin] [ps $slew] ps has no driving cell, left as it is"
+            continue
+        }
+        set master [[$driver getMaster] getName]
+        if {[string match TIE* $master]} {
+            continue
+        }
+        dict lappend drivers [$driver getName] [get_full_name $pin]
+        dict set listed $name 1
+    }
+    set swapped 0
+    dict for {name pins} $drivers {
+        set inst [$block findInst $name]
+        set master [[$inst getMaster] getName]
+        set twin NULL
+        if {[flavor_of $master] in {L R}} {
+            set twin [$db findMaster [with_flavor $master SL]]
+        }
+        if {$twin eq "NULL"} {
+            puts "eco_final: $name ($master) drives [llength $pins] pins over the target and has no faster twin"
+            continue
+        }
+        $inst swapMaster $twin
+        incr swapped
+        puts "eco_final: $name $master to SLVT, for [llength $pins] pins over the target ([lindex $pins 0] ...)"
+    }
+    puts "eco_final: $swapped drivers swapped"
+    # The pins over the target and over the limit after the swaps, with scan_enable free.
+    utl::redirectStringBegin
+    report_check_types -max_slew -violators
+    set text [utl::redirectStringEnd]
+    set still 0
+    foreach line [split $text "\n"] {
+        if {[regexp {^(\S+)\s+[-0-9.]+\s+([-0-9.]+)\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name slew] &&
+            [dict exists $listed $name]} {
+            incr still
+            puts "eco_final: after the swaps [ps $slew] ps at $name"
+        }
+    }
+    set_max_transition $eco_final_slew_limit [current_design]
+    puts "eco_final: $still of the listed pins over the target after the swaps; [sta::max_slew_violation_count] pins over the limit in this session with scan_enable free, tie nets included"
+    set_case_analysis 0 [get_ports scan_enable]
+    report_final $report_dir/${final_name}.txt
+    elapsed "slew swaps"
+    write_db $::env(ECO_FINAL_OUTPUT)
+    exit
+}
+
+# SKEW
+# Candidates for each failing setup endpoint at SS: its register (to SLVT), the leaf buffer that
+# clocks it, the local buffer above that and the tap above that (each one flavor slower, SLVT to
+# LVT to RVT). A swap is kept when the worst setup slack improves (or stays and the total
+# improves), the worst hold slack at FF stays at or above the lower of its value and the floor,
+# and the clock slew at TT on the swapped buffer's sinks stays under the bound.
+if {$step eq "skew"} {
+    report_final $report_dir/${final_name}_before.txt
+    set slower {SL L L R}
+    set swaps [dict create]
+    proc clock_slew_tt {inst} {
+        set worst 0.0
+        set out [$inst findITerm Y]
+        foreach iterm [[$out getNet] getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+            if {$pin eq "NULL" || $pin eq ""} {
+                error "eco_final: no timer pin for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+            }
+            utl::redirectStringBegin
+            report_slews -scenes tt $pin
+            set text [utl::redirectStringEnd]
+            if {![regexp {\^ [-0-9.]+:([-0-9.]+) v [-0-9.]+:([-0-9.]+)} $text -> rise fall]} {
+                error "eco_final: cannot read the slew of [get_full_name $pin] from '$text'"
+            }
+            set worst [tcl::mathfunc::max $worst $rise $fall]
+        }
+        return $worst
+    }
+    lassign [timing_now] wns tns whs
+    puts "eco_final: start: setup [ps $wns] ps, TNS [ps $tns] ps, hold [ps $whs] ps"
+    for {set pass 1} {$pass <= $eco_final_skew_passes && $wns < $eco_final_skew_target} {incr pass} {
+        set candidates {}
+        foreach path [find_timing_paths -path_delay max -scenes ss -group_path_count $eco_final_skew_endpoints \
+                          -endpoint_path_count 1 -slack_max $eco_final_skew_target] {
+            set iterm [sta::sta_to_db_pin [get_property $path endpoint]]
+            if {$iterm eq "NULL" || $iterm eq ""} {
+                continue
+            }
+            set register [$iterm getInst]
+            set clock_pin [$register findITerm CLK]
+            if {$clock_pin eq "NULL"} {
+                continue
+            }
+            lappend candidates [list register $register]
+            set above $register
+            set input CLK
+            foreach level {leaf local tap} {
+                set driver [driver_of [$above findITerm $input]]
+                if {$driver eq "NULL" || ![string match clock_* [$driver getName]]} {
+                    break
+                }
+                lappend candidates [list clock $driver]
+                set above $driver
+                set input A
+            }
+        }
+        set tried [dict create]
+        set kept 0
+        foreach candidate $candidates {
+            lassign $candidate kind inst
+            set name [$inst getName]
+            if {[dict exists $tried $name]} {
+                continue
+            }
+            dict set tried $name 1
+            set master [[$inst getMaster] getName]
+            set flavor [flavor_of $master]
+            if {$kind eq "register"} {
+                set next [expr {$flavor in {L R} ? "SL" : ""}]
+            } else {
+                set next [expr {[dict exists $slower $flavor] ? [dict get $slower $flavor] : ""}]
+            }
+            if {$next eq ""} {
+                continue
+            }
+            set twin [$db findMaster [with_flavor $master $next]]
+            if {$twin eq "NULL"} {
+                continue
+            }
+            $inst swapMaster $twin
+            lassign [timing_now] new_wns new_tns new_whs
+            set better [expr {$new_wns > $wns + 0.05 || ($new_wns >= $wns - 0.05 && $new_tns > $tns + 0.05)}]
+            set hold_ok [expr {$new_whs >= min($whs, $eco_final_skew_hold_floor)}]
+            set slew_ok 1
+            if {$kind eq "clock"} {
+                set slew [clock_slew_tt $inst]
+                set slew_ok [expr {$slew <= $eco_final_skew_clock_slew_max}]
+            }
+            if {$better && $hold_ok && $slew_ok} {
+                if {![dict exists $swaps $name]} {
+                    dict set swaps $name $master
+                }
+                puts "eco_final: kept $name $master to $next: setup [ps $wns] to [ps $new_wns], TNS [ps $tns] to [ps $new_tns], hold [ps $new_whs]"
+                lassign [list $new_wns $new_tns $new_whs] wns tns whs
+                incr kept
+            } else {
+                $inst swapMaster [$db findMaster $master]
+            }
+            if {$wns >= $eco_final_skew_target} {
+                break
+            }
+        }
+        puts "eco_final: pass $pass: $kept swaps kept, setup [ps $wns] ps, TNS [ps $tns] ps, hold [ps $whs] ps"
+        if {$kept == 0} {
+            break
+        }
+    }
+    set list [open $::env(ECO_FINAL_SWAPS) w]
+    dict for {name master} $swaps {
+        puts $list "$name $master [[[$block findInst $name] getMaster] getName]"
+    }
+    close $list
+    puts "eco_final: [dict size $swaps] cells swapped (list in $::env(ECO_FINAL_SWAPS))"
+    report_final $report_dir/${final_name}.txt
+    elapsed skew
+    write_db $::env(ECO_FINAL_OUTPUT)
+    exit
+}
+
+# SHIFT
+# With FF alone (a generated clock's latency mixes corners in a session with several). A swap of
+# the skew step is taken back when it sits on a SHIFT path whose hold at FF is under the floor:
+# as the launch or capture register, or as a clock buffer above the capture register.
+if {$step eq "shift"} {
+    if {$open_corners ne "ff"} {
+        error "eco_final: the SHIFT step runs with FF alone (OPEN_CORNERS=ff)"
+    }
+    set swaps [dict create]
+    set list [open $::env(ECO_FINAL_SWAPS) r]
+    foreach line [split [string trim [read $list]] "\n"] {
+        if {$line eq ""} {
+            continue
+        }
+        if {[llength $line] != 3} {
+            error "eco_final: cannot read '$line' in $::env(ECO_FINAL_SWAPS)"
+        }
+        lassign $line name before after
+        dict set swaps $name $before
+    }
+    close $list
+    report_final $report_dir/${final_name}_shift_before.txt
+    set reverted 0
+    for {set round 1} {$round <= 5} {incr round} {
+        set names [dict create]
+        foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
+                          -slack_max $eco_final_shift_hold_floor] {
+            set ends {}
+            foreach side {startpoint endpoint} {
+                set iterm [sta::sta_to_db_pin [get_property $path $side]]
+                if {$iterm ne "NULL" && $iterm ne ""} {
+                    lappend ends [$iterm getInst]
+                }
+            }
+            set above {}
+            if {[llength $ends] > 0} {
+                set above [lindex $ends end]
+                set input CLK
+                for {set level 0} {$level < 3} {incr level} {
+                    if {[$above findITerm $input] eq "NULL"} {
+                        break
+                    }
+                    set driver [driver_of [$above findITerm $input]]
+                    if {$driver eq "NULL"} {
+                        break
+                    }
+                    lappend ends $driver
+                    set above $driver
+                    set input A
+                }
+            }
+            foreach inst $ends {
+                set name [$inst getName]
+                if {[dict exists $swaps $name] && [dict get $swaps $name] ne [[$inst getMaster] getName]} {
+                    dict set names $name 1
+                }
+            }
+        }
+        if {[dict size $names] == 0} {
+            break
+        }
+        foreach name [dict keys $names] {
+            [$block findInst $name] swapMaster [$db findMaster [dict get $swaps $name]]
+            incr reverted
+        }
+        puts "eco_final: SHIFT round $round, [dict size $names] swaps taken back"
+    }
+    puts "eco_final: $reverted swaps taken back for SHIFT hold"
+    report_final $report_dir/${final_name}_shift.txt
+    elapsed shift
+    write_db $::env(ECO_FINAL_OUTPUT)
+    exit
+}
