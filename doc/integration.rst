@@ -32,6 +32,16 @@ were not measured again on run 21 are marked "run 19" or "run 13". The ports and
 specified in the interface specification (Lionrock-DQP interface), and the sizes and budgets are
 derived in the plan (Lionrock-DQP plan).
 
+Run 22 took run 21's routed block on through the final ECO, threshold-voltage swaps that change no
+wire: three test enable drivers to SLVT, and 31 clock buffers and capture registers to other
+flavors for useful skew (17 clock buffers one flavor slower, 14 capture registers to SLVT). Its
+sign-off meets FAST setup at SS (+1.9 ps), hold in every mode (7.2 ps at FF in FAST and SLOW, 4.4
+ps in SHIFT) and slew (0.3193 ns at worst); the core port registers lie within 19.8 ps of their
+mean arrival. The latest and earliest core sinks and the port registers' mean arrival (313.8 ps in
+FAST at SS, against 313.4 ps in run 21) moved by under 1 ps, so the clock figures below, taken from
+run 21, stand for run 22 within that. Run 22 was made in run 21's clone, not from a clean
+checkout (``runs/22_final_eco.rst``).
+
 Pins
 ----
 

@@ -228,3 +228,13 @@ the standard-cell area without macros. A dash means the stage did not produce th
      - 0
      - 116,824
      - 16,275
+   * - `22 final ECO on run 21's block <22_final_eco.rst>`_
+     - 69460b1, sign-off again at 4ca7469 (RTL 2b34a87)
+     - run 21's clone taken on by ``make signoff`` from stage 5_10 (final ECO by flavor swaps, no wire changed), whole sign-off run twice (second, with the pending rows removed: SIGNOFF PASS)
+     - +1.9 (sign-off)
+     - 0 (sign-off)
+     - met (sign-off)
+     - 0
+     - 0
+     - 116,824
+     - 16,275

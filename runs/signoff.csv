@@ -9,11 +9,11 @@ dqp,core_area_um2,45916.5
 dqp,die_area_um2,48212
 dqp,excepted_endpoints,17215
 dqp,exceptions,42
-dqp,hold_slack_ns,0.004322
+dqp,hold_slack_ns,0.004441
 dqp,max_delays_ns,8.2221
 dqp,period_ns,0.8888
-dqp,power_mw,90.5444
-dqp,setup_slack_ns,-0.019672
+dqp,power_mw,90.5226
+dqp,setup_slack_ns,0.001858
 dqp,synth_cells,101667
 dqp,timed_endpoints,94155
 dqp,wire_length_um,1.04656e+06

@@ -6,17 +6,19 @@ dequeue a packet every cycle, and walks the queues' linked lists in external DRA
 The block is one flat level (`dqp`, top module `dqp_top`) in ASAP7 with 12 SRAM macros. It runs
 at 1.125 GHz in mode FAST and 0.75 GHz in mode SLOW on one layout, with scan in mode SHIFT.
 
-**Status: not signed off.** The latest full build is run 21 (`runs/21_release.rst`): one `make
-signoff` in a clean clone of ef561c5 at 11 threads, fast-forwarded during routing to f34353f, whose
-only changes are a testbench counter and a run record (RTL of 2b34a87 with change R26). It ends
-`SIGNOFF FAIL dqp (not signed off): 25 passed; failed: electrical; open: slack`. Electrical fails
-on two clock gate SE pins at 0.3228 ns against 0.32 ns at FF, a check that run 19 passed. FAST
-setup misses by 19.7 ps at SS on 33 of 35,992 endpoints, all launched by the command intake's
-lookup registers. Hold, SLOW setup, clocks, IR drop, power, routing, DRC and LVS pass. Our physical
-check fails on the core clock tree at SS only (363.3 ps and 94.0 ps against 350 ps and 80 ps; TT
-and FF pass). Release 1.1 is not marked, since a check outside the pending list fails, so the last
-release remains 1.0 (run 19, flow 5d07b34). Every open item stands in `signoff/pending` with its
-figure and cause.
+**Status: signed off on run 22's database; release 1.1 not marked.** The latest build is run 22
+(`runs/22_final_eco.rst`): run 21's routed block (one `make signoff` of ef561c5 at 11 threads in a
+clean clone, `runs/21_release.rst`) taken on by `make signoff` at 69460b1 in the same clone, which
+rebuilt only the new final ECO (stages 5_10 and 5_11, threshold-voltage swaps that change no wire),
+finish, views, own checks and sign-off. Sign-off of that database, with the pending list of 4ca7469,
+ends `SIGNOFF PASS dqp: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults,
+record`. FAST setup is +1.9 ps at SS (run 21: -19.7 ps) and the worst slew 0.3193 ns against 0.32 ns
+at FF (run 21: 0.3228 ns); hold, SLOW setup, clocks, IR drop, power, routing, DRC and LVS pass. Our
+physical check still fails on the core clock tree at SS only (363.3 ps and 94.0 ps against 350 ps
+and 80 ps; TT and FF pass), which `signoff/pending` lists. Release 1.1 is not marked: it needs one
+`make signoff` of this flow on a clean checkout, which has not finished yet (one started at 12
+threads was ended for want of memory in its first detailed route while run 22's sign-off ran beside
+it). The last release remains 1.0 (run 19, flow 5d07b34).
 
 ![Placed block of run 19](runs/images/place_19.png)
 
@@ -27,10 +29,13 @@ its clock tree's trunk and H-tree wires by layer in `runs/images/tree_layers_21.
 ## Targets and results
 
 Figures from run 21 (`runs/21_release.rst`, sign-off in `runs/signoff.csv` written by `signoff
-run --record`) unless a row names another run. Run 21 rebuilt every stage from the RTL with
-`make signoff`: placement, the four-way clock tree with its trunk and H-tree on M6 and M7, routing,
-threshold-voltage swaps, two routed ECO rounds with a full reroute each, swaps on the second
-round's extracted block, fill, GDS and views.
+run --record`) unless a row names run 22. Run 21 rebuilt every stage from the RTL with `make
+signoff`: placement, the four-way clock tree with its trunk and H-tree on M6 and M7, routing,
+threshold-voltage swaps, two routed ECO rounds with a full reroute each, and swaps on the second
+round's extracted block. Run 22 added the final ECO on that block (`runs/22_final_eco.rst`):
+drivers of test enable nets near the slew limit and 31 clock buffers and capture registers
+(useful skew) to other threshold-voltage flavors, with no wire changed; `runs/signoff.csv` holds
+run 22's record.
 
 | target | required | measured | from |
 |---|---|---|---|
@@ -42,21 +47,21 @@ round's extracted block, fill, GDS and views.
 | line and branch coverage | 90% | 99.37% of lines, 99.06% of branches | sign-off, run 21 |
 | cells | 100,000 planned (the mission's "about 50,000" was an estimate; `doc/plan.rst`) | 101,667 after synthesis; sign-off's size check passes (91,806 logic cells); 116,824 placed | sign-off, run 21 |
 | `WALKERS` | 12 to 24 | 16 (12 gives 0.465 dequeues per cycle) | run 03 |
-| setup at SS, FAST | slack not negative | -19.7 ps, 33 of 35,992 endpoints, TNS -0.34 ns (run 19: -28.9 ps, 146 endpoints) | sign-off, run 21 |
-| setup at SS, SLOW | slack not negative | met, 80.4 ps | sign-off, run 21 |
-| hold, FAST and SLOW | slack not negative | met at SS, TT and FF, worst 7.4 ps at FF | sign-off, run 21 |
-| hold, SHIFT | slack not negative | met, worst 4.3 ps at FF | sign-off, run 21 |
+| setup at SS, FAST | slack not negative | met, +1.9 ps (run 21: -19.7 ps on 33 endpoints; run 19: -28.9 ps on 146) | sign-off, run 22 |
+| setup at SS, SLOW | slack not negative | met, 80.4 ps | sign-off, run 22 |
+| hold, FAST and SLOW | slack not negative | met at SS, TT and FF, worst 7.2 ps at FF (run 21: 7.4 ps) | sign-off, run 22 |
+| hold, SHIFT | slack not negative | met, worst 4.4 ps at FF | sign-off, run 22 |
 | utilization, outline | 53%, 3:2, fixed at RTL freeze | held at placement by `check-floorplan`; 58.1% final, of which the tree adds 1.1 points, repair buffers 3.9, hold buffers 1.0 and taps 0.5; core 262.44 x 174.96 um, die 268.92 x 179.28 um | run 21, `check-physical` |
 | SLVT share | at most 32% | 11.0% | run 21, `check-physical` |
-| core tree insertion delay | at most 350 ps | 363.3 ps at SS, 292.3 ps at TT, 256.3 ps at FF in FAST; 361.7 ps at SS in SLOW (extracted, with the 5% derate; 346.0 ps at SS without it; run 19: 490.6 ps) | run 21, `check-physical` |
-| core tree skew | at most 80 ps | 94.0 ps at SS, 77.1 ps at TT, 69.3 ps at FF in FAST; 94.5 ps at SS in SLOW (62.5 ps at SS without the derate; run 19: 152.9 ps) | run 21, `check-physical` |
-| slew, capacitance, port buffers | within Liberty and the kit's limits | fails: 2 clock gate SE pins at 0.3228 ns at FF against 0.32 ns (run 19 passed) | sign-off, run 21 |
-| switchover simulation | no pulse under 444 ps, no lost state | 44 of 44 cases pass; shortest pulse 444 ps (`doc/switchover.rst`) | run 21, `make switchover` |
-| scan shift | every chain | all 16 chains on the final netlist | run 21, `check-scan` |
-| four-state reset | no unknown control output | 30 checks pass on the final netlist | run 21, `check-reset-x` |
+| core tree insertion delay | at most 350 ps | 363.3 ps at SS, 292.3 ps at TT, 256.3 ps at FF in FAST; 361.7 ps at SS in SLOW (extracted, with the 5% derate; 346.0 ps at SS without it; run 19: 490.6 ps); the same in run 22 | runs 21 and 22, `check-physical` |
+| core tree skew | at most 80 ps | 94.0 ps at SS, 77.1 ps at TT, 69.3 ps at FF in FAST; 94.5 ps at SS in SLOW (62.5 ps at SS without the derate; run 19: 152.9 ps); the same in run 22 | runs 21 and 22, `check-physical` |
+| slew, capacitance, port buffers | within Liberty and the kit's limits | met; worst slew 0.3193 ns at FF on a clock gate SE pin (run 21: 0.3228 ns, 2 pins over) | sign-off, run 22 |
+| switchover simulation | no pulse under 444 ps, no lost state | 44 of 44 cases pass; shortest pulse 444 ps (`doc/switchover.rst`) | run 22, `make switchover` |
+| scan shift | every chain | all 16 chains on the final netlist | run 22, `check-scan` |
+| four-state reset | no unknown control output | 30 checks pass on the final netlist | run 22, `check-reset-x` |
 | routing, DRC, LVS | no error | 0 detailed-route violations; sign-off routing, DRC and LVS pass (the kit has no antenna rules) | sign-off, run 21 |
-| static IR drop, power | IR at most 3% per rail | 1.91% on VDD, 1.74% on VSS; power 90.5 mW on the workload (clock 13.7 mW, macros 58.9 mW) | sign-off, run 21 |
-| clock slew, port-register skew | 60 ps at TT; 44.4 ps in FAST | 59.0 ps; 19.4 ps | sign-off, run 21 |
+| static IR drop, power | IR at most 3% per rail | 1.91% on VDD, 1.74% on VSS; power 90.5 mW on the workload (clock 13.6 mW, macros 58.9 mW) | sign-off, run 22 |
+| clock slew, port-register skew | 60 ps at TT; 44.4 ps in FAST | 59.0 ps; 19.8 ps | sign-off, run 22 |
 
 ## Layout of the repository
 
@@ -89,7 +94,7 @@ The test command is `make ci`, which `.ci/run` calls after installing what it ne
 | `make ci` | the test command: `signoff run --only lock,design,bench,mutants,coverage`, then the CI flow (synthesis through detailed placement without timing repair, a constraint check per mode, macro and supply check, `signoff run --early` on the placed database, floorplan check and its selftest, the switchover and four-state reset simulations on the synthesized netlist); ends with a count of steps passed and failed | about 25 min |
 | `make bench` | the testbench runs (`tb/run.sh`) | about 50 s |
 | `make place` | synthesis, floorplan, power grid and placement with timing repair, reports per mode and a picture | about 18 min on 14 threads (run 19), 19 min on 11 (run 21) |
-| `make cts`, `make route`, `make eco`, `make finish`, `make views` | scan stitching and clock tree with repair; SHIFT hold repair, global and detailed routing; extraction in its own session and threshold-voltage swaps on failing setup paths, then two routed ECO rounds, each with a full reroute, and swaps again on the second round's extracted block (`finish` takes these; `ECO_FINAL_SWAP=0` takes the second round, `ECO_ROUTE=1` the first, `ECO_ROUTE=0` the first swaps); fill, final netlist and GDS; hand-off views (GDS, LEF, netlist, SPEF per corner, SDC per mode, Liberty per mode and corner, each from `6_final.odb`) | on 14 threads (run 19): scan 2 min, tree 14 min, SHIFT hold 1.5 min, routing 48 min, extraction 1 min each, swaps 2 min each; first ECO round's repair 4.5 min and full reroute 31 min; second round's repair 9.5 min, SHIFT list and buffers 3 min, full reroute 31 min; finish 1 min, GDS 0.3 min, views 6.5 min three at a time |
+| `make cts`, `make route`, `make eco`, `make finish`, `make views` | scan stitching and clock tree with repair; SHIFT hold repair, global and detailed routing; extraction in its own session and threshold-voltage swaps on failing setup paths, then two routed ECO rounds, each with a full reroute, swaps again on the second round's extracted block, and the final ECO by flavor swaps alone (`flow/eco_final.tcl`: drivers of nets near the slew limit, useful skew on clock buffers and capture registers, SHIFT hold check) (`finish` takes these; `ECO_FINAL=0` takes the swaps before the final ECO, `ECO_FINAL_SWAP=0` the second round, `ECO_ROUTE=1` the first, `ECO_ROUTE=0` the first swaps); fill, final netlist and GDS; hand-off views (GDS, LEF, netlist, SPEF per corner, SDC per mode, Liberty per mode and corner, each from `6_final.odb`) | on 14 threads (run 19): scan 2 min, tree 14 min, SHIFT hold 1.5 min, routing 48 min, extraction 1 min each, swaps 2 min each; first ECO round's repair 4.5 min and full reroute 31 min; second round's repair 9.5 min, SHIFT list and buffers 3 min, full reroute 31 min; finish 1 min, GDS 0.3 min, views 6.5 min three at a time; final ECO on 3 threads (run 22): slew 2.2 min, skew 12.9 min, SHIFT check 1.5 min |
 | `make route-image`, `make readme-image`, `make clock-layers` | pictures of the routed wires and of the core clock tree; the placement scaled down for this page (ImageMagick); the trunk and H-tree wires by layer, with a table | about 1 min |
 | `make signoff` | rebuilds every stage at 14 threads (`SIGNOFF_THREADS`), then the own checks, the switchover set and `signoff run signoff/dqp.toml` side by side, each with its log in `build/dqp/logs`; fails while sign-off is open or an own check fails | run 21 at 11 threads: about 4 h of stages to the views (sum of the stage times), then about 35 min of sign-off beside the checks and the switchover set (run 19 at 14 threads: 3 h and 33 min) |
 | `make checks`, `make checks-selftest` | the project's own checks on the final netlist and database (pass `CHECK_SPEF=build/dqp/views/dqp_top_SS.spef` for extracted clock figures), the SDC views read back and the Liberty clock arcs traced, and their selftests | about 25 min beside a sign-off run (run 19) |
@@ -101,33 +106,33 @@ Build results go to `build/` (`BUILD_DIR`, default `build/dqp`), which is not co
 
 Closed:
 
-- Specification (`doc/plan.rst`, `doc/interface.rst`), integration notes (figures of run 21),
-  and the design review table R1 to R28, with the test or run that covers each finding.
+- Specification (`doc/plan.rst`, `doc/interface.rst`), integration notes (figures of runs 21 and
+  22), and the design review table R1 to R28, with the test or run that covers each finding.
 - Murphi models of the messages and of the pipeline, rerun after the retire changes (`doc/model.rst`).
 - RTL at `WALKERS` = 16 (frozen at 2992184; changes after freeze R25 at 843018c and R26 at
   2b34a87, which took `rsp_ready` off the response buffer's clock gates), testbench with the
   reference model, mutants and coverage above their bars, gate-level simulation.
-- Per-mode constraints and the flow from RTL to GDS and views by one `make signoff`; hold in every
-  mode, SLOW setup, routing, DRC, LVS, static IR drop, capacitance, clock slew and port-register
-  skew, power, crossings and the source checks pass in sign-off (run 21).
-- The core tree at TT and FF in both modes (run 21), with its trunk and H-tree on M6 and M7.
+- Per-mode constraints and the flow from RTL to GDS and views by one `make signoff`; FAST and SLOW
+  setup, hold in every mode, slew and capacitance, routing, DRC, LVS, static IR drop, clock slew and
+  port-register skew, power, crossings and the source checks pass in sign-off of run 22's database.
+- The core tree at TT and FF in both modes (runs 21 and 22), with its trunk and H-tree on M6 and M7.
 - Own checks on the final netlist: switchover set (44 of 44), scan shift (16 chains), four-state
-  reset, views cross-check, SDC views read back with equal slack, Liberty clock arcs traced.
-- Release 1.0 (flow commit 5d07b34, run 19). Release 1.1 is not marked (run 21 fails electrical).
+  reset, views cross-check, SDC views read back with equal slack, Liberty clock arcs traced (run 22).
+- Release 1.0 (flow commit 5d07b34, run 19).
 
-Open, each in `signoff/pending` with its figure and cause:
+Open:
 
-- FAST setup -19.7 ps at SS on 33 endpoints, all from the command intake's lookup registers to the
-  line cache's addresses and the event counters (`runs/21_release.rst`). Six attempts, the last
-  the four-way tree with R26 and repair at 80 um (run 21; run 19: -28.9 ps on 146). The worst
-  path is all SLVT, and its launch clock is 31 ps later than its capture clock after the
-  common-path credit, because the tree stage balanced the taps and local buffers on placement
-  parasitics; balancing them again on the extracted block is the next fix.
-- Electrical: two clock gate SE pins of the queue table at 0.3228 ns against 0.32 ns at FF, left
-  by the second ECO round's full reroute; not attempted yet.
-- The core tree misses 350 ps and 80 ps at SS only (363.3/94.0 ps in FAST, 346.0/62.5 ps without
-  the derate); the fourth attempt (runs 20 and 21) took it from 490.6/152.9 ps. The tap and local
-  levels' spread is most of the skew beyond the derate. The tree's own budget in the plan was
-  already 8 ps over the cap at minimum width (design review R27); 160 nm wires were not tried.
+- Release 1.1: one `make signoff` of the current flow on a clean checkout. Run 22's database passed
+  sign-off, but it was made by `make` in run 21's clone from stage 5_10 on, not from a clean
+  checkout, and the final ECO has run on that one block only: its useful skew reached +1.9 ps
+  against a target of 5 ps.
+- In `signoff/pending`: the core tree misses 350 ps and 80 ps at SS only (363.3/94.0 ps in FAST,
+  346.0/62.5 ps without the derate; the same in run 22); the fourth attempt (runs 20 and 21) took it
+  from 490.6/152.9 ps. The tap and local levels' spread is most of the skew beyond the derate. The
+  tree's own budget in the plan was already 8 ps over the cap at minimum width (design review R27);
+  160 nm wires were not tried.
 - The sustained rate at the 11-cycle memory contract is 0.511, a 2% margin; the contract bounds the
   multi-cell mix at 50% (`doc/interface.rst`).
+- The second routed ECO round's full reroute moves slew and setup by up to about 30 ps from what
+  its repair saw (run 21: -21.6 ps before the repair, +8.3 ps on its estimates, where the nets that it changed had no estimated parasitics (EST-0027), -25.5 ps routed);
+  the final ECO absorbs this by swaps on the routed block rather than at its cause.
