@@ -173,6 +173,7 @@ set eco_final_slew_margin 3 ;# percent
 # and clock pins stay under the bound at TT (the limit is 60 ps; run 21's worst, off the tree,
 # read 59.0 ps). SHIFT's hold at FF may not fall under its floor: swaps on such paths go back.
 set eco_final_skew_target 5 ;# ps
+set eco_final_skew_launch 1 ;# launch registers of failing paths to SLVT too
 set eco_final_skew_passes 6
 set eco_final_skew_endpoints 500
 set eco_final_skew_hold_floor 5 ;# ps at FF

@@ -11,7 +11,7 @@ source flow/backend_settings.tcl
 #           driver of their net swapped to its SLVT twin;
 #   skew    reads FAST at SS, TT and FF, and moves the capture clock of failing setup endpoints
 #           later by swaps of the clock buffers above them (leaf, local, tap) to slower flavors,
-#           and makes their capture registers SLVT; each swap is kept only if the worst setup
+#           and makes their capture and launch registers SLVT; each swap is kept only if the worst setup
 #           slack (or, equal, the total) improves, hold at FF stays above its floor, and the clock
 #           slew at TT on the swapped buffer's sinks below its bound;
 #   shift   reads SHIFT at FF alone and takes back every swap of the skew step on a path that
@@ -243,6 +243,13 @@ if {$step eq "skew"} {
         set candidates {}
         foreach path [find_timing_paths -path_delay max -scenes ss -group_path_count $eco_final_skew_endpoints \
                           -endpoint_path_count 1 -slack_max $eco_final_skew_target] {
+            # The launch register of the path, when a register, to SLVT as well: a shorter
+            # clock-to-output (run 19's block: the lookup registers were LVT there).
+            set start [sta::sta_to_db_pin [get_property $path startpoint]]
+            if {$eco_final_skew_launch && $start ne "NULL" && $start ne "" &&
+                [[$start getInst] findITerm CLK] ne "NULL"} {
+                lappend candidates [list register [$start getInst]]
+            }
             set iterm [sta::sta_to_db_pin [get_property $path endpoint]]
             if {$iterm eq "NULL" || $iterm eq ""} {
                 continue
