@@ -170,6 +170,20 @@ the core tree reads 363.3 ps and 94.0 ps in FAST (361.7 and 94.5 in SLOW) agains
 same extremes as run 21, since no swap sits on the latest or the earliest sink's branch; TT (292.3,
 77.1) and FF (256.3, 69.3) pass.
 
+After run 22: launch registers
+-----------------------------
+
+b589d75 lets the skew step also try the launch register of each failing path at SLVT. Trials of
+the step alone (outside ``make``, 6 threads):
+
+- run 21's block (run 22's 5_10 database): the same 31 swaps as run 22, since its lookup
+  registers are SLVT already; +1.9 ps, hold 6.3 ps at FF. Run 22's result stands for this flow.
+- run 19's block (release 1.0's 5_9 database and SPEF, binary tree): FAST setup -28.9 to -7.0 ps
+  in three passes (121 swaps; -8.7 ps without the launch registers), hold 3.4 to 5.2 ps; the worst
+  path left runs from ``lookup_low_reg[6]`` to ``u_line_cache.write_refused_reg``, with both
+  registers SLVT and the clock buffers above the capture register at LVT, one step short of the
+  hold floor. So on a block whose routing differs the step can end short of zero.
+
 Not done
 --------
 

@@ -18,7 +18,9 @@ physical check still fails on the core clock tree at SS only (363.3 ps and 94.0 
 and 80 ps; TT and FF pass), which `signoff/pending` lists. Release 1.1 is not marked: it needs one
 `make signoff` of this flow on a clean checkout, which has not finished yet (one started at 12
 threads was ended for want of memory in its first detailed route while run 22's sign-off ran beside
-it). The last release remains 1.0 (run 19, flow 5d07b34).
+it). The last release remains 1.0 (run 19, flow 5d07b34). The flow at b589d75 also lets the final
+ECO try launch registers at SLVT; on run 21's block it makes the same 31 swaps as run 22, and on run
+19's block it takes FAST setup from -28.9 ps to -7.0 ps, short of zero (`runs/22_final_eco.rst`).
 
 ![Placed block of run 19](runs/images/place_19.png)
 
@@ -124,8 +126,8 @@ Open:
 
 - Release 1.1: one `make signoff` of the current flow on a clean checkout. Run 22's database passed
   sign-off, but it was made by `make` in run 21's clone from stage 5_10 on, not from a clean
-  checkout, and the final ECO has run on that one block only: its useful skew reached +1.9 ps
-  against a target of 5 ps.
+  checkout. The final ECO's useful skew reached +1.9 ps there against its target of 5 ps, and
+  -7.0 ps on run 19's block in a trial, so on a block routed differently it can end short.
 - In `signoff/pending`: the core tree misses 350 ps and 80 ps at SS only (363.3/94.0 ps in FAST,
   346.0/62.5 ps without the derate; the same in run 22); the fourth attempt (runs 20 and 21) took it
   from 490.6/152.9 ps. The tap and local levels' spread is most of the skew beyond the derate. The
