@@ -41,13 +41,13 @@ run 22's record.
 
 | target | required | measured | from |
 |---|---|---|---|
-| burst rate | at least 1.0 dequeue per cycle | 1.000 | sign-off bench, run 21 |
+| burst rate | at least 1.0 dequeue per cycle | 1.000 | sign-off bench, runs 21 and 22 |
 | sustained rate | at least 0.5 dequeue per cycle | 0.511 at the memory contract's 11 `mem_clk` cycles (0.554 at 8) | sign-off bench, run 21 (0.554: `doc/plan.rst`, RTL 2992184 and 843018c) |
 | cached dequeue latency | at most 7 cycles | 6 cycles, asserted on every hit | testbench, every run |
-| testbench, gate-level simulation | every run passes | 19 bench items; gate-level simulation of both netlists passes | sign-off, run 21 |
-| mutants | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 | sign-off, run 21 |
-| line and branch coverage | 90% | 99.37% of lines, 99.06% of branches | sign-off, run 21 |
-| cells | 100,000 planned (the mission's "about 50,000" was an estimate; `doc/plan.rst`) | 101,667 after synthesis; sign-off's size check passes (91,806 logic cells); 116,824 placed | sign-off, run 21 |
+| testbench, gate-level simulation | every run passes | 19 bench items; gate-level simulation of both netlists passes | sign-off, runs 21 and 22 |
+| mutants | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 | sign-off, runs 21 and 22 |
+| line and branch coverage | 90% | 99.37% of lines, 99.06% of branches | sign-off, runs 21 and 22 |
+| cells | 100,000 planned (the mission's "about 50,000" was an estimate; `doc/plan.rst`) | 101,667 after synthesis; sign-off's size check passes (91,806 logic cells); 116,824 placed | sign-off, runs 21 and 22 |
 | `WALKERS` | 12 to 24 | 16 (12 gives 0.465 dequeues per cycle) | run 03 |
 | setup at SS, FAST | slack not negative | met, +1.9 ps (run 21: -19.7 ps on 33 endpoints; run 19: -28.9 ps on 146) | sign-off, run 22 |
 | setup at SS, SLOW | slack not negative | met, 80.4 ps | sign-off, run 22 |
@@ -61,7 +61,7 @@ run 22's record.
 | switchover simulation | no pulse under 444 ps, no lost state | 44 of 44 cases pass; shortest pulse 444 ps (`doc/switchover.rst`) | run 22, `make switchover` |
 | scan shift | every chain | all 16 chains on the final netlist | run 22, `check-scan` |
 | four-state reset | no unknown control output | 30 checks pass on the final netlist | run 22, `check-reset-x` |
-| routing, DRC, LVS | no error | 0 detailed-route violations; sign-off routing, DRC and LVS pass (the kit has no antenna rules) | sign-off, run 21 |
+| routing, DRC, LVS | no error | 0 detailed-route violations; sign-off routing, DRC and LVS pass (the kit has no antenna rules) | sign-off, runs 21 and 22 |
 | static IR drop, power | IR at most 3% per rail | 1.91% on VDD, 1.74% on VSS; power 90.5 mW on the workload (clock 13.6 mW, macros 58.9 mW) | sign-off, run 22 |
 | clock slew, port-register skew | 60 ps at TT; 44.4 ps in FAST | 59.0 ps; 19.8 ps | sign-off, run 22 |
 
