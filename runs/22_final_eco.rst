@@ -191,6 +191,12 @@ Not done
   of 69460b1 at 12 threads beside run 22; the kernel ended its first detailed route for want of
   memory (23.6 GB resident, with run 22's sign-off, its DRC and a CI run beside it on 47 GB), and
   it was not started again, since it could not end before this record was written.
+- Repeatability, read so far up to the SHIFT hold stage: a clean clone of 0eb6dd5 built at 11
+  threads (``make BUILD_DIR=build/dqp THREADS=11 build/dqp/5_3_scan_hold.odb``) gave files
+  byte-identical to run 21's: the synthesized netlist, the floorplan, grid, global and detailed
+  placement, scan, tree and SHIFT hold databases (MD5). Routing and the ECO rounds were not
+  repeated; if they repeat too, one ``make signoff SIGNOFF_THREADS=11`` on a clean checkout gives
+  run 22's database, in about 4.8 hours with nothing else on the machine.
 - The skew step reached +1.9 ps against its 5 ps target; on another routed block it may end short
   of zero.
 - The slew step's margin (3%) serves because no wire changes after it; a net whose pins stay over

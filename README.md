@@ -127,7 +127,10 @@ Open:
 - Release 1.1: one `make signoff` of the current flow on a clean checkout. Run 22's database passed
   sign-off, but it was made by `make` in run 21's clone from stage 5_10 on, not from a clean
   checkout. The final ECO's useful skew reached +1.9 ps there against its target of 5 ps, and
-  -7.0 ps on run 19's block in a trial, so on a block routed differently it can end short.
+  -7.0 ps on run 19's block in a trial, so on a block routed differently it can end short. A clean
+  clone of 0eb6dd5 built at 11 threads repeated run 21 byte for byte up to the SHIFT hold stage
+  (routing and later not tried), so `make signoff SIGNOFF_THREADS=11` alone on the machine is the
+  way to release 1.1 (about 4.8 h; a 12-thread run beside run 22's sign-off ran out of memory).
 - In `signoff/pending`: the core tree misses 350 ps and 80 ps at SS only (363.3/94.0 ps in FAST,
   346.0/62.5 ps without the derate; the same in run 22); the fourth attempt (runs 20 and 21) took it
   from 490.6/152.9 ps. The tap and local levels' spread is most of the skew beyond the derate. The
