@@ -238,3 +238,13 @@ the standard-cell area without macros. A dash means the stage did not produce th
      - 0
      - 116,824
      - 16,275
+   * - `23 clean-checkout build of the final-ECO flow <23_release.rst>`_
+     - 0c655a6 (RTL 2b34a87)
+     - every stage by ``make signoff`` at 11 threads in a fresh clone, alone on the machine, whole sign-off run (SIGNOFF FAIL: slack, electrical); routing differs from run 21's from the first detailed-route iteration
+     - -1.3 (sign-off)
+     - -2.9 (sign-off)
+     - met (sign-off)
+     - 0
+     - 0
+     - 116,840
+     - 16,277

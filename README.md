@@ -6,64 +6,61 @@ dequeue a packet every cycle, and walks the queues' linked lists in external DRA
 The block is one flat level (`dqp`, top module `dqp_top`) in ASAP7 with 12 SRAM macros. It runs
 at 1.125 GHz in mode FAST and 0.75 GHz in mode SLOW on one layout, with scan in mode SHIFT.
 
-**Status: signed off on run 22's database; release 1.1 not marked.** The latest build is run 22
-(`runs/22_final_eco.rst`): run 21's routed block (one `make signoff` of ef561c5 at 11 threads in a
-clean clone, `runs/21_release.rst`) taken on by `make signoff` at 69460b1 in the same clone, which
-rebuilt only the new final ECO (stages 5_10 and 5_11, threshold-voltage swaps that change no wire),
-finish, views, own checks and sign-off. Sign-off of that database, with the pending list of 4ca7469,
-ends `SIGNOFF PASS dqp: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults,
-record`. FAST setup is +1.9 ps at SS (run 21: -19.7 ps) and the worst slew 0.3193 ns against 0.32 ns
-at FF (run 21: 0.3228 ns); hold, SLOW setup, clocks, IR drop, power, routing, DRC and LVS pass. Our
-physical check still fails on the core clock tree at SS only (363.3 ps and 94.0 ps against 350 ps
-and 80 ps; TT and FF pass), which `signoff/pending` lists. Release 1.1 is not marked: it needs one
-`make signoff` of this flow on a clean checkout, which has not finished yet (one started at 12
-threads was ended for want of memory in its first detailed route while run 22's sign-off ran beside
-it). The last release remains 1.0 (run 19, flow 5d07b34). The flow at b589d75 also lets the final
-ECO try launch registers at SLVT; on run 21's block it makes the same 31 swaps as run 22, and on run
-19's block it takes FAST setup from -28.9 ps to -7.0 ps, short of zero (`runs/22_final_eco.rst`).
+**Status: not signed off from a clean checkout; release 1.1 not marked.** The latest build is run
+23 (`runs/23_release.rst`): one `make signoff SIGNOFF_THREADS=11` of 0c655a6 in a fresh clone, alone
+on the machine, 3 h 56 min. It ends `SIGNOFF FAIL dqp (not signed off): 25 passed; failed: slack,
+electrical`: FAST setup -1.3 ps at SS on 4 of 35,992 endpoints, and slew 0.3322 ns against 0.32 ns
+at FF on 30 pins; everything else in sign-off passes. Both misses come from the final ECO's
+readings in sessions with several corners loaded, which differ from sign-off's one corner a
+session (the skew step refused the swap that gives +0.6 ps for a hold reading of 2.3 ps that reads
+5.1 ps with FF alone; the slew step saw SS values after its swaps); `signoff/pending` lists both
+with their causes and next fixes. Detailed routing at 11 threads does not repeat: run 23 matches
+run 21 byte for byte up to the global route's guides and differs from the first detailed-route
+iteration on. Run 22 (`runs/22_final_eco.rst`), the same final ECO on run 21's routed block (made
+by `make signoff` from stage 5_10 in run 21's clone, not a clean checkout), signed off: `SIGNOFF
+PASS dqp: 27 passed`, FAST setup +1.9 ps, worst slew 0.3193 ns. Our physical check fails on the core
+clock tree at SS only (run 23: 366.8 ps and 97.7 ps against 350 ps and 80 ps; TT and FF pass). The
+last release remains 1.0 (run 19, flow 5d07b34).
 
 ![Placed block of run 19](runs/images/place_19.png)
 
 Placement of run 19 (`make readme-image`): the 12 SRAM macros on the north and south edges and
 the cell density between them. The routed wires of run 21 are in `runs/images/route_21.png`, and
-its clock tree's trunk and H-tree wires by layer in `runs/images/tree_layers_21.png`.
+its clock tree's trunk and H-tree wires by layer in `runs/images/tree_layers_21.png`; the routed
+wires of run 23 in `runs/images/route_23.png`.
 
 ## Targets and results
 
-Figures from run 21 (`runs/21_release.rst`, sign-off in `runs/signoff.csv` written by `signoff
-run --record`) unless a row names run 22. Run 21 rebuilt every stage from the RTL with `make
-signoff`: placement, the four-way clock tree with its trunk and H-tree on M6 and M7, routing,
-threshold-voltage swaps, two routed ECO rounds with a full reroute each, and swaps on the second
-round's extracted block. Run 22 added the final ECO on that block (`runs/22_final_eco.rst`):
-drivers of test enable nets near the slew limit and 31 clock buffers and capture registers
-(useful skew) to other threshold-voltage flavors, with no wire changed; `runs/signoff.csv` holds
-run 22's record.
+Figures from run 23 (`runs/23_release.rst`, sign-off in `runs/signoff.csv` written by `signoff
+run --record`), the clean-checkout build of the current flow, unless a row names another run.
+Run 22 (`runs/22_final_eco.rst`) is the same final ECO on run 21's routed block, whose sign-off
+passed; its figures stand beside run 23's where they differ.
 
 | target | required | measured | from |
 |---|---|---|---|
-| burst rate | at least 1.0 dequeue per cycle | 1.000 | sign-off bench, runs 21 and 22 |
-| sustained rate | at least 0.5 dequeue per cycle | 0.511 at the memory contract's 11 `mem_clk` cycles (0.554 at 8) | sign-off bench, run 21 (0.554: `doc/plan.rst`, RTL 2992184 and 843018c) |
+| burst rate | at least 1.0 dequeue per cycle | 1.000 | sign-off bench, runs 21 to 23 |
+| sustained rate | at least 0.5 dequeue per cycle | 0.511 at the memory contract's 11 `mem_clk` cycles (0.554 at 8) | sign-off bench, runs 21 to 23 (0.554: `doc/plan.rst`, RTL 2992184 and 843018c) |
 | cached dequeue latency | at most 7 cycles | 6 cycles, asserted on every hit | testbench, every run |
-| testbench, gate-level simulation | every run passes | 19 bench items; gate-level simulation of both netlists passes | sign-off, runs 21 and 22 |
-| mutants | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 | sign-off, runs 21 and 22 |
-| line and branch coverage | 90% | 99.37% of lines, 99.06% of branches | sign-off, runs 21 and 22 |
-| cells | 100,000 planned (the mission's "about 50,000" was an estimate; `doc/plan.rst`) | 101,667 after synthesis; sign-off's size check passes (91,806 logic cells); 116,824 placed | sign-off, runs 21 and 22 |
+| testbench, gate-level simulation | every run passes | 19 bench items; gate-level simulation of both netlists passes | sign-off, runs 21 to 23 |
+| mutants | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 | sign-off, runs 21 to 23 |
+| line and branch coverage | 90% | 99.37% of lines, 99.06% of branches | sign-off, runs 21 to 23 |
+| cells | 100,000 planned (the mission's "about 50,000" was an estimate; `doc/plan.rst`) | 101,667 after synthesis; sign-off's size check passes (91,806 logic cells); 116,840 placed (runs 21 and 22: 116,824) | sign-off, run 23 |
 | `WALKERS` | 12 to 24 | 16 (12 gives 0.465 dequeues per cycle) | run 03 |
-| setup at SS, FAST | slack not negative | met, +1.9 ps (run 21: -19.7 ps on 33 endpoints; run 19: -28.9 ps on 146) | sign-off, run 22 |
-| setup at SS, SLOW | slack not negative | met, 80.4 ps | sign-off, run 22 |
-| hold, FAST and SLOW | slack not negative | met at SS, TT and FF, worst 7.2 ps at FF (run 21: 7.4 ps) | sign-off, run 22 |
-| hold, SHIFT | slack not negative | met, worst 4.4 ps at FF | sign-off, run 22 |
-| utilization, outline | 53%, 3:2, fixed at RTL freeze | held at placement by `check-floorplan`; 58.1% final, of which the tree adds 1.1 points, repair buffers 3.9, hold buffers 1.0 and taps 0.5; core 262.44 x 174.96 um, die 268.92 x 179.28 um | run 21, `check-physical` |
-| SLVT share | at most 32% | 11.0% | run 21, `check-physical` |
-| core tree insertion delay | at most 350 ps | 363.3 ps at SS, 292.3 ps at TT, 256.3 ps at FF in FAST; 361.7 ps at SS in SLOW (extracted, with the 5% derate; 346.0 ps at SS without it; run 19: 490.6 ps); the same in run 22 | runs 21 and 22, `check-physical` |
-| core tree skew | at most 80 ps | 94.0 ps at SS, 77.1 ps at TT, 69.3 ps at FF in FAST; 94.5 ps at SS in SLOW (62.5 ps at SS without the derate; run 19: 152.9 ps); the same in run 22 | runs 21 and 22, `check-physical` |
-| slew, capacitance, port buffers | within Liberty and the kit's limits | met; worst slew 0.3193 ns at FF on a clock gate SE pin (run 21: 0.3228 ns, 2 pins over) | sign-off, run 22 |
-| switchover simulation | no pulse under 444 ps, no lost state | 44 of 44 cases pass; shortest pulse 444 ps (`doc/switchover.rst`) | run 22, `make switchover` |
-| scan shift | every chain | all 16 chains on the final netlist | run 22, `check-scan` |
-| four-state reset | no unknown control output | 30 checks pass on the final netlist | run 22, `check-reset-x` |
-| routing, DRC, LVS | no error | 0 detailed-route violations; sign-off routing, DRC and LVS pass (the kit has no antenna rules) | sign-off, runs 21 and 22 |
-| static IR drop, power | IR at most 3% per rail | 1.91% on VDD, 1.74% on VSS; power 90.5 mW on the workload (clock 13.6 mW, macros 58.9 mW) | sign-off, run 22 |
-| clock slew, port-register skew | 60 ps at TT; 44.4 ps in FAST | 59.0 ps; 19.8 ps | sign-off, run 22 |
+| setup at SS, FAST | slack not negative | **missed**, -1.3 ps on 4 of 35,992 endpoints, TNS -2.9 ps (run 22 on run 21's block: +1.9 ps; run 21: -19.7 ps on 33 endpoints; run 19: -28.9 ps on 146); in `signoff/pending` | sign-off, run 23 |
+| setup at SS, SLOW | slack not negative | met, 79.2 ps (run 22: 80.4 ps) | sign-off, run 23 |
+| hold, FAST and SLOW | slack not negative | met at SS, TT and FF, worst 6.4 ps at FF (run 22: 7.2 ps) | sign-off, run 23 |
+| hold, SHIFT | slack not negative | met, worst 2.9 ps at SS, 5.0 ps at FF (run 22: 4.4 ps at FF) | sign-off, run 23 |
+| utilization, outline | 53%, 3:2, fixed at RTL freeze | held at placement by `check-floorplan`; 58.1% final, of which the tree adds 1.1 points, repair buffers 3.9, hold buffers 1.0 and taps 0.5; core 262.44 x 174.96 um, die 268.92 x 179.28 um | runs 21 and 23, `check-physical` |
+| SLVT share | at most 32% | 11.0% | runs 21 and 23, `check-physical` |
+| core tree insertion delay | at most 350 ps | 366.8 ps at SS, 293.4 ps at TT, 257.6 ps at FF in FAST; 365.1 ps at SS in SLOW (extracted, with the 5% derate; 349.3 ps at SS without it; runs 21 and 22: 363.3 ps; run 19: 490.6 ps); in `signoff/pending` | run 23, `check-physical` |
+| core tree skew | at most 80 ps | 97.7 ps at SS, 78.4 ps at TT, 70.7 ps at FF in FAST; 98.2 ps at SS in SLOW (66.1 ps at SS without the derate; runs 21 and 22: 94.0 ps; run 19: 152.9 ps); in `signoff/pending` | run 23, `check-physical` |
+| slew, capacitance, port buffers | within Liberty and the kit's limits | **missed**: slew 0.3322 ns at FF on 30 pins (a test net whose slew is its wire's, and clock gate SE pins); met at SS and TT; capacitance and port buffers met (run 22: 0.3193 ns, none over); in `signoff/pending` | sign-off, run 23 |
+| switchover simulation | no pulse under 444 ps, no lost state | 44 of 44 cases pass; shortest pulse 444 ps (`doc/switchover.rst`) | run 23, `make switchover` |
+| scan shift | every chain | all 16 chains on the final netlist | run 23, `check-scan` |
+| four-state reset | no unknown control output | 30 checks pass on the final netlist | run 23, `check-reset-x` |
+| routing, DRC, LVS | no error | 0 detailed-route violations; sign-off routing, DRC and LVS pass (the kit has no antenna rules) | sign-off, runs 21 to 23 |
+| static IR drop, power | IR at most 3% per rail | 1.91% on VDD, 1.74% on VSS; power 90.5 mW on the workload (clock 13.6 mW, macros 58.9 mW) | sign-off, run 23 |
+| clock slew, port-register skew | 60 ps at TT; 44.4 ps in FAST | 59.1 ps; 19.4 ps (run 22: 59.0 ps; 19.8 ps) | sign-off, run 23 |
 
 ## Layout of the repository
 
@@ -98,7 +95,7 @@ The test command is `make ci`, which `.ci/run` calls after installing what it ne
 | `make place` | synthesis, floorplan, power grid and placement with timing repair, reports per mode and a picture | about 18 min on 14 threads (run 19), 19 min on 11 (run 21) |
 | `make cts`, `make route`, `make eco`, `make finish`, `make views` | scan stitching and clock tree with repair; SHIFT hold repair, global and detailed routing; extraction in its own session and threshold-voltage swaps on failing setup paths, then two routed ECO rounds, each with a full reroute, swaps again on the second round's extracted block, and the final ECO by flavor swaps alone (`flow/eco_final.tcl`: drivers of nets near the slew limit, useful skew on clock buffers and capture registers, SHIFT hold check) (`finish` takes these; `ECO_FINAL=0` takes the swaps before the final ECO, `ECO_FINAL_SWAP=0` the second round, `ECO_ROUTE=1` the first, `ECO_ROUTE=0` the first swaps); fill, final netlist and GDS; hand-off views (GDS, LEF, netlist, SPEF per corner, SDC per mode, Liberty per mode and corner, each from `6_final.odb`) | on 14 threads (run 19): scan 2 min, tree 14 min, SHIFT hold 1.5 min, routing 48 min, extraction 1 min each, swaps 2 min each; first ECO round's repair 4.5 min and full reroute 31 min; second round's repair 9.5 min, SHIFT list and buffers 3 min, full reroute 31 min; finish 1 min, GDS 0.3 min, views 6.5 min three at a time; final ECO on 3 threads (run 22): slew 2.2 min, skew 12.9 min, SHIFT check 1.5 min |
 | `make route-image`, `make readme-image`, `make clock-layers` | pictures of the routed wires and of the core clock tree; the placement scaled down for this page (ImageMagick); the trunk and H-tree wires by layer, with a table | about 1 min |
-| `make signoff` | rebuilds every stage at 14 threads (`SIGNOFF_THREADS`), then the own checks, the switchover set and `signoff run signoff/dqp.toml` side by side, each with its log in `build/dqp/logs`; fails while sign-off is open or an own check fails | run 21 at 11 threads: about 4 h of stages to the views (sum of the stage times), then about 35 min of sign-off beside the checks and the switchover set (run 19 at 14 threads: 3 h and 33 min) |
+| `make signoff` | rebuilds every stage at 14 threads (`SIGNOFF_THREADS`), then the own checks, the switchover set and `signoff run signoff/dqp.toml` side by side, each with its log in `build/dqp/logs`; fails while sign-off is open or an own check fails | run 23 at 11 threads in a clean clone: 3 h 56 min from start to end, of which about 30 min of sign-off beside the checks and the switchover set (run 21 at 11 threads: about 4 h of stages alone; run 19 at 14 threads: 3 h and 33 min) |
 | `make checks`, `make checks-selftest` | the project's own checks on the final netlist and database (pass `CHECK_SPEF=build/dqp/views/dqp_top_SS.spef` for extracted clock figures), the SDC views read back and the Liberty clock arcs traced, and their selftests | about 25 min beside a sign-off run (run 19) |
 | `make model` | both Murphi models (outside CI) | about 8 min |
 
@@ -114,25 +111,33 @@ Closed:
 - RTL at `WALKERS` = 16 (frozen at 2992184; changes after freeze R25 at 843018c and R26 at
   2b34a87, which took `rsp_ready` off the response buffer's clock gates), testbench with the
   reference model, mutants and coverage above their bars, gate-level simulation.
-- Per-mode constraints and the flow from RTL to GDS and views by one `make signoff`; FAST and SLOW
-  setup, hold in every mode, slew and capacitance, routing, DRC, LVS, static IR drop, clock slew and
-  port-register skew, power, crossings and the source checks pass in sign-off of run 22's database.
-- The core tree at TT and FF in both modes (runs 21 and 22), with its trunk and H-tree on M6 and M7.
+- Per-mode constraints and the flow from RTL to GDS and views by one `make signoff` (run 23 in a
+  clean clone). In run 23's sign-off SLOW setup, hold in every mode, capacitance, routing, DRC,
+  LVS, static IR drop, clock slew and port-register skew, power, crossings and the source checks
+  pass; FAST setup and slew at FF do not (Open, below). Every check passed in the sign-off of run
+  22's database (run 21's block with the final ECO, not a clean build).
+- The core tree at TT and FF in both modes (runs 21 to 23), with its trunk and H-tree on M6 and M7.
 - Own checks on the final netlist: switchover set (44 of 44), scan shift (16 chains), four-state
-  reset, views cross-check, SDC views read back with equal slack, Liberty clock arcs traced (run 22).
+  reset, views cross-check, SDC views read back with equal slack, Liberty clock arcs traced (runs 22
+  and 23).
 - Release 1.0 (flow commit 5d07b34, run 19).
 
 Open:
 
-- Release 1.1: one `make signoff` of the current flow on a clean checkout. Run 22's database passed
-  sign-off, but it was made by `make` in run 21's clone from stage 5_10 on, not from a clean
-  checkout. The final ECO's useful skew reached +1.9 ps there against its target of 5 ps, and
-  -7.0 ps on run 19's block in a trial, so on a block routed differently it can end short. A clean
-  clone of 0eb6dd5 built at 11 threads repeated run 21 byte for byte up to the SHIFT hold stage
-  (routing and later not tried), so `make signoff SIGNOFF_THREADS=11` alone on the machine is the
-  way to release 1.1 (about 4.8 h; a 12-thread run beside run 22's sign-off ran out of memory).
-- In `signoff/pending`: the core tree misses 350 ps and 80 ps at SS only (363.3/94.0 ps in FAST,
-  346.0/62.5 ps without the derate; the same in run 22); the fourth attempt (runs 20 and 21) took it
+- Release 1.1. The clean-checkout `make signoff` of 0c655a6 (run 23) ends SIGNOFF FAIL on two
+  small misses, both in `signoff/pending` with their causes: FAST setup -1.3 ps at SS on 4
+  endpoints (the final ECO's skew step judged hold at FF with SS, TT and FF loaded in one session,
+  2.3 ps where FF alone reads 5.1 ps, and so refused the swap that gives +0.6 ps), and slew 0.3322
+  ns at FF on 30 pins (the slew step read SS and FF in one session and saw the SS values after its
+  swaps; 22 of the pins are on a net whose slew is its wire's, which no flavor swap reaches). Next:
+  the final ECO judges hold and slew in sessions of one corner, and test nets of that kind get a
+  buffer before the second round's full reroute; then one more clean `make signoff`. Detailed
+  routing at 11 threads does not repeat (run 23 against run 21, from identical guides), so each
+  clean build has to close on its own routed block; run 22's pass on run 21's block is not
+  repeatable by a new build.
+- In `signoff/pending`: the core tree misses 350 ps and 80 ps at SS only (run 23: 366.8/97.7 ps in
+  FAST, 349.3/66.1 ps without the derate; runs 21 and 22: 363.3/94.0 ps, 346.0/62.5 ps without the
+  derate); the fourth attempt (runs 20 and 21) took it
   from 490.6/152.9 ps. The tap and local levels' spread is most of the skew beyond the derate. The
   tree's own budget in the plan was already 8 ps over the cap at minimum width (design review R27);
   160 nm wires were not tried.
