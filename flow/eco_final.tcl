@@ -349,10 +349,17 @@ if {$step eq "shift"} {
         if {$line eq ""} {
             continue
         }
-        if {[llength $line] != 3} {
+        # Split on blanks, not as a Tcl list, which would drop the backslashes of the escaped
+        # brackets that the database's names keep (before run 23 the step so never matched a
+        # swapped register with an index in its name).
+        set fields [regexp -all -inline {\S+} $line]
+        if {[llength $fields] != 3} {
             error "eco_final: cannot read '$line' in $::env(ECO_FINAL_SWAPS)"
         }
-        lassign $line name before after
+        lassign $fields name before after
+        if {[$block findInst $name] eq "NULL"} {
+            error "eco_final: no instance $name (from $::env(ECO_FINAL_SWAPS))"
+        }
         dict set swaps $name $before
     }
     close $list

@@ -207,15 +207,29 @@ before: for ``clock_leaf_257`` the mend stopped at ``g_entry[0].entry_queue_reg[
 where the three-corner hold reading stayed at 3.8 ps. Given the FF-alone reading above, the mend
 treats a symptom of the reading, so it was left out.
 
+A hold step with FF alone (in a working copy, not in the flow): the skew step guarded hold at a
+2 ps floor with its three corners loaded, and a new step with FAST at FF alone then took back
+every swap on a path under 5 ps (launch and capture registers, the clock buffers above the capture
+register), as the SHIFT step does. On run 23's 5_10 database the skew step reached +3.1 ps (45
+swaps, TNS 0, hold 2.3 ps in its own reading); FF alone then read hold at 3.5 ps, and taking back
+the 9 swaps on the paths under 5 ps brought hold to 7.4 ps and FAST setup at SS (a session of SS
+alone) back to -18.9 ps. Taking back every swap of a path is too coarse once many swaps share the
+capture branches, so this was left out too. It showed a fault in the SHIFT step as committed: it
+read the swap list as Tcl lists, which drop the backslashes of escaped brackets in instance
+names, so it never matched a swapped register with an index in its name (run 23's SHIFT hold at
+FF was 5.0 ps, above its 2 ps floor, so nothing was missed there). The step now splits the lines
+on blanks and stops on a name that the database does not hold (seen to stop on a list with one
+made-up register name).
+
 Not done
 --------
 
 - Release 1.1 is not marked: run 23 fails sign-off on slack and electrical. Run 22's database of
   run 21's block signed off, but a new clean build routes differently (above), and on run 23's
   block the final ECO ends short on both counts.
-- Next fixes, from the causes above: judge hold at FF in a session with FF alone in the skew step
-  (for example a step that proposes swaps on SS and a second, FF-alone session that takes back
-  those that break the hold floor, repeated), and judge slews in sessions of one corner in the
-  slew step; nets whose slew is the wire's need a buffer before the last full reroute (the
+- Next fixes, from the causes above: judge hold at FF in a session with FF alone for each swap
+  that the skew step keeps, not for a whole pass (taking back whole paths' swaps undid the gain
+  above), for example by a second OpenROAD process with FF alone that the skew step asks per
+  candidate, and judge slews in sessions of one corner in the slew step; nets whose slew is the wire's need a buffer before the last full reroute (the
   second round's slew margin for test enable nets) rather than a swap after it.
 - ``signoff/pending`` lists both misses with these figures and causes, and the core tree as before.

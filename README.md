@@ -134,7 +134,11 @@ Open:
   buffer before the second round's full reroute; then one more clean `make signoff`. Detailed
   routing at 11 threads does not repeat (run 23 against run 21, from identical guides), so each
   clean build has to close on its own routed block; run 22's pass on run 21's block is not
-  repeatable by a new build.
+  repeatable by a new build. Two trials on run 23's block after the run (a hold mend by slower
+  launch registers; a skew step guarded at 2 ps followed by a step with FF alone that takes back
+  the swaps of paths under 5 ps, which ended at -18.9 ps) were left out of the flow
+  (`runs/23_release.rst`); the second found that the SHIFT step never matched swapped registers
+  with an index in their names, which the flow now fixes.
 - In `signoff/pending`: the core tree misses 350 ps and 80 ps at SS only (run 23: 366.8/97.7 ps in
   FAST, 349.3/66.1 ps without the derate; runs 21 and 22: 363.3/94.0 ps, 346.0/62.5 ps without the
   derate); the fourth attempt (runs 20 and 21) took it
