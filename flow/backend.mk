@@ -98,18 +98,26 @@ $(BUILD_DIR)/5_9_eco.odb: $(BUILD_DIR)/5_8_eco_route.odb $(BUILD_DIR)/5_8_eco_ro
 
 # FINAL ECO
 # On the swapped block of the second round, by flavor swaps alone (flow/eco_final.tcl), so the
-# SPEF of that round's routed block stands for every step: drivers of nets near the slew limit
-# to SLVT (5_10_eco_slew), useful skew by clock buffer and register flavors (5_11_eco_skew, SS,
-# TT and FF), and the swaps on SHIFT hold misses taken back in a SHIFT session with FF alone
-# (5_11_eco_shift).
+# SPEF of that round's routed block stands for every step. Every session reads one corner, since
+# with several the timer mixes them (run 23): drivers of nets near the slew limit to SLVT, at FF,
+# then SS, then TT (5_10_eco_slew); useful skew by clock buffer and register flavors at SS, with
+# hold at FF and TT and clock slew at TT read after each swap by sessions of those corners alone
+# that the step starts (5_11_eco_skew); and the swaps on SHIFT hold misses taken back in a SHIFT
+# session with FF alone (5_11_eco_shift).
 ECO3_DEPS = flow/eco_final.tcl $(COMMON_DEPS) $(STAMPS)/ECO3.backend $(SDC_FILES)
+ECO3_SLEW = env ECO_FINAL_STEP=slew ECO_FINAL_SPEF=$(BUILD_DIR)/5_8_eco_route.spef
 $(BUILD_DIR)/5_10_eco_slew.odb: $(BUILD_DIR)/5_9_eco.odb $(BUILD_DIR)/5_8_eco_route.spef $(ECO3_DEPS)
-	$(call stage,5_10_eco_slew,env ECO_FINAL_STEP=slew ECO_FINAL_NAME=5_10_eco_slew ECO_FINAL_DATABASE=$(BUILD_DIR)/5_9_eco.odb \
-	    ECO_FINAL_SPEF=$(BUILD_DIR)/5_8_eco_route.spef ECO_FINAL_OUTPUT=$@ $(OPENROAD) flow/eco_final.tcl)
+	$(call stage,5_10_eco_slew_ff,$(ECO3_SLEW) OPEN_CORNERS=ff ECO_FINAL_NAME=5_10_eco_slew_ff \
+	    ECO_FINAL_DATABASE=$(BUILD_DIR)/5_9_eco.odb ECO_FINAL_OUTPUT=$(BUILD_DIR)/5_10_eco_slew_ff.odb $(OPENROAD) flow/eco_final.tcl)
+	$(call stage,5_10_eco_slew_ss,$(ECO3_SLEW) OPEN_CORNERS=ss ECO_FINAL_NAME=5_10_eco_slew_ss \
+	    ECO_FINAL_DATABASE=$(BUILD_DIR)/5_10_eco_slew_ff.odb ECO_FINAL_OUTPUT=$(BUILD_DIR)/5_10_eco_slew_ss.odb $(OPENROAD) flow/eco_final.tcl)
+	$(call stage,5_10_eco_slew_tt,$(ECO3_SLEW) OPEN_CORNERS=tt ECO_FINAL_NAME=5_10_eco_slew \
+	    ECO_FINAL_DATABASE=$(BUILD_DIR)/5_10_eco_slew_ss.odb ECO_FINAL_OUTPUT=$@ $(OPENROAD) flow/eco_final.tcl)
 
 $(BUILD_DIR)/5_11_eco.odb: $(BUILD_DIR)/5_10_eco_slew.odb $(BUILD_DIR)/5_8_eco_route.spef $(ECO3_DEPS)
-	$(call stage,5_11_eco_skew,env ECO_FINAL_STEP=skew OPEN_CORNERS='ss tt ff' ECO_FINAL_NAME=5_11_eco_skew \
+	$(call stage,5_11_eco_skew,env ECO_FINAL_STEP=skew OPEN_CORNERS=ss ECO_FINAL_NAME=5_11_eco_skew \
 	    ECO_FINAL_DATABASE=$(BUILD_DIR)/5_10_eco_slew.odb ECO_FINAL_SPEF=$(BUILD_DIR)/5_8_eco_route.spef \
+	    ECO_FINAL_OPENROAD='$(OPENROAD)' \
 	    ECO_FINAL_SWAPS=$(BUILD_DIR)/5_11_eco_swaps.txt ECO_FINAL_OUTPUT=$(BUILD_DIR)/5_11_eco_skew.odb $(OPENROAD) flow/eco_final.tcl)
 	$(call stage,5_11_eco_shift,env ECO_FINAL_STEP=shift OPEN_CORNERS=ff ECO_FINAL_NAME=5_11_eco \
 	    ECO_FINAL_DATABASE=$(BUILD_DIR)/5_11_eco_skew.odb ECO_FINAL_SPEF=$(BUILD_DIR)/5_8_eco_route.spef \

@@ -137,6 +137,13 @@ set eco_swap_paths 5000
 # a net goes to its next larger size, for up to three rounds, and the sinks of a net that still
 # misses are split into groups of at most 16 within 10 um of a pin over the limit, each behind a
 # BUFx6f of its own.
+# Fanout: run 23's full reroute of this round left two nets that the round's slew repair had
+# made or kept, with 103 and 81 sinks, at 332.2 and 327.3 ps of slew at FF (limit 320): their
+# driver is SLVT with about 10 ps at its output, so the slew is the wire's, which no later flavor
+# swap reaches. The repair reads a new net on its placement estimate (84 ps on one of those pins,
+# 235 ps on the global route's, against 332 ps extracted), so the round's slew repair runs with
+# a fanout bound: in run 23's routed block, the nets of at most 59 sinks read at most 298 ps at
+# FF, those of 69 to 103 sinks up to 332 ps.
 # Hold: run 18 repaired hold to 5 ps past zero at FF and its sign-off read -0.8 ps on 3 response
 # registers and -0.4 ps on 2 scan inputs after the full reroute, so the reroute moved them by up to
 # 5.8 ps; this round repairs hold, and lists SHIFT's hold, to 10 ps.
@@ -156,6 +163,7 @@ set eco2_settings {
     slew_split_cell BUFx6f_ASAP7_75t_R
     slew_split_radius 10
     slew_split_fanout 16
+    slew_max_fanout 64
 }
 
 # ECO3
@@ -176,7 +184,11 @@ set eco_final_skew_target 5 ;# ps
 set eco_final_skew_launch 1 ;# launch registers of failing paths to SLVT too
 set eco_final_skew_passes 6
 set eco_final_skew_endpoints 500
-set eco_final_skew_hold_floor 5 ;# ps at FF
+# The hold floor was 5 ps while the step read FF in a session with SS and TT (run 23: 2.3 ps
+# there against 5.1 ps with FF alone). Sessions of one corner read run 23's final block as its
+# sign-off did (hold 6.4 ps at FF, 9.5 at TT; setup 173.1 at FF, 116.6 at TT, -1.3 at SS), and
+# no wire changes after this step, so the floor is the SHIFT step's 2 ps, at FF and at TT.
+set eco_final_skew_hold_floor 2 ;# ps at FF and TT
 set eco_final_skew_clock_slew_max 50 ;# ps at TT
 set eco_final_shift_hold_floor 2 ;# ps at FF
 

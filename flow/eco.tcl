@@ -25,6 +25,7 @@ set eco_name [expr {[info exists ::env(ECO_NAME)] ? $::env(ECO_NAME) : "5_7_eco_
 set eco_round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
 set eco_gate_skew 0
 set eco_slew_upsize_rounds 0
+set eco_slew_max_fanout 0
 switch $eco_round {
     1 {}
     2 {
@@ -654,8 +655,16 @@ global_route -start_incremental
 # routing, run 15's test enable nets reached 0.464 ns at the gate clones' SE pins (limit 0.32),
 # so they are repaired here with both free, then held low again.
 unset_case_analysis [get_ports {scan_enable scan_mode}]
+# With a fanout bound (second round), repair_design also splits the nets over it.
+if {$eco_slew_max_fanout > 0} {
+    set_max_fanout $eco_slew_max_fanout [current_design]
+    puts "eco: [sta::max_fanout_violation_count] nets over $eco_slew_max_fanout sinks"
+}
 puts "eco: with scan_enable free, [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations"
 repair_design -slew_margin $balance_slew_margin -cap_margin $balance_slew_margin
+if {$eco_slew_max_fanout > 0} {
+    puts "eco: after repair, [sta::max_fanout_violation_count] nets over $eco_slew_max_fanout sinks"
+}
 puts "eco: after repair, [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations"
 if {$eco_slew_upsize_rounds > 0} {
     upsize_slew_drivers

@@ -5,18 +5,23 @@ source flow/backend_settings.tcl
 # The last repairs on the second routed ECO round's block (after its threshold-voltage swaps),
 # each step a session of its own (flow/backend.mk, stages 5_10 and 5_11), by threshold-voltage
 # swaps alone: the flavors share footprint and pins, so no wire changes, and the SPEF of the
-# second round's routed block stands for every step.
-#   slew    reads FAST with the SPEF; the pins over the slew target (the limit less a margin),
-#           in FAST as it stands and, for test enable (SE) pins, with scan_enable free, get the
-#           driver of their net swapped to its SLVT twin;
-#   skew    reads FAST at SS, TT and FF, and moves the capture clock of failing setup endpoints
+# second round's routed block stands for every step. Every session reads one corner (see CORNER
+# SERVERS).
+#   slew    reads FAST with the SPEF at one corner (run at FF, then SS, then TT); the pins over
+#           the slew target (the limit less a margin), in FAST as it stands and, for test enable
+#           (SE) pins, with scan_enable free, get the driver of their net swapped to its SLVT
+#           twin;
+#   skew    reads FAST at SS alone, and moves the capture clock of failing setup endpoints
 #           later by swaps of the clock buffers above them (leaf, local, tap) to slower flavors,
-#           and makes their capture and launch registers SLVT; each swap is kept only if the worst setup
-#           slack (or, equal, the total) improves, hold at FF stays above its floor, and the clock
-#           slew at TT on the swapped buffer's sinks below its bound;
+#           and makes their capture and launch registers SLVT; each swap is kept only if the
+#           worst setup slack (or, equal, the total) improves, hold at FF and at TT stays above
+#           its floor, and the clock slew at TT on the swapped buffer's sinks below its bound;
+#           hold and clock slew come from sessions of FF alone and TT alone (step serve) that
+#           make every swap tried beside this one;
 #   shift   reads SHIFT at FF alone and takes back every swap of the skew step on a path that
 #           misses the SHIFT hold floor (its launch or capture register, or the clock buffers
 #           above the capture register).
+#   serve   a corner server of the skew step.
 # Settings: flow/backend_settings.tcl, ECO3.
 #
 # Why (run 21): after the second round's full reroute, two SE pins of queue-table clock gate
@@ -31,10 +36,63 @@ set step $::env(ECO_FINAL_STEP)
 set final_name $::env(ECO_FINAL_NAME)
 set open_database $::env(ECO_FINAL_DATABASE)
 switch $step {
-    slew - skew { set mode FAST }
+    slew - skew - serve { set mode FAST }
     shift { set mode SHIFT }
     default { error "eco_final: unknown step $step" }
 }
+
+# CORNER SERVERS
+# With several corners in one session, the timer mixes them: on run 23's block an SS, TT and FF
+# session read hold at FF 2.3 ps where FF alone reads 5.1 ps (as sign-off), and an SS and FF
+# session read 290.9 ps of slew at FF on a pin that FF alone reads at 332.2 ps (sign-off 332.2).
+# So every step reads one corner, and the skew step, which reads setup at SS, asks a session of
+# FF alone and one of TT alone (step serve, started by it) for hold and clock slew after each
+# swap that it tries. A server answers each line with one line 'eco_final_answer: ...'.
+proc start_server {corner} {
+    set command [expr {[info exists ::env(ECO_FINAL_OPENROAD)] ? $::env(ECO_FINAL_OPENROAD) : "openroad -no_init -exit"}]
+    set channel [open "|[list env ECO_FINAL_STEP=serve OPEN_CORNERS=$corner {*}$command flow/eco_final.tcl 2>@1]" r+]
+    fconfigure $channel -buffering line
+    return $channel
+}
+
+# The answer of a server to the line last sent, or to none for its first (ready) line.
+proc answer_of {channel corner} {
+    while {1} {
+        if {[gets $channel line] < 0} {
+            error "eco_final: the $corner server ended without an answer"
+        }
+        if {[regexp {^eco_final_answer: (.*)$} $line -> answer]} {
+            return $answer
+        }
+        if {[regexp {^eco_final_error: (.*)$} $line -> message]} {
+            error "eco_final: the $corner server failed: $message"
+        }
+        if {[regexp {^\[ERROR|^Error} $line]} {
+            puts "eco_final: $corner server: $line"
+        }
+    }
+}
+
+proc ask {channel corner text} {
+    puts $channel $text
+    flush $channel
+    return [answer_of $channel $corner]
+}
+
+set corners_asked [expr {[info exists ::env(OPEN_CORNERS)] ? $::env(OPEN_CORNERS) : {ss ff}}]
+if {$step eq "skew"} {
+    if {$corners_asked ne "ss"} {
+        error "eco_final: the skew step runs with SS alone (OPEN_CORNERS=ss)"
+    }
+    set servers [dict create]
+    foreach corner {ff tt} {
+        dict set servers $corner [start_server $corner]
+    }
+}
+if {$step in {slew serve} && [llength $corners_asked] != 1} {
+    error "eco_final: the $step step runs with one corner (OPEN_CORNERS)"
+}
+
 source flow/open.tcl
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -57,10 +115,9 @@ proc ps {value} {
     format %.1f $value
 }
 
-# Worst setup slack, total negative setup slack and worst hold slack, in ps.
+# Worst setup slack and total negative setup slack, in ps.
 proc timing_now {} {
-    list [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::total_negative_slack_cmd max] * 1e12}] \
-        [expr {[sta::worst_slack_cmd min] * 1e12}]
+    list [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::total_negative_slack_cmd max] * 1e12}]
 }
 
 proc report_final {file} {
@@ -101,6 +158,82 @@ proc flavor_of {name} {
 proc with_flavor {name flavor} {
     regsub {_ASAP7_75t_(L|R|SL)$} $name "_ASAP7_75t_$flavor" result
     return $result
+}
+
+# The worst slew on the clock pins that a clock buffer drives, in ps, in this session's corner.
+proc clock_slew_of {inst} {
+    set worst 0.0
+    set out [$inst findITerm Y]
+    foreach iterm [[$out getNet] getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        if {$pin eq "NULL" || $pin eq ""} {
+            error "eco_final: no timer pin for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        }
+        utl::redirectStringBegin
+        report_slews $pin
+        set text [utl::redirectStringEnd]
+        if {![regexp {\^ [-0-9.]+:([-0-9.]+) v [-0-9.]+:([-0-9.]+)} $text -> rise fall]} {
+            error "eco_final: cannot read the slew of [get_full_name $pin] from '$text'"
+        }
+        set worst [tcl::mathfunc::max $worst $rise $fall]
+    }
+    return $worst
+}
+
+# SERVE
+# A corner server for the skew step (see CORNER SERVERS): reads lines from its input, each a Tcl
+# list: 'try NAME MASTER KIND' swaps the cell and answers the worst hold slack in ps and, for a
+# clock buffer (KIND clock), the worst slew on its sinks' clock pins (else 0); 'swap NAME
+# MASTER' swaps and answers ok; 'quit' ends.
+if {$step eq "serve"} {
+    proc serve_line {line} {
+        global block db
+        set command [lindex $line 0]
+        switch $command {
+            try - swap {
+                lassign $line - name master kind
+                set inst [$block findInst $name]
+                if {$inst eq "NULL"} {
+                    error "no instance $name"
+                }
+                set cell [$db findMaster $master]
+                if {$cell eq "NULL"} {
+                    error "no master $master"
+                }
+                $inst swapMaster $cell
+                if {$command eq "swap"} {
+                    return ok
+                }
+                set hold [expr {[sta::worst_slack_cmd min] * 1e12}]
+                set slew [expr {$kind eq "clock" ? [clock_slew_of $inst] : 0.0}]
+                return [list $hold $slew]
+            }
+            hold {
+                return [expr {[sta::worst_slack_cmd min] * 1e12}]
+            }
+            default {
+                error "unknown command '$line'"
+            }
+        }
+    }
+    puts "eco_final_answer: ready [ps [expr {[sta::worst_slack_cmd min] * 1e12}]]"
+    flush stdout
+    while {[gets stdin line] >= 0} {
+        if {[string trim $line] eq "quit"} {
+            break
+        }
+        if {[catch {serve_line $line} result]} {
+            puts "eco_final_error: $result"
+            flush stdout
+            exit 1
+        }
+        puts "eco_final_answer: $result"
+        flush stdout
+    }
+    exit
 }
 
 # SLEW
@@ -209,36 +342,26 @@ if {$step eq "slew"} {
 # SKEW
 # Candidates for each failing setup endpoint at SS: its register (to SLVT), the leaf buffer that
 # clocks it, the local buffer above that and the tap above that (each one flavor slower, SLVT to
-# LVT to RVT). A swap is kept when the worst setup slack improves (or stays and the total
-# improves), the worst hold slack at FF stays at or above the lower of its value and the floor,
-# and the clock slew at TT on the swapped buffer's sinks stays under the bound.
+# LVT to RVT). A swap is kept when the worst setup slack at SS improves (or stays and the total
+# improves), the worst hold slack at FF and at TT each stays at or above the lower of its value
+# and the floor, and the clock slew at TT on the swapped buffer's sinks stays under the bound
+# (hold and clock slew from the corner servers). Run 23's step, with SS, TT and FF in one
+# session, refused clock_leaf_257 to RVT (setup -1.3 to +0.6 ps) on a hold of 2.3 ps at FF that
+# FF alone reads at 5.1 ps.
 if {$step eq "skew"} {
     report_final $report_dir/${final_name}_before.txt
     set slower {SL L L R}
     set swaps [dict create]
-    proc clock_slew_tt {inst} {
-        set worst 0.0
-        set out [$inst findITerm Y]
-        foreach iterm [[$out getNet] getITerms] {
-            if {![$iterm isInputSignal]} {
-                continue
-            }
-            set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-            if {$pin eq "NULL" || $pin eq ""} {
-                error "eco_final: no timer pin for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-            }
-            utl::redirectStringBegin
-            report_slews -scenes tt $pin
-            set text [utl::redirectStringEnd]
-            if {![regexp {\^ [-0-9.]+:([-0-9.]+) v [-0-9.]+:([-0-9.]+)} $text -> rise fall]} {
-                error "eco_final: cannot read the slew of [get_full_name $pin] from '$text'"
-            }
-            set worst [tcl::mathfunc::max $worst $rise $fall]
+    lassign [timing_now] wns tns
+    set hold [dict create]
+    dict for {corner channel} $servers {
+        set ready [answer_of $channel $corner]
+        if {![regexp {^ready ([-0-9.]+)$} $ready -> corner_hold]} {
+            error "eco_final: the $corner server answered '$ready' when ready"
         }
-        return $worst
+        dict set hold $corner $corner_hold
     }
-    lassign [timing_now] wns tns whs
-    puts "eco_final: start: setup [ps $wns] ps, TNS [ps $tns] ps, hold [ps $whs] ps"
+    puts "eco_final: start: setup [ps $wns] ps at SS, TNS [ps $tns] ps, hold FF [ps [dict get $hold ff]] ps, TT [ps [dict get $hold tt]] ps"
     for {set pass 1} {$pass <= $eco_final_skew_passes && $wns < $eco_final_skew_target} {incr pass} {
         set candidates {}
         foreach path [find_timing_paths -path_delay max -scenes ss -group_path_count $eco_final_skew_endpoints \
@@ -295,32 +418,62 @@ if {$step eq "skew"} {
             if {$twin eq "NULL"} {
                 continue
             }
-            $inst swapMaster $twin
-            lassign [timing_now] new_wns new_tns new_whs
-            set better [expr {$new_wns > $wns + 0.05 || ($new_wns >= $wns - 0.05 && $new_tns > $tns + 0.05)}]
-            set hold_ok [expr {$new_whs >= min($whs, $eco_final_skew_hold_floor)}]
-            set slew_ok 1
-            if {$kind eq "clock"} {
-                set slew [clock_slew_tt $inst]
-                set slew_ok [expr {$slew <= $eco_final_skew_clock_slew_max}]
+            # The servers swap and time first, while this session times its own corner.
+            set twin_name [$twin getName]
+            dict for {corner channel} $servers {
+                puts $channel [list try $name $twin_name $kind]
+                flush $channel
             }
+            $inst swapMaster $twin
+            lassign [timing_now] new_wns new_tns
+            set new_hold [dict create]
+            set hold_ok 1
+            set slew_ok 1
+            dict for {corner channel} $servers {
+                lassign [answer_of $channel $corner] corner_hold corner_slew
+                dict set new_hold $corner $corner_hold
+                if {$corner_hold < min([dict get $hold $corner], $eco_final_skew_hold_floor)} {
+                    set hold_ok 0
+                }
+                if {$corner eq "tt"} {
+                    set tt_slew $corner_slew
+                }
+                if {$corner eq "tt" && $kind eq "clock" && $corner_slew > $eco_final_skew_clock_slew_max} {
+                    set slew_ok 0
+                }
+            }
+            set better [expr {$new_wns > $wns + 0.05 || ($new_wns >= $wns - 0.05 && $new_tns > $tns + 0.05)}]
             if {$better && $hold_ok && $slew_ok} {
                 if {![dict exists $swaps $name]} {
                     dict set swaps $name $master
                 }
-                puts "eco_final: kept $name $master to $next: setup [ps $wns] to [ps $new_wns], TNS [ps $tns] to [ps $new_tns], hold [ps $new_whs]"
-                lassign [list $new_wns $new_tns $new_whs] wns tns whs
+                puts "eco_final: kept $name $master to $next: setup [ps $wns] to [ps $new_wns], TNS [ps $tns] to [ps $new_tns], hold FF [ps [dict get $new_hold ff]], TT [ps [dict get $new_hold tt]]"
+                lassign [list $new_wns $new_tns $new_hold] wns tns hold
                 incr kept
             } else {
+                puts "eco_final: refused $name $master to $next: setup [ps $wns] to [ps $new_wns], TNS [ps $tns] to [ps $new_tns], hold FF [ps [dict get $new_hold ff]], TT [ps [dict get $new_hold tt]][expr {$kind eq "clock" ? ", clock slew at TT [ps $tt_slew]" : ""}]"
                 $inst swapMaster [$db findMaster $master]
+                dict for {corner channel} $servers {
+                    ask $channel $corner [list swap $name $master]
+                }
             }
             if {$wns >= $eco_final_skew_target} {
                 break
             }
         }
-        puts "eco_final: pass $pass: $kept swaps kept, setup [ps $wns] ps, TNS [ps $tns] ps, hold [ps $whs] ps"
+        puts "eco_final: pass $pass: $kept swaps kept, setup [ps $wns] ps, TNS [ps $tns] ps, hold FF [ps [dict get $hold ff]] ps, TT [ps [dict get $hold tt]] ps"
         if {$kept == 0} {
             break
+        }
+    }
+    # The servers' hold must agree with a fresh reading of theirs at the end.
+    dict for {corner channel} $servers {
+        set final_hold [ask $channel $corner hold]
+        puts "eco_final: $corner server reads hold [ps $final_hold] ps at the end"
+        puts $channel quit
+        flush $channel
+        if {[catch {close $channel} message]} {
+            error "eco_final: the $corner server ended with: $message"
         }
     }
     set list [open $::env(ECO_FINAL_SWAPS) w]
