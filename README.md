@@ -13,8 +13,13 @@ electrical`: FAST setup -1.3 ps at SS on 4 of 35,992 endpoints, and slew 0.3322 
 at FF on 30 pins; everything else in sign-off passes. Both misses come from the final ECO's
 readings in sessions with several corners loaded, which differ from sign-off's one corner a
 session (the skew step refused the swap that gives +0.6 ps for a hold reading of 2.3 ps that reads
-5.1 ps with FF alone; the slew step saw SS values after its swaps); `signoff/pending` lists both
-with their causes and next fixes. Detailed routing at 11 threads does not repeat: run 23 matches
+5.1 ps with FF alone; the slew step saw SS values after its swaps). The flow of a95d9cf reads one
+corner a session in the final ECO and bounds the second ECO round's slew repair to 64 sinks a net;
+on run 23's routed block (a development copy, not a clean build) its final ECO ends with setup met
+in every mode and corner (+3.1 ps at SS), but that block's slew miss is its wire's and needs the
+second round to change. The pending rows for slack and electrical are taken out from the commit
+after a95d9cf on, since sign-off fails a row under which nothing fails, and the clean build of that
+commit (run 24) is meant to meet both; until it does, both stay open here with run 23's figures. Detailed routing at 11 threads does not repeat: run 23 matches
 run 21 byte for byte up to the global route's guides and differs from the first detailed-route
 iteration on. Run 22 (`runs/22_final_eco.rst`), the same final ECO on run 21's routed block (made
 by `make signoff` from stage 5_10 in run 21's clone, not a clean checkout), signed off: `SIGNOFF
@@ -46,7 +51,7 @@ passed; its figures stand beside run 23's where they differ.
 | line and branch coverage | 90% | 99.37% of lines, 99.06% of branches | sign-off, runs 21 to 23 |
 | cells | 100,000 planned (the mission's "about 50,000" was an estimate; `doc/plan.rst`) | 101,667 after synthesis; sign-off's size check passes (91,806 logic cells); 116,840 placed (runs 21 and 22: 116,824) | sign-off, run 23 |
 | `WALKERS` | 12 to 24 | 16 (12 gives 0.465 dequeues per cycle) | run 03 |
-| setup at SS, FAST | slack not negative | **missed**, -1.3 ps on 4 of 35,992 endpoints, TNS -2.9 ps (run 22 on run 21's block: +1.9 ps; run 21: -19.7 ps on 33 endpoints; run 19: -28.9 ps on 146); in `signoff/pending` | sign-off, run 23 |
+| setup at SS, FAST | slack not negative | **missed**, -1.3 ps on 4 of 35,992 endpoints, TNS -2.9 ps (run 22 on run 21's block: +1.9 ps; run 21: -19.7 ps on 33 endpoints; run 19: -28.9 ps on 146); open (row out of `signoff/pending`, see status) | sign-off, run 23 |
 | setup at SS, SLOW | slack not negative | met, 79.2 ps (run 22: 80.4 ps) | sign-off, run 23 |
 | hold, FAST and SLOW | slack not negative | met at SS, TT and FF, worst 6.4 ps at FF (run 22: 7.2 ps) | sign-off, run 23 |
 | hold, SHIFT | slack not negative | met, worst 2.9 ps at SS, 5.0 ps at FF (run 22: 4.4 ps at FF) | sign-off, run 23 |
@@ -54,7 +59,7 @@ passed; its figures stand beside run 23's where they differ.
 | SLVT share | at most 32% | 11.0% | runs 21 and 23, `check-physical` |
 | core tree insertion delay | at most 350 ps | 366.8 ps at SS, 293.4 ps at TT, 257.6 ps at FF in FAST; 365.1 ps at SS in SLOW (extracted, with the 5% derate; 349.3 ps at SS without it; runs 21 and 22: 363.3 ps; run 19: 490.6 ps); in `signoff/pending` | run 23, `check-physical` |
 | core tree skew | at most 80 ps | 97.7 ps at SS, 78.4 ps at TT, 70.7 ps at FF in FAST; 98.2 ps at SS in SLOW (66.1 ps at SS without the derate; runs 21 and 22: 94.0 ps; run 19: 152.9 ps); in `signoff/pending` | run 23, `check-physical` |
-| slew, capacitance, port buffers | within Liberty and the kit's limits | **missed**: slew 0.3322 ns at FF on 30 pins (a test net whose slew is its wire's, and clock gate SE pins); met at SS and TT; capacitance and port buffers met (run 22: 0.3193 ns, none over); in `signoff/pending` | sign-off, run 23 |
+| slew, capacitance, port buffers | within Liberty and the kit's limits | **missed**: slew 0.3322 ns at FF on 30 pins (a test net whose slew is its wire's, and clock gate SE pins); met at SS and TT; capacitance and port buffers met (run 22: 0.3193 ns, none over); open (row out of `signoff/pending`, see status) | sign-off, run 23 |
 | switchover simulation | no pulse under 444 ps, no lost state | 44 of 44 cases pass; shortest pulse 444 ps (`doc/switchover.rst`) | run 23, `make switchover` |
 | scan shift | every chain | all 16 chains on the final netlist | run 23, `check-scan` |
 | four-state reset | no unknown control output | 30 checks pass on the final netlist | run 23, `check-reset-x` |
@@ -125,13 +130,14 @@ Closed:
 Open:
 
 - Release 1.1. The clean-checkout `make signoff` of 0c655a6 (run 23) ends SIGNOFF FAIL on two
-  small misses, both in `signoff/pending` with their causes: FAST setup -1.3 ps at SS on 4
+  small misses (their rows are out of `signoff/pending` for run 24; see the status above): FAST setup -1.3 ps at SS on 4
   endpoints (the final ECO's skew step judged hold at FF with SS, TT and FF loaded in one session,
   2.3 ps where FF alone reads 5.1 ps, and so refused the swap that gives +0.6 ps), and slew 0.3322
   ns at FF on 30 pins (the slew step read SS and FF in one session and saw the SS values after its
-  swaps; 22 of the pins are on a net whose slew is its wire's, which no flavor swap reaches). Next:
-  the final ECO judges hold and slew in sessions of one corner, and test nets of that kind get a
-  buffer before the second round's full reroute; then one more clean `make signoff`. Detailed
+  swaps; 22 of the pins are on a net whose slew is its wire's, which no flavor swap reaches). The
+  flow of a95d9cf has the final ECO read one corner a session and the second round's slew repair
+  split nets of over 64 sinks (the two nets over the limit had 103 and 81); run 24 is its clean
+  `make signoff`. Detailed
   routing at 11 threads does not repeat (run 23 against run 21, from identical guides), so each
   clean build has to close on its own routed block; run 22's pass on run 21's block is not
   repeatable by a new build. Two trials on run 23's block after the run (a hold mend by slower
