@@ -68,7 +68,8 @@ $(BUILD_DIR)/5_7_eco_route.odb: $(BUILD_DIR)/5_7_eco_route_global_route.odb flow
 	$(call stage,5_7_eco_route,env ECO_STEP=droute ECO_LOG=$(LOGS)/5_7_eco_route.log $(OPENROAD) flow/eco.tcl)
 
 # SECOND ECO ROUND
-# On the first round's routed block, extracted in a session of its own: the repair (FAST) with
+# On the first round's routed block, extracted in a session of its own: the test enable slew
+# repair in a FAST session with FF alone (5_8_eco_slew), then the repair (FAST) with
 # clock gate skew, setup to a margin and hold, then SHIFT's hold misses listed on the repaired
 # block (SHIFT, FF alone), since the gate skew moves registers' clocks, then their delay buffers
 # and the incremental global route, then the detailed route.
@@ -77,7 +78,9 @@ $(BUILD_DIR)/5_7_eco_route.spef: $(BUILD_DIR)/5_7_eco_route.odb flow/extract.tcl
 	$(call stage,5_7_extract,env EXTRACT_DATABASE=$< EXTRACT_SPEF=$@ $(OPENROAD) flow/extract.tcl)
 
 $(BUILD_DIR)/5_8_eco_route_global_route.odb: $(BUILD_DIR)/5_7_eco_route.odb $(BUILD_DIR)/5_7_eco_route.spef flow/eco.tcl $(COMMON_DEPS) $(STAMPS)/ECO.backend $(STAMPS)/ECO2.backend $(SDC_FILES)
-	$(call stage,5_8_eco_repair,env ECO_STEP=repair ECO_DATABASE=$(BUILD_DIR)/5_7_eco_route.odb ECO_SHIFT_LIST= \
+	$(call stage,5_8_eco_slew,env ECO_STEP=slew OPEN_CORNERS=ff ECO_DATABASE=$(BUILD_DIR)/5_7_eco_route.odb \
+	    ECO_OUTPUT=$(BUILD_DIR)/5_8_eco_slew.odb $(ECO2_ENV) $(OPENROAD) flow/eco.tcl)
+	$(call stage,5_8_eco_repair,env ECO_STEP=repair ECO_DATABASE=$(BUILD_DIR)/5_8_eco_slew.odb ECO_SHIFT_LIST= \
 	    ECO_OUTPUT=$(BUILD_DIR)/5_8_eco_repair.odb $(ECO2_ENV) $(OPENROAD) flow/eco.tcl)
 	$(call stage,5_8_eco_shift,env ECO_STEP=shift OPEN_CORNERS=ff ECO_DATABASE=$(BUILD_DIR)/5_8_eco_repair.odb \
 	    ECO_SHIFT_LIST=$(BUILD_DIR)/5_8_eco_shift.txt $(ECO2_ENV) $(OPENROAD) flow/eco.tcl)

@@ -137,13 +137,15 @@ set eco_swap_paths 5000
 # a net goes to its next larger size, for up to three rounds, and the sinks of a net that still
 # misses are split into groups of at most 16 within 10 um of a pin over the limit, each behind a
 # BUFx6f of its own.
-# Fanout: run 23's full reroute of this round left two nets that the round's slew repair had
-# made or kept, with 103 and 81 sinks, at 332.2 and 327.3 ps of slew at FF (limit 320): their
-# driver is SLVT with about 10 ps at its output, so the slew is the wire's, which no later flavor
-# swap reaches. The repair reads a new net on its placement estimate (84 ps on one of those pins,
-# 235 ps on the global route's, against 332 ps extracted), so the round's slew repair runs with
-# a fanout bound: in run 23's routed block, the nets of at most 59 sinks read at most 298 ps at
-# FF, those of 69 to 103 sinks up to 332 ps.
+# Slew: run 23's full reroute of this round left two nets at 332.2 and 327.3 ps of slew at FF
+# (limit 320), with 103 and 81 sinks behind SLVT drivers with about 10 ps at their outputs, so
+# the slew is the wire's, which no later flavor swap reaches. The round read slews with SS and FF
+# in one session, which reads FF low (290.9 ps on a pin that FF alone and sign-off read at
+# 332.2 ps), so its 10% margin did not hold. The round's test enable slew repair therefore runs
+# in a session of FF alone (step slew), and its upsizing and splitting work to the limit less
+# 10%, as repair_design does. A fanout bound of 64 for that repair (trial on run 23's block)
+# made repair_design put BUFx2 and BUFx3 cells ahead of clock gates' SE pins, which the reroute
+# left at up to 377 ps at FF, so there is no bound.
 # Hold: run 18 repaired hold to 5 ps past zero at FF and its sign-off read -0.8 ps on 3 response
 # registers and -0.4 ps on 2 scan inputs after the full reroute, so the reroute moved them by up to
 # 5.8 ps; this round repairs hold, and lists SHIFT's hold, to 10 ps.
@@ -163,7 +165,9 @@ set eco2_settings {
     slew_split_cell BUFx6f_ASAP7_75t_R
     slew_split_radius 10
     slew_split_fanout 16
-    slew_max_fanout 64
+    slew_session 1
+    slew_limit 320
+    slew_target_margin 10
 }
 
 # ECO3

@@ -26,6 +26,10 @@ set eco_round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
 set eco_gate_skew 0
 set eco_slew_upsize_rounds 0
 set eco_slew_max_fanout 0
+set eco_slew_session 0
+set eco_slew_limit 320
+set eco_slew_target_margin 0
+set eco_slew_dont_use {}
 switch $eco_round {
     1 {}
     2 {
@@ -51,7 +55,7 @@ switch $step {
         set open_database $::env(ECO_DATABASE)
         set mode $::env(ECO_MODE)
     }
-    shift_buffers {
+    shift_buffers - slew {
         set open_database $::env(ECO_DATABASE)
         set mode FAST
     }
@@ -167,18 +171,21 @@ set_propagated_clock [all_clocks]
 set_dont_use $place_dont_use_cells
 elapsed constraints
 
+# Setup at SS and hold at FF, or at the one corner of a session with one (step slew).
 proc report_stage {file} {
-    global mode
+    global mode open_corners
+    set late [expr {"ss" in $open_corners ? "ss" : [lindex $open_corners 0]}]
+    set early [expr {"ff" in $open_corners ? "ff" : [lindex $open_corners 0]}]
     utl::teeFileBegin $file
-    puts "mode $mode"
+    puts "mode $mode, setup at [string toupper $late], hold at [string toupper $early]"
     report_worst_slack -max -digits 1
     report_tns -max -digits 1
     report_worst_slack -min -digits 1
     report_tns -min -digits 1
-    puts "setup violators: [llength [find_timing_paths -path_delay max -scenes ss -group_path_count 100000 -slack_max 0]]"
-    puts "hold violators: [llength [find_timing_paths -path_delay min -scenes ff -group_path_count 100000 -slack_max 0]]"
-    report_checks -path_delay max -scenes ss -digits 1
-    report_checks -path_delay min -scenes ff -digits 1
+    puts "setup violators: [llength [find_timing_paths -path_delay max -scenes $late -group_path_count 100000 -slack_max 0]]"
+    puts "hold violators: [llength [find_timing_paths -path_delay min -scenes $early -group_path_count 100000 -slack_max 0]]"
+    report_checks -path_delay max -scenes $late -digits 1
+    report_checks -path_delay min -scenes $early -digits 1
     report_check_types -violators -max_slew -max_capacitance -max_fanout
     report_design_area
     utl::teeFileEnd
@@ -473,23 +480,49 @@ proc gate_skew {} {
 # repair_design left run 17's 35 slew misses as they were (on long routed nets of the test
 # enable and behind buffers of the first round), so the driver of each net with a pin over the
 # limit goes to the next larger cell of its function and flavor, for a few rounds.
+# With eco_slew_held (a dict of the pins over the limit with the test inputs held, as in FAST),
+# a pin read with them free is taken only when it is a test enable (SE) pin or in that dict: with
+# scan_enable free, FF alone reads 64 macro write-mask pins behind test logic over the limit on
+# the port's input transition, which no mode has (run 23's block, first ECO round's wires).
+set eco_slew_held {}
 proc slew_violator_pins {} {
+    global eco_slew_held
     utl::redirectStringBegin
     report_check_types -max_slew -violators
     set text [utl::redirectStringEnd]
     set pins {}
+    set read 0
     foreach line [split $text "\n"] {
         if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
-            lappend pins $pin
+            incr read
+            if {$eco_slew_held eq "" || [string match */SE $pin] || [dict exists $eco_slew_held $pin]} {
+                lappend pins $pin
+            }
         }
     }
     set pins [lsort -unique $pins]
     set count [sta::max_slew_violation_count]
-    if {$count > 0 && [llength $pins] == 0} {
+    if {$count > 0 && $read == 0} {
         error "eco: the timer counts $count slew violators and none was read from the report"
     }
-    puts "eco: [llength $pins] slew violator pins read, the timer counts $count"
+    puts "eco: [llength $pins] slew violator pins taken of $read read, the timer counts $count"
     return $pins
+}
+
+# The timer's pin for a name from its reports (names keep their brackets; the database may keep
+# escapes), or an error.
+proc timer_pin {name} {
+    foreach candidate [list $name [string map {\\ {}} $name]] {
+        set pin [sta::find_pin $candidate]
+        if {$pin ne "" && $pin ne "NULL"} {
+            return $pin
+        }
+    }
+    set pin [get_pins -quiet [string map {\[ \\\[ \] \\\]} $name]]
+    if {[llength $pin] != 1} {
+        error "eco: slew violator $name matches [llength $pin] pins"
+    }
+    return $pin
 }
 
 proc size_key {master} {
@@ -513,10 +546,7 @@ proc upsize_slew_drivers {} {
     for {set round 1} {$round <= $eco_slew_upsize_rounds} {incr round} {
         set drivers [dict create]
         foreach name [slew_violator_pins] {
-            set pin [get_pins -quiet [string map {\[ \\\[ \] \\\]} $name]]
-            if {[llength $pin] != 1} {
-                error "eco: slew violator $name matches [llength $pin] pins"
-            }
+            set pin [timer_pin $name]
             foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
                 dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
             }
@@ -567,8 +597,18 @@ proc split_slew_loads {} {
     set by_net [dict create]
     set net_objects [dict create]
     foreach name [slew_violator_pins] {
-        set pin [get_pins [string map {\[ \\\[ \] \\\]} $name]]
+        set pin [timer_pin $name]
         set net [get_nets -of_objects $pin]
+        # A tie cell's net is a constant, which sign-off does not time: it is not split.
+        set tie 0
+        foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+            if {[string match TIE* [get_property [get_cells -of_objects $driver] ref_name]]} {
+                set tie 1
+            }
+        }
+        if {$tie} {
+            continue
+        }
         dict lappend by_net [get_full_name $net] [get_full_name $pin]
         dict set net_objects [get_full_name $net] $net
     }
@@ -654,24 +694,86 @@ global_route -start_incremental
 # FAST holds scan_enable and scan_mode low, and a net held constant is not repaired. After
 # routing, run 15's test enable nets reached 0.464 ns at the gate clones' SE pins (limit 0.32),
 # so they are repaired here with both free, then held low again.
-unset_case_analysis [get_ports {scan_enable scan_mode}]
-# With a fanout bound (second round), repair_design also splits the nets over it.
-if {$eco_slew_max_fanout > 0} {
-    set_max_fanout $eco_slew_max_fanout [current_design]
-    puts "eco: [sta::max_fanout_violation_count] nets over $eco_slew_max_fanout sinks"
+proc test_enable_slew {} {
+    global eco_slew_max_fanout eco_slew_upsize_rounds eco_slew_limit eco_slew_target_margin \
+        eco_slew_dont_use balance_slew_margin eco_slew_session eco_slew_held
+    set target [expr {$eco_slew_limit * (1.0 - $eco_slew_target_margin / 100.0)}]
+    # The slew step (FF alone) reads the pins over the target with the test inputs held first.
+    if {$eco_slew_session} {
+        set_max_transition $target [current_design]
+        set eco_slew_held [dict create]
+        foreach pin [slew_violator_pins] {
+            dict set eco_slew_held $pin 1
+        }
+        puts "eco: [dict size $eco_slew_held] pins over the slew target of [format %.1f $target] ps with the test inputs held"
+        set_max_transition $eco_slew_limit [current_design]
+    }
+    unset_case_analysis [get_ports {scan_enable scan_mode}]
+    # With a fanout bound (second round), repair_design also splits the nets over it.
+    if {$eco_slew_max_fanout > 0} {
+        set_max_fanout $eco_slew_max_fanout [current_design]
+        puts "eco: [sta::max_fanout_violation_count] nets over $eco_slew_max_fanout sinks"
+    }
+    if {[llength $eco_slew_dont_use] > 0} {
+        set_dont_use $eco_slew_dont_use
+    }
+    puts "eco: with scan_enable free, [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations"
+    repair_design -slew_margin $balance_slew_margin -cap_margin $balance_slew_margin
+    if {$eco_slew_max_fanout > 0} {
+        puts "eco: after repair, [sta::max_fanout_violation_count] nets over $eco_slew_max_fanout sinks"
+    }
+    puts "eco: after repair, [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations"
+    # With a target margin (second round), the upsizing and splitting work to the limit less
+    # that margin, as repair_design does with its own.
+    if {$eco_slew_target_margin > 0} {
+        set_max_transition $target [current_design]
+    }
+    if {$eco_slew_upsize_rounds > 0} {
+        upsize_slew_drivers
+        split_slew_loads
+    }
+    if {$eco_slew_target_margin > 0} {
+        set_max_transition $eco_slew_limit [current_design]
+        puts "eco: [sta::max_slew_violation_count] pins over the limit of $eco_slew_limit ps"
+    }
+    if {[llength $eco_slew_dont_use] > 0} {
+        unset_dont_use $eco_slew_dont_use
+    }
+    set_case_analysis 0 [get_ports {scan_enable scan_mode}]
 }
-puts "eco: with scan_enable free, [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations"
-repair_design -slew_margin $balance_slew_margin -cap_margin $balance_slew_margin
-if {$eco_slew_max_fanout > 0} {
-    puts "eco: after repair, [sta::max_fanout_violation_count] nets over $eco_slew_max_fanout sinks"
+
+# The second round repairs the test enable slew in a session of FF alone before the repair step
+# (step slew), since a session with SS and FF reads slews at FF low (run 23's block: 290.9 ps
+# where FF alone and sign-off read 332.2 ps), and the round's repair step then leaves it out.
+if {$step eq "slew"} {
+    if {$open_corners ne "ff"} {
+        error "eco: the slew step runs with FF alone (OPEN_CORNERS=ff)"
+    }
+    test_enable_slew
+    elapsed "test enable slew"
+    legalize
+    elapsed legalization
+    utl::teeFileBegin $report_dir/${eco_name}_slew.txt
+    puts "mode $mode, corner FF"
+    report_worst_slack -max -digits 1
+    report_worst_slack -min -digits 1
+    unset_case_analysis [get_ports {scan_enable scan_mode}]
+    puts "with scan_enable and scan_mode free: [sta::max_slew_violation_count] slew, [sta::max_capacitance_violation_count] capacitance, [sta::max_fanout_violation_count] fanout violations"
+    report_check_types -violators -max_slew -max_capacitance
+    set_case_analysis 0 [get_ports {scan_enable scan_mode}]
+    utl::teeFileEnd
+    unroute_changed
+    global_route -end_incremental -congestion_report_file $report_dir/${eco_name}_slew_congestion.rpt
+    elapsed "incremental global_route"
+    write_db $::env(ECO_OUTPUT)
+    exit
 }
-puts "eco: after repair, [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations"
-if {$eco_slew_upsize_rounds > 0} {
-    upsize_slew_drivers
-    split_slew_loads
+if {$eco_slew_session} {
+    puts "eco: the test enable slew was repaired by the slew step"
+} else {
+    test_enable_slew
+    elapsed repair_design
 }
-set_case_analysis 0 [get_ports {scan_enable scan_mode}]
-elapsed repair_design
 
 if {$eco_gate_skew} {
     gate_skew
