@@ -248,3 +248,13 @@ the standard-cell area without macros. A dash means the stage did not produce th
      - 0
      - 116,840
      - 16,277
+   * - `24 one corner a session in the ECO stages <24_one_corner.rst>`_
+     - a95d9cf and b96c769 (RTL 2b34a87); clean build of 15a2e7e stopped
+     - clean ``make signoff`` of 15a2e7e stopped in its first detailed route; variant B: stages 5_8 to 5_11 of b96c769 on run 23's first-round block in a working copy, then the steps of ``make signoff`` after the ECO by hand (SIGNOFF PASS, not a clean build)
+     - +1.9 (sign-off, variant B)
+     - 0 (sign-off, variant B)
+     - met (sign-off, variant B)
+     - 0
+     - 0
+     - 116,856
+     - 16,279

@@ -6,33 +6,38 @@ dequeue a packet every cycle, and walks the queues' linked lists in external DRA
 The block is one flat level (`dqp`, top module `dqp_top`) in ASAP7 with 12 SRAM macros. It runs
 at 1.125 GHz in mode FAST and 0.75 GHz in mode SLOW on one layout, with scan in mode SHIFT.
 
-**Status: not signed off from a clean checkout; release 1.1 not marked.** The latest build is run
-23 (`runs/23_release.rst`): one `make signoff SIGNOFF_THREADS=11` of 0c655a6 in a fresh clone, alone
-on the machine, 3 h 56 min. It ends `SIGNOFF FAIL dqp (not signed off): 25 passed; failed: slack,
-electrical`: FAST setup -1.3 ps at SS on 4 of 35,992 endpoints, and slew 0.3322 ns against 0.32 ns
-at FF on 30 pins; everything else in sign-off passes. Both misses come from the final ECO's
-readings in sessions with several corners loaded, which differ from sign-off's one corner a
-session (the skew step refused the swap that gives +0.6 ps for a hold reading of 2.3 ps that reads
-5.1 ps with FF alone; the slew step saw SS values after its swaps). The flow of a95d9cf reads one
-corner a session in the final ECO and bounds the second ECO round's slew repair to 64 sinks a net;
-on run 23's routed block (a development copy, not a clean build) its final ECO ends with setup met
-in every mode and corner (+3.1 ps at SS), but that block's slew miss is its wire's and needs the
-second round to change. The pending rows for slack and electrical are taken out from the commit
-after a95d9cf on, since sign-off fails a row under which nothing fails, and the clean build of that
-commit (run 24) is meant to meet both; until it does, both stay open here with run 23's figures. Detailed routing at 11 threads does not repeat: run 23 matches
-run 21 byte for byte up to the global route's guides and differs from the first detailed-route
-iteration on. Run 22 (`runs/22_final_eco.rst`), the same final ECO on run 21's routed block (made
-by `make signoff` from stage 5_10 in run 21's clone, not a clean checkout), signed off: `SIGNOFF
-PASS dqp: 27 passed`, FAST setup +1.9 ps, worst slew 0.3193 ns. Our physical check fails on the core
-clock tree at SS only (run 23: 366.8 ps and 97.7 ps against 350 ps and 80 ps; TT and FF pass). The
-last release remains 1.0 (run 19, flow 5d07b34).
+**Status: not signed off from a clean checkout; release 1.1 not marked.** The latest complete
+build is run 23 (`runs/23_release.rst`): one `make signoff SIGNOFF_THREADS=11` of 0c655a6 in a
+fresh clone, alone on the machine, 3 h 56 min. It ends `SIGNOFF FAIL dqp (not signed off): 25
+passed; failed: slack, electrical`: FAST setup -1.3 ps at SS on 4 of 35,992 endpoints, and slew
+0.3322 ns against 0.32 ns at FF on 30 pins; everything else in sign-off passes. Both misses come
+from readings in sessions with several corners loaded: there the first corner reads as sign-off
+does and the others do not (run 23's block, SS first: 290.9 ps of slew at FF where FF alone and
+sign-off read 332.2 ps; hold at FF 5.1 ps against 6.4). Run 24 (`runs/24_one_corner.rst`) moved
+the ECO stages onto sessions of one corner: the final ECO reads setup at SS alone and asks
+sessions of FF alone and TT alone for hold and clock slew after each swap (a95d9cf), and the
+second ECO round repairs the test enable slew in a session of FF alone before its reroute
+(b96c769). On run 23's first-round block (a working copy, stages 5_8 to 5_11 only, not a clean
+build) that flow ends with FAST setup +1.9 ps at SS, hold 5.5 ps at FF and no pin over the slew
+target but a tie net's, and its sign-off passes (`SIGNOFF PASS dqp: 28 passed`, worst slew 0.3104
+ns) with the own checks as in run 23 (physical fails at SS only). A clean-checkout `make signoff` of 15a2e7e (run 24) was
+stopped in its first detailed route after a trial showed that its second round (a fanout bound,
+since dropped) left SE pins at up to 377 ps. The pending rows for slack and electrical are out of
+`signoff/pending` (sign-off fails a row under which nothing fails); both stay open here with run
+23's figures until a clean build meets them. Detailed routing at 11 threads does not repeat (run
+23 against run 21, from identical guides), so each clean build gives another routed block. Run 22
+(`runs/22_final_eco.rst`), the earlier final ECO on run 21's routed block (not a clean checkout),
+signed off: `SIGNOFF PASS dqp: 27 passed`. Our physical check fails on the core clock tree at SS
+only (run 23: 366.8 ps and 97.7 ps against 350 ps and 80 ps; TT and FF pass). The last release
+remains 1.0 (run 19, flow 5d07b34).
 
 ![Placed block of run 19](runs/images/place_19.png)
 
 Placement of run 19 (`make readme-image`): the 12 SRAM macros on the north and south edges and
 the cell density between them. The routed wires of run 21 are in `runs/images/route_21.png`, and
 its clock tree's trunk and H-tree wires by layer in `runs/images/tree_layers_21.png`; the routed
-wires of run 23 in `runs/images/route_23.png`.
+wires of run 23 in `runs/images/route_23.png`, and those of run 24's variant B (run 23's
+first-round block with the current ECO stages) in `runs/images/route_24.png`.
 
 ## Targets and results
 
@@ -51,7 +56,7 @@ passed; its figures stand beside run 23's where they differ.
 | line and branch coverage | 90% | 99.37% of lines, 99.06% of branches | sign-off, runs 21 to 23 |
 | cells | 100,000 planned (the mission's "about 50,000" was an estimate; `doc/plan.rst`) | 101,667 after synthesis; sign-off's size check passes (91,806 logic cells); 116,840 placed (runs 21 and 22: 116,824) | sign-off, run 23 |
 | `WALKERS` | 12 to 24 | 16 (12 gives 0.465 dequeues per cycle) | run 03 |
-| setup at SS, FAST | slack not negative | **missed**, -1.3 ps on 4 of 35,992 endpoints, TNS -2.9 ps (run 22 on run 21's block: +1.9 ps; run 21: -19.7 ps on 33 endpoints; run 19: -28.9 ps on 146); open (row out of `signoff/pending`, see status) | sign-off, run 23 |
+| setup at SS, FAST | slack not negative | **missed**, -1.3 ps on 4 of 35,992 endpoints, TNS -2.9 ps (run 24's variant B on run 23's first-round block, not a clean build: +1.9 ps; run 22 on run 21's block: +1.9 ps; run 21: -19.7 ps on 33 endpoints; run 19: -28.9 ps on 146); open (row out of `signoff/pending`, see status) | sign-off, run 23 |
 | setup at SS, SLOW | slack not negative | met, 79.2 ps (run 22: 80.4 ps) | sign-off, run 23 |
 | hold, FAST and SLOW | slack not negative | met at SS, TT and FF, worst 6.4 ps at FF (run 22: 7.2 ps) | sign-off, run 23 |
 | hold, SHIFT | slack not negative | met, worst 2.9 ps at SS, 5.0 ps at FF (run 22: 4.4 ps at FF) | sign-off, run 23 |
@@ -59,7 +64,7 @@ passed; its figures stand beside run 23's where they differ.
 | SLVT share | at most 32% | 11.0% | runs 21 and 23, `check-physical` |
 | core tree insertion delay | at most 350 ps | 366.8 ps at SS, 293.4 ps at TT, 257.6 ps at FF in FAST; 365.1 ps at SS in SLOW (extracted, with the 5% derate; 349.3 ps at SS without it; runs 21 and 22: 363.3 ps; run 19: 490.6 ps); in `signoff/pending` | run 23, `check-physical` |
 | core tree skew | at most 80 ps | 97.7 ps at SS, 78.4 ps at TT, 70.7 ps at FF in FAST; 98.2 ps at SS in SLOW (66.1 ps at SS without the derate; runs 21 and 22: 94.0 ps; run 19: 152.9 ps); in `signoff/pending` | run 23, `check-physical` |
-| slew, capacitance, port buffers | within Liberty and the kit's limits | **missed**: slew 0.3322 ns at FF on 30 pins (a test net whose slew is its wire's, and clock gate SE pins); met at SS and TT; capacitance and port buffers met (run 22: 0.3193 ns, none over); open (row out of `signoff/pending`, see status) | sign-off, run 23 |
+| slew, capacitance, port buffers | within Liberty and the kit's limits | **missed**: slew 0.3322 ns at FF on 30 pins (a test net whose slew is its wire's, and clock gate SE pins); met at SS and TT; capacitance and port buffers met (run 24's variant B, not a clean build: 0.3104 ns, none over; run 22: 0.3193 ns, none over); open (row out of `signoff/pending`, see status) | sign-off, run 23 |
 | switchover simulation | no pulse under 444 ps, no lost state | 44 of 44 cases pass; shortest pulse 444 ps (`doc/switchover.rst`) | run 23, `make switchover` |
 | scan shift | every chain | all 16 chains on the final netlist | run 23, `check-scan` |
 | four-state reset | no unknown control output | 30 checks pass on the final netlist | run 23, `check-reset-x` |
@@ -98,7 +103,7 @@ The test command is `make ci`, which `.ci/run` calls after installing what it ne
 | `make ci` | the test command: `signoff run --only lock,design,bench,mutants,coverage`, then the CI flow (synthesis through detailed placement without timing repair, a constraint check per mode, macro and supply check, `signoff run --early` on the placed database, floorplan check and its selftest, the switchover and four-state reset simulations on the synthesized netlist); ends with a count of steps passed and failed | about 25 min |
 | `make bench` | the testbench runs (`tb/run.sh`) | about 50 s |
 | `make place` | synthesis, floorplan, power grid and placement with timing repair, reports per mode and a picture | about 18 min on 14 threads (run 19), 19 min on 11 (run 21) |
-| `make cts`, `make route`, `make eco`, `make finish`, `make views` | scan stitching and clock tree with repair; SHIFT hold repair, global and detailed routing; extraction in its own session and threshold-voltage swaps on failing setup paths, then two routed ECO rounds, each with a full reroute, swaps again on the second round's extracted block, and the final ECO by flavor swaps alone (`flow/eco_final.tcl`: drivers of nets near the slew limit, useful skew on clock buffers and capture registers, SHIFT hold check) (`finish` takes these; `ECO_FINAL=0` takes the swaps before the final ECO, `ECO_FINAL_SWAP=0` the second round, `ECO_ROUTE=1` the first, `ECO_ROUTE=0` the first swaps); fill, final netlist and GDS; hand-off views (GDS, LEF, netlist, SPEF per corner, SDC per mode, Liberty per mode and corner, each from `6_final.odb`) | on 14 threads (run 19): scan 2 min, tree 14 min, SHIFT hold 1.5 min, routing 48 min, extraction 1 min each, swaps 2 min each; first ECO round's repair 4.5 min and full reroute 31 min; second round's repair 9.5 min, SHIFT list and buffers 3 min, full reroute 31 min; finish 1 min, GDS 0.3 min, views 6.5 min three at a time; final ECO on 3 threads (run 22): slew 2.2 min, skew 12.9 min, SHIFT check 1.5 min |
+| `make cts`, `make route`, `make eco`, `make finish`, `make views` | scan stitching and clock tree with repair; SHIFT hold repair, global and detailed routing; extraction in its own session and threshold-voltage swaps on failing setup paths, then two routed ECO rounds, each with a full reroute (the second round repairs the test enable slew in a session of FF alone first), swaps again on the second round's extracted block, and the final ECO by flavor swaps alone, one corner a session (`flow/eco_final.tcl`: drivers of nets near the slew limit at FF, SS and TT; useful skew on clock buffers and registers at SS, with hold at FF and TT and clock slew at TT read by sessions of those corners; SHIFT hold check) (`finish` takes these; `ECO_FINAL=0` takes the swaps before the final ECO, `ECO_FINAL_SWAP=0` the second round, `ECO_ROUTE=1` the first, `ECO_ROUTE=0` the first swaps); fill, final netlist and GDS; hand-off views (GDS, LEF, netlist, SPEF per corner, SDC per mode, Liberty per mode and corner, each from `6_final.odb`) | on 14 threads (run 19): scan 2 min, tree 14 min, SHIFT hold 1.5 min, routing 48 min, extraction 1 min each, swaps 2 min each; first ECO round's repair 4.5 min and full reroute 31 min; second round's repair 9.5 min, SHIFT list and buffers 3 min, full reroute 31 min; finish 1 min, GDS 0.3 min, views 6.5 min three at a time; final ECO on 3 threads (run 22): slew 2.2 min, skew 12.9 min, SHIFT check 1.5 min |
 | `make route-image`, `make readme-image`, `make clock-layers` | pictures of the routed wires and of the core clock tree; the placement scaled down for this page (ImageMagick); the trunk and H-tree wires by layer, with a table | about 1 min |
 | `make signoff` | rebuilds every stage at 14 threads (`SIGNOFF_THREADS`), then the own checks, the switchover set and `signoff run signoff/dqp.toml` side by side, each with its log in `build/dqp/logs`; fails while sign-off is open or an own check fails | run 23 at 11 threads in a clean clone: 3 h 56 min from start to end, of which about 30 min of sign-off beside the checks and the switchover set (run 21 at 11 threads: about 4 h of stages alone; run 19 at 14 threads: 3 h and 33 min) |
 | `make checks`, `make checks-selftest` | the project's own checks on the final netlist and database (pass `CHECK_SPEF=build/dqp/views/dqp_top_SS.spef` for extracted clock figures), the SDC views read back and the Liberty clock arcs traced, and their selftests | about 25 min beside a sign-off run (run 19) |
@@ -130,21 +135,17 @@ Closed:
 Open:
 
 - Release 1.1. The clean-checkout `make signoff` of 0c655a6 (run 23) ends SIGNOFF FAIL on two
-  small misses (their rows are out of `signoff/pending` for run 24; see the status above): FAST setup -1.3 ps at SS on 4
-  endpoints (the final ECO's skew step judged hold at FF with SS, TT and FF loaded in one session,
-  2.3 ps where FF alone reads 5.1 ps, and so refused the swap that gives +0.6 ps), and slew 0.3322
-  ns at FF on 30 pins (the slew step read SS and FF in one session and saw the SS values after its
-  swaps; 22 of the pins are on a net whose slew is its wire's, which no flavor swap reaches). The
-  flow of a95d9cf has the final ECO read one corner a session and the second round's slew repair
-  split nets of over 64 sinks (the two nets over the limit had 103 and 81); run 24 is its clean
-  `make signoff`. Detailed
-  routing at 11 threads does not repeat (run 23 against run 21, from identical guides), so each
-  clean build has to close on its own routed block; run 22's pass on run 21's block is not
-  repeatable by a new build. Two trials on run 23's block after the run (a hold mend by slower
-  launch registers; a skew step guarded at 2 ps followed by a step with FF alone that takes back
-  the swaps of paths under 5 ps, which ended at -18.9 ps) were left out of the flow
-  (`runs/23_release.rst`); the second found that the SHIFT step never matched swapped registers
-  with an index in their names, which the flow now fixes.
+  small misses (their rows are out of `signoff/pending`; see the status above): FAST setup -1.3 ps
+  at SS on 4 endpoints, and slew 0.3322 ns at FF on 30 pins, 22 of them on a net that the second
+  round's slew repair made and read on estimates (84 ps on the placement estimate, 332.2 ps
+  extracted after the reroute), whose slew is its wire's. The flow now reads one corner a session
+  in the final ECO and in the second round's slew repair (run 24, `runs/24_one_corner.rst`); on
+  run 23's first-round block it meets both (`SIGNOFF PASS`, FAST setup +1.9 ps, worst slew 0.3104
+  ns; a working copy, not a clean build). Next: one clean `make signoff` of the
+  current flow (about 4 h at 11 threads, alone on the machine). Routing does not repeat from one
+  clean build to the next, so a clean build can still end on another block with a miss that these
+  trials did not meet; the first ECO round's repair and the routing stages before it still read FF
+  with SS loaded first.
 - In `signoff/pending`: the core tree misses 350 ps and 80 ps at SS only (run 23: 366.8/97.7 ps in
   FAST, 349.3/66.1 ps without the derate; runs 21 and 22: 363.3/94.0 ps, 346.0/62.5 ps without the
   derate); the fourth attempt (runs 20 and 21) took it
