@@ -156,4 +156,7 @@ Open:
   multi-cell mix at 50% (`doc/interface.rst`).
 - The second routed ECO round's full reroute moves slew and setup by up to about 30 ps from what
   its repair saw (run 21: -21.6 ps before the repair, +8.3 ps on its estimates, where the nets that it changed had no estimated parasitics (EST-0027), -25.5 ps routed);
-  the final ECO absorbs this by swaps on the routed block rather than at its cause.
+  the final ECO absorbs this by swaps on the routed block rather than at its cause. The second
+  round's FF slew step reads the nets that it makes with no estimated parasitics as well (EST-0027);
+  it keeps them short (at most 16 sinks within 10 um behind a BUFx6f), and only its one trial
+  (run 24, variant B) shows them under the limit after the reroute.
