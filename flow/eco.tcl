@@ -29,6 +29,8 @@ set eco_slew_max_fanout 0
 set eco_slew_session 0
 set eco_slew_limit 320
 set eco_slew_target_margin 0
+set eco_slew_wide_fanout 0
+set eco_slew_wide_margin 0
 set eco_slew_dont_use {}
 switch $eco_round {
     1 {}
@@ -484,21 +486,35 @@ proc gate_skew {} {
 # a pin read with them free is taken only when it is a test enable (SE) pin or in that dict: with
 # scan_enable free, FF alone reads 64 macro write-mask pins behind test logic over the limit on
 # the port's input transition, which no mode has (run 23's block, first ECO round's wires).
+# With eco_slew_narrow_target (second round), the timer's limit is the wide nets' lower target,
+# and a pin on a net of fewer than eco_slew_wide_fanout sinks is taken only over the narrow target.
 set eco_slew_held {}
+set eco_slew_narrow_target 0
 proc slew_violator_pins {} {
-    global eco_slew_held
+    global eco_slew_held eco_slew_narrow_target eco_slew_wide_fanout
     utl::redirectStringBegin
     report_check_types -max_slew -violators
     set text [utl::redirectStringEnd]
     set pins {}
     set read 0
+    set narrow 0
     foreach line [split $text "\n"] {
-        if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
+        if {[regexp {^(\S+)\s+[-0-9.]+\s+([-0-9.]+)\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin slew]} {
             incr read
+            if {$eco_slew_narrow_target > 0 && $slew <= $eco_slew_narrow_target} {
+                set loads [get_pins -quiet -of_objects [get_nets -of_objects [timer_pin $pin]] -filter "direction == input"]
+                if {[llength $loads] < $eco_slew_wide_fanout} {
+                    incr narrow
+                    continue
+                }
+            }
             if {$eco_slew_held eq "" || [string match */SE $pin] || [dict exists $eco_slew_held $pin]} {
                 lappend pins $pin
             }
         }
+    }
+    if {$narrow > 0} {
+        puts "eco: $narrow pins under the slew target of [format %.1f $eco_slew_narrow_target] ps on nets of fewer than $eco_slew_wide_fanout sinks left out"
     }
     set pins [lsort -unique $pins]
     set count [sta::max_slew_violation_count]
@@ -696,8 +712,19 @@ global_route -start_incremental
 # so they are repaired here with both free, then held low again.
 proc test_enable_slew {} {
     global eco_slew_max_fanout eco_slew_upsize_rounds eco_slew_limit eco_slew_target_margin \
-        eco_slew_dont_use balance_slew_margin eco_slew_session eco_slew_held
+        eco_slew_dont_use balance_slew_margin eco_slew_session eco_slew_held \
+        eco_slew_wide_fanout eco_slew_wide_margin eco_slew_narrow_target
     set target [expr {$eco_slew_limit * (1.0 - $eco_slew_target_margin / 100.0)}]
+    # Nets of many sinks (second round) work to a lower target: the timer's limit is set to it,
+    # and slew_violator_pins takes a pin under the ordinary target only on such a net.
+    if {$eco_slew_wide_fanout > 0} {
+        if {$eco_slew_wide_margin <= $eco_slew_target_margin} {
+            error "eco: the wide nets' slew margin ($eco_slew_wide_margin%) is not above the target margin ($eco_slew_target_margin%)"
+        }
+        set eco_slew_narrow_target $target
+        set target [expr {$eco_slew_limit * (1.0 - $eco_slew_wide_margin / 100.0)}]
+        puts "eco: slew target [format %.1f $eco_slew_narrow_target] ps, [format %.1f $target] ps on nets of $eco_slew_wide_fanout sinks or more"
+    }
     # The slew step (FF alone) reads the pins over the target with the test inputs held first.
     if {$eco_slew_session} {
         set_max_transition $target [current_design]
@@ -732,6 +759,7 @@ proc test_enable_slew {} {
         upsize_slew_drivers
         split_slew_loads
     }
+    set eco_slew_narrow_target 0
     if {$eco_slew_target_margin > 0} {
         set_max_transition $eco_slew_limit [current_design]
         puts "eco: [sta::max_slew_violation_count] pins over the limit of $eco_slew_limit ps"
