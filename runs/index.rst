@@ -258,3 +258,13 @@ the standard-cell area without macros. A dash means the stage did not produce th
      - 0
      - 116,856
      - 16,279
+   * - `25 clean build of the one-corner ECO flow <25_release.rst>`_
+     - 92fe3b9 (flow of b96c769, RTL 2b34a87)
+     - every stage by ``make signoff`` at 11 threads in a clean clone, whole sign-off run (SIGNOFF FAIL: electrical, slew 0.325 ns at FF on 24 pins of one net)
+     - +0.3 (sign-off)
+     - 0 (sign-off)
+     - met (sign-off)
+     - 0
+     - 0
+     - 116,850
+     - 16,280
