@@ -14,7 +14,7 @@ Second round's slew step
 FF alone, test inputs held: 812 pins over the targets (240 ps on nets of 32 sinks or more, 288 ps
 on the others; 33 pins between the two on smaller nets left out), against run 25's 271 over
 288 ps. Three rounds of upsizing resized 45 drivers (31, 7 and 7); the split then put 101
-``BUFx6f`` on 37 nets (run 25: 21 on 9 nets), among them ``net44495`` (92 of its 103 sinks in 6
+``BUFx6f`` on 34 nets (run 25: 21 on 9 nets), among them ``net44495`` (92 of its 103 sinks in 6
 groups). It then read 64 pins over the limit, all on the tie net of the return-crossing macro's
 write mask, as run 25 did.
 
