@@ -1755,7 +1755,8 @@ Estimates and measurements
    * - insertion delay, skew
      - 358 ps with derate at SS on the four-way tree, 80 ps limit
      - insertion and skew script on the routed database
-     - 490.6 ps and 152.9 ps at SS in FAST on the binary tree, extracted (run 19)
+     - 490.6 ps and 152.9 ps at SS in FAST on the binary tree, extracted (run 19); 365.1 ps and
+       96.1 ps on the four-way tree (run 25)
    * - power, IR drop
      - 27.7 mW, 3.7 mV
      - sign-off power and IR checks on the workload
@@ -1764,4 +1765,5 @@ Estimates and measurements
    * - burst and sustained rate
      - 1.0 and 0.5 dequeues per cycle required
      - testbench runs burst and workload
-     - to be measured
+     - 1.000 and 0.511 dequeues per cycle, the workload at the memory contract's 11 ``mem_clk``
+       cycles (sign-off bench, runs 21 to 25)
