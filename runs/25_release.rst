@@ -135,8 +135,9 @@ slew before; nets whose pin read over 200 ps before are counted.
 So the 10% target does not hold for nets of many sinks: ``net44495`` moved by 1.17, and six
 other nets of 32 sinks or more by more than 1.10. The second round now repairs nets of 32 sinks
 or more to the limit less 25% (240 ps; 307 ps after a move of 1.28) and the others to 288 ps as
-before (ff8de55, ``flow/backend_settings.tcl``, section ECO2). Trial 1 runs that round on
-this run's first-round block (``runs/26_wide_slew.rst``).
+before (ff8de55, ``flow/backend_settings.tcl``, section ECO2). Trial 1 ran that round and the
+final ECO on this run's first-round block (``runs/26_wide_slew.rst``): slew 0.2867 ns at FF,
+setup +0.4 ps at SS, in a partial sign-off of six checks.
 
 Sign-off figures
 ----------------

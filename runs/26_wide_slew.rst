@@ -24,5 +24,72 @@ in run 25, with no delay buffer ahead of a clock gate and none for SHIFT hold.
 Results after the reroute
 -------------------------
 
-Not yet read: the trial was still in the second round's full reroute when this record was
-written.
+The full reroute took 58.3 minutes at 8 threads (beside run 25's sign-off for its first 35) and
+ended with 0 violations. The swaps after it read FAST setup -22.5 ps at SS (run 25: -16.4 ps).
+
+Final ECO: the FF slew step read 64 pins over its 310.4 ps target with the test inputs held, all
+on the write-mask tie net, and swapped nothing (run 25: 95 pins, 31 of them on ``net44495``, and
+29 still over the target after the swap). The SS step swapped one driver (``wire44500``,
+``BUFx4f`` to SLVT, for 6 SE pins of ``u_core.u_reorder.u_commit_gate`` clones); the TT step
+none. The skew step kept 44 swaps in its first pass (setup -22.5 to -5.4 ps) and 3 in its second
+(+0.4 ps), and none in its third: 27 capture registers to SLVT and 17 clock buffers from SLVT to
+LVT (14) or RVT (3) (leaf ``BUFx5``, local and H-tree ``BUFx6f``, ``BUFx8``, ``BUFx16f`` and
+``BUFx24``), with
+hold at 3.2 ps at FF and 4.8 ps at TT at the end. No swap was taken back for SHIFT hold.
+
+.. image:: images/route_26.png
+   :width: 600
+
+Routed wires of trial 1's ``6_final.odb`` (``make route-image``).
+
+Sign-off of the layout checks
+-----------------------------
+
+There was no time for a whole sign-off run before this record: ``signoff run signoff/dqp.toml -j 8
+--only slack,electrical,clocks,routing,parasitics,corners`` on trial 1's ``6_final.odb`` and GDS
+ended ``SIGNOFF PARTIAL dqp (not signed off): 6 passed``, with every other check not run (among
+them drc, lvs, power, ir, gatesim and the RTL checks, which the trial's inputs do not change but
+which were not run on its files). Views, the own checks and the switchover set were not made.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - run 25 (same first-round block, ECO of 92fe3b9)
+     - trial 1 (ECO of ff8de55)
+   * - setup FAST at SS, TT, FF (ps)
+     - 0.3, 119.5, 173.9
+     - 0.4, 120.2, 174.5
+   * - setup SLOW at SS (ps)
+     - 79.1
+     - 82.9
+   * - hold FAST at FF, SS, TT (ps)
+     - 4.9, 13.9, 7.5
+     - 3.2, 9.0, 4.8
+   * - hold SHIFT at SS (ps)
+     - 3.1
+     - 3.3
+   * - worst slew (ns, limit 0.32)
+     - 0.325 at FF, 24 pins over
+     - 0.304 at SS (``u_core.u_reorder.u_commit_gate.u_cell_clone4/SE``), 0.2805 at TT and 0.2867 at
+       FF (``_146086_/C1``); none over
+   * - clock slew at TT, port-register skew FAST SS
+     - 59.1 ps, 19.3 ps
+     - 59.1 ps, 19.8 ps
+   * - wire, router violations
+     - 1,046,728 um, 0
+     - 1,048,005 um, 0
+
+So on run 25's block the lower target for nets of 32 sinks or more removes the slew miss, with the
+largest FF slew 33 ps under the limit, and the final ECO still meets setup at SS.
+
+Not done
+--------
+
+- Trial 1 is not a clean build and its sign-off is partial (six checks). Release 1.1 needs one
+  clean ``make signoff`` of ff8de55 or later.
+- The core tree was not measured on trial 1 (no ``check-physical``). Its skew step took four
+  H-tree level-2 buffers from SLVT to LVT (``clock_htree_2_39`` and ``_45``, ``BUFx8``;
+  ``clock_htree_2_50``, ``BUFx24``; ``clock_htree_2_12``, ``BUFx16f``), where run 25's took the
+  first two, so its insertion and skew at SS may differ from run 25's.
+- Hold at FF ends at 3.2 ps, against 4.9 ps in run 25: the final ECO's floor is 2 ps.

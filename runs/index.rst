@@ -268,3 +268,13 @@ the standard-cell area without macros. A dash means the stage did not produce th
      - 0
      - 116,850
      - 16,280
+   * - `26 slew target for nets of many sinks, trial <26_wide_slew.rst>`_
+     - ff8de55 (RTL 2b34a87)
+     - stages 5_8 to 6_gds of ff8de55 on run 25's first-round block in a working copy at 8 threads; sign-off with ``--only slack,electrical,clocks,routing,parasitics,corners`` (SIGNOFF PARTIAL, 6 passed; not a clean build)
+     - +0.4 (sign-off)
+     - 0 (sign-off)
+     - met (sign-off)
+     - 0
+     - 0
+     - -
+     - -

@@ -15,7 +15,11 @@ first clean build to meet it). The second ECO round's slew step had read that ne
 under its 288 ps target, and the round's full reroute took it to 328.7 ps. Measured on run 25,
 that reroute moves the FF slew of nets of 32 sinks or more by up to 1.28 times (median 0.97) and
 of smaller nets by up to 1.09, so the round now repairs nets of 32 sinks or more to 240 ps
-(ff8de55); trial 1 (`runs/26_wide_slew.rst`) runs that round on run 25's first-round block. The
+(ff8de55). Trial 1 (`runs/26_wide_slew.rst`) ran that round and the final ECO on run 25's
+first-round block in a working copy (not a clean build): the layout checks of sign-off pass
+(`SIGNOFF PARTIAL dqp: 6 passed` with `--only slack,electrical,clocks,routing,parasitics,corners`;
+FAST setup +0.4 ps at SS, worst slew 0.304 ns at SS and 0.2867 ns at FF, hold 3.2 ps at FF); the
+other checks, the views and the own checks were not run on it. The
 pending rows for slack and electrical stay out of `signoff/pending` (sign-off fails a row under
 which nothing fails); electrical stays open here with run 25's figures until a clean build meets
 it. Detailed routing at 11 threads does not repeat (runs 21, 23 and 25 from identical guides), so
@@ -30,8 +34,8 @@ Placement of run 19 (`make readme-image`): the 12 SRAM macros on the north and s
 the cell density between them. The routed wires of run 21 are in `runs/images/route_21.png`, and
 its clock tree's trunk and H-tree wires by layer in `runs/images/tree_layers_21.png`; the routed
 wires of run 23 in `runs/images/route_23.png`, those of run 24's variant B (run 23's
-first-round block with the ECO stages of b96c769) in `runs/images/route_24.png`, and those of run
-25 in `runs/images/route_25.png`.
+first-round block with the ECO stages of b96c769) in `runs/images/route_24.png`, those of run 25
+in `runs/images/route_25.png`, and those of trial 1 (run 26) in `runs/images/route_26.png`.
 
 ## Targets and results
 
@@ -134,7 +138,8 @@ Open:
   round's full reroute moved from 280.9 ps to 328.7 ps; the final ECO's flavor swap on its driver
   takes off only 3.7 ps, since the slew is the wire's. ff8de55 repairs nets of 32 sinks or more to
   240 ps in that round; trial 1 (`runs/26_wide_slew.rst`, run 25's first-round block in a working
-  copy) tries it. Next: one clean `make signoff` of the current flow (about 4 h at 11 threads,
+  copy) meets slew with it (0.2867 ns at FF) and setup (+0.4 ps), in a partial sign-off of six
+  checks. Next: one clean `make signoff` of the current flow (about 4 h at 11 threads,
   alone on the machine). Routing does not repeat from one clean build to the next, so a clean
   build can still end on another block with a miss that these trials did not meet; the first
   ECO round's repair and the routing stages before it still read FF with SS loaded first.
