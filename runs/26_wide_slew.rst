@@ -49,7 +49,8 @@ There was no time for a whole sign-off run before this record: ``signoff run sig
 --only slack,electrical,clocks,routing,parasitics,corners`` on trial 1's ``6_final.odb`` and GDS
 ended ``SIGNOFF PARTIAL dqp (not signed off): 6 passed``, with every other check not run (among
 them drc, lvs, power, ir, gatesim and the RTL checks, which the trial's inputs do not change but
-which were not run on its files). Views, the own checks and the switchover set were not made.
+which were not run on its files). Views, the switchover set and the own checks were not made, but for the physical check (Not
+done, below).
 
 .. list-table::
    :header-rows: 1
@@ -88,8 +89,11 @@ Not done
 
 - Trial 1 is not a clean build and its sign-off is partial (six checks). Release 1.1 needs one
   clean ``make signoff`` of ff8de55 or later.
-- The core tree was not measured on trial 1 (no ``check-physical``). Its skew step took four
-  H-tree level-2 buffers from SLVT to LVT (``clock_htree_2_39`` and ``_45``, ``BUFx8``;
+- The core tree: ``scripts/physical_targets.sh`` on trial 1's ``6_final.odb`` with a SPEF from
+  ``flow/extract.tcl`` (the commands that the views use; the views were not made) fails at SS
+  only, as in run 25: 363.7 ps and 94.5 ps in FAST (362.1 and 94.9 in SLOW) against 350 and 80,
+  346.4 and 63.0 ps without the derate; TT (292.9, 77.7) and FF (257.1, 70.1) pass. Its skew step
+  took four H-tree level-2 buffers from SLVT to LVT (``clock_htree_2_39`` and ``_45``, ``BUFx8``;
   ``clock_htree_2_50``, ``BUFx24``; ``clock_htree_2_12``, ``BUFx16f``), where run 25's took the
-  first two, so its insertion and skew at SS may differ from run 25's.
+  first two.
 - Hold at FF ends at 3.2 ps, against 4.9 ps in run 25: the final ECO's floor is 2 ps.
