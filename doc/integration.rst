@@ -2,52 +2,43 @@ Lionrock-DQP integration notes
 ==============================
 
 Lionrock-DQP is handed to the chip top as one hard block, ``dqp_top``, a flat netlist around 12
-SRAM macros (116,824 placed cells in run 21). The die is 268.92 x 179.28 um and the core 262.44 x
+SRAM macros (116,850 placed cells in run 25). The die is 268.92 x 179.28 um and the core 262.44 x
 174.96 um, both fixed at RTL freeze. Signals use M1 to M7 and the block's power mesh uses M8 and
 M9, so the top routes nothing across the block. The supply pins are the M9 straps, 12 of VDD and
 12 of VSS, 1.6 um wide on a 21.6 um pitch per net.
 
-The block is not signed off. The figures come from run 21, one ``make signoff`` in a clean clone
-that rebuilt every stage at 11 threads, and from the views made from its final database. The run
-started at commit ef561c5, and the clone was brought forward to f34353f during detailed routing. The
-two commits have the same flow, RTL and constraints and differ only in the testbench and the run
-records. The RTL carries change R26 of the design review (Lionrock-DQP design review), which takes
-``rsp_ready`` off the response buffer's clock gates. The core tree is the four-way H-tree of the
-plan (section Four-way core tree), with its trunk and H nets on M6 and M7.
+The block is not signed off. The figures come from run 25, one ``make signoff
+SIGNOFF_THREADS=11`` in a fresh clone of commit 92fe3b9 that rebuilt every stage, and from the
+views made from its final database (``runs/25_release.rst``). The RTL carries change R26 of the
+design review (Lionrock-DQP design review), which takes ``rsp_ready`` off the response buffer's
+clock gates. The core tree is the four-way H-tree of the plan (section Four-way core tree), with
+its trunk and H nets on M6 and M7.
 
-The second routed ECO round of run 21 found no clock gate whose enable needed a later clock, so it
-put in no delay buffers (0 buffers ahead of 0 gates). It repaired slew, setup and hold (hold to
-10 ps at FF) and routed every net again. A last stage then put SLVT cells on the failing setup
-paths of that round's extracted block (28 cells). Sign-off of run 21 ends with this line::
+The second routed ECO round of run 25 found no clock gate whose enable needed a later clock, so it
+put in no delay buffers (0 buffers ahead of 0 gates). It repaired slew at FF, setup and hold and
+routed every net again. Threshold-voltage swaps on that round's extracted block (35 cells to SLVT)
+and a final ECO followed, which change no wire: its skew step took 17 capture registers to SLVT
+and 12 clock buffers one flavor slower (7 leaf ``BUFx5``, 4 local and H-tree ``BUFx8``, one local
+``BUFx24``), so the clock figures below include that useful skew. Sign-off of run 25 ends with this
+line::
 
-    SIGNOFF FAIL dqp (not signed off): 25 passed; failed: electrical; open: slack; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF FAIL dqp (not signed off): 26 passed; failed: electrical; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
 
-Slack is open on FAST setup at SS alone (-19.7 ps on 33 of 35,992 endpoints, TNS -0.34 ns). Hold is
-met in every mode at every corner. The electrical check fails on slew at FF in every mode, where two
-pins exceed the 320 ps limit by 2.8 ps. Both are the SE pins of clones of the queue table's clock
-gate ``u_core.u_queue_table.g_entry[146].u_entry.u_gate``. Our physical check fails on the core
-tree's insertion delay and skew at SS (section Clocks). It reports the utilization (58.1% of the
-core) without judging it, because the outline's 53% is checked on the placed design. Figures that
-were not measured again on run 21 are marked "run 19" or "run 13". The ports and ring registers are
-specified in the interface specification (Lionrock-DQP interface), and the sizes and budgets are
-derived in the plan (Lionrock-DQP plan).
-
-Run 22 took run 21's routed block on through the final ECO, threshold-voltage swaps that change no
-wire: three test enable drivers to SLVT, and 31 clock buffers and capture registers to other
-flavors for useful skew (17 clock buffers one flavor slower, 14 capture registers to SLVT). Its
-sign-off meets FAST setup at SS (+1.9 ps), hold in every mode (7.2 ps at FF in FAST and SLOW, 4.4
-ps in SHIFT) and slew (0.3193 ns at worst); the core port registers lie within 19.8 ps of their
-mean arrival. The latest and earliest core sinks and the port registers' mean arrival (313.8 ps in
-FAST at SS, against 313.4 ps in run 21) moved by under 1 ps, so the clock figures below, taken from
-run 21, stand for run 22 within that. Run 22 was made in run 21's clone, not from a clean
-checkout (``runs/22_final_eco.rst``).
+Setup and hold are met in every mode at every corner (FAST setup +0.3 ps at SS, hold 4.9 ps at
+FF). The electrical check fails on slew at FF in every mode, where 24 pins read 0.325 ns against
+the 320 ps limit, all on one data net of 103 AND3 and NAND2 inputs behind a ``BUFx16f``; TT and SS
+meet it. Our physical check fails on the core tree's insertion delay and skew at SS (section
+Clocks). It reports the utilization (58.1% of the core) without judging it, because the outline's
+53% is checked on the placed design. Figures that were not measured again on run 25 are marked
+with their run. The ports and ring registers are specified in the interface specification
+(Lionrock-DQP interface), and the sizes and budgets are derived in the plan (Lionrock-DQP plan).
 
 Pins
 ----
 
 Positions are the pin centers along the edge, in um from the west end of the north and south
 edges and from the south end of the west and east edges. They were checked against the LEF view
-of run 21 and have not moved since run 13.
+of run 25 and have not moved since run 13.
 
 .. list-table::
    :header-rows: 1
@@ -103,15 +94,16 @@ ring. Both are asynchronous to the core and to each other. ``scan_clk`` (100 MHz
 ``scan_mode`` high.
 
 The insertion delay from the corner pins to each core register may be at most 350 ps in both modes,
-with at most 80 ps of skew, to match the neighbors' trees. Run 21 misses both at SS and meets both
-at TT and FF. The table gives the core tree's latency from the pin to the latest and earliest core
+with at most 80 ps of skew, to match the neighbors' trees. Run 25 misses both at SS and meets both
+at TT and FF, where the skew at TT (79.4 ps in FAST, 79.8 ps in SLOW) is within 0.6 ps of its
+limit. The table gives the core tree's latency from the pin to the latest and earliest core
 sinks (register and macro clock pins) for balancing with the neighbors. The model column is the
-rising ``max_clock_tree_path`` of ``core_fast`` or ``core_slow`` in the Liberty view of run 21,
+rising ``max_clock_tree_path`` of ``core_fast`` or ``core_slow`` in the Liberty view of run 25,
 written without a driver at the pin and without the 5% OCV derate. The check columns come from our
-physical check on run 21 with the extracted parasitics, which times the pin with a
+physical check on run 25 with the extracted parasitics, which times the pin with a
 ``BUFx4_ASAP7_75t_R`` driver and the derate, as sign-off does. The last two columns are the same
 check with the derate taken out, which is the figure to match when the top applies its own derates.
-They lie 3.0 to 6.7 ps above the model, which leaves the driver out.
+They lie 3.0 to 6.6 ps above the model, which leaves the driver out.
 
 .. list-table::
    :header-rows: 1
@@ -126,83 +118,81 @@ They lie 3.0 to 6.7 ps above the model, which leaves the driver out.
      - no derate, skew (ps)
    * - FAST
      - SS
-     - 339.4
-     - 363.3
-     - 269.4
-     - 94.0
-     - 346.0
-     - 62.5
+     - 341.1
+     - 365.1
+     - 269.0
+     - 96.1
+     - 347.7
+     - 64.6
    * - FAST
      - TT
-     - 274.2
-     - 292.3
-     - 215.2
-     - 77.1
-     - 278.4
-     - 51.8
+     - 276.1
+     - 294.3
+     - 214.9
+     - 79.4
+     - 280.3
+     - 54.0
    * - FAST
      - FF
-     - 241.1
-     - 256.3
-     - 187.0
-     - 69.3
-     - 244.1
-     - 47.3
+     - 243.3
+     - 258.6
+     - 186.8
+     - 71.8
+     - 246.3
+     - 49.6
    * - SLOW
      - SS
-     - 337.8
-     - 361.7
-     - 267.2
-     - 94.5
-     - 344.5
-     - 63.2
+     - 339.5
+     - 363.4
+     - 266.8
+     - 96.6
+     - 346.1
+     - 65.3
    * - SLOW
      - TT
-     - 272.9
-     - 290.9
-     - 213.4
-     - 77.5
-     - 277.1
-     - 52.4
+     - 274.8
+     - 292.9
+     - 213.1
+     - 79.8
+     - 279.0
+     - 54.6
    * - SLOW
      - FF
-     - 240.0
-     - 255.2
-     - 185.4
-     - 69.8
-     - 243.0
-     - 47.8
+     - 242.2
+     - 257.4
+     - 185.2
+     - 72.2
+     - 245.2
+     - 50.2
 
-The latest sink is a walker pool register,
-``u_core.u_walker_pool.g_walker[12].u_walker.next_address_reg[10]`` at SS and
-``u_core.u_walker_pool.address_reg[106]`` at TT and FF, in both modes and in the model as in the
-check. No clock gate is delayed on purpose, since R26 took ``rsp_ready`` off the response buffer's
-gates and the second ECO round of run 21 put no delay buffer ahead of any gate. The earliest sink
-is the counter register ``u_counters.counter_reg[0]`` at SS and TT and
-``u_core.u_reorder.commit_select_reg[1]`` at FF, in both modes.
+The latest sink is the walker pool register ``u_core.u_walker_pool.address_reg[106]`` at every
+corner in both modes, in the model as in the check, and the earliest is the counter register
+``u_counters.counter_reg[0]``. No clock gate is delayed on purpose, since R26 took ``rsp_ready``
+off the response buffer's gates and the second ECO round of run 25 put no delay buffer ahead of any
+gate.
 
-``make check-liberty-clock-arcs`` traces every clock tree arc of the nine models of run 21 to its
+``make check-liberty-clock-arcs`` traces every clock tree arc of the nine models of run 25 to its
 sink in the database, and all 150 arcs match the database within 0.1 ps. Only the rising
 positive-unate arcs that reach a rising-edge register through the tree should be used for
 balancing:
 
 - the ``max_clock_tree_path`` of ``core_fast`` (FAST) or ``core_slow`` (SLOW) in the table
-- both arcs of ``mem_clk`` (117.2 to 182.7 ps latest, 101.3 to 162.5 ps earliest, FF to SS) and
-  of ``ring_clk`` (55.2 to 82.9 ps latest, 46.2 to 70.0 ps earliest)
-- in SHIFT the ``max_clock_tree_path`` of ``scan_clk``, 623.1 ps at SS, 466.0 ps at TT and 384.2 ps
+- both arcs of ``mem_clk`` (117.2 to 183.1 ps latest, 101.5 to 163.0 ps earliest, FF to SS) and
+  of ``ring_clk`` (55.1 to 82.8 ps latest, 46.1 to 69.8 ps earliest)
+- in SHIFT the ``max_clock_tree_path`` of ``scan_clk``, 621.8 ps at SS, 464.0 ps at TT and 382.9 ps
   at FF
 
 The other arcs are not for balancing. The positive-unate ``min_clock_tree_path`` arcs of the
-selected clock (30.9 to 68.4 ps rising in FAST and SLOW, 164.1 to 304.1 ps in SHIFT) and every arc
+selected clock (30.9 to 68.5 ps rising in FAST and SLOW, 163.4 to 302.4 ps in SHIFT) and every arc
 of the unselected core clock end at the clock switch's falling-edge flops next to the pin. The
-negative-unate arcs through the switch's scan entry inverter (up to 363.3 ps, in SHIFT at SS) end at
+negative-unate arcs through the switch's scan entry inverter (up to 360.9 ps, in SHIFT at SS) end at
 its scan entry flop. The falling arcs of ``mem_clk``, ``ring_clk`` and ``scan_clk`` follow the
-falling edge through the same tree. The remaining arcs of the selected core clock, of up to 667.5 ps
+falling edge through the same tree. The remaining arcs of the selected core clock, of up to 669.8 ps
 (FAST, SS), are data paths from the switch's enable flops, launched on the falling edge, through the
 enable and output gates into the tree.
 
-Sign-off of run 21 finds the core port registers within 19.4 ps of their mean arrival (FAST, SS,
-at most 44.4 ps allowed) and a worst clock slew of 59.0 ps (at most 60 ps).
+Sign-off of run 25 finds the core port registers within 19.3 ps of their mean arrival (FAST, SS,
+at most 44.4 ps allowed) and a worst clock slew of 59.1 ps (at most 60 ps).
 
 Port budgets
 ------------
@@ -256,9 +246,9 @@ on each output. The SDC and Liberty views leave the driver out, because the top'
 its place. Input hold at FF has little margin without the driver. Timed without it, in an FF
 session set up as the view sessions are, run 19's inputs met hold by at least 4.6 ps in FAST and
 3.9 ps in SLOW, worst from ``deq_data[0]`` to ``u_core.u_command_intake.lookup_low_reg[8]``. That
-session has not been repeated on run 21. With the driver, sign-off of run 21 meets hold at FF
-everywhere, and its closest path from an input holds by 10.2 ps in SLOW and 10.4 ps in FAST, from
-``ntc_data[19]`` to ``u_core.u_notice_intake.read_address_reg[19]``. The Liberty views carry the
+session has not been repeated on runs 21 or 25. With the driver, sign-off of run 25 meets hold at
+FF everywhere, and its closest path from an input holds by 10.8 ps in FAST and in SLOW, from
+``ring_in_data[21]`` to ``u_ring_station.input_message_reg[21]``. The Liberty views carry the
 hold requirement, so the top sees it when it times the block's inputs with them.
 
 Clock switch
@@ -277,7 +267,7 @@ specification describes (section Clock switch). For the top the sequence is:
 The mux stops the old clock in its low phase and starts the new one after synchronization. A
 switch takes at most three cycles of each clock (6.7 ns), and the tree sees no edge meanwhile. Walks,
 reads and returns go on through it, and the ``mem_clk`` side does not stop. The switchover set on
-run 21's netlist passes all 44 cases. Its zero-delay runs show no pulse shorter than 444 ps at the
+run 25's netlist passes all 44 cases. Its zero-delay runs show no pulse shorter than 444 ps at the
 mux output or at a register's clock pin, and in its runs with SDF delays every phase next to a
 switch is an ordinary phase of one clock (Clock switchover, section Results).
 
@@ -337,7 +327,7 @@ The full contract is in the plan (section Memory interface contract). In short:
   and finishes its reset within 100 ns. The block then sends the unanswered reads again.
 - The sustained rate of one dequeue per two core cycles needs a round trip in the controller of at
   most 11 ``mem_clk`` cycles (12 core cycles in FAST) and one read accepted per ``mem_clk`` cycle.
-  The sign-off bench of run 21 ran the workload at 11 cycles and measured 0.511 dequeues per cycle.
+  The sign-off bench of run 25 ran the workload at 11 cycles and measured 0.511 dequeues per cycle.
 
 Power and IR drop
 -----------------
@@ -349,7 +339,7 @@ comes from a simulation without cell delays, so glitch power is left out.
 .. list-table::
    :header-rows: 1
 
-   * - part (run 21, FAST, TT, workload)
+   * - part (run 25, FAST, TT, workload)
      - mW
    * - macros
      - 58.9
@@ -370,7 +360,7 @@ about 4.7 mW for each 256x128, 4.2 mW for each 256x64, 3.9 mW for the 256x32 and
 
 The static drop inside the block may be at most 3% per rail (21 mV of 0.70 V), measured from its
 M9 pins. Drops add through a hierarchy, so this is the block's share only, and the top must budget
-its own drop down to our M9 pins within the chip's limit. Run 21 drops 1.91% on VDD (13.4 mV) and
+its own drop down to our M9 pins within the chip's limit. Run 25 drops 1.91% on VDD (13.4 mV) and
 1.74% on VSS (12.2 mV), both worst at the return FIFO's register file
 ``u_return_crossing.storage[1].u_regfile.u_macro`` (82.78, 16.08). Sign-off took the instance
 powers of the workload above, so the macros drew their Liberty figures rather than the
@@ -403,7 +393,7 @@ of a chain inverts its data. Each chain stays within one clock domain.
 
    * - chain
      - domain
-     - length (run 21)
+     - length (run 25)
    * - 0 to 12
      - core, stitched by location in stripes
      - 1,246 each, 1,247 in chains 0 and 3
@@ -418,17 +408,18 @@ of a chain inverts its data. Each chain stays within one clock domain.
      - 28 and the latch
 
 The longest chain loads in 12.47 us at 100 MHz. Our scan shift simulation shifted a pattern through
-all 16 chains of run 21's netlist.
+all 16 chains of run 25's netlist.
 
 SHIFT is timed at 100 MHz with ``scan_mode`` at 1 and the SE pin of every scan flop at 1. It covers
 the shift paths from ``scan_in`` through the chains to ``scan_out``, ``scan_enable`` into the clock
 gates, and the reset inputs, which are bounded at 5000 ps. Paths into the D pins of scan flops are
 not timed in SHIFT. Capture at ``scan_clk`` is therefore not a signed-off mode, and a capture test
-at 100 MHz rests on the functional modes' timing only. At FF run 21 meets SHIFT hold. The closest
-path is from ``scan_in[14]`` to ``u_ring_station.input_message_reg[5]`` and holds by 4.3 ps. The
-closest chain link, from ``u_core.u_extension_tracker.g_writer[1].slot_data_reg[67]`` to
-``u_core.u_read_issue.table_address_reg[7]``, holds by 7.4 ps, and output hold at ``scan_out[15]``
-from the clock switch's scan exit latch by 50.2 ps.
+at 100 MHz rests on the functional modes' timing only. Run 25 meets SHIFT hold at every corner, closest at SS
+(3.1 ps, from ``mrt_valid`` to the enable of a clone of the return crossing's port clock gate). At
+FF the closest path from an input is from ``scan_in[14]`` to ``u_ring_station.input_message_reg[5]``
+and holds by 5.2 ps. The closest chain link, from ``u_core.u_line_cache.bank_address[2]_reg[3]`` to
+``u_core.u_line_cache.bank_address[2]_reg[6]``, holds by 4.9 ps, and output hold at ``scan_out[15]``
+from the clock switch's scan exit latch by 50.6 ps.
 
 Estimates
 ---------
@@ -465,7 +456,7 @@ corner loaded, because with several corners loaded the fast model gets the slow 
      - ``dqp_top.lef``
      - ``write_abstract_lef -bloat_occupied_layers`` on the final database. M1 to M8 are obstructed
        over the whole outline. M9 holds only the supply pins, so its obstruction is taken out.
-     - 70 (with the netlist and SPEF)
+     - 77 (with the netlist and SPEF)
    * - netlist
      - ``dqp_top.v``
      - ``write_verilog`` of the final database, without supply ports
@@ -478,7 +469,7 @@ corner loaded, because with several corners loaded the fast model gets the slow 
    * - Liberty
      - ``dqp_top_MODE_CORNER.lib``, FAST, SLOW and SHIFT at SS, TT and FF
      - ``write_timing_model`` with the mode's constraints, propagated clocks and that corner's SPEF
-     - 94 to 105 each
+     - 95 to 106 each
    * - SDC
      - ``dqp_top_MODE.sdc``, FAST, SLOW and SHIFT
      - ``write_sdc`` in the TT session of each mode: the constraints with the port budgets resolved to
@@ -489,12 +480,12 @@ corner loaded, because with several corners loaded the fast model gets the slow 
      - ``make check-switchover`` on the final netlist
      -
 
-The views of run 21's database took 6.2 minutes with three sessions at a time, each OpenROAD
+The views of run 25's database took 6.5 minutes with three sessions at a time, each OpenROAD
 session on 11 threads. ``make check-views`` passes on them. The Liberty models list ``VDD`` and
 ``VSS`` as inputs without timing, which a top netlist leaves unconnected. The SDC names the block's
 internal pins (reference pins, case analysis and exceptions) by their flat names inside ``dqp_top``.
 
-``make check-sdc-views`` reads each SDC view back onto run 21's database at TT, as a top would read
+``make check-sdc-views`` reads each SDC view back onto run 25's database at TT, as a top would read
 it, and compares it with a session that reads the project's constraints as the view sessions do.
 Every view read without a warning, and the two sessions gave the same worst slack, to 0.001 ps, in
 every mode:
@@ -502,26 +493,26 @@ every mode:
 .. list-table::
    :header-rows: 1
 
-   * - mode (run 21, TT)
+   * - mode (run 25, TT)
      - setup, project (ps)
      - setup, view (ps)
      - hold, project (ps)
      - hold, view (ps)
    * - FAST
-     - 136.9
-     - 136.9
-     - 13.4
-     - 13.4
+     - 134.4
+     - 134.4
+     - 7.5
+     - 7.5
    * - SLOW
-     - 238.2
-     - 238.2
-     - 14.0
-     - 14.0
+     - 238.3
+     - 238.3
+     - 7.5
+     - 7.5
    * - SHIFT
-     - 2860.4
-     - 2860.4
-     - 7.0
-     - 7.0
+     - 2855.7
+     - 2855.7
+     - 4.5
+     - 4.5
 
 Setup TNS is 0 in both sessions of every mode. The LEF has not been placed and routed in a top,
 and the Liberty models have not been compared with flat timing of a top.
