@@ -113,8 +113,8 @@ Build results go to `build/` (`BUILD_DIR`, default `build/dqp`), which is not co
 
 Closed:
 
-- Specification (`doc/plan.rst`, `doc/interface.rst`), integration notes (figures of runs 21 and
-  22), and the design review table R1 to R28, with the test or run that covers each finding.
+- Specification (`doc/plan.rst`, `doc/interface.rst`), integration notes (figures of run 25),
+  and the design review table R1 to R28, with the test or run that covers each finding.
 - Murphi models of the messages and of the pipeline, rerun after the retire changes (`doc/model.rst`).
 - RTL at `WALKERS` = 16 (frozen at 2992184; changes after freeze R25 at 843018c and R26 at
   2b34a87, which took `rsp_ready` off the response buffer's clock gates), testbench with the
@@ -157,6 +157,3 @@ Open:
   swaps cannot reach a slew that is the wire's. The second round's FF slew step reads the nets that
   it makes with no estimated parasitics (EST-0027); it keeps them short (at most 16 sinks within
   10 um behind a BUFx6f).
-- The integration notes give run 21's clock figures; run 25's tree reads up to 2.5 ps later
-  than run 21's (365.1 against 363.3 ps at SS with the derate, skew 96.1 against 94.0 ps), and
-  they were not written again for it.
