@@ -278,3 +278,13 @@ the standard-cell area without macros. A dash means the stage did not produce th
      - 0
      - -
      - -
+   * - `27 release 1.1 <27_release.rst>`_
+     - a789f27 (flow of ff8de55, RTL 2b34a87)
+     - every stage by ``make signoff`` at 11 threads in a clean clone, whole sign-off run (SIGNOFF PASS); ``check-physical`` fails on the core tree at SS
+     - +4.0 (sign-off)
+     - 0 (sign-off)
+     - met (sign-off)
+     - 0
+     - 0
+     - 116,912
+     - 16,290
