@@ -2,43 +2,41 @@ Lionrock-DQP integration notes
 ==============================
 
 Lionrock-DQP is handed to the chip top as one hard block, ``dqp_top``, a flat netlist around 12
-SRAM macros (116,850 placed cells in run 25). The die is 268.92 x 179.28 um and the core 262.44 x
+SRAM macros (116,912 placed cells in run 27). The die is 268.92 x 179.28 um and the core 262.44 x
 174.96 um, both fixed at RTL freeze. Signals use M1 to M7 and the block's power mesh uses M8 and
 M9, so the top routes nothing across the block. The supply pins are the M9 straps, 12 of VDD and
 12 of VSS, 1.6 um wide on a 21.6 um pitch per net.
 
-The block is not signed off. The figures come from run 25, one ``make signoff
-SIGNOFF_THREADS=11`` in a fresh clone of commit 92fe3b9 that rebuilt every stage, and from the
-views made from its final database (``runs/25_release.rst``). The RTL carries change R26 of the
+The block is signed off as release 1.1. The figures come from run 27, one ``make signoff
+SIGNOFF_THREADS=11`` in a fresh clone of commit a789f27 that rebuilt every stage, and from the
+views made from its final database (``runs/27_release.rst``). The RTL carries change R26 of the
 design review (Lionrock-DQP design review), which takes ``rsp_ready`` off the response buffer's
 clock gates. The core tree is the four-way H-tree of the plan (section Four-way core tree), with
 its trunk and H nets on M6 and M7.
 
-The second routed ECO round of run 25 found no clock gate whose enable needed a later clock, so it
+The second routed ECO round of run 27 found no clock gate whose enable needed a later clock, so it
 put in no delay buffers (0 buffers ahead of 0 gates). It repaired slew at FF, setup and hold and
-routed every net again. Threshold-voltage swaps on that round's extracted block (35 cells to SLVT)
-and a final ECO followed, which change no wire: its skew step took 17 capture registers to SLVT
-and 12 clock buffers one flavor slower (7 leaf ``BUFx5``, 4 local and H-tree ``BUFx8``, one local
-``BUFx24``), so the clock figures below include that useful skew. Sign-off of run 25 ends with this
-line::
+routed every net again. Threshold-voltage swaps on that round's extracted block (38 cells) and a
+final ECO followed, which change no wire: its skew step took 42 capture registers to SLVT and 21
+clock buffers one or two flavors slower (10 leaf ``BUFx5``, 6 local buffers and 5 H-tree taps),
+so the clock figures below include that useful skew. Sign-off of run 27 ends with this line::
 
-    SIGNOFF FAIL dqp (not signed off): 26 passed; failed: electrical; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS dqp: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
 
-Setup and hold are met in every mode at every corner (FAST setup +0.3 ps at SS, hold 4.9 ps at
-FF). The electrical check fails on slew at FF in every mode, where 24 pins read 0.325 ns against
-the 320 ps limit, all on one data net of 103 AND3 and NAND2 inputs behind a ``BUFx16f``; TT and SS
-meet it. Our physical check fails on the core tree's insertion delay and skew at SS (section
-Clocks). It reports the utilization (58.1% of the core) without judging it, because the outline's
-53% is checked on the placed design. Figures that were not measured again on run 25 are marked
-with their run. The ports and ring registers are specified in the interface specification
-(Lionrock-DQP interface), and the sizes and budgets are derived in the plan (Lionrock-DQP plan).
+Setup, hold and slew are met in every mode at every corner (FAST setup +4.0 ps at SS, hold 3.0 ps
+at FF, worst slew 0.2843 ns at SS). Our physical check fails on the core tree's insertion delay
+and skew at SS (section Clocks). It reports the utilization (58.1% of the core) without judging
+it, because the outline's 53% is checked on the placed design. Figures that were not measured
+again on run 27 are marked with their run. The ports and ring registers are specified in the
+interface specification (Lionrock-DQP interface), and the sizes and budgets are derived in the
+plan (Lionrock-DQP plan).
 
 Pins
 ----
 
 Positions are the pin centers along the edge, in um from the west end of the north and south
 edges and from the south end of the west and east edges. They were checked against the LEF view
-of run 25 and have not moved since run 13.
+of run 27 and have not moved since run 13.
 
 .. list-table::
    :header-rows: 1
@@ -94,13 +92,13 @@ ring. Both are asynchronous to the core and to each other. ``scan_clk`` (100 MHz
 ``scan_mode`` high.
 
 The insertion delay from the corner pins to each core register may be at most 350 ps in both modes,
-with at most 80 ps of skew, to match the neighbors' trees. Run 25 misses both at SS and meets both
-at TT and FF, where the skew at TT (79.4 ps in FAST, 79.8 ps in SLOW) is within 0.6 ps of its
+with at most 80 ps of skew, to match the neighbors' trees. Run 27 misses both at SS and meets both
+at TT and FF, where the skew at TT (78.6 ps in FAST, 79.0 ps in SLOW) is within 1.4 ps of its
 limit. The table gives the core tree's latency from the pin to the latest and earliest core
 sinks (register and macro clock pins) for balancing with the neighbors. The model column is the
-rising ``max_clock_tree_path`` of ``core_fast`` or ``core_slow`` in the Liberty view of run 25,
+rising ``max_clock_tree_path`` of ``core_fast`` or ``core_slow`` in the Liberty view of run 27,
 written without a driver at the pin and without the 5% OCV derate. The check columns come from our
-physical check on run 25 with the extracted parasitics, which times the pin with a
+physical check on run 27 with the extracted parasitics, which times the pin with a
 ``BUFx4_ASAP7_75t_R`` driver and the derate, as sign-off does. The last two columns are the same
 check with the derate taken out, which is the figure to match when the top applies its own derates.
 They lie 3.0 to 6.6 ps above the model, which leaves the driver out.
@@ -118,81 +116,85 @@ They lie 3.0 to 6.6 ps above the model, which leaves the driver out.
      - no derate, skew (ps)
    * - FAST
      - SS
-     - 341.1
-     - 365.1
-     - 269.0
-     - 96.1
-     - 347.7
-     - 64.6
+     - 355.4
+     - 380.1
+     - 269.4
+     - 110.7
+     - 362.0
+     - 78.5
    * - FAST
      - TT
-     - 276.1
-     - 294.3
-     - 214.9
-     - 79.4
-     - 280.3
-     - 54.0
+     - 275.7
+     - 293.9
+     - 215.2
+     - 78.6
+     - 279.9
+     - 53.3
    * - FAST
      - FF
-     - 243.3
-     - 258.6
-     - 186.8
-     - 71.8
-     - 246.3
-     - 49.6
+     - 241.5
+     - 256.7
+     - 187.1
+     - 69.6
+     - 244.5
+     - 47.6
    * - SLOW
      - SS
-     - 339.5
-     - 363.4
-     - 266.8
-     - 96.6
-     - 346.1
-     - 65.3
+     - 353.7
+     - 378.4
+     - 267.1
+     - 111.2
+     - 360.3
+     - 79.1
    * - SLOW
      - TT
-     - 274.8
-     - 292.9
-     - 213.1
-     - 79.8
-     - 279.0
-     - 54.6
+     - 274.3
+     - 292.4
+     - 213.4
+     - 79.0
+     - 278.5
+     - 53.9
    * - SLOW
      - FF
-     - 242.2
-     - 257.4
-     - 185.2
-     - 72.2
-     - 245.2
-     - 50.2
+     - 240.3
+     - 255.5
+     - 185.4
+     - 70.1
+     - 243.3
+     - 48.1
 
-The latest sink is the walker pool register ``u_core.u_walker_pool.address_reg[106]`` at every
-corner in both modes, in the model as in the check, and the earliest is the counter register
-``u_counters.counter_reg[0]``. No clock gate is delayed on purpose, since R26 took ``rsp_ready``
-off the response buffer's gates and the second ECO round of run 25 put no delay buffer ahead of any
-gate.
+The latest sink is the extension tracker register
+``u_core.u_extension_tracker.candidate_address_reg[30]`` at SS and TT and the walker pool register
+``u_core.u_walker_pool.address_reg[106]`` at FF, in both modes, in the model as in the check. The
+earliest is the counter register ``u_counters.counter_reg[0]`` at SS and TT and
+``u_core.u_reorder.commit_select_reg[1]`` at FF. No clock gate is delayed by a buffer, since R26
+took ``rsp_ready`` off the response buffer's gates and the second ECO round of run 27 put no delay
+buffer ahead of any gate. The final ECO's flavor swaps do delay some branches on purpose: the
+latest sink at SS sits behind a leaf ``BUFx5`` taken from SLVT to RVT and a local ``BUFx6f`` taken
+to LVT, which add 16.6 ps at SS (363.5 ps before those swaps).
 
-``make check-liberty-clock-arcs`` traces every clock tree arc of the nine models of run 25 to its
+``make check-liberty-clock-arcs`` traces every clock tree arc of the nine models of run 27 to its
 sink in the database, and all 150 arcs match the database within 0.1 ps. Only the rising
 positive-unate arcs that reach a rising-edge register through the tree should be used for
 balancing:
 
 - the ``max_clock_tree_path`` of ``core_fast`` (FAST) or ``core_slow`` (SLOW) in the table
-- both arcs of ``mem_clk`` (117.2 to 183.1 ps latest, 101.5 to 163.0 ps earliest, FF to SS) and
-  of ``ring_clk`` (55.1 to 82.8 ps latest, 46.1 to 69.8 ps earliest)
-- in SHIFT the ``max_clock_tree_path`` of ``scan_clk``, 621.8 ps at SS, 464.0 ps at TT and 382.9 ps
+- both arcs of ``mem_clk`` (117.3 to 182.9 ps latest, 101.2 to 162.5 ps earliest, FF to SS) and
+  of ``ring_clk`` (55.0 to 82.6 ps latest, 46.1 to 69.9 ps earliest)
+- in SHIFT the ``max_clock_tree_path`` of ``scan_clk``, 624.5 ps at SS, 466.2 ps at TT and 384.6 ps
   at FF
 
 The other arcs are not for balancing. The positive-unate ``min_clock_tree_path`` arcs of the
-selected clock (30.9 to 68.5 ps rising in FAST and SLOW, 163.4 to 302.4 ps in SHIFT) and every arc
+selected clock (30.9 to 68.5 ps rising in FAST and SLOW, 164.9 to 304.8 ps in SHIFT) and every arc
 of the unselected core clock end at the clock switch's falling-edge flops next to the pin. The
-negative-unate arcs through the switch's scan entry inverter (up to 360.9 ps, in SHIFT at SS) end at
+negative-unate arcs through the switch's scan entry inverter (up to 365.6 ps, in SHIFT at SS) end at
 its scan entry flop. The falling arcs of ``mem_clk``, ``ring_clk`` and ``scan_clk`` follow the
-falling edge through the same tree. The remaining arcs of the selected core clock, of up to 669.8 ps
+falling edge through the same tree. The remaining arcs of the selected core clock, of up to 685.4 ps
 (FAST, SS), are data paths from the switch's enable flops, launched on the falling edge, through the
 enable and output gates into the tree.
 
-Sign-off of run 25 finds the core port registers within 19.3 ps of their mean arrival (FAST, SS,
-at most 44.4 ps allowed) and a worst clock slew of 59.1 ps (at most 60 ps).
+Sign-off of run 27 finds the core port registers within 20.2 ps of their mean arrival (FAST, SS,
+at most 44.4 ps allowed) and a worst clock slew of 59.0 ps (at most 60 ps).
 
 Port budgets
 ------------
@@ -246,9 +248,9 @@ on each output. The SDC and Liberty views leave the driver out, because the top'
 its place. Input hold at FF has little margin without the driver. Timed without it, in an FF
 session set up as the view sessions are, run 19's inputs met hold by at least 4.6 ps in FAST and
 3.9 ps in SLOW, worst from ``deq_data[0]`` to ``u_core.u_command_intake.lookup_low_reg[8]``. That
-session has not been repeated on runs 21 or 25. With the driver, sign-off of run 25 meets hold at
-FF everywhere, and its closest path from an input holds by 10.8 ps in FAST and in SLOW, from
-``ring_in_data[21]`` to ``u_ring_station.input_message_reg[21]``. The Liberty views carry the
+session has not been repeated on runs 21 to 27. With the driver, sign-off of run 27 meets hold at
+FF everywhere, and its closest path from an input holds by 10.5 ps in FAST and in SLOW, from
+``ring_in_data[29]`` to ``u_ring_station.input_message_reg[29]``. The Liberty views carry the
 hold requirement, so the top sees it when it times the block's inputs with them.
 
 Clock switch
@@ -267,7 +269,7 @@ specification describes (section Clock switch). For the top the sequence is:
 The mux stops the old clock in its low phase and starts the new one after synchronization. A
 switch takes at most three cycles of each clock (6.7 ns), and the tree sees no edge meanwhile. Walks,
 reads and returns go on through it, and the ``mem_clk`` side does not stop. The switchover set on
-run 25's netlist passes all 44 cases. Its zero-delay runs show no pulse shorter than 444 ps at the
+run 27's netlist passes all 44 cases. Its zero-delay runs show no pulse shorter than 444 ps at the
 mux output or at a register's clock pin, and in its runs with SDF delays every phase next to a
 switch is an ordinary phase of one clock (Clock switchover, section Results).
 
@@ -327,7 +329,7 @@ The full contract is in the plan (section Memory interface contract). In short:
   and finishes its reset within 100 ns. The block then sends the unanswered reads again.
 - The sustained rate of one dequeue per two core cycles needs a round trip in the controller of at
   most 11 ``mem_clk`` cycles (12 core cycles in FAST) and one read accepted per ``mem_clk`` cycle.
-  The sign-off bench of run 25 ran the workload at 11 cycles and measured 0.511 dequeues per cycle.
+  The sign-off bench of run 27 ran the workload at 11 cycles and measured 0.511 dequeues per cycle.
 
 Power and IR drop
 -----------------
@@ -339,14 +341,14 @@ comes from a simulation without cell delays, so glitch power is left out.
 .. list-table::
    :header-rows: 1
 
-   * - part (run 25, FAST, TT, workload)
+   * - part (run 27, FAST, TT, workload)
      - mW
    * - macros
      - 58.9
    * - clock network
-     - 13.7
+     - 13.6
    * - registers
-     - 8.1
+     - 8.2
    * - logic
      - 9.9
    * - total, leakage included (1.9)
@@ -360,7 +362,7 @@ about 4.7 mW for each 256x128, 4.2 mW for each 256x64, 3.9 mW for the 256x32 and
 
 The static drop inside the block may be at most 3% per rail (21 mV of 0.70 V), measured from its
 M9 pins. Drops add through a hierarchy, so this is the block's share only, and the top must budget
-its own drop down to our M9 pins within the chip's limit. Run 25 drops 1.91% on VDD (13.4 mV) and
+its own drop down to our M9 pins within the chip's limit. Run 27 drops 1.91% on VDD (13.4 mV) and
 1.74% on VSS (12.2 mV), both worst at the return FIFO's register file
 ``u_return_crossing.storage[1].u_regfile.u_macro`` (82.78, 16.08). Sign-off took the instance
 powers of the workload above, so the macros drew their Liberty figures rather than the
@@ -393,7 +395,7 @@ of a chain inverts its data. Each chain stays within one clock domain.
 
    * - chain
      - domain
-     - length (run 25)
+     - length (run 27)
    * - 0 to 12
      - core, stitched by location in stripes
      - 1,246 each, 1,247 in chains 0 and 3
@@ -408,18 +410,19 @@ of a chain inverts its data. Each chain stays within one clock domain.
      - 28 and the latch
 
 The longest chain loads in 12.47 us at 100 MHz. Our scan shift simulation shifted a pattern through
-all 16 chains of run 25's netlist.
+all 16 chains of run 27's netlist.
 
 SHIFT is timed at 100 MHz with ``scan_mode`` at 1 and the SE pin of every scan flop at 1. It covers
 the shift paths from ``scan_in`` through the chains to ``scan_out``, ``scan_enable`` into the clock
 gates, and the reset inputs, which are bounded at 5000 ps. Paths into the D pins of scan flops are
 not timed in SHIFT. Capture at ``scan_clk`` is therefore not a signed-off mode, and a capture test
-at 100 MHz rests on the functional modes' timing only. Run 25 meets SHIFT hold at every corner, closest at SS
-(3.1 ps, from ``mrt_valid`` to the enable of a clone of the return crossing's port clock gate). At
-FF the closest path from an input is from ``scan_in[14]`` to ``u_ring_station.input_message_reg[5]``
-and holds by 5.2 ps. The closest chain link, from ``u_core.u_line_cache.bank_address[2]_reg[3]`` to
-``u_core.u_line_cache.bank_address[2]_reg[6]``, holds by 4.9 ps, and output hold at ``scan_out[15]``
-from the clock switch's scan exit latch by 50.6 ps.
+at 100 MHz rests on the functional modes' timing only. Run 27 meets SHIFT hold at every corner. The
+closest path is the chain link from ``u_core.u_line_cache.bank_address[2]_reg[3]`` to
+``u_core.u_line_cache.bank_address[2]_reg[6]``, which holds by 3.0 ps at FF, and at SS the path
+from ``mrt_valid`` to the enable of a clone of the return crossing's port clock gate holds by
+3.2 ps. At FF the closest path from an input is from ``scan_in[14]`` to
+``u_ring_station.input_message_reg[5]`` and holds by 4.8 ps, and output hold at ``scan_out[15]``
+from the clock switch's scan exit latch by 50.1 ps.
 
 Estimates
 ---------
@@ -456,7 +459,7 @@ corner loaded, because with several corners loaded the fast model gets the slow 
      - ``dqp_top.lef``
      - ``write_abstract_lef -bloat_occupied_layers`` on the final database. M1 to M8 are obstructed
        over the whole outline. M9 holds only the supply pins, so its obstruction is taken out.
-     - 77 (with the netlist and SPEF)
+     - 69 (with the netlist and SPEF)
    * - netlist
      - ``dqp_top.v``
      - ``write_verilog`` of the final database, without supply ports
@@ -469,7 +472,7 @@ corner loaded, because with several corners loaded the fast model gets the slow 
    * - Liberty
      - ``dqp_top_MODE_CORNER.lib``, FAST, SLOW and SHIFT at SS, TT and FF
      - ``write_timing_model`` with the mode's constraints, propagated clocks and that corner's SPEF
-     - 95 to 106 each
+     - 102 to 115 each
    * - SDC
      - ``dqp_top_MODE.sdc``, FAST, SLOW and SHIFT
      - ``write_sdc`` in the TT session of each mode: the constraints with the port budgets resolved to
@@ -480,12 +483,12 @@ corner loaded, because with several corners loaded the fast model gets the slow 
      - ``make check-switchover`` on the final netlist
      -
 
-The views of run 25's database took 6.5 minutes with three sessions at a time, each OpenROAD
+The views of run 27's database took 6.8 minutes with three sessions at a time, each OpenROAD
 session on 11 threads. ``make check-views`` passes on them. The Liberty models list ``VDD`` and
 ``VSS`` as inputs without timing, which a top netlist leaves unconnected. The SDC names the block's
 internal pins (reference pins, case analysis and exceptions) by their flat names inside ``dqp_top``.
 
-``make check-sdc-views`` reads each SDC view back onto run 25's database at TT, as a top would read
+``make check-sdc-views`` reads each SDC view back onto run 27's database at TT, as a top would read
 it, and compares it with a session that reads the project's constraints as the view sessions do.
 Every view read without a warning, and the two sessions gave the same worst slack, to 0.001 ps, in
 every mode:
@@ -493,26 +496,26 @@ every mode:
 .. list-table::
    :header-rows: 1
 
-   * - mode (run 25, TT)
+   * - mode (run 27, TT)
      - setup, project (ps)
      - setup, view (ps)
      - hold, project (ps)
      - hold, view (ps)
    * - FAST
-     - 134.4
-     - 134.4
-     - 7.5
-     - 7.5
+     - 129.4
+     - 129.4
+     - 4.6
+     - 4.6
    * - SLOW
-     - 238.3
-     - 238.3
-     - 7.5
-     - 7.5
+     - 238.8
+     - 238.8
+     - 4.6
+     - 4.6
    * - SHIFT
-     - 2855.7
-     - 2855.7
-     - 4.5
-     - 4.5
+     - 2857.5
+     - 2857.5
+     - 4.6
+     - 4.6
 
 Setup TNS is 0 in both sessions of every mode. The LEF has not been placed and routed in a top,
 and the Liberty models have not been compared with flat timing of a top.
