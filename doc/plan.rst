@@ -1121,6 +1121,17 @@ on FAST setup at SS (-28.9 ps on 146 endpoints), and the core clock tree misses 
 skew limits at SS and TT (490.6 ps and 152.9 ps at SS). Each miss is listed with its figure, cause
 and the attempts made on it in the pending list of the sign-off configuration.
 
+Release 1.1
+^^^^^^^^^^^
+
+Release 1.1 is commit a789f27 (flow of ff8de55, RTL 2b34a87), built by one ``make signoff`` in a
+fresh clone as run 27, started once and run to its end without a restart. The database, hand-off
+views and switchover result come from that run. Sign-off passes in FAST, SLOW and SHIFT on that
+one routed database (``SIGNOFF PASS dqp``), and the switchover set passes all 44 cases on its
+netlist. The core clock tree misses its insertion and skew limits at SS (380.1 ps and 110.7 ps in
+FAST) and meets them at TT and FF; the miss is listed with its figures, cause and the attempts made
+on it in the pending list of the sign-off configuration.
+
 Macro placement
 ^^^^^^^^^^^^^^^
 
