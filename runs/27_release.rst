@@ -195,6 +195,40 @@ the latest sink's late arrival at SS, behind 496 leaf drivers (mostly clock gate
 sinks arrive later than 350 ps. So the skew at SS is a wide spread, not a few outliers, and the
 insertion miss needs a faster trunk or H-tree rather than swaps, since the tree is SLVT already.
 
+A bound on the skew step, tried
+-------------------------------
+
+After the run, the skew step was run once more on run 27's ``5_10_eco_slew.odb`` in a working copy
+(8 threads, same SPEF and settings), with one change: a clock buffer swap is kept only if the core
+clock's latest rising network latency at SS, as ``report_clock_latency`` gives it, stays within
+0.05 ps of its value at the step's start (363.4 ps). Register swaps and clock swaps on earlier
+branches are taken as before. The step refused 13 clock swaps on that bound and ended after three
+passes with 54 cells swapped (17 clock buffers):
+
+.. list-table:: Skew step on run 27's block, FAST at SS
+   :header-rows: 1
+
+   * - step
+     - setup (ps)
+     - TNS (ps)
+     - hold FF, TT (ps)
+     - core tree at SS, our physical check (ps)
+   * - as built (run 27)
+     - +4.0
+     - 0
+     - 3.0, 4.6
+     - 380.1, 110.7
+   * - with the bound
+     - -10.1
+     - -44.6
+     - 3.0, 4.6
+     - 363.5, 94.1
+
+So on this block the 16.6 ps that the step added to the tree bought about 14 ps of setup: held at
+the tree's latest sink, the step leaves FAST setup failing at SS. The tree's skew did not fall
+either, because the earliest sink (``u_counters.counter_reg[0]``) is not on a failing path. The
+change was not committed; the flow of release 1.1 has no such bound.
+
 Not done
 --------
 
@@ -202,7 +236,8 @@ Not done
   Wires of 160 nm on M6 and M7 for the trunk, the one budgeted variant under the cap (design
   review R27), were not tried; the kit's LEF lists M6 and M7 widths of 0.032, 0.16, 0.288, 0.416
   and 0.544 um, and via cut classes ``Vx_0p480`` of four cuts for the 0.16 um width.
-- The final ECO's skew step has no bound on the insertion that it adds.
+- The final ECO's skew step has no bound on the insertion that it adds; with one (section above),
+  setup at SS is not met on run 27's block.
 - The first ECO round's repair, the tree and the routing stages still read FF in sessions with SS
   loaded first.
 - The second round's full reroute still moves setup by about 40 ps from what its repair read on

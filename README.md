@@ -126,7 +126,8 @@ Open:
   of the skew beyond the derate; 2,592 of 16,212 sinks lie more than 80 ps before the latest at SS
   (run 25). The tree's own budget in the plan was already 8 ps over the cap at minimum width
   (design review R27); 160 nm trunk wires were not tried. The skew step has no bound on the
-  insertion that it adds. Skew at TT is 78.6 ps in FAST and 79.0 ps in SLOW in run 27, within 1.4 ps
+  insertion that it adds; held to the tree's latest sink on run 27's block (a trial after the
+  run), it left FAST setup at -10.1 ps at SS. Skew at TT is 78.6 ps in FAST and 79.0 ps in SLOW in run 27, within 1.4 ps
   of its limit.
 - Repeatability: detailed routing differs from one clean build to the next (runs 21, 23, 25 and 27
   from identical guides). Of the two clean builds of the one-corner ECO flow, run 25 failed on
