@@ -127,17 +127,17 @@ Open:
   (run 25). The tree's own budget in the plan was already 8 ps over the cap at minimum width
   (design review R27); 160 nm trunk wires were not tried. The skew step has no bound on the
   insertion that it adds; held to the tree's latest sink on run 27's block (a trial after the
-  run), it left FAST setup at -10.1 ps at SS. Skew at TT is 78.6 ps in FAST and 79.0 ps in SLOW in run 27, within 1.4 ps
-  of its limit.
+  run), it left FAST setup at -10.1 ps at SS. Skew at TT is 78.6 ps in FAST and 79.0 ps in SLOW in
+  run 27, within 1.4 ps of its limit.
 - Repeatability: detailed routing differs from one clean build to the next (runs 21, 23, 25 and 27
   from identical guides). Of the two clean builds of the one-corner ECO flow, run 25 failed on
-  slew at FF and run 27, with ff8de55's slew target for nets of 32 sinks or more, passed; the first ECO round's repair and the
-  routing stages before it still read FF with SS loaded first.
-- The sustained rate at the 11-cycle memory contract is 0.511, a 2% margin; the contract bounds the
-  multi-cell mix at 50% (`doc/interface.rst`).
+  slew at FF and run 27, with ff8de55's slew target for nets of 32 sinks or more, passed; the
+  first ECO round's repair and the routing stages before it still read FF with SS loaded first.
+- The sustained rate at the 11-cycle memory contract is 0.511, a 2% margin; the contract bounds
+  the multi-cell mix at 50% (`doc/interface.rst`).
 - The second routed ECO round's full reroute moves slew and setup from what its repair saw (setup
-  by up to about 30 ps in run 21 and about 40 ps in run 27; the FF slew of nets of 32 sinks or more by up to 1.28 times in run
-  25); the final ECO absorbs setup by swaps on the routed block rather than at its cause, and
-  swaps cannot reach a slew that is the wire's. The second round's FF slew step reads the nets that
-  it makes with no estimated parasitics (EST-0027); it keeps them short (at most 16 sinks within
-  10 um behind a BUFx6f).
+  by up to about 30 ps in run 21 and about 40 ps in run 27; the FF slew of nets of 32 sinks or
+  more by up to 1.28 times in run 25); the final ECO absorbs setup by swaps on the routed block
+  rather than at its cause, and swaps cannot reach a slew that is the wire's. The second round's
+  FF slew step reads the nets that it makes with no estimated parasitics (EST-0027); it keeps them
+  short (at most 16 sinks within 10 um behind a BUFx6f).
