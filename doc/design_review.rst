@@ -286,7 +286,9 @@ fix column says where a finding is still open.
        segment is the starting point, and a tree with fewer stages or wider H bars is budgeted the
        same way to find the rest. The insertion limit stays listed as open until then.
      - physical check on run 21's extracted database: 363.3 ps and 94.0 ps at SS (346.0 and
-       62.5 ps without the derate), TT and FF within both limits; the SS miss stays open
+       62.5 ps without the derate), TT and FF within both limits; the SS miss stays open. Release
+       1.1 (run 27): 363.5 and 94.1 ps at SS before the final ECO's skew step and 380.1 and
+       110.7 ps after it, TT and FF within both limits; the 160 nm trunk was not built
    * - R28
      - A port hold is set, response X is on offer, the buffer is empty and Y is in D5 when
        ``rsp_ready`` takes X. The port register loads on the raw ``rsp_ready`` and a count of 0
