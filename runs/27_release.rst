@@ -16,6 +16,50 @@ error, because of the own checks ``check-physical`` fails at SS, as in runs 21 t
 ``physical``); the other own checks pass. The core tree at SS reads later than in run 25, and the
 cause is the final ECO's useful skew (section Core tree below).
 
+The same commit does not rebuild a signed-off block
+---------------------------------------------------
+
+Run 28 was the same command once more, in a fresh clone of 58f733a (flow and RTL as a789f27), with
+an empty build folder and the lock folder beside the clone (``lock`` passes, 2 of 2), alone on the
+machine, started once and not touched. It took 4 h 12 min and ended::
+
+    SIGNOFF FAIL dqp (not signed off): 27 passed; failed: slack
+
+FAST setup at SS was -0.19 ps on 1 of 35,992 endpoints, ``u_core.u_command_intake.lookup_low_reg[15]``
+to ``u_core.u_line_cache.pointer_address_reg[5]`` (run 27's worst path too, at +4.0 ps). Every other
+sign-off check passed, and so did the switchover set (44 of 44), scan, reset, views, SDC read-back
+and Liberty arcs; the core tree read 380.1 ps and 110.9 ps at SS (362.0 and 78.6 ps without the
+derate), and ``check-physical`` failed at SS as listed. The detailed router's first iteration ended
+at 54,346 violations (run 27: 54,382), so run 28's routed block is a fifth one. FAST setup at SS
+through the stages, run 28 against run 27:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - run 28 (ps)
+     - run 27 (ps)
+   * - swaps on the routed block
+     - -44.9
+     - -42.0
+   * - second ECO round's repair, on estimates
+     - +10.2
+     - +10.0
+   * - same, after its full reroute
+     - -34.6
+     - -29.9
+   * - swaps after the second round
+     - -28.3
+     - (see Setup through the stages)
+   * - final ECO's skew step
+     - -9.1 after 51 swaps, -0.2 after 7 more, then no swap
+     - +4.0 after 72 swaps
+
+So release 1.1 is run 27's database alone: the checkout gives another routed block in each clean
+build, and the margin that the final ECO buys on one block (16.6 ps of the core tree's insertion
+in run 27) does not reach zero on the next. Run 28's databases were not kept in this repository's
+build folders; its figures above are those that its sign-off and stage logs printed.
+
 .. image:: images/route_27.png
    :width: 600
 

@@ -288,3 +288,13 @@ the standard-cell area without macros. A dash means the stage did not produce th
      - 0
      - 116,912
      - 16,290
+   * - `28 rebuild of release 1.1 <27_release.rst>`_
+     - 58f733a (flow and RTL as a789f27)
+     - every stage by ``make signoff`` at 11 threads in a clean clone, whole sign-off run (SIGNOFF FAIL on slack)
+     - -0.19 on 1 endpoint (sign-off)
+     - 0 (sign-off)
+     - met (sign-off)
+     - 0
+     - 0
+     - -
+     - -

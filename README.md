@@ -6,8 +6,8 @@ dequeue a packet every cycle, and walks the queues' linked lists in external DRA
 The block is one flat level (`dqp`, top module `dqp_top`) in ASAP7 with 12 SRAM macros. It runs
 at 1.125 GHz in mode FAST and 0.75 GHz in mode SLOW on one layout, with scan in mode SHIFT.
 
-**Status: release 1.1, signed off from a clean checkout: `SIGNOFF PASS dqp` in FAST, SLOW and
-SHIFT on one routed database.** Release 1.1 is run 27 (`runs/27_release.rst`): one `make signoff
+**Status: release 1.1 is run 27's routed database alone; a clean checkout of its commit does not
+rebuild a signed-off block.** Release 1.1 is run 27 (`runs/27_release.rst`): one `make signoff
 SIGNOFF_THREADS=11 SIGNOFF_OPTIONS=--record` of a789f27 (flow of ff8de55, RTL 2b34a87) in a fresh
 clone with an empty build folder, started once and not touched, 4 h 07 min. It ends `SIGNOFF PASS
 dqp: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record`: FAST setup
@@ -16,10 +16,19 @@ switchover set passes 44 of 44 cases on its netlist, and scan shift, four-state 
 read-back and Liberty clock arcs pass. One own check fails, and `make signoff` exits with an error
 for it: `check-physical` on the core clock tree at SS (380.1 ps and 110.7 ps against 350 ps and
 80 ps in FAST; TT and FF pass), in `signoff/pending` with its figures and cause. In run 27 the
-final ECO's useful-skew step added 16.6 ps at SS to the latest sink (363.5 ps before it). Detailed
-routing at 11 threads does not repeat (runs 21, 23, 25 and 27 from identical guides), so another
-clean build gives another routed block, which may not sign off the same way (run 25 of 92fe3b9
-failed on slew at FF, which ff8de55 addressed). Release 1.0 was run 19 (flow 5d07b34).
+final ECO's useful-skew step added 16.6 ps at SS to the latest sink (363.5 ps before it).
+
+Run 28 was the same command once more, in a fresh clone of 58f733a (flow and RTL as a789f27) with
+an empty build folder and the lock folder beside the clone (`lock` passes), started once and not
+touched, 4 h 12 min. It ended `SIGNOFF FAIL dqp (not signed off): 27 passed; failed: slack`: FAST
+setup at SS -0.19 ps on 1 of 35,992 endpoints, `u_core.u_command_intake.lookup_low_reg[15]` to
+`u_core.u_line_cache.pointer_address_reg[5]`. Every other sign-off check passed, and so did the
+switchover set (44 of 44), scan, reset, views, SDC read-back and Liberty arcs; the core tree read
+380.1 ps and 110.9 ps at SS (362.0 and 78.6 ps without the derate). Its detailed router's first
+iteration ended at 54,346 violations (run 27: 54,382), so run 28's routed block is a fifth one:
+detailed routing at 11 threads does not repeat (runs 21, 23, 25, 27 and 28 from identical
+guides), and the same commit signs off in one build (run 27) and misses by 0.19 ps in the next
+(run 28). Release 1.0 was run 19 (flow 5d07b34).
 
 ![Placed block of run 19](runs/images/place_19.png)
 
