@@ -5,7 +5,8 @@ Lionrock-DQP is the egress dequeue prefetcher of one slice of the router traffic
 the next four list words of each of 256 queues in on-chip banks, so that the scheduler can dequeue
 a packet every cycle in a burst, and it walks the queues' linked lists in external DRAM to refill
 those banks behind the scheduler. The block is one flat level (``dqp``, top module ``dqp_top``) in
-ASAP7, with 12 SRAM macros and about 50,000 cells. It runs at 1.125 GHz in mode FAST or at
+ASAP7, with 12 SRAM macros and about 100,000 cells (the first estimate was about 50,000; see
+`Planned size after the first synthesis`_). It runs at 1.125 GHz in mode FAST or at
 0.75 GHz in mode SLOW on the same layout. SHIFT is the scan mode.
 
 What is seen at the ports and in the ring registers is stated in the interface specification
