@@ -298,3 +298,13 @@ the standard-cell area without macros. A dash means the stage did not produce th
      - 0
      - -
      - -
+   * - `29 wide-wire test net <29_wide_wire.rst>`_
+     - (flow/wide_wire_test.tcl on the kit alone)
+     - four test nets of 200 um, routed and extracted; 160 nm extracts as 32 nm, no legal via
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - -
