@@ -49,7 +49,7 @@ $(STAMPS)/%.settings: FORCE
 	@awk -v section=$* '/^# [A-Z]+$$/ { current = $$2 } current == section' flow/settings.tcl > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-COMMON_DEPS := flow/open.tcl $(STAMPS)/COMMON.settings
+COMMON_DEPS := flow/open.tcl flow/layer_rc_fit.tcl $(STAMPS)/COMMON.settings
 
 # STAGES
 synth: $(BUILD_DIR)/1_synth.v

@@ -34,6 +34,9 @@ source $platform_dir/setRC.tcl
 foreach {layer resistance} $upper_layer_rc {
     set_layer_rc -layer $layer -resistance $resistance -capacitance 1e-10
 }
+# The platform's layer values read the critical long nets 11 to 14% light against this block's
+# extraction (run 27), so estimates on routes take values fitted on the block itself.
+source flow/layer_rc_fit.tcl
 
 # CONSTRAINTS
 # A constraint that matches nothing is an error, not a warning.
