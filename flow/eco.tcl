@@ -809,8 +809,11 @@ if {$eco_gate_skew} {
 }
 
 # SETUP REPAIR
-# Sizing, threshold-voltage swaps, pin swaps and buffers only: gate cloning would add logic.
-repair_timing -setup -skip_gate_cloning -setup_margin $eco_setup_margin \
+# Sizing, threshold-voltage swaps and buffers only: gate cloning would add logic, and a pin swap
+# moves a load to a pin that the round's SPEF does not reach, which the timer then reads with no
+# wire (run 27's second round: five such swaps on the worst paths read 36 ps better than their
+# extraction after the reroute).
+repair_timing -setup -skip_gate_cloning -skip_pin_swap -setup_margin $eco_setup_margin \
     -repair_tns $eco_setup_tns_percent -max_passes $eco_setup_passes
 elapsed "repair_timing -setup"
 
