@@ -120,7 +120,7 @@ $(BUILD_DIR)/5_10_eco_slew.odb: $(BUILD_DIR)/5_9_eco.odb $(BUILD_DIR)/5_8_eco_ro
 $(BUILD_DIR)/5_11_eco.odb: $(BUILD_DIR)/5_10_eco_slew.odb $(BUILD_DIR)/5_8_eco_route.spef $(ECO3_DEPS)
 	$(call stage,5_11_eco_skew,env ECO_FINAL_STEP=skew OPEN_CORNERS=ss ECO_FINAL_NAME=5_11_eco_skew \
 	    ECO_FINAL_DATABASE=$(BUILD_DIR)/5_10_eco_slew.odb ECO_FINAL_SPEF=$(BUILD_DIR)/5_8_eco_route.spef \
-	    ECO_FINAL_OPENROAD='$(OPENROAD)' \
+	    ECO_FINAL_OPENROAD='$(OPENROAD)' SDC_SLOW=$(SDC_SLOW) \
 	    ECO_FINAL_SWAPS=$(BUILD_DIR)/5_11_eco_swaps.txt ECO_FINAL_OUTPUT=$(BUILD_DIR)/5_11_eco_skew.odb $(OPENROAD) flow/eco_final.tcl)
 	$(call stage,5_11_eco_shift,env ECO_FINAL_STEP=shift OPEN_CORNERS=ff ECO_FINAL_NAME=5_11_eco \
 	    ECO_FINAL_DATABASE=$(BUILD_DIR)/5_11_eco_skew.odb ECO_FINAL_SPEF=$(BUILD_DIR)/5_8_eco_route.spef \

@@ -203,6 +203,8 @@ set eco_final_skew_endpoints 500
 # no wire changes after this step, so the floor is the SHIFT step's 2 ps, at FF and at TT.
 set eco_final_skew_hold_floor 2 ;# ps at FF and TT
 set eco_final_skew_clock_slew_max 50 ;# ps at TT
+set eco_final_tree_insertion_max 350 ;# ps, check-physical's limits on the core tree
+set eco_final_tree_skew_max 80 ;# ps
 set eco_final_shift_hold_floor 2 ;# ps at FF
 
 # FINISH

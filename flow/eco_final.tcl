@@ -15,9 +15,10 @@ source flow/backend_settings.tcl
 #           later by swaps of the clock buffers above them (leaf, local, tap) to slower flavors,
 #           and makes their capture and launch registers SLVT; each swap is kept only if the
 #           worst setup slack (or, equal, the total) improves, hold at FF and at TT stays above
-#           its floor, and the clock slew at TT on the swapped buffer's sinks below its bound;
-#           hold and clock slew come from sessions of FF alone and TT alone (step serve) that
-#           make every swap tried beside this one;
+#           its floor, the clock slew at TT on the swapped buffer's sinks below its bound, and,
+#           for a clock buffer, the core tree's insertion and skew within check-physical's limits
+#           in FAST at SS and TT and in SLOW at SS; hold, clock slew and the tree come from
+#           sessions of one corner each (step serve) that make every swap tried beside this one;
 #   shift   reads SHIFT at FF alone and takes back every swap of the skew step on a path that
 #           misses the SHIFT hold floor (its launch or capture register, or the clock buffers
 #           above the capture register).
@@ -36,7 +37,8 @@ set step $::env(ECO_FINAL_STEP)
 set final_name $::env(ECO_FINAL_NAME)
 set open_database $::env(ECO_FINAL_DATABASE)
 switch $step {
-    slew - skew - serve { set mode FAST }
+    slew - skew { set mode FAST }
+    serve { set mode [expr {[info exists ::env(ECO_FINAL_SERVE_MODE)] ? $::env(ECO_FINAL_SERVE_MODE) : "FAST"}] }
     shift { set mode SHIFT }
     default { error "eco_final: unknown step $step" }
 }
@@ -48,9 +50,10 @@ switch $step {
 # So every step reads one corner, and the skew step, which reads setup at SS, asks a session of
 # FF alone and one of TT alone (step serve, started by it) for hold and clock slew after each
 # swap that it tries. A server answers each line with one line 'eco_final_answer: ...'.
-proc start_server {corner} {
+proc start_server {corner {mode FAST} {tree 0}} {
     set command [expr {[info exists ::env(ECO_FINAL_OPENROAD)] ? $::env(ECO_FINAL_OPENROAD) : "openroad -no_init -exit"}]
-    set channel [open "|[list env ECO_FINAL_STEP=serve OPEN_CORNERS=$corner {*}$command flow/eco_final.tcl 2>@1]" r+]
+    set channel [open "|[list env ECO_FINAL_STEP=serve OPEN_CORNERS=$corner ECO_FINAL_SERVE_MODE=$mode \
+        ECO_FINAL_SERVE_TREE=$tree {*}$command flow/eco_final.tcl 2>@1]" r+]
     fconfigure $channel -buffering line
     return $channel
 }
@@ -87,6 +90,12 @@ if {$step eq "skew"} {
     set servers [dict create]
     foreach corner {ff tt} {
         dict set servers $corner [start_server $corner]
+    }
+
+    # Tree servers read the core tree as check-physical does, one mode and corner each
+    set tree_servers [dict create]
+    foreach {name corner mode} {fast_ss ss FAST slow_ss ss SLOW fast_tt tt FAST} {
+        dict set tree_servers $name [start_server $corner $mode 1]
     }
 }
 if {$step in {slew serve} && [llength $corners_asked] != 1} {
@@ -183,12 +192,48 @@ proc clock_slew_of {inst} {
     return $worst
 }
 
+# CORE TREE FIGURES
+# Derated insertion and skew of the core tree in ps, as scripts/physical_targets.tcl reads them.
+# The switch's leg test muxes must be cut first, or the enable flops carry the clock as data to
+# every sink.
+proc tree_figures {} {
+    set latest 0.0
+    set earliest 1e9
+    set sinks 0
+    foreach pin [all_registers -clock_pins -rise_clock $::core_clock] {
+        if {[string match u_clock_switch.* [get_full_name $pin]]} {
+            continue
+        }
+        set late [get_property $pin arrival_max_rise]
+        set early [get_property $pin arrival_min_rise]
+        if {$late eq "" || $early eq "" || $late > 1e6} {
+            error "no clock arrival at [get_full_name $pin]"
+        }
+        set latest [expr {max($latest, $late)}]
+        set earliest [expr {min($earliest, $early)}]
+        incr sinks
+    }
+    if {$sinks == 0} {
+        error "no sink of $::core_clock"
+    }
+    list $latest [expr {$latest - $earliest}]
+}
+
 # SERVE
 # A corner server for the skew step (see CORNER SERVERS): reads lines from its input, each a Tcl
 # list: 'try NAME MASTER KIND' swaps the cell and answers the worst hold slack in ps and, for a
 # clock buffer (KIND clock), the worst slew on its sinks' clock pins (else 0); 'swap NAME
-# MASTER' swaps and answers ok; 'quit' ends.
+# MASTER' swaps and answers ok; 'quit' ends. A tree server (ECO_FINAL_SERVE_TREE=1) answers
+# 'try' with the core tree's insertion and skew instead.
 if {$step eq "serve"} {
+    set tree_server [expr {[info exists ::env(ECO_FINAL_SERVE_TREE)] && $::env(ECO_FINAL_SERVE_TREE)}]
+    if {$tree_server} {
+        set legs [get_cells -quiet {u_clock_switch.u_fast_leg_mux.* u_clock_switch.u_slow_leg_mux.*}]
+        if {[llength $legs] == 0} {
+            error "eco_final: no leg mux of the clock switch found"
+        }
+        set_disable_timing $legs
+    }
     proc serve_line {line} {
         global block db
         set command [lindex $line 0]
@@ -207,6 +252,9 @@ if {$step eq "serve"} {
                 if {$command eq "swap"} {
                     return ok
                 }
+                if {$::tree_server} {
+                    return [tree_figures]
+                }
                 set hold [expr {[sta::worst_slack_cmd min] * 1e12}]
                 set slew [expr {$kind eq "clock" ? [clock_slew_of $inst] : 0.0}]
                 return [list $hold $slew]
@@ -219,7 +267,11 @@ if {$step eq "serve"} {
             }
         }
     }
-    puts "eco_final_answer: ready [ps [expr {[sta::worst_slack_cmd min] * 1e12}]]"
+    if {$tree_server} {
+        puts "eco_final_answer: ready [tree_figures]"
+    } else {
+        puts "eco_final_answer: ready [ps [expr {[sta::worst_slack_cmd min] * 1e12}]]"
+    }
     flush stdout
     while {[gets stdin line] >= 0} {
         if {[string trim $line] eq "quit"} {
@@ -362,6 +414,15 @@ if {$step eq "skew"} {
         dict set hold $corner $corner_hold
     }
     puts "eco_final: start: setup [ps $wns] ps at SS, TNS [ps $tns] ps, hold FF [ps [dict get $hold ff]] ps, TT [ps [dict get $hold tt]] ps"
+    set tree [dict create]
+    dict for {name channel} $tree_servers {
+        set ready [answer_of $channel $name]
+        if {![regexp {^ready ([0-9.]+) ([0-9.]+)$} $ready -> insertion skew]} {
+            error "eco_final: the $name tree server answered '$ready' when ready"
+        }
+        dict set tree $name [list $insertion $skew]
+        puts "eco_final: start: core tree $name insertion [ps $insertion] ps, skew [ps $skew] ps"
+    }
     for {set pass 1} {$pass <= $eco_final_skew_passes && $wns < $eco_final_skew_target} {incr pass} {
         set candidates {}
         foreach path [find_timing_paths -path_delay max -scenes ss -group_path_count $eco_final_skew_endpoints \
@@ -420,7 +481,7 @@ if {$step eq "skew"} {
             }
             # The servers swap and time first, while this session times its own corner.
             set twin_name [$twin getName]
-            dict for {corner channel} $servers {
+            dict for {corner channel} [dict merge $servers $tree_servers] {
                 puts $channel [list try $name $twin_name $kind]
                 flush $channel
             }
@@ -442,18 +503,36 @@ if {$step eq "skew"} {
                     set slew_ok 0
                 }
             }
+            # A clock swap must leave the core tree inside both limits in every tree server's
+            # mode and corner, since useful skew bought with the tree's insertion fails
+            # check-physical (run 27: 16.6 ps at SS for 14 ps of setup).
+            set tree_ok 1
+            set new_tree [dict create]
+            dict for {tree_name channel} $tree_servers {
+                lassign [answer_of $channel $tree_name] insertion skew
+                dict set new_tree $tree_name [list $insertion $skew]
+                if {$kind eq "clock" && ($insertion > $eco_final_tree_insertion_max || $skew > $eco_final_tree_skew_max)} {
+                    set tree_ok 0
+                }
+            }
+            set tree_text ""
+            if {$kind eq "clock"} {
+                dict for {tree_name figures} $new_tree {
+                    append tree_text [format ", tree %s %.1f/%.1f" $tree_name {*}$figures]
+                }
+            }
             set better [expr {$new_wns > $wns + 0.05 || ($new_wns >= $wns - 0.05 && $new_tns > $tns + 0.05)}]
-            if {$better && $hold_ok && $slew_ok} {
+            if {$better && $hold_ok && $slew_ok && $tree_ok} {
                 if {![dict exists $swaps $name]} {
                     dict set swaps $name $master
                 }
-                puts "eco_final: kept $name $master to $next: setup [ps $wns] to [ps $new_wns], TNS [ps $tns] to [ps $new_tns], hold FF [ps [dict get $new_hold ff]], TT [ps [dict get $new_hold tt]]"
+                puts "eco_final: kept $name $master to $next: setup [ps $wns] to [ps $new_wns], TNS [ps $tns] to [ps $new_tns], hold FF [ps [dict get $new_hold ff]], TT [ps [dict get $new_hold tt]]$tree_text"
                 lassign [list $new_wns $new_tns $new_hold] wns tns hold
                 incr kept
             } else {
-                puts "eco_final: refused $name $master to $next: setup [ps $wns] to [ps $new_wns], TNS [ps $tns] to [ps $new_tns], hold FF [ps [dict get $new_hold ff]], TT [ps [dict get $new_hold tt]][expr {$kind eq "clock" ? ", clock slew at TT [ps $tt_slew]" : ""}]"
+                puts "eco_final: refused $name $master to $next: setup [ps $wns] to [ps $new_wns], TNS [ps $tns] to [ps $new_tns], hold FF [ps [dict get $new_hold ff]], TT [ps [dict get $new_hold tt]][expr {$kind eq "clock" ? ", clock slew at TT [ps $tt_slew]" : ""}]$tree_text"
                 $inst swapMaster [$db findMaster $master]
-                dict for {corner channel} $servers {
+                dict for {corner channel} [dict merge $servers $tree_servers] {
                     ask $channel $corner [list swap $name $master]
                 }
             }
@@ -464,6 +543,13 @@ if {$step eq "skew"} {
         puts "eco_final: pass $pass: $kept swaps kept, setup [ps $wns] ps, TNS [ps $tns] ps, hold FF [ps [dict get $hold ff]] ps, TT [ps [dict get $hold tt]] ps"
         if {$kept == 0} {
             break
+        }
+    }
+    dict for {tree_name channel} $tree_servers {
+        puts $channel quit
+        flush $channel
+        if {[catch {close $channel} message]} {
+            error "eco_final: the $tree_name tree server ended with: $message"
         }
     }
     # The servers' hold must agree with a fresh reading of theirs at the end.
