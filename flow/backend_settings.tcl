@@ -48,11 +48,15 @@ set cts_trunk_layers {M6 M7}
 
 # Core H-tree from the trunk's end, four children a buffer, one master for each level, then local buffers
 set cts_htree_levels 3
+# The H of the trunk's end and of the first level get two drivers each, one for each half
+set cts_htree_split_levels 2
 set cts_htree_buffers {BUFx16f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set cts_tap_buffers {2 BUFx12f_ASAP7_75t_SL 1000 BUFx16f_ASAP7_75t_SL} ;# by local buffers driven
 set cts_local_buffer BUFx16f_ASAP7_75t_SL
 set cts_local_limit 12
 set cts_local_spread 20
+# A tap drives at most this many local buffers; more get a second tap buffer beside it
+set cts_tap_local_limit 6
 
 # Balance at SS: slower masters for early taps and local buffers, in this order
 set cts_tap_balance_masters {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL

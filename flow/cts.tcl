@@ -299,13 +299,22 @@ for {set level 0} {$level < $cts_htree_levels} {incr level} {
     foreach tap $taps {
         lassign $tap net x y width height
         $net setNonDefaultRule $trunk_rule
+        # The upper H's are long: a second driver beside the first takes the east half, so each
+        # driver sees half the wire and two loads.
+        set east_net $net
+        if {$level < $cts_htree_split_levels} {
+            set driver [[driver_of $net] getInst]
+            set east_net [add_tree_buffer clock_hsplit_${level}_[llength $next] [[$driver getMaster] getName] \
+                [[$driver findITerm A] getNet] $x $y]
+            $east_net setNonDefaultRule $trunk_rule
+        }
         foreach side_y {-1 1} {
             foreach side_x {-1 1} {
                 set name clock_htree_${level}_[llength $next]
                 set child_x [expr {$x + $side_x * $width / 4.0}]
                 set child_y [expr {$y + $side_y * $height / 4.0}]
                 lappend htree_buffers $name
-                lappend next [list [add_tree_buffer $name $master $net $child_x $child_y] \
+                lappend next [list [add_tree_buffer $name $master [expr {$side_x > 0 ? $east_net : $net}] $child_x $child_y] \
                     $child_x $child_y [expr {$width / 2.0}] [expr {$height / 2.0}]]
             }
         }
@@ -338,18 +347,41 @@ foreach iterm $leaf_pins {
     dict lappend pins_by_tap $best $iterm
 }
 set local_index 0
+set split_index 0
 dict for {index pins} $pins_by_tap {
     set tap_net [lindex $taps $index 0]
+    set local_inputs {}
     foreach group [split_pins $pins $cts_local_limit $cts_local_spread] {
         set leaf [add_leaf clock_local_$local_index $cts_local_buffer $tap_net $group 0 0]
         move_to_center $leaf $group
+        lappend local_inputs [$leaf findITerm A]
         incr local_index
+    }
+
+    # A tap with more local buffers than the limit is the late end of the tree (run 27's
+    # latest sink sat behind a tap with 16). Its local buffers are split into nearby groups,
+    # and each further group gets a tap buffer of its own beside the first.
+    if {$cts_tap_local_limit > 0 && [llength $local_inputs] > $cts_tap_local_limit} {
+        set tap_inst [[driver_of $tap_net] getInst]
+        set tap_input [[$tap_inst findITerm A] getNet]
+        set groups [split_pins $local_inputs $cts_tap_local_limit 1e6]
+        foreach group [lrange $groups 1 end] {
+            set tap [add_leaf clock_tap_$split_index [[$tap_inst getMaster] getName] $tap_input $group 0 0]
+            move_to_center $tap $group
+            incr split_index
+        }
     }
 }
 
 # A tap's buffer is sized to the number of local buffers that it drives.
+set tap_nets {}
 foreach tap $taps {
-    set tap_net [lindex $tap 0]
+    lappend tap_nets [lindex $tap 0]
+}
+for {set index 0} {$index < $split_index} {incr index} {
+    lappend tap_nets [[[$block findInst clock_tap_$index] findITerm Y] getNet]
+}
+foreach tap_net $tap_nets {
     set loads [expr {[llength [$tap_net getITerms]] - 1}]
     foreach {bound master} $cts_tap_buffers {
         if {$loads <= $bound} {
@@ -372,7 +404,7 @@ foreach name [lreverse $htree_buffers] {
     }
 }
 global_connect
-puts "cts: [llength $taps] taps, $unused unused H-tree buffers removed, $local_index local buffers over [llength $leaf_pins] leaves"
+puts "cts: [llength $taps] taps and $split_index more for split regions, $unused unused H-tree buffers removed, $local_index local buffers over [llength $leaf_pins] leaves"
 
 # CORE BALANCE
 # The taps, then the local buffers, that reach their registers early at SS are given slower
@@ -433,6 +465,10 @@ proc balance {drivers masters rounds} {
 
 set_propagated_clock [all_clocks]
 set_wire_rc -clock -layer $cts_clock_wire_layer
+# The switch's enable flops would carry the clock as data through the output gate to every sink
+# (run 27's targets read 1,111 ps), so their leg muxes are cut while the tree is balanced.
+set switch_legs [get_cells {u_clock_switch.u_fast_leg_mux.* u_clock_switch.u_slow_leg_mux.*}]
+set_disable_timing $switch_legs
 set tap_drivers {}
 for {set index 0} {$index < [llength $taps]} {incr index} {
     set inst [$block findInst clock_htree_[expr {$cts_htree_levels - 1}]_$index]
@@ -440,12 +476,22 @@ for {set index 0} {$index < [llength $taps]} {incr index} {
         lappend tap_drivers $inst
     }
 }
+for {set index 0} {$index < $split_index} {incr index} {
+    lappend tap_drivers [$block findInst clock_tap_$index]
+}
 balance $tap_drivers $cts_tap_balance_masters $cts_balance_rounds
 set local_drivers {}
 for {set index 0} {$index < $local_index} {incr index} {
     lappend local_drivers [$block findInst clock_local_$index]
 }
-balance $local_drivers $cts_local_balance_masters $cts_balance_rounds
+if {[llength $local_drivers] > 0} {
+    balance $local_drivers $cts_local_balance_masters $cts_balance_rounds
+}
+unset_disable_timing $switch_legs
+if {[info exists ::env(CTS_TREE_ONLY)]} {
+    write_db $build_dir/5_2_cts_balanced.odb
+    exit
+}
 
 # TREES
 # The memory and ring domains get the tree builder's trees from their roots.
