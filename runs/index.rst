@@ -308,3 +308,33 @@ the standard-cell area without macros. A dash means the stage did not produce th
      - 0
      - -
      - -
+   * - `31 setup classes <31_setup_classes.rst>`_
+     - a789f27 (run 27's databases)
+     - class table on the final block and at global route; skew step held to the tree's limits
+     - -25.2 (held skew step)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - `33 tree stage <33_tree_stage.rst>`_
+     - d7be3af (run 27's scan database)
+     - core tree variants up to the balance, M6 wire values
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - `34 estimates <34_estimates.rst>`_
+     - a789f27 (run 27's databases)
+     - layer values fitted on the extraction; the second round's repair view
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
