@@ -976,6 +976,58 @@ about 0.1 times the insertion, 34 ps at 341 ps. That leaves 46 ps for the spread
    * - limit
      - 80
 
+Tree targets in nominal terms
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The check reads the latest sink with the late derate and the earliest with the early one. With
+*I* the nominal latest arrival and *S* the nominal spread at SS, it reads 1.05 *I* for insertion
+and 1.05 *I* - 0.95 (*I* - *S*) = 0.1 *I* + 0.95 *S* for skew. The tree therefore passes at SS
+when *I* is at most 333 ps and *S* at most (80 - 33.3) / 0.95 = 49 ps. SLOW has read about 0.5 ps
+more skew than FAST on the same tree (runs 25 and 27), so the spread target is 48 ps.
+
+Run 27 read *I* = 346.1 ps and *S* = 62.6 ps before its final ECO (363.5 and 94.1 ps with the
+derate), so the tree must lose 13 ps of insertion and 15 ps of spread. A 160 nm trunk does not
+help, because the extraction rules have one width for M6 and M7 and the kit has no via for it
+(``runs/29_wide_wire.rst``). The levels below carry the targets. The run 27 column is the latest
+arrival at each level's output on its extracted tree, without the derate.
+
+.. list-table:: Core tree levels at SS, nominal latest arrival (ps)
+   :header-rows: 1
+
+   * - level
+     - run 27
+     - target
+     - how
+   * - output gate
+     - 46.7
+     - 46.7
+     - unchanged
+   * - trunk, three ``BUFx16f`` over 211 um
+     - 143.8
+     - 143.8
+     - unchanged (two segments beat one at 32 nm)
+   * - trunk's end H and first H level
+     - 234.1
+     - 224
+     - a second driver for the east half of each H (run 33: -10 ps)
+   * - taps
+     - 267.9
+     - 256
+     - at most six local buffers a tap; the tap net's wire to the local buffers bounded
+   * - local buffers
+     - 314.1
+     - 302
+     - unchanged masters; the balance brings only the early branches up to the spread target
+   * - leaves and register pins
+     - 346.2
+     - 333
+     - unchanged (``ICGx4`` or ``BUFx5``, at most 16 registers within 24 um)
+
+The spread target of 48 ps must come from the balance, since every level adds its own spread.
+Run 27's taps spread 18 ps, its local buffers 40 ps and its leaves 52 ps at their outputs. The
+final ECO may not spend the tree: its skew step keeps a clock buffer swap only if the derated
+figures stay within both limits in FAST at SS and TT and in SLOW at SS (``flow/eco_final.tcl``).
+
 Port budgets
 ------------
 
