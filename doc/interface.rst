@@ -410,6 +410,13 @@ zero, and a write to it or to a read-only register changes nothing.
      - dequeue commands, hits, not ready, empty, error, notices, reads sent, returns taken;
        32 bits each, wrapping, cleared by the core reset
 
+The core side of the counter handshake takes a counter's value at a core edge *c* that follows
+the ring request through a two-flop synchronizer and has no fixed relation to the traffic. The
+value includes every dequeue command and notice accepted up to edge *c* - 3, the status of every
+command accepted up to edge *c* - 4, and every read and return that passed the core side of its
+crossing up to edge *c* - 3. A counter read during traffic can therefore trail the ports by a few
+cycles, and one taken after four idle core cycles is exact.
+
 After a ring reset alone, the requested rate takes the mux's current select, so no switch
 follows. The mux's select returns to FAST only when ``core_rst_n`` and ``ring_rst_n`` are
 asserted together.

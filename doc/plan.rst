@@ -207,10 +207,14 @@ is missing answers not ready at the same latency.
      - west edge, beside the ``deq_`` pins
    * - D1
      - queue table read and write-back, status, fill count and head slot update, bank
-       (*s* + *q*) mod 4, pointer store enable for a head with an extension
+       (*s* + *q*) mod 4, pointer store read for a head with an extension. The line cache
+       registers the dequeue's bank, queue and pointer read as they are, the retire write and
+       side reads already resolved against each other, and the retire's bank-conflict outcome.
      - queue table cluster, west-center
    * - D2
-     - bank address and enables travel to the macros, which sample them at edge *n* + 2
+     - the line cache decodes each macro's address, chip enable and write enable from those
+       registers (a 2:1 address mux and a few gates), and they travel to the macros, which
+       sample them at edge *n* + 2
      - repeated wires from the cluster north to the bank channels (about 80 to 140 um) and
        north-east to the pointer store channel (about 220 um)
    * - D3

@@ -205,6 +205,11 @@ module dqp_core #(
     logic                   issue_reset;
     logic                   reorder_reset;
 
+    // event registers
+    logic [3:0]             event_stage;
+    logic                   status_valid;
+    logic [1:0]             status_stage;
+
     // RESET DISTRIBUTION
     // Every unit takes its own registered copy of rst, so no single flop drives the whole core.
     // The copies are kept apart through synthesis. The queue table makes its own copies, and the
@@ -625,19 +630,29 @@ module dqp_core #(
     );
 
     // EVENTS
+    // Every event bit passes two registers, so the status decode stays out of the D1 cycle.
     always_ff @(posedge clk) begin
         if (command_reset) begin
-            events <= '0;
+            event_stage    <= '0;
+            status_valid   <= 1'b0;
+            events         <= '0;
         end else begin
-            events[0] <= deq_valid && deq_ready;
-            events[1] <= command_valid && command_status == 2'd0;
-            events[2] <= command_valid && command_status == 2'd1;
-            events[3] <= command_valid && command_status == 2'd2;
-            events[4] <= command_valid && command_status == 2'd3;
-            events[5] <= ntc_valid && ntc_ready;
-            events[6] <= read_sent;
-            events[7] <= return_taken;
+            event_stage[0] <= deq_valid && deq_ready;
+            event_stage[1] <= ntc_valid && ntc_ready;
+            event_stage[2] <= read_sent;
+            event_stage[3] <= return_taken;
+            status_valid   <= command_valid;
+            events[0]      <= event_stage[0];
+            events[1]      <= status_valid && status_stage == 2'd0;
+            events[2]      <= status_valid && status_stage == 2'd1;
+            events[3]      <= status_valid && status_stage == 2'd2;
+            events[4]      <= status_valid && status_stage == 2'd3;
+            events[7:5]    <= event_stage[3:1];
         end
+    end
+
+    always_ff @(posedge clk) begin
+        status_stage <= command_status;
     end
 
 endmodule

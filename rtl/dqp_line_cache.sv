@@ -4,7 +4,7 @@ module dqp_line_cache (
     input  logic         rst,
     input  logic         scan_enable,
 
-    // dequeue reads, decided in D1
+    // dequeue reads, decided in D1 and registered here
     input  logic [3:0]   dequeue_use,            // one-hot bank of a hit, zero otherwise
     input  logic [7:0]   dequeue_queue,
     input  logic         dequeue_pointer_read,
@@ -44,28 +44,47 @@ module dqp_line_cache (
     output logic [119:0] pointer_data
 );
 
-    logic [7:0]   bank_address [4];
-    logic [3:0]   write_target;
-    logic [1:0]   pair_use;
-    logic [3:0]   bank_enable;
-    logic [3:0]   bank_write;
-    logic [127:0] bank_read_data [4];
+    // D2 input registers
+    logic [3:0]   d2_use;
+    logic [7:0]   d2_queue;
+    logic [7:0]   d2_other_address [4];
+    logic [3:0]   d2_write_target;
+    logic [3:0]   d2_read_a_here;
+    logic [3:0]   d2_read_b_here;
+    logic         d2_read_b_high;
+    logic         d2_pointer_read;
+    logic         d2_pointer_write;
+    logic [3:0]   d2_address_use;         // unreset copies for the address and side selects
+    logic         d2_address_pointer;
+    logic [1:0]   d2_side_pair;
+    logic [7:0]   d2_pointer_queue;
 
+    logic [3:0]   write_target;
     logic         read_a_clear;
     logic         read_b_clear;
     logic [1:0]   read_a_pair;
-    logic [1:0]   read_b_pair;
+    logic [3:0]   read_a_here;
+    logic [3:0]   read_b_here;
+
+    logic [7:0]   bank_address [4];
+    logic [3:0]   bank_enable;
+    logic [3:0]   bank_write;
+    logic [127:0] bank_read_data [4];
+    logic [1:0]   pair_use;
     logic [1:0]   pair_free;
-    logic [1:0]   side_bank;
+    logic [1:0]   side_a_pair;
+    logic [1:0]   side_b_pair;
     logic         read_a_grant;
     logic         read_b_grant;
+    logic [1:0]   address_free;
+    logic         side_high;
 
     logic [1:0]   pair_read;
     logic [1:0]   pair_select;
 
-    logic [2:0]   side_a_stage;
-    logic [2:0]   side_b_stage;
-    logic [2:0]   side_pair_stage;
+    logic [1:0]   side_a_stage;
+    logic [1:0]   side_b_stage;
+    logic [1:0]   side_pair_stage;
     logic [3:0]   side_owner_stage [3];
 
     logic [7:0]   pointer_address;
@@ -76,15 +95,77 @@ module dqp_line_cache (
     logic [63:0]  pointer_read_low;
     logic [63:0]  pointer_read_high;
 
+    // OTHER REQUESTS
+    assign write_target = {4{write_request}} & (4'd1 << write_bank);
+    assign read_a_clear = read_a_request && !(write_request && write_bank == read_a_bank);
+    assign read_b_clear = read_b_request && !(write_request && write_bank == read_b_bank);
+    assign read_a_pair  = {2{read_a_clear}} & (2'd1 << read_a_bank[1]);
+
+    for (genvar b = 0; b < 4; b++) begin : g_request
+        assign read_a_here[b] = read_a_clear && read_a_bank == 2'(b);
+        assign read_b_here[b] = read_b_clear && read_b_bank == 2'(b) && !read_a_pair[b/2];
+    end
+
+    // D2 INPUT REGISTERS
+    // The dequeue's bank, queue and pointer read arrive at the end of the queue table read, so
+    // they are registered as they are and every macro input is decoded after the edge. The other
+    // requests are registered already resolved against each other.
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            d2_use           <= '0;
+            d2_write_target  <= '0;
+            d2_read_a_here   <= '0;
+            d2_read_b_here   <= '0;
+            d2_pointer_read  <= 1'b0;
+            d2_pointer_write <= 1'b0;
+        end else begin
+            d2_use           <= dequeue_use;
+            d2_write_target  <= write_target;
+            d2_read_a_here   <= read_a_here;
+            d2_read_b_here   <= read_b_here;
+            d2_pointer_read  <= dequeue_pointer_read;
+            d2_pointer_write <= pointer_write_request;
+        end
+    end
+
+    // The address and side pair selects take unreset copies of their terms, so that like the
+    // data path they follow the inputs through a reset, while the enables are held low.
+    always_ff @(posedge clk) begin
+        d2_address_use     <= dequeue_use;
+        d2_address_pointer <= dequeue_pointer_read;
+        d2_side_pair       <= read_a_pair;
+        d2_queue           <= dequeue_queue;
+        d2_read_b_high     <= read_b_bank[1];
+        d2_pointer_queue   <= pointer_write_queue;
+    end
+
+    for (genvar b = 0; b < 4; b++) begin : g_other
+        always_ff @(posedge clk) begin
+            d2_other_address[b] <= write_target[b] ? write_queue : read_a_here[b] ? read_a_queue : read_b_queue;
+        end
+    end
+
     // ARBITRATION
     // A side read shares its pair's D3 register with the dequeue, so it avoids the whole pair.
-    // The dequeue's bank arrives at the end of the queue table read. Every request is therefore
-    // decoded from registers first, and each grant is a short AND-OR of the free pairs. A
-    // refused write is only registered here, and the retire stage acts on it a cycle later.
-    assign pair_use     = {dequeue_use[3] || dequeue_use[2], dequeue_use[1] || dequeue_use[0]};
-    assign pair_free    = ~pair_use;
-    assign write_target = {4{write_request}} & (4'd1 << write_bank);
+    // Port b yields to port a in its own pair, and to a grant of port a in the other pair. A
+    // dequeue takes its bank ahead of the write, and the retire stage acts on a refusal a cycle
+    // later.
+    assign pair_use    = {d2_use[3] || d2_use[2], d2_use[1] || d2_use[0]};
+    assign pair_free   = ~pair_use;
+    assign side_a_pair = {d2_read_a_here[3] || d2_read_a_here[2], d2_read_a_here[1] || d2_read_a_here[0]};
+    assign side_b_pair = {d2_read_b_here[3] || d2_read_b_here[2], d2_read_b_here[1] || d2_read_b_here[0]};
 
+    assign read_a_grant = |(side_a_pair & pair_free);
+    assign read_b_grant = |(side_b_pair & pair_free & ~({side_a_pair[0], side_a_pair[1]} & {pair_free[0], pair_free[1]}));
+    assign address_free = ~{d2_address_use[3] || d2_address_use[2], d2_address_use[1] || d2_address_use[0]};
+    assign side_high    = |(d2_side_pair & address_free) ? d2_side_pair[1] : d2_read_b_high;
+
+    assign read_a_granted = read_a_grant;
+    assign read_b_granted = read_b_grant;
+
+    // WRITE OUTCOME
+    // Kept as registers behind the dequeue's bank, because the retire stage's next write request
+    // and the commit to the queue table use them early in the next cycle.
     always_ff @(posedge clk) begin
         if (rst) begin
             write_refused   <= 1'b0;
@@ -95,47 +176,16 @@ module dqp_line_cache (
         end
     end
 
-    assign read_a_clear = read_a_request && !(write_request && write_bank == read_a_bank);
-    assign read_b_clear = read_b_request && !(write_request && write_bank == read_b_bank);
-    assign read_a_pair  = {2{read_a_clear}} & (2'd1 << read_a_bank[1]);
-    assign read_b_pair  = {2{read_b_clear}} & (2'd1 << read_b_bank[1]);
-
-    // Port b yields to port a in its own pair, and to a grant of port a in the other pair.
-    assign read_a_grant = |(read_a_pair & pair_free);
-    assign read_b_grant = |(read_b_pair & pair_free & ~read_a_pair &
-                            ~({read_a_pair[0], read_a_pair[1]} & {pair_free[0], pair_free[1]}));
-
-    assign side_bank  = read_a_grant ? read_a_bank : read_b_bank;
-
-    // BANK INPUT REGISTERS
-    // A dequeue takes its bank ahead of the write, which therefore needs no grant here. An
-    // idle bank ignores its address, so the address register loads in every cycle, and the
-    // dequeue's bank only picks between its queue and the address chosen from registers.
+    // BANKS
+    // An idle bank ignores its address, so the dequeue's bank only picks between its queue and
+    // the address chosen in D1.
     for (genvar b = 0; b < 4; b++) begin : g_bank
-        logic       read_a_here;
-        logic       read_b_here;
-        logic       side_here;
-        logic [7:0] other_address;
+        logic side_here;
 
-        assign read_a_here = read_a_clear && read_a_bank == 2'(b);
-        assign read_b_here = read_b_clear && read_b_bank == 2'(b) && !read_a_pair[b/2];
-        assign side_here   = read_a_here || (read_b_here && !(read_a_pair[1-b/2] && pair_free[1-b/2]));
-
-        always_ff @(posedge clk) begin
-            if (rst) begin
-                bank_enable[b] <= 1'b0;
-                bank_write[b]  <= 1'b0;
-            end else begin
-                bank_enable[b] <= dequeue_use[b] || write_target[b] || (side_here && pair_free[b/2]);
-                bank_write[b]  <= write_target[b] && !dequeue_use[b];
-            end
-        end
-
-        assign other_address = write_target[b] ? write_queue : read_a_here ? read_a_queue : read_b_queue;
-
-        always_ff @(posedge clk) begin
-            bank_address[b] <= dequeue_use[b] ? dequeue_queue : other_address;
-        end
+        assign side_here       = d2_read_a_here[b] || (d2_read_b_here[b] && !(side_a_pair[1-b/2] && pair_free[1-b/2]));
+        assign bank_enable[b]  = d2_use[b] || d2_write_target[b] || (side_here && pair_free[b/2]);
+        assign bank_write[b]   = d2_write_target[b] && !d2_use[b];
+        assign bank_address[b] = d2_address_use[b] ? d2_queue : d2_other_address[b];
 
         dqp_sram_256x128 u_bank (
             .clk          (clk),
@@ -181,40 +231,27 @@ module dqp_line_cache (
             side_a_stage <= '0;
             side_b_stage <= '0;
         end else begin
-            side_a_stage <= {side_a_stage[1:0], read_a_grant};
-            side_b_stage <= {side_b_stage[1:0], read_b_grant};
+            side_a_stage <= {side_a_stage[0], read_a_grant};
+            side_b_stage <= {side_b_stage[0], read_b_grant};
         end
     end
 
     always_ff @(posedge clk) begin
-        side_pair_stage     <= {side_pair_stage[1:0], side_bank[1]};
+        side_pair_stage     <= {side_pair_stage[0], side_high};
         side_owner_stage[0] <= read_b_owner;
         side_owner_stage[1] <= side_owner_stage[0];
         side_owner_stage[2] <= side_owner_stage[1];
     end
 
-    assign read_a_granted = side_a_stage[0];
-    assign read_b_granted = side_b_stage[0];
-    assign side_valid_a   = side_a_stage[2];
-    assign side_valid_b   = side_b_stage[2];
-    assign side_owner     = side_owner_stage[2];
-    assign side_data      = pair_data[side_pair_stage[2]];
+    assign side_valid_a = side_a_stage[1];
+    assign side_valid_b = side_b_stage[1];
+    assign side_owner   = side_owner_stage[2];
+    assign side_data    = pair_data[side_pair_stage[1]];
 
     // POINTER STORE
-    always_ff @(posedge clk) begin
-        if (rst) begin
-            pointer_enable <= 1'b0;
-            pointer_write  <= 1'b0;
-        end else begin
-            pointer_enable <= dequeue_pointer_read || pointer_write_request;
-            pointer_write  <= !dequeue_pointer_read && pointer_write_request;
-        end
-    end
-
-    always_ff @(posedge clk) begin
-        pointer_address <= dequeue_pointer_read ? dequeue_queue : pointer_write_queue;
-    end
-
+    assign pointer_enable     = d2_pointer_read || d2_pointer_write;
+    assign pointer_write      = !d2_pointer_read && d2_pointer_write;
+    assign pointer_address    = d2_address_pointer ? d2_queue : d2_pointer_queue;
     assign pointer_write_done = pointer_write;
 
     dqp_sram_256x64 u_pointer_low (
