@@ -37,7 +37,7 @@ define stage
 endef
 
 .PHONY: all synth floorplan pdn place reports image readme-image ci ci-flow check-floorplan \
-	check-floorplan-selftest model bench clean FORCE
+	check-floorplan-selftest check-line-cache check-line-cache-selftest model bench clean FORCE
 
 all: place
 
@@ -139,9 +139,20 @@ ci-flow:
 	$(call ci_step,check_floorplan_selftest,$(MAKE) BUILD_DIR=$(CI_DIR) CHECK_STAGE=place -o $(CI_DIR)/4_place.odb check-floorplan-selftest)
 	$(call ci_step,check_switchover,$(MAKE) CHECK_NETLIST=$(CI_DIR)/1_synth.v CHECKS_DIR=$(CI_DIR)/checks check-switchover)
 	$(call ci_step,check_reset_x,$(MAKE) CHECK_NETLIST=$(CI_DIR)/1_synth.v CHECKS_DIR=$(CI_DIR)/checks check-reset-x)
+	$(call ci_step,check_line_cache,$(MAKE) check-line-cache)
+	$(call ci_step,check_line_cache_selftest,$(MAKE) check-line-cache-selftest)
 	@passed=$$(grep -c ' PASS ' $(CI_STEPS) || true); failed=$$(grep -c ' FAIL ' $(CI_STEPS) || true); \
 	echo "ci: $$passed steps passed, $$failed failed"; \
 	[ "$$failed" -eq 0 ]
+
+# LINE CACHE EQUIVALENCE
+# The line cache against its form before the D2 input registers, by k-induction, and once with
+# its bank address select inverted, which must give a counterexample.
+check-line-cache:
+	scripts/line_cache_equivalence.sh
+
+check-line-cache-selftest:
+	scripts/line_cache_equivalence.sh --selftest
 
 # FLOORPLAN CHECK
 check-floorplan: $(BUILD_DIR)/4_place.odb

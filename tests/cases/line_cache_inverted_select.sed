@@ -1,0 +1,1 @@
+s/assign bank_address\[b\] = d2_address_use\[b\] ?/assign bank_address[b] = !d2_address_use[b] ?/
