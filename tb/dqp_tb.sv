@@ -713,6 +713,44 @@ module dqp_tb;
              what, expected[0], expected[1], expected[2], expected[3], expected[4], expected[5], expected[6]);
   endtask
 
+  function automatic longint counter_model(int index);
+    case (index)
+      0: return u_model.count_commands;
+      1: return u_model.count_hits;
+      2: return u_model.count_not_ready;
+      3: return u_model.count_empty;
+      4: return u_model.count_error;
+      5: return u_model.count_notices;
+      6: return u_memory.reads_counted;
+      default: return u_memory.returns_counted;
+    endcase
+  endfunction
+
+  // A counter read during traffic must lie between the model's counts at the start and at the
+  // end of the ring read. A status counts at D1, before the model sees its response, so the
+  // commands still awaiting one widen the upper bound. Reads count ahead of the memory port and
+  // returns behind it, so each is bounded on one side only.
+  int traffic_counter_reads = 0;
+
+  task automatic check_counter_in_traffic(int index, string what);
+    logic [31:0] data;
+    longint low;
+    longint high;
+    low = counter_model(index);
+    u_ring.read_register(REG_COUNTERS + 8'(index), data);
+    high = counter_model(index);
+    if (index >= 1 && index <= 4)
+      high += longint'(u_model.pending_count());
+    if (index == 6)
+      high = longint'(32'hFFFF_FFFF);
+    if (index == 7)
+      low = 0;
+    if (longint'(data) < low || longint'(data) > high)
+      bench_fail($sformatf("%s: counter %0d reads %0d during traffic, outside the model's %0d to %0d", what, index,
+                           data, low, high));
+    traffic_counter_reads++;
+  endtask
+
   // PORT HOLD AND CLOCK SWITCH
   task automatic hold_ports();
     hold_active = 1'b1;
@@ -1268,14 +1306,14 @@ module dqp_tb;
         case (random_range(0, 3))
           0: expect_register(REG_PORT_STATUS, 32'h1, 32'h0, "status during traffic");
           1: expect_register(REG_ID, 32'hFFFF_FFFF, ID_VALUE, "ring during traffic");
-          default: begin
-            logic [31:0] data;
-            u_ring.read_register(REG_COUNTERS + 8'(random_range(0, 7)), data);
-          end
+          default: check_counter_in_traffic(random_range(0, 7), "random");
         endcase
       end
     end
     traffic_on = 1'b0;
+    if (traffic_counter_reads == 0)
+      bench_fail("random: no counter was read during traffic");
+    $display("random: %0d counter reads during traffic lie within the model's bounds", traffic_counter_reads);
     rsp_ready_percent = 100;
     u_memory.ready_percent = 100;
     u_ring.passing_percent = 0;
