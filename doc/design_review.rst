@@ -117,8 +117,9 @@ Later findings
 
 A second reading of the plan, after the fixes above, found five more faults (R12 to R16). The
 first runs of the testbench, synthesis, placement and the project's own simulations found six more
-(R17 to R22). The plan, the interface specification or the design were changed as stated, and the
-fix column says where a finding is still open.
+(R17 to R22). A reading of release 1.1's run records against the plan found five more (R29 to
+R33). The plan, the interface specification or the design were changed as stated, and the fix
+column says where a finding is still open.
 
 .. list-table::
    :header-rows: 1
@@ -304,3 +305,52 @@ fix column says where a finding is still open.
      - clock_switch run: every accepted command answered once, none offered during a hold, and
        the edge counted (``FIGURE hold_take_with_d5``, 4 in the run at this change); the run
        fails when the count is zero
+   * - R29
+     - The plan's wide-trunk variant assumes that a 160 nm wire on M6 and M7 has a fifth of the
+       resistance. The extraction rules give M6 and M7 one width entry (0.032 um), the estimates
+       use one value a layer, and the technology LEF has no resistance for the extractor's LEF
+       option, so no judged figure would see the gain.
+     - high
+     - A test net of each width is routed and extracted before any build. If the resistance
+       does not fall, the wide-wire plan stops.
+     - run 29 (``flow/wide_wire_test.tcl``): 11.88 and 11.89 ohm/um on M6, 12.51 and 12.52 on
+       M7, extracted; the plan stops
+   * - R30
+     - The LEF has the 0.16 um cuts only as cut classes (V5 ``Vx_0p480``, V6 ``Vx_0p640``), and
+       the generated vias make 32 nm square cuts, which the DRC deck rejects on a wider wire.
+     - high
+     - No wide wire without bar vias given to a non-default rule and the kit's deck passed on a
+       test net.
+     - run 29: the router put ``VIA56`` and ``VIA67`` on the wide ends, and the kit's deck flags
+       the V6 cuts on the 160 nm M7 (``V6.M7.AUX.2``); no bar via defined
+   * - R31
+     - The worst FAST path since run 19 runs from ``lookup_low_reg`` through the queue table read
+       and the hit decision to the line cache's address, enable and write registers, an all-SLVT
+       path of about 839 ps in 888.9 ps, closed since run 22 only by slower capture clocks. D2
+       holds nothing but wire to the macros.
+     - high
+     - The line cache registers the dequeue's bank, queue and pointer read as they arrive and
+       decodes each macro's address, chip enable and write enable in D2. The event bits pass one
+       more register, so a counter counts its event a cycle later (interface specification,
+       counters). The six-cycle answer and the one-cycle queue-state loop are unchanged.
+     - ``make check-line-cache`` (k-induction against the earlier line cache, every port and
+       macro pin) and its selftest; all testbench runs, with counter reads during traffic checked
+       against the model's bounds; mutants 28 of 30 and 19 of 20; coverage 99.38% and 99.06%;
+       timing in run 30
+   * - R32
+     - The final ECO's skew step buys setup with the core tree's insertion (run 27: 16.6 ps at SS
+       for about 14 ps of setup), which check-physical then fails.
+     - high
+     - The skew step keeps a clock buffer swap only if the tree stays within 350 ps and 80 ps in
+       FAST at SS and TT and in SLOW at SS.
+     - run 31: on run 27's block no clock swap is kept and setup ends at -25.2 ps; run 30
+   * - R33
+     - A class that closes at +4 ps on one routed block fails on the next, since the second
+       ECO round's reroute lost 26.6 ps (run 25) and 39.9 ps (run 27) against its estimates from
+       identical guides, and the final ECO's skew step varied by about 10 ps.
+     - high
+     - Each class must reach about +24 ps at SS at global route. The estimates on routes take
+       layer values fitted on the block's extraction, and the ECO's setup repair no longer swaps
+       pins, whose new wires its SPEF does not hold (run 34).
+     - run 34 (the repair's view was 36 ps optimistic, its reroute cost little); run 30 at global
+       route
