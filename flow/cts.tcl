@@ -488,6 +488,8 @@ if {[llength $local_drivers] > 0} {
     balance $local_drivers $cts_local_balance_masters $cts_balance_rounds
 }
 unset_disable_timing $switch_legs
+
+# CTS_TREE_ONLY stops here, so that tree variants can be compared by flow/clock_levels.tcl.
 if {[info exists ::env(CTS_TREE_ONLY)]} {
     write_db $build_dir/5_2_cts_balanced.odb
     exit
