@@ -415,7 +415,8 @@ the ring request through a two-flop synchronizer and has no fixed relation to th
 value includes every dequeue command and notice accepted up to edge *c* - 3, the status of every
 command accepted up to edge *c* - 4, and every read and return that passed the core side of its
 crossing up to edge *c* - 3. A counter read during traffic can therefore trail the ports by a few
-cycles, and one taken after four idle core cycles is exact.
+cycles. One taken after four idle core cycles is exact, where idle means no transfer on ``deq_``
+or ``ntc_`` and no read or return passing the core side of its crossing.
 
 After a ring reset alone, the requested rate takes the mux's current select, so no switch
 follows. The mux's select returns to FAST only when ``core_rst_n`` and ``ring_rst_n`` are
@@ -447,6 +448,6 @@ its reset pin falls, and may open from the first edge after the pin rises. A por
        its state and sends again every read whose return it has not taken.
    * - ``ring_rst_n``
      - The ring registers return to their reset values, ``PORT_HOLD`` to 0. The clock select
-       stays.
+       and the counters, which the core reset clears, stay.
 
 All three together also return the clock mux to FAST.

@@ -208,13 +208,17 @@ is missing answers not ready at the same latency.
    * - D1
      - queue table read and write-back, status, fill count and head slot update, bank
        (*s* + *q*) mod 4, pointer store read for a head with an extension. The line cache
-       registers the dequeue's bank, queue and pointer read as they are, the retire write and
-       side reads already resolved against each other, and the retire's bank-conflict outcome.
+       registers the dequeue's bank, queue and pointer read as they are, the retire write, the
+       side reads and the extension tracker's pointer write already resolved against each other,
+       and the retire's bank-conflict outcome (``write_refused``, ``write_committed``), which stays
+       behind the hit because the retire stage and the queue table use it early in the next cycle.
      - queue table cluster, west-center
    * - D2
      - the line cache decodes each macro's address, chip enable and write enable from those
-       registers (a 2:1 address mux and a few gates), and they travel to the macros, which
-       sample them at edge *n* + 2
+       registers (a 2:1 address mux and up to three gates), and they travel to the macros, which
+       sample them at edge *n* + 2. The side-read grants and ``pointer_write_done`` are decoded
+       from the same registers and go back to the reorder buffer and the extension tracker in
+       this cycle. Synthesis timing without wires leaves 537 ps or more before the macro pins.
      - repeated wires from the cluster north to the bank channels (about 80 to 140 um) and
        north-east to the pointer store channel (about 220 um)
    * - D3
@@ -954,7 +958,10 @@ side.
 
 At minimum width two trunk segments are about 7 ps faster than one. At 160 nm one segment is about
 9 ps faster than two, because the wide trunk's wire delay is small and the middle buffer costs more
-than it saves. That variant is the only one under the cap at SS with derate, by 9 ps.
+than it saves. That variant is the only one under the cap at SS with derate, by 9 ps. It cannot be
+built in this kit: the extraction rules give a 160 nm wire on M6 and M7 the resistance of a 32 nm
+one, and the LEF has no via for it (``runs/29_wide_wire.rst``). The 160 nm rows are kept for the
+record only.
 
 The skew limit of 80 ps is read as the latest late arrival less the earliest early arrival, with the
 5% derate on both sides. One path read late and early already differs by 1.05 *D* - 0.95 *D* =
@@ -986,51 +993,71 @@ Tree targets in nominal terms
 The check reads the latest sink with the late derate and the earliest with the early one. With
 *I* the nominal latest arrival and *S* the nominal spread at SS, it reads 1.05 *I* for insertion
 and 1.05 *I* - 0.95 (*I* - *S*) = 0.1 *I* + 0.95 *S* for skew. The tree therefore passes at SS
-when *I* is at most 333 ps and *S* at most (80 - 33.3) / 0.95 = 49 ps. SLOW has read about 0.5 ps
-more skew than FAST on the same tree (runs 25 and 27), so the spread target is 48 ps.
+when *I* is at most 333 ps and *S* at most (80 - 33.3) / 0.95 = 49 ps. Both modes share the tree
+below the output gate. On run 27's block before its final ECO, SLOW read 361.7 ps and 94.6 ps where
+FAST read 363.5 ps and 94.1 ps, so SLOW's latest sink is earlier and its earliest earlier still.
+FAST therefore sets the insertion target and SLOW the spread, which is 48 ps. These targets hold
+no margin (349.7 ps and 79.4 ps with the derate), while two clean builds of one commit have read
+the tree 1.6 ps apart (runs 25 and 27) and the estimates read it up to 15 ps off. We aim at 325 ps
+and 45 ps and report against 333 ps and 48 ps.
 
 Run 27 read *I* = 346.1 ps and *S* = 62.6 ps before its final ECO (363.5 and 94.1 ps with the
 derate), so the tree must lose 13 ps of insertion and 15 ps of spread. A 160 nm trunk does not
 help, because the extraction rules have one width for M6 and M7 and the kit has no via for it
-(``runs/29_wide_wire.rst``). The levels below carry the targets. The run 27 column is the latest
-arrival at each level's output on its extracted tree, without the derate.
+(``runs/29_wide_wire.rst``). The table gives, for each level, the latest arrival at the outputs of
+its buffers on run 27's extracted tree without the derate, and the arrival that the measured
+changes give. The second driver for the trunk's end and for each first-level H-tree buffer took
+10 ps off the whole tree at the tree stage (``runs/33_tree_stage.rst``). The tap limit of six local
+buffers has no measured gain yet: on the tree-stage estimate it changed nothing, and in run 27 the
+latest sink sat behind a tap with 16 local buffers whose net added 18 ps of wire (17.5 ps nominal)
+before its local buffer. So 3 ps of the insertion target, and all of the reserve, are not yet
+covered by a measured change.
 
 .. list-table:: Core tree levels at SS, nominal latest arrival (ps)
    :header-rows: 1
 
-   * - level
+   * - level (outputs)
      - run 27
+     - with the measured changes
      - target
-     - how
    * - output gate
      - 46.7
      - 46.7
-     - unchanged
-   * - trunk, three ``BUFx16f`` over 211 um
+     -
+   * - trunk, three ``BUFx16f`` from the gate to the core's center (211 um)
      - 143.8
      - 143.8
-     - unchanged (two segments beat one at 32 nm)
-   * - trunk's end H and first H level
+     -
+   * - H-tree levels 1 and 2 (``clock_htree_0_*`` and ``clock_htree_1_*``)
      - 234.1
-     - 224
-     - a second driver for the east half of each H (run 33: -10 ps)
-   * - taps
+     - 224.1
+     -
+   * - taps (``clock_htree_2_*``, ``clock_tap_*``)
      - 267.9
-     - 256
-     - at most six local buffers a tap; the tap net's wire to the local buffers bounded
+     - 257.9
+     -
    * - local buffers
      - 314.1
-     - 302
-     - unchanged masters; the balance brings only the early branches up to the spread target
-   * - leaves and register pins
-     - 346.2
-     - 333
-     - unchanged (``ICGx4`` or ``BUFx5``, at most 16 registers within 24 um)
+     - 304.1
+     -
+   * - leaves
+     - 344.4
+     - 334.4
+     -
+   * - register and macro clock pins
+     - 346.1
+     - 336.1
+     - 333 (aim 325)
 
-The spread target of 48 ps must come from the balance, since every level adds its own spread.
-Run 27's taps spread 18 ps, its local buffers 40 ps and its leaves 52 ps at their outputs. The
-final ECO may not spend the tree: its skew step keeps a clock buffer swap only if the derated
-figures stay within both limits in FAST at SS and TT and in SLOW at SS (``flow/eco_final.tcl``).
+Run 27's spread at each level's outputs, from late arrivals only, was 17.0 ps at the taps,
+38.6 ps at the local buffers and 49.0 ps at the leaves (nominal). The sink spread *S* compares the
+latest late arrival with the earliest early one, which also differ by the cells' early and late
+slew tables, and it read 62.6 ps. The spread target must come from the balance and from the
+levels whose loads vary most: the local buffers (1 to 12 leaves) and the leaves (1 to 16
+registers). The skew budget above was written for the estimate of the four-way tree and is
+replaced by these targets. The final ECO may not spend the tree: its skew step keeps a clock
+buffer swap only if the derated figures stay within both limits in FAST and in SLOW at SS, TT and
+FF (``flow/eco_final.tcl``).
 
 Port budgets
 ------------
@@ -1821,10 +1848,11 @@ Estimates and measurements
      - first synthesis, fixed at RTL freeze
      - 12,870.4 um\ :sup:`2` (14,076.2 with scan flops), core 262.44 x 174.96 um
    * - insertion delay, skew
-     - 358 ps with derate at SS on the four-way tree, 80 ps limit
+     - 358 ps with derate at SS on the four-way tree, 80 ps limit; targets 333 ps and 48 ps
+       without the derate (`Tree targets in nominal terms`_)
      - insertion and skew script on the routed database
      - 490.6 ps and 152.9 ps at SS in FAST on the binary tree, extracted (run 19); 365.1 ps and
-       96.1 ps on the four-way tree (run 25)
+       96.1 ps on the four-way tree (run 25); 363.5 ps and 94.1 ps before run 27's final ECO
    * - power, IR drop
      - 27.7 mW, 3.7 mV
      - sign-off power and IR checks on the workload

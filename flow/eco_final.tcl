@@ -17,7 +17,7 @@ source flow/backend_settings.tcl
 #           worst setup slack (or, equal, the total) improves, hold at FF and at TT stays above
 #           its floor, the clock slew at TT on the swapped buffer's sinks below its bound, and,
 #           for a clock buffer, the core tree's insertion and skew within check-physical's limits
-#           in FAST at SS and TT and in SLOW at SS; hold, clock slew and the tree come from
+#           in FAST and SLOW at SS, TT and FF; hold, clock slew and the tree come from
 #           sessions of one corner each (step serve) that make every swap tried beside this one;
 #   shift   reads SHIFT at FF alone and takes back every swap of the skew step on a path that
 #           misses the SHIFT hold floor (its launch or capture register, or the clock buffers
@@ -94,7 +94,7 @@ if {$step eq "skew"} {
 
     # Tree servers read the core tree as check-physical does, one mode and corner each
     set tree_servers [dict create]
-    foreach {name corner mode} {fast_ss ss FAST slow_ss ss SLOW fast_tt tt FAST} {
+    foreach {name corner mode} {fast_ss ss FAST slow_ss ss SLOW fast_tt tt FAST slow_tt tt SLOW fast_ff ff FAST slow_ff ff SLOW} {
         dict set tree_servers $name [start_server $corner $mode 1]
     }
 }
