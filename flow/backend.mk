@@ -30,9 +30,17 @@ $(BUILD_DIR)/5_3_scan_hold.odb: $(BUILD_DIR)/5_2_cts.odb flow/scan_hold.tcl $(CO
 	$(call stage,5_3_scan_hold,env SDC_SHIFT=$(SDC_SHIFT) $(OPENROAD) flow/scan_hold.tcl)
 
 # ROUTING
+# Detailed routing runs in sessions of its own from the written global route, with address-space
+# randomization off as in run 32, whose two routes of run 27's guides at 11 threads gave the same
+# MD5 (runs 21 to 28, routed in the global route's session, never repeated).
+ROUTE_OPENROAD = setarch $(shell uname -m) -R $(OPENROAD)
+
 route: $(BUILD_DIR)/5_5_route.odb
-$(BUILD_DIR)/5_5_route.odb: $(BUILD_DIR)/5_3_scan_hold.odb flow/route.tcl flow/clock_guides.tcl $(COMMON_DEPS) $(STAMPS)/ROUTE.backend
-	$(call stage,5_5_route,$(OPENROAD) flow/route.tcl)
+$(BUILD_DIR)/5_4_global_route.odb: $(BUILD_DIR)/5_3_scan_hold.odb flow/route.tcl flow/clock_guides.tcl $(COMMON_DEPS) $(STAMPS)/ROUTE.backend
+	$(call stage,5_4_global_route,$(OPENROAD) flow/route.tcl)
+
+$(BUILD_DIR)/5_5_route.odb: $(BUILD_DIR)/5_4_global_route.odb flow/droute.tcl $(STAMPS)/ROUTE.backend
+	$(call stage,5_5_route,$(ROUTE_OPENROAD) flow/droute.tcl)
 
 # ECO
 # Two stages on the routed block. 5_6_eco swaps threshold-voltage flavors on failing setup
@@ -65,7 +73,7 @@ $(BUILD_DIR)/5_7_eco_route_global_route.odb: $(BUILD_DIR)/5_6_eco.odb $(BUILD_DI
 	$(call stage,5_7_eco_repair,env ECO_STEP=repair $(ECO_ROUTE_ENV) $(OPENROAD) flow/eco.tcl)
 
 $(BUILD_DIR)/5_7_eco_route.odb: $(BUILD_DIR)/5_7_eco_route_global_route.odb flow/clock_guides.tcl
-	$(call stage,5_7_eco_route,env ECO_STEP=droute ECO_LOG=$(LOGS)/5_7_eco_route.log $(OPENROAD) flow/eco.tcl)
+	$(call stage,5_7_eco_route,env ECO_STEP=droute ECO_LOG=$(LOGS)/5_7_eco_route.log $(ROUTE_OPENROAD) flow/eco.tcl)
 
 # SECOND ECO ROUND
 # On the first round's routed block, extracted in a session of its own: the test enable slew
@@ -88,7 +96,7 @@ $(BUILD_DIR)/5_8_eco_route_global_route.odb: $(BUILD_DIR)/5_7_eco_route.odb $(BU
 	    ECO_SHIFT_LIST=$(BUILD_DIR)/5_8_eco_shift.txt $(ECO2_ENV) $(OPENROAD) flow/eco.tcl)
 
 $(BUILD_DIR)/5_8_eco_route.odb: $(BUILD_DIR)/5_8_eco_route_global_route.odb flow/clock_guides.tcl
-	$(call stage,5_8_eco_route,env ECO_STEP=droute ECO_LOG=$(LOGS)/5_8_eco_route.log $(ECO2_ENV) $(OPENROAD) flow/eco.tcl)
+	$(call stage,5_8_eco_route,env ECO_STEP=droute ECO_LOG=$(LOGS)/5_8_eco_route.log $(ECO2_ENV) $(ROUTE_OPENROAD) flow/eco.tcl)
 
 # The second round's block is extracted in a session of its own, and its failing setup paths at
 # SS get SLVT cells as in 5_6, without the XOR2, XNOR2 and HA cells (flow/eco_swap.tcl).

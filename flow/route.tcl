@@ -72,15 +72,3 @@ report_stage $report_dir/5_4_global_route.txt
 source flow/clock_guides.tcl
 write_guides $build_dir/5_4_route.guide
 write_db $build_dir/5_4_global_route.odb
-
-# DETAILED ROUTE
-# The technology LEF has no antenna rules, so check_antennas is a report and no diode is placed.
-detailed_route \
-    -output_drc $report_dir/5_5_route_drc.rpt \
-    -droute_end_iter $detailed_route_iterations \
-    -verbose 1
-check_antennas -report_file $report_dir/5_5_antenna.txt
-
-set violations [detailed_route_num_drvs]
-puts "route: $violations violations after detailed routing"
-write_db $build_dir/5_5_route.odb

@@ -338,3 +338,13 @@ the standard-cell area without macros. A dash means the stage did not produce th
      - -
      - -
      - -
+   * - `32 route repeat <32_route_repeat.rst>`_
+     - a789f27 (run 27's global route)
+     - detailed routing of the written global route, twice at 11 threads: same MD5
+     - -
+     - -
+     - -
+     - -
+     - 11,468 after 2 iterations
+     - -
+     - -
