@@ -30,6 +30,16 @@ detailed routing at 11 threads does not repeat (runs 21, 23, 25, 27 and 28 from 
 guides), and the same commit signs off in one build (run 27) and misses by 0.19 ps in the next
 (run 28). Release 1.0 was run 19 (flow 5d07b34).
 
+**Work after release 1.1 (on this branch, not yet built clean):** the line cache decodes its
+macros' addresses and enables in D2 from registered D1 terms, and the event bits take one more
+register (RTL change after freeze, proved equivalent at the line cache's ports and macro pins by
+`make check-line-cache`; testbench, mutants and coverage as before). The core tree has second
+drivers for its two upper H levels and a tap limit (run 33), the final ECO may no longer spend
+the tree's insertion for setup (run 31), the estimates on routes take layer values fitted on the
+block's own extraction, the ECO repair no longer swaps pins (run 34), and detailed routing runs
+in a session of its own, which repeats from one input (run 32). A 160 nm trunk is ruled out
+(run 29). Run 30 is a trial build of these changes; no release has been built from them.
+
 ![Placed block of run 19](runs/images/place_19.png)
 
 Placement of run 19 (`make readme-image`): the 12 SRAM macros on the north and south edges and
