@@ -57,6 +57,8 @@ set cts_local_limit 12
 set cts_local_spread 20
 # A tap drives at most this many local buffers; more get a second tap buffer beside it
 set cts_tap_local_limit 6
+# Registers whose leaves hang on the tap's net, one local buffer earlier (none by default)
+set cts_early_registers [expr {[info exists ::env(CTS_EARLY_REGISTERS)] ? $::env(CTS_EARLY_REGISTERS) : {}}]
 
 # Balance at SS: slower masters for early taps and local buffers, in this order
 set cts_tap_balance_masters {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL

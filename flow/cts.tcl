@@ -406,6 +406,51 @@ foreach name [lreverse $htree_buffers] {
 global_connect
 puts "cts: [llength $taps] taps and $split_index more for split regions, $unused unused H-tree buffers removed, $local_index local buffers over [llength $leaf_pins] leaves"
 
+# EARLY LEAVES
+# Leaves of the listed registers hang on their tap's net instead of a local buffer, so that they
+# are clocked one local buffer earlier (useful skew built into the tree, for launch registers
+# whose paths are longest). The balance leaves their sinks out.
+set early_leaves 0
+set ::early_sinks [dict create]
+if {[llength $cts_early_registers] > 0} {
+    for {set index 0} {$index < $local_index} {incr index} {
+        set local [$block findInst clock_local_$index]
+        set local_net [[$local findITerm Y] getNet]
+        set tap_net [[$local findITerm A] getNet]
+        foreach iterm [$local_net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set leaf [$iterm getInst]
+            set output [$leaf findITerm [expr {[string match ICG* [[$leaf getMaster] getName]] ? "GCLK" : "Y"}]]
+            if {$output eq "NULL"} {
+                continue
+            }
+            set early 0
+            foreach sink [$output getNet] {
+                foreach pin [$sink getITerms] {
+                    foreach pattern $cts_early_registers {
+                        if {[string match $pattern [[$pin getInst] getName]]} {
+                            set early 1
+                        }
+                    }
+                }
+            }
+            if {$early} {
+                $iterm disconnect
+                $iterm connect $tap_net
+                foreach pin [[$output getNet] getITerms] {
+                    if {[$pin isInputSignal]} {
+                        dict set ::early_sinks [string map {\\ {}} "[[$pin getInst] getName]/[[$pin getMTerm] getName]"] 1
+                    }
+                }
+                incr early_leaves
+            }
+        }
+    }
+}
+puts "cts: $early_leaves leaves of early registers moved onto their taps' nets"
+
 # CORE BALANCE
 # The taps, then the local buffers, that reach their registers early at SS are given slower
 # masters, one step a round, until they are within cts_balance_tolerance ps of the late end (the
@@ -439,7 +484,12 @@ proc balance {drivers masters rounds} {
         set means {}
         foreach driver $drivers {
             set total 0.0
-            set pins [dict get $sinks $driver]
+            set pins {}
+            foreach pin [dict get $sinks $driver] {
+                if {![dict exists $::early_sinks [string map {\\ {}} [get_full_name $pin]]]} {
+                    lappend pins $pin
+                }
+            }
             foreach pin $pins {
                 set total [expr {$total + [get_property $pin arrival_max_rise]}]
             }

@@ -348,3 +348,13 @@ the standard-cell area without macros. A dash means the stage did not produce th
      - 11,468 after 2 iterations
      - -
      - -
+   * - `35 early leaves <35_early_leaves.rst>`_
+     - 8061d12 RTL, tree stage (run 30's scan database)
+     - lookup registers' leaves on their taps: clock 21 to 23 ps earlier, skew 15 ps more; option left off
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
