@@ -358,3 +358,13 @@ the standard-cell area without macros. A dash means the stage did not produce th
      - -
      - -
      - -
+   * - `36 global route repair <36_global_route_repair.rst>`_
+     - 8a16bf2 (run 30's SHIFT hold database)
+     - global route with setup repair on every endpoint toward 24 ps; stopped in hold repair
+     - -104.5 (global route, fitted estimates)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
