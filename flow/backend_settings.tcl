@@ -211,6 +211,9 @@ set eco_final_skew_hold_floor 2 ;# ps at FF and TT
 set eco_final_skew_clock_slew_max 50 ;# ps at TT
 set eco_final_tree_insertion_max 350 ;# ps, check-physical's limits on the core tree
 set eco_final_tree_skew_max 80 ;# ps
+# The tree balance brings the earliest sinks to within the skew limit less this margin
+set eco_final_tree_balance_margin 2 ;# ps
+set eco_final_tree_balance_rounds 4
 set eco_final_shift_hold_floor 2 ;# ps at FF
 
 # FINISH

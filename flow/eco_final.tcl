@@ -94,7 +94,9 @@ if {$step eq "skew"} {
 
     # Tree servers read the core tree as check-physical does, one mode and corner each
     set tree_servers [dict create]
-    foreach {name corner mode} {fast_ss ss FAST slow_ss ss SLOW fast_tt tt FAST slow_tt tt SLOW fast_ff ff FAST slow_ff ff SLOW} {
+    set tree_names [expr {[info exists ::env(ECO_FINAL_TREE_SERVERS)] ? $::env(ECO_FINAL_TREE_SERVERS) :
+        {fast_ss ss FAST slow_ss ss SLOW fast_tt tt FAST slow_tt tt SLOW fast_ff ff FAST slow_ff ff SLOW}}]
+    foreach {name corner mode} $tree_names {
         dict set tree_servers $name [start_server $corner $mode 1]
     }
 }
@@ -172,7 +174,7 @@ proc with_flavor {name flavor} {
 # The worst slew on the clock pins that a clock buffer drives, in ps, in this session's corner.
 proc clock_slew_of {inst} {
     set worst 0.0
-    set out [$inst findITerm Y]
+    set out [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "GCLK" : "Y"}]]
     foreach iterm [[$out getNet] getITerms] {
         if {![$iterm isInputSignal]} {
             continue
@@ -423,6 +425,134 @@ if {$step eq "skew"} {
         dict set tree $name [list $insertion $skew]
         puts "eco_final: start: core tree $name insertion [ps $insertion] ps, skew [ps $skew] ps"
     }
+    # TREE BALANCE
+    # The sum over the core sinks of how far each arrives early (derate included) before the bound.
+    proc early_deficit {bound} {
+        set sum 0.0
+        foreach pin [all_registers -clock_pins -rise_clock $::core_clock] {
+            if {[string match u_clock_switch.* [get_full_name $pin]]} {
+                continue
+            }
+            set arrival [get_property $pin arrival_min_rise]
+            if {$arrival < $bound} {
+                set sum [expr {$sum + $bound - $arrival}]
+            }
+        }
+        return $sum
+    }
+    # The core tree's earliest sinks set its skew (run 30: events_reg[0] behind an early tap,
+    # local buffer and leaf). Their leaf and local buffers go one flavor slower, earliest first,
+    # while the skew falls in every tree server, no server's insertion or skew passes its limit
+    # or its start, setup at SS does not fall, hold stays above its floor and the clock slew at
+    # TT under its bound.
+    set balanced 0
+    if {[dict exists $tree_servers fast_ss]} {
+        for {set round 1} {$round <= $eco_final_tree_balance_rounds} {incr round} {
+            lassign [dict get $tree fast_ss] latest skew
+            set bound [expr {$latest - ($eco_final_tree_skew_max - $eco_final_tree_balance_margin)}]
+            set early {}
+            foreach pin [all_registers -clock_pins -rise_clock $core_clock] {
+                set name [get_full_name $pin]
+                if {[string match u_clock_switch.* $name]} {
+                    continue
+                }
+                set arrival [get_property $pin arrival_min_rise]
+                if {$arrival < $bound} {
+                    lappend early [list $arrival $pin]
+                }
+            }
+            set deficit [early_deficit $bound]
+            set candidates {}
+            foreach entry [lsort -real -index 0 $early] {
+                set iterm [sta::sta_to_db_pin [lindex $entry 1]]
+                set above [$iterm getInst]
+                set input [[$iterm getMTerm] getName]
+                foreach level {leaf local} {
+                    set driver [driver_of [$above findITerm $input]]
+                    if {$driver eq "NULL" || !([string match clock_* [$driver getName]] ||
+                            [string match ICG* [[$driver getMaster] getName]])} {
+                        break
+                    }
+                    if {[lsearch -exact $candidates $driver] < 0} {
+                        lappend candidates $driver
+                    }
+                    set above $driver
+                    set input [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]
+                }
+            }
+            puts "eco_final: tree balance round $round: [llength $early] sinks before [ps $bound] ps ([ps $deficit] ps in all), [llength $candidates] buffers to try"
+            set kept 0
+            foreach inst $candidates {
+                set name [$inst getName]
+                set master [[$inst getMaster] getName]
+                set flavor [flavor_of $master]
+                set next [expr {[dict exists $slower $flavor] ? [dict get $slower $flavor] : ""}]
+                if {$next eq "" || [set twin [$db findMaster [with_flavor $master $next]]] eq "NULL"} {
+                    continue
+                }
+                set twin_name [$twin getName]
+                dict for {corner channel} [dict merge $servers $tree_servers] {
+                    puts $channel [list try $name $twin_name clock]
+                    flush $channel
+                }
+                $inst swapMaster $twin
+                lassign [timing_now] new_wns new_tns
+                set ok [expr {$new_wns >= min($wns, $eco_final_skew_target) - 0.05}]
+                set new_hold [dict create]
+                dict for {corner channel} $servers {
+                    lassign [answer_of $channel $corner] corner_hold corner_slew
+                    dict set new_hold $corner $corner_hold
+                    if {$corner_hold < min([dict get $hold $corner], $eco_final_skew_hold_floor)} {
+                        set ok 0
+                    }
+                    if {$corner eq "tt" && $corner_slew > $eco_final_skew_clock_slew_max} {
+                        set ok 0
+                    }
+                }
+                set new_tree [dict create]
+                set better 0
+                dict for {tree_name channel} $tree_servers {
+                    lassign [answer_of $channel $tree_name] insertion new_skew
+                    dict set new_tree $tree_name [list $insertion $new_skew]
+                    lassign [dict get $tree $tree_name] old_insertion old_skew
+                    if {$new_skew > $old_skew + 0.05 || $insertion > max($old_insertion, $eco_final_tree_insertion_max)} {
+                        set ok 0
+                    }
+                    if {$new_skew < $old_skew - 0.05} {
+                        set better 1
+                    }
+                }
+                # One sink sets the skew, so a swap that brings other early sinks up counts too.
+                set new_deficit [early_deficit $bound]
+                if {$new_deficit < $deficit - 0.5} {
+                    set better 1
+                }
+                if {$ok && $better} {
+                    dict set swaps $name $master
+                    set tree $new_tree
+                    set deficit $new_deficit
+                    lassign [list $new_wns $new_tns $new_hold] wns tns hold
+                    incr kept
+                    incr balanced
+                    puts [format "eco_final: tree kept %s %s to %s: FAST SS %.1f/%.1f, SLOW SS %s, setup %.1f" $name $master $next \
+                        {*}[dict get $tree fast_ss] [expr {[dict exists $tree slow_ss] ? [dict get $tree slow_ss] : "-"}] $wns]
+                } else {
+                    $inst swapMaster [$db findMaster $master]
+                    dict for {corner channel} [dict merge $servers $tree_servers] {
+                        ask $channel $corner [list swap $name $master]
+                    }
+                }
+            }
+            puts "eco_final: tree balance round $round: $kept swaps kept"
+            if {$kept == 0} {
+                break
+            }
+        }
+    }
+    dict for {tree_name figures} $tree {
+        puts "eco_final: after the tree balance ($balanced swaps): core tree $tree_name insertion [ps [lindex $figures 0]] ps, skew [ps [lindex $figures 1]] ps"
+    }
+
     for {set pass 1} {$pass <= $eco_final_skew_passes && $wns < $eco_final_skew_target} {incr pass} {
         set candidates {}
         foreach path [find_timing_paths -path_delay max -scenes ss -group_path_count $eco_final_skew_endpoints \
