@@ -368,3 +368,13 @@ the standard-cell area without macros. A dash means the stage did not produce th
      - -
      - -
      - -
+   * - `37 tree balance <37_tree_balance.rst>`_
+     - 2687db1 (run 30's routed block)
+     - final ECO's tree balance by flavor, FAST at SS: skew 87.1 to 78.3 ps, insertion 345.9 ps
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
