@@ -1,0 +1,103 @@
+Run 30: trial build of the changes after release 1.1
+====================================================
+
+Run 30 is one ``make signoff SIGNOFF_THREADS=11`` in a copy of the working tree at bd12876 (RTL
+8061d12: the line cache's D2 decode and the second event register; the core tree with second
+drivers for its two upper H levels and at most six local buffers a tap; the balance with the
+switch's leg muxes cut; estimates on routes with fitted layer values; the ECO repair without pin
+swaps; the skew step held to the tree's limits). It is a trial, not a release: detailed routing
+still ran in the global route's session, the testbench in the copy was a version before de8b9ac
+(the bench is not an input of the layout), and before its final ECO the copy took 2687db1's
+``flow/eco_final.tcl`` and ``flow/backend_settings.tcl`` (the tree balance, six tree servers). It
+started at 23:27 beside other work (the repeatability routes of run 32 until 00:15, tree-stage
+trials, CI and run 36 at four threads).
+
+Stages
+------
+
+.. list-table:: FAST setup at SS through the stages (ps), run 30 against run 27
+   :header-rows: 1
+
+   * - stage
+     - run 30
+     - run 27
+   * - synthesis, cells
+     - 101,685
+     - 101,667
+   * - placement, after repair (ideal clocks)
+     - +0.2
+     - -9.2
+   * - tree stage, after repair (placement estimate)
+     - -34.1
+     - -39.3
+   * - global route, after repair (fitted estimates in run 30, the platform's in run 27)
+     - -118.5, TNS -35,448
+     - -97.4, TNS -14,264
+   * - routed, extracted
+     - -122.0, TNS -11,950
+     - -132.3, TNS -28,424
+   * - after the swaps on the routed block
+     - -77.2, TNS -869 (28 endpoints)
+     - -42.0, TNS -3,513 (204 endpoints)
+   * - first ECO round's repair (its view)
+     - -63.6
+     - 0.0
+   * - after the first round's reroute, extracted
+     - -60.5, TNS -187
+     - -20.1, TNS -816
+   * - second ECO round's repair (its view)
+     - -52.2, TNS -79
+     - +10.0
+
+From the routed block on, the worst path of run 30 is one path of the reorder buffer:
+``u_core.u_reorder.rob_stage_reg[1]`` to ``u_core.u_reorder.ra_phase_reg[3]``, through the retire
+queue select and the queue table's retire read, with 13 wire buffers before its logic. The
+repair could not buffer it further (RSZ-0075 on its drivers) and, without pin swaps, did not
+move it. Everything else is much better than in run 27: 28 endpoints failed after the swaps
+against 204.
+
+At global route the endpoint classes (``scripts/endpoint_classes.tcl``, fitted estimates) read:
+
+.. list-table:: Classes at global route, run 30 (ps)
+   :header-rows: 1
+
+   * - class
+     - endpoints under +25 ps
+     - worst
+   * - a to e, line cache (now the D2 registers ``d2_*``)
+     - 11
+     - -54.9 to -76.6
+   * - f, g, event bits and command status
+     - 4
+     - -17.3
+   * - h, extension tracker
+     - 330
+     - -45.7
+   * - i, queue table
+     - 203
+     - -81.5
+   * - j, other (reorder ``ra_phase`` worst)
+     - 315
+     - -111.8
+
+The line cache's D1 paths now end in registers with 53 to 93 ps after the hit decision, but their
+data paths are still 886 to 908 ps long: the predecode wire from ``lookup_low_reg`` and the 256:1
+read take about 830 ps. So the D2 decode moved the select out of D1 and the rest of the cycle is
+the table read itself.
+
+Core tree
+---------
+
+.. list-table:: Core tree at SS in FAST, extracted, check-physical (ps, with the 5% derate; without it in brackets)
+   :header-rows: 1
+
+   * - block
+     - run 30
+     - run 27
+   * - routed (``5_5_route``)
+     - 345.9, 87.1 (329.4, 57.0)
+     - 363.5, 94.5
+
+The second H drivers and the tap limit took 17.6 ps off the routed tree's insertion, which is now
+within 350 ps, and 7.4 ps off its skew. The earliest sink (``events_reg[0]``) sits behind an early
+tap, local buffer and leaf; the tree balance of run 37 takes the skew to 78.3 ps on this block.

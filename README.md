@@ -125,39 +125,48 @@ Build results go to `build/` (`BUILD_DIR`, default `build/dqp`), which is not co
 Closed:
 
 - Specification (`doc/plan.rst`, `doc/interface.rst`), integration notes (figures of run 27),
-  and the design review table R1 to R28, with the test or run that covers each finding.
+  and the design review table R1 to R33, with the test or run that covers each finding.
 - Murphi models of the messages and of the pipeline, rerun after the retire changes (`doc/model.rst`).
-- RTL at `WALKERS` = 16 (frozen at 2992184; changes after freeze R25 at 843018c and R26 at
-  2b34a87, which took `rsp_ready` off the response buffer's clock gates), testbench with the
-  reference model, mutants and coverage above their bars, gate-level simulation.
+- RTL at `WALKERS` = 16 (frozen at 2992184; changes after freeze R25 at 843018c, R26 at 2b34a87
+  and R31 at 8061d12, the line cache's D2 decode and the second event register), testbench with
+  the reference model (counter reads during traffic checked against the model's bounds), mutants
+  28 of 30 and 19 of 20, coverage 99.38% and 99.06% of lines and branches at 8061d12,
+  `make check-line-cache` (k-induction against the line cache before R31) and its selftest,
+  gate-level simulation (run 27).
 - Per-mode constraints and the flow from RTL to GDS and views by one `make signoff`.
 - Release 1.1 (run 27, a789f27, clean clone): `SIGNOFF PASS dqp` in FAST, SLOW and SHIFT on one
   routed database; switchover set 44 of 44 on its netlist; scan shift (16 chains), four-state
   reset, views cross-check, SDC views read back with equal slack and Liberty clock arcs traced.
 - The core tree at TT and FF in both modes (runs 21 to 27), with its trunk and H-tree on M6 and M7.
+- Wide trunk wires ruled out (run 29): the extraction rules give 160 nm on M6 and M7 the
+  resistance of 32 nm, and the kit has no via for it.
+- Detailed routing repeats from one input when it runs in a session of its own (run 32); the flow
+  now does so.
 - Release 1.0 (flow commit 5d07b34, run 19).
 
 Open:
 
-- In `signoff/pending`: the core tree misses 350 ps and 80 ps at SS only. Run 27: 380.1/110.7 ps
-  in FAST (362.0/78.5 ps without the derate), of which the final ECO's useful-skew step added 16.6
-  ps of insertion (363.5/94.1 ps before it); best 363.3/94.0 ps (runs 21, 22 and 24). The fourth
-  attempt (runs 20 and 21) took it from 490.6/152.9 ps. The tap and local levels' spread is most
-  of the skew beyond the derate; 2,592 of 16,212 sinks lie more than 80 ps before the latest at SS
-  (run 25). The tree's own budget in the plan was already 8 ps over the cap at minimum width
-  (design review R27); 160 nm trunk wires were not tried. The skew step has no bound on the
-  insertion that it adds; held to the tree's latest sink on run 27's block (a trial after the
-  run), it left FAST setup at -10.1 ps at SS. Skew at TT is 78.6 ps in FAST and 79.0 ps in SLOW in
-  run 27, within 1.4 ps of its limit.
-- Repeatability: detailed routing differs from one clean build to the next (runs 21, 23, 25 and 27
-  from identical guides). Of the two clean builds of the one-corner ECO flow, run 25 failed on
-  slew at FF and run 27, with ff8de55's slew target for nets of 32 sinks or more, passed; the
-  first ECO round's repair and the routing stages before it still read FF with SS loaded first.
+- Release 1.1 is run 27's database alone: run 28, a clean `make signoff` of the same flow and
+  RTL, failed FAST setup at SS by 0.19 ps on a different routed block.
+- No clean build of this branch yet. Run 30, a trial build of the changes after release 1.1 (in
+  progress when this was written; see `runs/30_trial.rst`), put the core tree at 345.9 ps of
+  insertion and 87.1 ps of skew at SS in FAST on its routed block (run 27: 363.5 and 94.5 ps),
+  and the final ECO's tree balance took that skew to 78.3 ps in a trial (run 37). After its first
+  ECO round, FAST setup at SS read -60.5 ps on 16 endpoints: the reorder buffer's `ra_phase_reg`
+  from `rob_stage_reg[1]` through the queue table's retire read (-60.5 ps, 19 buffers on the
+  path), which no repair reached (runs 30 and 36), then the line cache's `d2_use` and
+  `write_refused` (-18.7 and -15.8 ps) and the queue table (-6.0 ps); the event bits read
+  +13.2 ps (run 27 at the same point: -20.1 ps, line cache first).
+- In `signoff/pending`: the core tree at SS (release 1.1: 380.1/110.7 ps in FAST). The tree stage
+  targets in the plan (333 ps and 48 ps without the derate) have no margin, and 3 ps of the
+  insertion target are not yet covered by a measured change.
+- Setup margin at global route: every class should reach +24 ps at SS there. In run 30 the
+  lookup classes read -55 to -77 ps and the reorder, extension tracker and queue table classes
+  -46 to -118 ps on fitted estimates; a full repair at global route did not move the worst one
+  (run 36). The queue table's read (about 830 ps of data from `lookup_low_reg` alone) and the
+  retire read need structural changes.
+- Repeatability of a whole clean build: only a second build of one commit shows it.
 - The sustained rate at the 11-cycle memory contract is 0.511, a 2% margin; the contract bounds
   the multi-cell mix at 50% (`doc/interface.rst`).
-- The second routed ECO round's full reroute moves slew and setup from what its repair saw (setup
-  by up to about 30 ps in run 21 and about 40 ps in run 27; the FF slew of nets of 32 sinks or
-  more by up to 1.28 times in run 25); the final ECO absorbs setup by swaps on the routed block
-  rather than at its cause, and swaps cannot reach a slew that is the wire's. The second round's
-  FF slew step reads the nets that it makes with no estimated parasitics (EST-0027); it keeps them
-  short (at most 16 sinks within 10 um behind a BUFx6f).
+- Mutant #94 (the read crossing's reset history, control) survives since before R31 and has no
+  better test yet.
