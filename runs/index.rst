@@ -378,3 +378,13 @@ the standard-cell area without macros. A dash means the stage did not produce th
      - -
      - -
      - -
+   * - `30 trial <30_trial.rst>`_
+     - bd12876 (RTL 8061d12), final ECO of 2687db1
+     - every stage by ``make signoff`` at 11 threads in a copy of the working tree, beside other work
+     - -60.5 after the first ECO round (extracted)
+     - -187
+     - -
+     - -
+     - 0
+     - 116,833
+     - -
