@@ -48,6 +48,16 @@ Stages
    * - second ECO round's repair (its view)
      - -52.2, TNS -79
      - +10.0
+   * - after the second round's reroute, extracted
+     - -52.6, TNS -79
+     - -29.9, TNS -879
+   * - swaps after the second round
+     - -52.6, TNS -79
+     - -29.9, TNS -657
+
+The second round's repair read its block within 0.4 ps of the extraction after its reroute
+(-52.2 against -52.6 ps), where run 27's read 40 ps optimistic (+10.0 against -29.9 ps): without
+pin swaps the repair's view of the nets it changes holds (run 34).
 
 From the routed block on, the worst path of run 30 is one path of the reorder buffer:
 ``u_core.u_reorder.rob_stage_reg[1]`` to ``u_core.u_reorder.ra_phase_reg[3]``, through the retire
