@@ -156,7 +156,10 @@ Open:
   from `rob_stage_reg[1]` through the queue table's retire read (-60.5 ps, 19 buffers on the
   path), which no repair reached (runs 30 and 36), then the line cache's `d2_use` and
   `write_refused` (-18.7 and -15.8 ps) and the queue table (-6.0 ps); the event bits read
-  +13.2 ps (run 27 at the same point: -20.1 ps, line cache first).
+  +13.2 ps (run 27 at the same point: -20.1 ps, line cache first). After the second round it read
+  -52.6 ps with a TNS of -79 ps, almost all on that one reorder path; that round's repair, now
+  without pin swaps, read its block within 0.4 ps of the extraction after the reroute (run 27:
+  40 ps optimistic).
 - In `signoff/pending`: the core tree at SS (release 1.1: 380.1/110.7 ps in FAST). The tree stage
   targets in the plan (333 ps and 48 ps without the derate) have no margin, and 3 ps of the
   insertion target are not yet covered by a measured change.
