@@ -96,8 +96,9 @@ if {$step eq "skew"} {
     set tree_servers [dict create]
     set tree_names [expr {[info exists ::env(ECO_FINAL_TREE_SERVERS)] ? $::env(ECO_FINAL_TREE_SERVERS) :
         {fast_ss ss FAST slow_ss ss SLOW fast_tt tt FAST slow_tt tt SLOW fast_ff ff FAST slow_ff ff SLOW}}]
-    foreach {name corner mode} $tree_names {
-        dict set tree_servers $name [start_server $corner $mode 1]
+    # Loop names of their own: this runs at the top level, where mode is the session's own.
+    foreach {tree_name tree_corner tree_mode} $tree_names {
+        dict set tree_servers $tree_name [start_server $tree_corner $tree_mode 1]
     }
 }
 if {$step in {slew serve} && [llength $corners_asked] != 1} {
