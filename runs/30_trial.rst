@@ -108,6 +108,32 @@ Core tree
      - 345.9, 87.1 (329.4, 57.0)
      - 363.5, 94.5
 
+.. list-table:: Core tree before the final ECO (after both ECO rounds), read by the final ECO's six tree servers (ps, with the derate)
+   :header-rows: 1
+
+   * - corner
+     - FAST
+     - SLOW
+   * - SS
+     - 346.0, 87.0
+     - 344.5, 87.5
+   * - TT
+     - 279.1, 70.0
+     - 277.9, 70.4
+   * - FF
+     - 244.2, 60.8
+     - 243.2, 61.2
+
 The second H drivers and the tap limit took 17.6 ps off the routed tree's insertion, which is now
-within 350 ps, and 7.4 ps off its skew. The earliest sink (``events_reg[0]``) sits behind an early
+within 350 ps in both modes at every corner, and 7.4 ps off its skew, which misses 80 ps at SS
+only. The earliest sink (``events_reg[0]``) sits behind an early
 tap, local buffer and leaf; the tree balance of run 37 takes the skew to 78.3 ps on this block.
+
+Final ECO
+---------
+
+The build's own final ECO was stopped: with six tree servers, the loop that started them
+overwrote the session's mode, so the skew step read SLOW's constraints (its report said ``mode
+SLOW`` and +33.1 ps). The fix is in the flow; the final ECO's skew step was run again on the
+block's ``5_10_eco_slew.odb`` with the second round's SPEF, as the flow runs it, two threads a
+session.
