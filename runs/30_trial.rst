@@ -137,3 +137,54 @@ overwrote the session's mode, so the skew step read SLOW's constraints (its repo
 SLOW`` and +33.1 ps). The fix is in the flow; the final ECO's skew step was run again on the
 block's ``5_10_eco_slew.odb`` with the second round's SPEF, as the flow runs it, two threads a
 session.
+
+.. list-table:: Final ECO's skew step on run 30's block, run again (ps; tree figures with the derate)
+   :header-rows: 1
+
+   * - step
+     - FAST setup at SS
+     - tree FAST SS
+     - tree SLOW SS
+     - tree FAST TT
+     - tree SLOW TT
+     - tree FAST FF
+     - tree SLOW FF
+   * - start
+     - -52.6
+     - 346.0, 87.0
+     - 344.5, 87.5
+     - 279.1, 70.0
+     - 277.9, 70.4
+     - 244.2, 60.8
+     - 243.2, 61.2
+   * - after the tree balance (87 swaps in two rounds)
+     - -52.6
+     - 346.0, 78.4
+     - 344.5, 78.9
+     - 279.1, 64.0
+     - 277.9, 64.4
+     - 244.2, 56.9
+     - 243.2, 57.3
+   * - after the skew step (5 swaps, one pass)
+     - -32.0 (TNS -45.1)
+     - 346.0, 78.4
+     - 344.5, 78.9
+     - 279.1, 64.0
+     - 277.9, 64.4
+     - 244.2, 56.9
+     - 243.2, 57.3
+
+The tree balance brought the core tree within 350 ps and 80 ps in both modes at every corner, as
+the tree servers read it (the method of check-physical). The skew step then made
+``ra_phase_reg[3]`` SLVT and three clock buffers above it one flavor slower (``clock_leaf_231``,
+``clock_local_87``, ``clock_htree_2_50``), all inside the tree's limits, and ended at -32.0 ps on
+the same reorder path; no further swap helped. Hold read 7.2 ps at FF and 11.8 ps at TT at the
+end. The block was not finished, so no sign-off was run on it.
+
+``scripts/physical_targets.sh`` (check-physical) on the skew step's database with the second
+round's SPEF read the same figures: FAST at SS 346.0 ps and 78.4 ps (329.5 and 47.8 ps without
+the derate), SLOW at SS 344.5 and 78.9 ps (328.1 and 48.5 ps), FAST at TT 279.1 and 64.0 ps, FAST
+at FF 244.2 and 56.9 ps, SLOW at TT 277.9 and 64.4 ps, SLOW at FF 243.2 and 57.3 ps, all PASS;
+SLVT 11.3% of cells. This is the first block on which the core
+tree meets both limits at SS, and it does so with the plan's nominal targets (333 ps, 48 ps) met
+to within 0.5 ps, so without margin.

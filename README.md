@@ -151,7 +151,9 @@ Open:
 - No clean build of this branch yet. Run 30, a trial build of the changes after release 1.1 (in
   progress when this was written; see `runs/30_trial.rst`), put the core tree at 345.9 ps of
   insertion and 87.1 ps of skew at SS in FAST on its routed block (run 27: 363.5 and 94.5 ps),
-  and the final ECO's tree balance took that skew to 78.3 ps in a trial (run 37). After its first
+  and the final ECO's tree balance took it within both limits in both modes at every corner:
+  check-physical on run 30's final-ECO block read 346.0/78.4 ps in FAST and 344.5/78.9 ps in SLOW
+  at SS, 279.1/64.0 at TT and 244.2/56.9 at FF (run 30; no margin). After its first
   ECO round, FAST setup at SS read -60.5 ps on 16 endpoints: the reorder buffer's `ra_phase_reg`
   from `rob_stage_reg[1]` through the queue table's retire read (-60.5 ps, 19 buffers on the
   path), which no repair reached (runs 30 and 36), then the line cache's `d2_use` and
@@ -159,10 +161,11 @@ Open:
   +13.2 ps (run 27 at the same point: -20.1 ps, line cache first). After the second round it read
   -52.6 ps with a TNS of -79 ps, almost all on that one reorder path; that round's repair, now
   without pin swaps, read its block within 0.4 ps of the extraction after the reroute (run 27:
-  40 ps optimistic).
-- In `signoff/pending`: the core tree at SS (release 1.1: 380.1/110.7 ps in FAST). The tree stage
-  targets in the plan (333 ps and 48 ps without the derate) have no margin, and 3 ps of the
-  insertion target are not yet covered by a measured change.
+  40 ps optimistic). Its final ECO, with the clock swaps held inside the tree's limits, ended at
+  -32.0 ps on the same path, so the trial block does not sign off and was not finished.
+- In `signoff/pending`: the core tree at SS (release 1.1: 380.1/110.7 ps in FAST). Run 30's trial
+  block passes it (above), at the plan's nominal targets (333 ps and 48 ps) within 0.5 ps, so
+  with no margin, and no clean build has shown it yet.
 - Setup margin at global route: every class should reach +24 ps at SS there. In run 30 the
   lookup classes read -55 to -77 ps and the reorder, extension tracker and queue table classes
   -46 to -118 ps on fitted estimates; a full repair at global route did not move the worst one
