@@ -420,6 +420,10 @@ Tags, retire and replay
   twice marks its walker one cycle later than the conflict, so its read-back from the buffer
   starts a cycle later. This keeps the 256:1 head lookup of D1 out of the retire logic's cycle
   (run 12).
+- The queue table's retire read (tail slot and link-rewrite bit) is addressed by a register of
+  its own. A cycle ahead it takes the queue of the word that enters the retire stage next, the
+  reorder buffer's second read stage before R1, so the 256:1 read starts beside the table and
+  not at the select in the reorder unit (run 30: 13 wire buffers between them). No cycle is added.
 - While no read is out, a memory reset has nothing to replay, and the replay scan is skipped. It
   otherwise ends after the last tag that is out.
 - While the memory side is in reset the core sends nothing on ``rd``. When the reset ends, the core

@@ -210,7 +210,20 @@ module dqp_reorder #(
     assign extension_data          = r1_data[119:0];
 
     // RETIRE STAGE
-    assign retire_queue  = rob_stage[1] ? rob_stage_queue[1] : r1_queue;
+    // The queue table's retire read takes the queue that enters the retire stage: the reorder
+    // buffer's word in its second read stage, else R1's. Its own register holds that choice,
+    // made a cycle early from the next values of rob_stage[1], rob_stage_queue[1] and r1_queue,
+    // so that the read starts at a register beside the table rather than at the select.
+    // From the first edge on it equals rob_stage[1] ? rob_stage_queue[1] : r1_queue.
+    logic [7:0] retire_queue_next;
+
+    assign retire_queue_next = (!rst && rob_stage[0]) ? rob_stage_queue[0] :
+                               return_taken           ? walker_queue       : r1_queue;
+
+    always_ff @(posedge clk) begin
+        retire_queue <= retire_queue_next;
+    end
+
     assign tail_bank     = ra_tail + ra_queue[1:0];
     assign previous_bank = ra_tail - 2'd1 + ra_queue[1:0];
 
