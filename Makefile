@@ -37,7 +37,8 @@ define stage
 endef
 
 .PHONY: all synth floorplan pdn place reports image readme-image ci ci-flow check-floorplan \
-	check-floorplan-selftest check-line-cache check-line-cache-selftest model bench clean FORCE
+	check-floorplan-selftest check-line-cache check-line-cache-selftest check-reorder \
+	check-reorder-selftest model bench clean FORCE
 
 all: place
 
@@ -141,6 +142,8 @@ ci-flow:
 	$(call ci_step,check_reset_x,$(MAKE) CHECK_NETLIST=$(CI_DIR)/1_synth.v CHECKS_DIR=$(CI_DIR)/checks check-reset-x)
 	$(call ci_step,check_line_cache,$(MAKE) check-line-cache)
 	$(call ci_step,check_line_cache_selftest,$(MAKE) check-line-cache-selftest)
+	$(call ci_step,check_reorder,$(MAKE) check-reorder)
+	$(call ci_step,check_reorder_selftest,$(MAKE) check-reorder-selftest)
 	@passed=$$(grep -c ' PASS ' $(CI_STEPS) || true); failed=$$(grep -c ' FAIL ' $(CI_STEPS) || true); \
 	echo "ci: $$passed steps passed, $$failed failed"; \
 	[ "$$failed" -eq 0 ]
@@ -153,6 +156,15 @@ check-line-cache:
 
 check-line-cache-selftest:
 	scripts/line_cache_equivalence.sh --selftest
+
+# REORDER EQUIVALENCE
+# The reorder stage against its form with the combinational retire_queue select, by k-induction,
+# and once with the new register's select reading the wrong stage, which must give a counterexample.
+check-reorder:
+	scripts/reorder_equivalence.sh
+
+check-reorder-selftest:
+	scripts/reorder_equivalence.sh --selftest
 
 # FLOORPLAN CHECK
 check-floorplan: $(BUILD_DIR)/4_place.odb

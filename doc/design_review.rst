@@ -118,7 +118,7 @@ Later findings
 A second reading of the plan, after the fixes above, found five more faults (R12 to R16). The
 first runs of the testbench, synthesis, placement and the project's own simulations found six more
 (R17 to R22). A reading of release 1.1's run records against the plan found five more (R29 to
-R33). The plan, the interface specification or the design were changed as stated, and the fix
+R33), and the trial build after them one more (R34). The plan, the interface specification or the design were changed as stated, and the fix
 column says where a finding is still open.
 
 .. list-table::
@@ -354,3 +354,13 @@ column says where a finding is still open.
        pins, whose new wires its SPEF does not hold (run 34).
      - run 34 (the repair's view was 36 ps optimistic, its reroute cost little); run 30 at global
        route
+   * - R34
+     - With the line cache's select in D2, the worst FAST path of the trial build (run 30, -52.6
+       ps after both ECO rounds) runs from ``rob_stage_reg[1]`` through the retire select and 13
+       wire buffers to the queue table's 256:1 retire read, and back to ``ra_phase``. The repair
+       could not buffer it further.
+     - high
+     - The retire read is addressed by its own register, loaded a cycle ahead from the next
+       values of the select's inputs. Cycles and outputs are unchanged.
+     - ``make check-reorder`` (k-induction against the earlier reorder unit) and its selftest;
+       all testbench runs; timing in run 38
