@@ -30,21 +30,28 @@ detailed routing at 11 threads does not repeat (runs 21, 23, 25, 27 and 28 from 
 guides), and the same commit signs off in one build (run 27) and misses by 0.19 ps in the next
 (run 28). Release 1.0 was run 19 (flow 5d07b34).
 
-**Work after release 1.1 (on this branch, not yet built clean):** the line cache decodes its
-macros' addresses and enables in D2 from registered D1 terms, and the event bits take one more
-register (RTL change after freeze, proved equivalent at the line cache's ports and macro pins by
-`make check-line-cache`; testbench, mutants and coverage as before). The core tree has second
-drivers for its two upper H levels and a tap limit (run 33), the final ECO may no longer spend
-the tree's insertion for setup (run 31), the estimates on routes take layer values fitted on the
-block's own extraction, the ECO repair no longer swaps pins (run 34), and detailed routing runs
-in a session of its own, which repeats from one input (run 32). A 160 nm trunk is ruled out
-(run 29). Run 30 is a trial build of these changes; no release has been built from them.
+**Work after release 1.1, built clean in run 38 (a337df0), not a release:** the line cache
+decodes its macros' addresses and enables in D2 from registered D1 terms, the event bits take one
+more register, and the queue table's retire read is addressed by a register of its own (RTL
+changes after freeze R31 and R34, proved equivalent by `make check-line-cache` and `make
+check-reorder`; testbench, mutants and coverage as before). The core tree has second drivers for
+its two upper H levels and a tap limit (run 33), the final ECO balances the tree by flavor and
+may no longer spend its insertion for setup (runs 31 and 37), the estimates on routes take layer
+values fitted on the block's own extraction, the ECO repair no longer swaps pins (run 34), and
+detailed routing runs in a session of its own (run 32). Run 38 (`runs/38_release.rst`), one
+`make signoff SIGNOFF_THREADS=14 SIGNOFF_OPTIONS=--record` in a fresh clone, started once and
+not touched, is the first clean build whose core tree passes `check-physical` at SS, TT and FF in
+both modes (344.2 ps and 79.0 ps in FAST at SS). It ended `SIGNOFF FAIL`: FAST setup at SS -10.8
+ps on 22 endpoints (`u_core.u_read_issue.replay_tag_reg[1]` to `table_enable_reg`), where the
+flow's final ECO read +5.2 ps on its own extraction, and FF slew 0.3204 ns on two test enable pins
+against 0.32 ns. The switchover set (44 of 44), scan, reset, views, SDC read-back and every other
+sign-off item that reported passed.
 
 ![Placed block of run 19](runs/images/place_19.png)
 
 Placement of run 19 (`make readme-image`): the 12 SRAM macros on the north and south edges and
 the cell density between them. The routed wires of release 1.1 (run 27) are in
-`runs/images/route_27.png`; those of runs 21, 23, 24 (variant B), 25 and 26 (trial 1) in
+`runs/images/route_27.png`, those of run 38 in `runs/images/route_38.png`; those of runs 21, 23, 24 (variant B), 25 and 26 (trial 1) in
 `runs/images/route_21.png` to `route_26.png`, and run 21's clock tree's trunk and H-tree wires by
 layer in `runs/images/tree_layers_21.png`.
 
@@ -70,8 +77,8 @@ run.
 | hold, SHIFT | slack not negative | met, worst 3.0 ps at FF, 3.2 ps at SS | sign-off, run 27 |
 | utilization, outline | 53%, 3:2, fixed at RTL freeze | held at placement by `check-floorplan`; 58.1% final, of which the tree adds 1.1 points, repair buffers 3.9, hold buffers 1.0 and taps 0.5; core 262.44 x 174.96 um, die 268.92 x 179.28 um | runs 21 to 27, `check-physical` |
 | SLVT share | at most 32% | 11.0% | runs 21 to 27, `check-physical` |
-| core tree insertion delay | at most 350 ps | **missed**: 380.1 ps at SS, 293.9 ps at TT, 256.7 ps at FF in FAST; 378.4 ps at SS in SLOW (extracted, with the 5% derate; 362.0 ps at SS without it; 363.5 ps before the final ECO's skew step; run 25: 365.1 ps; runs 21, 22 and 24: 363.3 ps; run 19: 490.6 ps); in `signoff/pending` | run 27, `check-physical` |
-| core tree skew | at most 80 ps | **missed**: 110.7 ps at SS, 78.6 ps at TT, 69.6 ps at FF in FAST; 111.2 ps at SS in SLOW (78.5 ps at SS without the derate; 94.1 ps before the final ECO's skew step; run 25: 96.1 ps; runs 21, 22 and 24: 94.0 ps; run 19: 152.9 ps); in `signoff/pending` | run 27, `check-physical` |
+| core tree insertion delay | at most 350 ps | **missed**: 380.1 ps at SS, 293.9 ps at TT, 256.7 ps at FF in FAST; 378.4 ps at SS in SLOW (extracted, with the 5% derate; 362.0 ps at SS without it; 363.5 ps before the final ECO's skew step; run 25: 365.1 ps; runs 21, 22 and 24: 363.3 ps; run 19: 490.6 ps); in `signoff/pending`; run 38, a clean build that is not a release: 344.2 ps at SS in FAST, 342.5 ps in SLOW, passes | run 27, `check-physical`; run 38 |
+| core tree skew | at most 80 ps | **missed**: 110.7 ps at SS, 78.6 ps at TT, 69.6 ps at FF in FAST; 111.2 ps at SS in SLOW (78.5 ps at SS without the derate; 94.1 ps before the final ECO's skew step; run 25: 96.1 ps; runs 21, 22 and 24: 94.0 ps; run 19: 152.9 ps); in `signoff/pending`; run 38 (not a release): 79.0 ps at SS in FAST, 79.5 ps in SLOW, 63.6 ps at TT, passes | run 27, `check-physical`; run 38 |
 | slew, capacitance, port buffers | within Liberty and the kit's limits | met: worst slew 0.2843 ns at SS, 0.2699 ns at FF, 0.2637 ns at TT, none over; capacitance and port buffers met (run 25: 0.325 ns at FF on 24 pins of one 103-sink net) | sign-off, run 27 |
 | switchover simulation | no pulse under 444 ps, no lost state | 44 of 44 cases pass; shortest pulse 444 ps (`doc/switchover.rst`) | run 27, `make switchover` |
 | scan shift | every chain | all 16 chains on the final netlist | run 27, `check-scan` |
@@ -126,14 +133,16 @@ Build results go to `build/` (`BUILD_DIR`, default `build/dqp`), which is not co
 Closed:
 
 - Specification (`doc/plan.rst`, `doc/interface.rst`), integration notes (figures of run 27),
-  and the design review table R1 to R33, with the test or run that covers each finding.
+  and the design review table R1 to R34, with the test or run that covers each finding.
 - Murphi models of the messages and of the pipeline, rerun after the retire changes (`doc/model.rst`).
 - RTL at `WALKERS` = 16 (frozen at 2992184; changes after freeze R25 at 843018c, R26 at 2b34a87
   and R31 at 8061d12, the line cache's D2 decode and the second event register), testbench with
   the reference model (counter reads during traffic checked against the model's bounds), mutants
   28 of 30 and 19 of 20, coverage 99.38% and 99.06% of lines and branches at 8061d12,
   `make check-line-cache` (k-induction against the line cache before R31) and its selftest,
-  gate-level simulation (run 27).
+  gate-level simulation (run 27). R34 at a337df0 (the retire read's own address register):
+  `make check-reorder` and its selftest, testbench 19 of 19, coverage 3 of 3 items, mutants 28 of
+  30 and 19 of 20 (same survivors), gate-level simulation 24 of 24 (run 38).
 - Per-mode constraints and the flow from RTL to GDS and views by one `make signoff`.
 - Release 1.1 (run 27, a789f27, clean clone): `SIGNOFF PASS dqp` in FAST, SLOW and SHIFT on one
   routed database; switchover set 44 of 44 on its netlist; scan shift (16 chains), four-state
@@ -149,29 +158,22 @@ Open:
 
 - Release 1.1 is run 27's database alone: run 28, a clean `make signoff` of the same flow and
   RTL, failed FAST setup at SS by 0.19 ps on a different routed block.
-- No clean build of this branch yet. Run 30, a trial build of the changes after release 1.1 (in
-  progress when this was written; see `runs/30_trial.rst`), put the core tree at 345.9 ps of
-  insertion and 87.1 ps of skew at SS in FAST on its routed block (run 27: 363.5 and 94.5 ps),
-  and the final ECO's tree balance took it within both limits in both modes at every corner:
-  check-physical on run 30's final-ECO block read 346.0/78.4 ps in FAST and 344.5/78.9 ps in SLOW
-  at SS, 279.1/64.0 at TT and 244.2/56.9 at FF (run 30; no margin). After its first
-  ECO round, FAST setup at SS read -60.5 ps on 16 endpoints: the reorder buffer's `ra_phase_reg`
-  from `rob_stage_reg[1]` through the queue table's retire read (-60.5 ps, 19 buffers on the
-  path), which no repair reached (runs 30 and 36), then the line cache's `d2_use` and
-  `write_refused` (-18.7 and -15.8 ps) and the queue table (-6.0 ps); the event bits read
-  +13.2 ps (run 27 at the same point: -20.1 ps, line cache first). After the second round it read
-  -52.6 ps with a TNS of -79 ps, almost all on that one reorder path; that round's repair, now
-  without pin swaps, read its block within 0.4 ps of the extraction after the reroute (run 27:
-  40 ps optimistic). Its final ECO, with the clock swaps held inside the tree's limits, ended at
-  -32.0 ps on the same path, so the trial block does not sign off and was not finished.
-- In `signoff/pending`: the core tree at SS (release 1.1: 380.1/110.7 ps in FAST). Run 30's trial
-  block passes it (above), at the plan's nominal targets (333 ps and 48 ps) within 0.5 ps, so
-  with no margin, and no clean build has shown it yet.
-- Setup margin at global route: every class should reach +24 ps at SS there. In run 30 the
-  lookup classes read -55 to -77 ps and the reorder, extension tracker and queue table classes
-  -46 to -118 ps on fitted estimates; a full repair at global route did not move the worst one
-  (run 36). The queue table's read (about 830 ps of data from `lookup_low_reg` alone) and the
-  retire read need structural changes.
+- Release 1.2 is not built. Run 38, the clean build of a337df0, fails sign-off on FAST setup at
+  SS (-10.8 ps, 22 endpoints, TNS -102.3 ps) and on FF slew (0.3204 ns against 0.32 ns on two
+  SE pins of `u_return_crossing.u_skid_gate`). The flow's final ECO read +5.2 ps on the second
+  ECO round's extraction, and the same database read -10.8 ps with sign-off's SPEF: the gap is
+  the wire delay of one 58-sink net (168.9 against 185.7 ps). Sign-off's extraction sets a
+  resistance for each cut layer and `flow/extract.tcl` sets none; whether that is the whole gap
+  was not measured. Next: give the flow's extraction a resistance for each cut layer, then a scripted
+  ECO on run 38's routed block or a new clean build.
+- In `signoff/pending`: the core tree at SS for the released block (release 1.1: 380.1/110.7 ps
+  in FAST). Run 38 passes it in a clean build (344.2/79.0 ps FAST at SS, 342.5/79.5 SLOW), with
+  under 1 ps of skew to spare, but run 38 is not a release.
+- Setup margin at global route: every class should reach +24 ps at SS there. In run 38 the
+  lookup classes read -38 to -102 ps, the extension tracker -54 ps and the queue table -58 ps on
+  fitted estimates (the retire read is gone from the list). The queue table's lookup read (about
+  300 ps of buffered predecode wire from `lookup_low_reg`, then the 256:1 read, 920 ps of data on
+  the worst path) needs a structural change.
 - Repeatability of a whole clean build: only a second build of one commit shows it.
 - The sustained rate at the 11-cycle memory contract is 0.511, a 2% margin; the contract bounds
   the multi-cell mix at 50% (`doc/interface.rst`).
