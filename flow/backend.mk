@@ -60,7 +60,7 @@ ECO_FINAL ?= 1
 FINISH_INPUT := $(BUILD_DIR)/$(word $(shell expr $(ECO_ROUTE) + 1),5_6_eco.odb 5_7_eco_route.odb \
     $(if $(filter 1,$(ECO_FINAL_SWAP)),$(if $(filter 1,$(ECO_FINAL)),5_11_eco.odb,5_9_eco.odb),5_8_eco_route.odb))
 eco: $(FINISH_INPUT)
-$(BUILD_DIR)/5_5_route.spef: $(BUILD_DIR)/5_5_route.odb flow/extract.tcl $(COMMON_DEPS)
+$(BUILD_DIR)/5_5_route.spef: $(BUILD_DIR)/5_5_route.odb flow/extract.tcl flow/cut_resistance.tcl $(COMMON_DEPS)
 	$(call stage,5_5_extract,env EXTRACT_DATABASE=$< EXTRACT_SPEF=$@ $(OPENROAD) flow/extract.tcl)
 
 $(BUILD_DIR)/5_6_eco.odb: $(BUILD_DIR)/5_5_route.odb $(BUILD_DIR)/5_5_route.spef flow/eco_swap.tcl $(COMMON_DEPS) $(STAMPS)/ECO.backend $(SDC_FILES)
@@ -82,7 +82,7 @@ $(BUILD_DIR)/5_7_eco_route.odb: $(BUILD_DIR)/5_7_eco_route_global_route.odb flow
 # block (SHIFT, FF alone), since the gate skew moves registers' clocks, then their delay buffers
 # and the incremental global route, then the detailed route.
 ECO2_ENV = ECO_NAME=5_8_eco_route ECO_ROUND=2 ECO_SPEF=$(BUILD_DIR)/5_7_eco_route.spef SDC_SHIFT=$(SDC_SHIFT)
-$(BUILD_DIR)/5_7_eco_route.spef: $(BUILD_DIR)/5_7_eco_route.odb flow/extract.tcl $(COMMON_DEPS)
+$(BUILD_DIR)/5_7_eco_route.spef: $(BUILD_DIR)/5_7_eco_route.odb flow/extract.tcl flow/cut_resistance.tcl $(COMMON_DEPS)
 	$(call stage,5_7_extract,env EXTRACT_DATABASE=$< EXTRACT_SPEF=$@ $(OPENROAD) flow/extract.tcl)
 
 $(BUILD_DIR)/5_8_eco_route_global_route.odb: $(BUILD_DIR)/5_7_eco_route.odb $(BUILD_DIR)/5_7_eco_route.spef flow/eco.tcl $(COMMON_DEPS) $(STAMPS)/ECO.backend $(STAMPS)/ECO2.backend $(SDC_FILES)
@@ -100,7 +100,7 @@ $(BUILD_DIR)/5_8_eco_route.odb: $(BUILD_DIR)/5_8_eco_route_global_route.odb flow
 
 # The second round's block is extracted in a session of its own, and its failing setup paths at
 # SS get SLVT cells as in 5_6, without the XOR2, XNOR2 and HA cells (flow/eco_swap.tcl).
-$(BUILD_DIR)/5_8_eco_route.spef: $(BUILD_DIR)/5_8_eco_route.odb flow/extract.tcl $(COMMON_DEPS)
+$(BUILD_DIR)/5_8_eco_route.spef: $(BUILD_DIR)/5_8_eco_route.odb flow/extract.tcl flow/cut_resistance.tcl $(COMMON_DEPS)
 	$(call stage,5_8_extract,env EXTRACT_DATABASE=$< EXTRACT_SPEF=$@ $(OPENROAD) flow/extract.tcl)
 
 $(BUILD_DIR)/5_9_eco.odb: $(BUILD_DIR)/5_8_eco_route.odb $(BUILD_DIR)/5_8_eco_route.spef flow/eco_swap.tcl $(COMMON_DEPS) $(STAMPS)/ECO.backend $(SDC_FILES)
@@ -191,7 +191,7 @@ $(VIEW_DIR)/dqp_top.gds: $(BUILD_DIR)/6_final.gds
 	@mkdir -p $(VIEW_DIR)
 	cp $< $@
 
-$(VIEW_DIR)/dqp_top.lef $(VIEW_DIR)/dqp_top.v $(VIEW_SPEFS) &: $(BUILD_DIR)/6_final.odb flow/views.tcl
+$(VIEW_DIR)/dqp_top.lef $(VIEW_DIR)/dqp_top.v $(VIEW_SPEFS) &: $(BUILD_DIR)/6_final.odb flow/views.tcl flow/cut_resistance.tcl
 	@mkdir -p $(VIEW_DIR)
 	$(call stage,7_views,env VIEW_DIR=$(VIEW_DIR) $(OPENROAD) flow/views.tcl)
 

@@ -10,6 +10,11 @@ source flow/open.tcl
 # deck) and merged short segments into paths whose ends the GDS no longer drew (22 wires missing
 # from the GDS). So this session writes the SPEF and never the database, and the stages that
 # edit the routed block read the SPEF.
+# The technology LEF gives the cuts no resistance, so the extractor would take every via as a
+# short. Each cut layer gets the platform's per-cut value from setRC.tcl (run 38: without them the
+# final ECO read +5.2 ps where the extraction with them reads -10.8 ps).
+source flow/cut_resistance.tcl
+
 define_process_corner -ext_model_index 0 rcx
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $::env(EXTRACT_SPEF)

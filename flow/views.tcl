@@ -38,6 +38,7 @@ if {![info exists ::env(VIEW_MODE)]} {
     if {![regexp -line {^DensityRate (\d+)} $rules -> model_count] || $model_count != 1} {
         error "views: expected one extraction model in rcx_patterns.rules"
     }
+    source flow/cut_resistance.tcl
     define_process_corner -ext_model_index 0 rcx
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
     write_spef $view_dir/dqp_top_SS.spef

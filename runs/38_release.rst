@@ -222,9 +222,17 @@ second round's SPEF and once with the SPEF that sign-off extracted:
      - -10.8
      - 185.7
 
-The gap is the wire delay of one large net. Sign-off's extraction sets a resistance for each cut
-layer before it extracts (its parasitics step), and ``flow/extract.tcl`` sets none, so the
-flow's view of via-heavy nets reads light. Whether that is the whole gap was not measured. The two
-SE pins over the FF slew limit (0.3204 and 0.3202 ns against 0.32 ns) are on the test enable net
-that the second round repairs on the flow's extraction, so the same cause is likely. No ECO was
-run on this block, since the session had no time for a second sign-off.
+The gap is the wire delay of one large net. The technology LEF gives the cut layers no
+resistance, so ``flow/extract.tcl`` extracted every via as a short, while sign-off's extraction
+sets a resistance for each cut layer. The flow now sets the platform's per-cut values from
+``setRC.tcl`` before it extracts (``flow/cut_resistance.tcl``, in ``flow/extract.tcl`` and
+``flow/views.tcl``). Its extraction of run 38's ``6_final.odb`` with them then reads -10.8 ps,
+TNS -102.3 ps and 185.7 ps on ``_155493_``, exactly as sign-off does. Every ECO stage of run 38
+judged its block on the short vias, so its +5.2 ps was optimistic by 16 ps. The two SE pins over
+the FF slew limit (0.3204 and 0.3202 ns against 0.32 ns) are on the test enable net that the
+second round repairs on the same extraction; that this cause explains them too was not measured.
+No ECO was run on this block, since the session had no time for a second sign-off.
+
+The same reading without the cut values was taken in a session that extracted and timed at
+once: it read +121.2 ps, far from both SPEF readings, so the flow keeps extraction and timing in
+separate sessions.

@@ -162,10 +162,11 @@ Open:
   SS (-10.8 ps, 22 endpoints, TNS -102.3 ps) and on FF slew (0.3204 ns against 0.32 ns on two
   SE pins of `u_return_crossing.u_skid_gate`). The flow's final ECO read +5.2 ps on the second
   ECO round's extraction, and the same database read -10.8 ps with sign-off's SPEF: the gap is
-  the wire delay of one 58-sink net (168.9 against 185.7 ps). Sign-off's extraction sets a
-  resistance for each cut layer and `flow/extract.tcl` sets none; whether that is the whole gap
-  was not measured. Next: give the flow's extraction a resistance for each cut layer, then a scripted
-  ECO on run 38's routed block or a new clean build.
+  the wire delay of one 58-sink net (168.9 against 185.7 ps): the technology LEF gives the cuts
+  no resistance, and the flow extracted every via as a short. The flow now sets the platform's
+  per-cut values before it extracts (`flow/cut_resistance.tcl`, after run 38), and then reads
+  run 38's final block at -10.8 ps as sign-off does; no build has used it yet. Next: a scripted
+  ECO on run 38's routed block, or a new clean build, with the corrected extraction.
 - In `signoff/pending`: the core tree at SS for the released block (release 1.1: 380.1/110.7 ps
   in FAST). Run 38 passes it in a clean build (344.2/79.0 ps FAST at SS, 342.5/79.5 SLOW), with
   under 1 ps of skew to spare, but run 38 is not a release.
