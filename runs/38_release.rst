@@ -14,13 +14,26 @@ route database at one thread. It ended::
           fail setup/FAST/SS: -0.01081 ns (at least 0), u_core.u_read_issue.replay_tag_reg[1]/QN to
           u_core.u_read_issue.table_enable_reg/D; 22 of 35868 endpoints miss, by 0.1023 ns in all
 
-Every other sign-off item that had reported when this record was written passed (lock, size,
-placement, structure, grid, design, equiv, crossings, coverage, bench, lvs, power, parasitics,
-corners, macros, ir, gatesim), and so did every own check: ``check-physical`` (14 of 14, the core
+    FAIL  rtl          4 of 6 items passed
+          fail registers: 2492 of 13001 registers' next states differ from the RTL
+          fail macros: 60 of 1395 macro inputs differ from the RTL
+          note: 3642 registers of the RTL have no partner: u_core.u_line_cache.d2_other_address[0][6], ...
+          note: 3644 registers of the final netlist have no partner: _101544_, _101545_, u_core.event_stage_reg[2], ...
+    SIGNOFF FAIL dqp (not signed off): 25 passed; failed: rtl, slack, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+``make signoff`` took 5 h 26 min (19,562 s) from start to end. The ``rtl`` item compares the
+final netlist with the RTL register by register. It had not been run on a block since the line
+cache's D2 registers (R31): run 30 was not signed off. Its unpaired registers include those D2
+registers and ``u_core.event_stage``, and every difference that it reports comes through
+unpaired registers, so this reads as a naming or pairing fault rather than a functional one, but
+the cause was not read in this session and the item fails. The other sign-off items passed
+(lock, size, placement, structure, grid, design, equiv, crossings, coverage, bench, lvs, power,
+parasitics, corners, macros, ir, gatesim, routing, drc, mutants, exceptions, clocks, constrained,
+sdc, goals), and so did every own check: ``check-physical`` (14 of 14, the core
 tree at SS, TT and FF in both modes), scan shift, four-state reset, views, SDC views read back
 and the switchover set (44 of 44). So run 38 is not a release. It is the first clean build in
 which the core tree meets both limits at every corner, and it misses sign-off on setup by 10.8
-ps and on slew at FF by 0.4 ps. The route picture is ``runs/images/route_38.png``.
+ps, on slew at FF by 0.4 ps and on the RTL comparison. The route picture is ``runs/images/route_38.png``.
 
 Retire read
 -----------

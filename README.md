@@ -41,10 +41,12 @@ values fitted on the block's own extraction, the ECO repair no longer swaps pins
 detailed routing runs in a session of its own (run 32). Run 38 (`runs/38_release.rst`), one
 `make signoff SIGNOFF_THREADS=14 SIGNOFF_OPTIONS=--record` in a fresh clone, started once and
 not touched, is the first clean build whose core tree passes `check-physical` at SS, TT and FF in
-both modes (344.2 ps and 79.0 ps in FAST at SS). It ended `SIGNOFF FAIL`: FAST setup at SS -10.8
-ps on 22 endpoints (`u_core.u_read_issue.replay_tag_reg[1]` to `table_enable_reg`), where the
-flow's final ECO read +5.2 ps on its own extraction, and FF slew 0.3204 ns on two test enable pins
-against 0.32 ns. The switchover set (44 of 44), scan, reset, views, SDC read-back and every other
+both modes (344.2 ps and 79.0 ps in FAST at SS). It ended `SIGNOFF FAIL dqp (not signed off): 25
+passed; failed: rtl, slack, electrical`: FAST setup at SS -10.8 ps on 22 endpoints
+(`u_core.u_read_issue.replay_tag_reg[1]` to `table_enable_reg`), where the flow's final ECO read
++5.2 ps on its own extraction; FF slew 0.3204 ns on two test enable pins against 0.32 ns; and the
+RTL comparison, in which 3,642 RTL registers (the line cache's D2 registers of R31 among them)
+find no partner in the final netlist. The switchover set (44 of 44), scan, reset, views, SDC read-back and every other
 sign-off item that reported passed.
 
 ![Placed block of run 19](runs/images/place_19.png)
@@ -167,6 +169,9 @@ Open:
   per-cut values before it extracts (`flow/cut_resistance.tcl`, after run 38), and then reads
   run 38's final block at -10.8 ps as sign-off does; no build has used it yet. Next: a scripted
   ECO on run 38's routed block, or a new clean build, with the corrected extraction.
+- Sign-off's `rtl` item fails on run 38 (first run since R31): 2,492 of 13,001 registers'
+  next states differ, all through 3,642 RTL registers without a partner in the netlist (the line
+  cache's `d2_*` registers, `u_core.event_stage` and others). Its cause was not read yet.
 - In `signoff/pending`: the core tree at SS for the released block (release 1.1: 380.1/110.7 ps
   in FAST). Run 38 passes it in a clean build (344.2/79.0 ps FAST at SS, 342.5/79.5 SLOW), with
   under 1 ps of skew to spare, but run 38 is not a release.
