@@ -390,11 +390,11 @@ the standard-cell area without macros. A dash means the stage did not produce th
      - -
    * - `38 clean build <38_release.rst>`_
      - a337df0 (RTL a337df0)
-     - ``make signoff`` at 14 threads in a fresh clone; sign-off FAIL on setup (-10.8 ps) and FF slew (0.3204 ns); check-physical PASS at SS, TT and FF
+     - ``make signoff`` at 14 threads in a fresh clone; sign-off FAIL on setup (-10.8 ps), FF slew (0.3204 ns) and the RTL comparison; check-physical PASS at SS, TT and FF
      - +5.2 (final ECO, flow's extraction); -10.8 (sign-off)
      - 0.0; -102.3
      - 6.9
      - -
-     - -
+     - 0
      - 116,106
      - -
