@@ -16,6 +16,7 @@
     "rtl/dqp_decoder.sv",
     "rtl/dqp_select_read.sv",
     "rtl/dqp_find_first.sv",
+    "rtl/dqp_round_robin.sv",
     "rtl/dqp_line_cache.sv",
     "rtl/dqp_notice_intake.sv",
     "rtl/dqp_queue_entry.sv",

@@ -93,6 +93,12 @@ module dqp_extension_tracker (
     logic [3:0]          ready_index;
 
     logic [255:0]        pick_mask;
+    logic [7:0]          last_pick;              // round-robin position
+    logic                search_all;
+    logic [15:0]         above_high;
+    logic [15:0]         equal_high;
+    logic [15:0]         above_low;
+    logic [255:0]        after_last;
     logic [255:0]        pick_candidates;
     logic                pick_found;
     logic [7:0]          pick_index;
@@ -132,14 +138,22 @@ module dqp_extension_tracker (
         .index   (free_index)
     );
 
-    dqp_find_first #(.WIDTH(ENTRIES)) u_link (
+    // An entry comes back to these selects with every new head, so each starts after the
+    // entry it served last.
+    dqp_round_robin #(.WIDTH(ENTRIES)) u_link (
+        .clk     (clk),
+        .rst     (rst),
         .request (entry_link),
+        .take    (link_found && (!link_request || link_granted)),
         .found   (link_found),
         .index   (link_index)
     );
 
-    dqp_find_first #(.WIDTH(ENTRIES)) u_ready (
+    dqp_round_robin #(.WIDTH(ENTRIES)) u_ready (
+        .clk     (clk),
+        .rst     (rst),
         .request (entry_ready),
+        .take    (ready_found && candidate_leaves),
         .found   (ready_found),
         .index   (ready_index)
     );
@@ -151,6 +165,8 @@ module dqp_extension_tracker (
     );
 
     // PENDING SCAN
+    // A queue that is dequeued all the time makes a new head after every hit, so the scan
+    // is round robin. Otherwise a high queue's head would wait while lower queues are dequeued.
     // The held pick is masked until its pending bit clears, one cycle after the allocation.
     dqp_decoder u_pick_mask (
         .valid  (pick_valid),
@@ -158,7 +174,18 @@ module dqp_extension_tracker (
         .onehot (pick_mask)
     );
 
-    assign pick_candidates = pending & ~pick_mask;
+    // Queues above the last pick, from a 16 by 16 split of its number
+    for (genvar j = 0; j < 16; j++) begin : g_pointer
+        assign above_high[j] = (4'(j) > last_pick[7:4]);
+        assign equal_high[j] = (4'(j) == last_pick[7:4]);
+        assign above_low[j]  = (4'(j) > last_pick[3:0]);
+    end
+
+    for (genvar i = 0; i < 256; i++) begin : g_after
+        assign after_last[i] = search_all || above_high[i/16] || (equal_high[i/16] && above_low[i%16]);
+    end
+
+    assign pick_candidates = pending & ~pick_mask & after_last;
 
     dqp_find_first #(.WIDTH(256)) u_pick (
         .request (pick_candidates),
@@ -170,11 +197,21 @@ module dqp_extension_tracker (
     assign pick_fire   = pick_valid && free_found && !handoff_pop;
     assign pick_leaves = !pick_valid || pick_fire;
 
+    // A scan that finds nothing above the last pick searches from queue 0 next, which costs
+    // a cycle on each wrap.
     always_ff @(posedge clk) begin
         if (rst) begin
             pick_valid <= 1'b0;
+            last_pick  <= '0;
+            search_all <= 1'b1;
         end else if (pick_leaves) begin
             pick_valid <= pick_found;
+            if (pick_found) begin
+                last_pick  <= pick_index;
+                search_all <= (pick_index == 8'd255);
+            end else begin
+                search_all <= 1'b1;
+            end
         end
     end
 

@@ -212,13 +212,15 @@ module dqp_read_crossing (
         end
     end
 
-    // Returns after a core reset answer the old core's tags, so they are dropped until none is left
+    // Returns after a core reset answer the old core's tags, so they are dropped until none is
+    // left. A read still on offer belongs to the old core as well, since no read loads while
+    // returns are dropped, and the port is counted until its read has gone and come back.
     always_ff @(posedge mem_clk) begin
         if (memory_reset) begin
             drop_returns <= 1'b0;
         end else if (core_reset_memory) begin
             drop_returns <= 1'b1;
-        end else if (reads_in_flight == '0) begin
+        end else if (reads_in_flight == '0 && !port_valid) begin
             drop_returns <= 1'b0;
         end
     end

@@ -223,14 +223,22 @@ module dqp_walker_pool #(
     assign schedule_free_found = free_high_found && !(notice_may_bind && free_low_index == free_high_index);
 
     // QUEUE STATE REQUESTS
-    dqp_find_first #(.WIDTH(WALKERS)) u_fetch (
+    // This select and the read candidate and reorder buffer selects below serve
+    // walkers that keep coming back, so each starts after the walker it served last.
+    dqp_round_robin #(.WIDTH(WALKERS)) u_fetch (
+        .clk     (clk),
+        .rst     (rst),
         .request (wants_fetch),
+        .take    (fetch_grant),
         .found   (fetch_found),
         .index   (fetch_index)
     );
 
-    dqp_find_first #(.WIDTH(WALKERS)) u_write_back (
+    dqp_round_robin #(.WIDTH(WALKERS)) u_write_back (
+        .clk     (clk),
+        .rst     (rst),
         .request (wants_write_back),
+        .take    (write_back_grant),
         .found   (write_back_found),
         .index   (write_back_index)
     );
@@ -260,8 +268,11 @@ module dqp_walker_pool #(
     end
 
     // READ CANDIDATE
-    dqp_find_first #(.WIDTH(WALKERS)) u_ready (
+    dqp_round_robin #(.WIDTH(WALKERS)) u_ready (
+        .clk     (clk),
+        .rst     (rst),
         .request (ready),
+        .take    (candidate_leaves && ready_found),
         .found   (ready_found),
         .index   (ready_index)
     );
@@ -376,8 +387,11 @@ module dqp_walker_pool #(
         rob_stored_select <= rob_store_select;
     end
 
-    dqp_find_first #(.WIDTH(WALKERS)) u_rob (
+    dqp_round_robin #(.WIDTH(WALKERS)) u_rob (
+        .clk     (clk),
+        .rst     (rst),
         .request (in_rob),
+        .take    (rob_take),
         .found   (rob_waiting),
         .index   (rob_walker)
     );
