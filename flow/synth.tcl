@@ -28,6 +28,14 @@ if {$walkers ne ""} {
 read_slang {*}$slang_args {*}$rtl_files
 hierarchy -check -top $design_top
 
+# Register arrays become flops before any memory pass, so that every word keeps its own name.
+# Left as memories, opt_mem_widen joins words into one wider word, and the flops of word 1 are
+# then named after word 0, which the RTL comparison of sign-off pairs with the wrong RTL bits.
+yosys proc
+memory_collect
+memory_map
+opt_clean
+
 # Hand-placed kit cells (clock switch, clock gates, scan muxes) stay as written.
 setattr -set keep 1 */t:*_ASAP7_75t_*
 setattr -set keep 1 */t:fakeram* */t:fakeregfile*

@@ -635,6 +635,7 @@ module dqp_core #(
         if (command_reset) begin
             event_stage    <= '0;
             status_valid   <= 1'b0;
+            status_stage   <= '0;
             events         <= '0;
         end else begin
             event_stage[0] <= deq_valid && deq_ready;
@@ -642,6 +643,7 @@ module dqp_core #(
             event_stage[2] <= read_sent;
             event_stage[3] <= return_taken;
             status_valid   <= command_valid;
+            status_stage   <= command_status;
             events[0]      <= event_stage[0];
             events[1]      <= status_valid && status_stage == 2'd0;
             events[2]      <= status_valid && status_stage == 2'd1;
@@ -649,10 +651,6 @@ module dqp_core #(
             events[4]      <= status_valid && status_stage == 2'd3;
             events[7:5]    <= event_stage[3:1];
         end
-    end
-
-    always_ff @(posedge clk) begin
-        status_stage <= command_status;
     end
 
 endmodule
