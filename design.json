@@ -93,8 +93,7 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=directed",
-      "+test=random +seed=1",
-      "+test=random +seed=2",
+      "+test=random +seeds=2",
       "+test=burst",
       "+test=workload",
       "+test=reset_core",
@@ -103,7 +102,8 @@
       "+test=reset_all",
       "+test=clock_switch",
       "+test=backpressure",
-      "+test=model_cases"
+      "+test=model_cases",
+      "+test=fairness +seed=9 +seeds=2"
     ]
   },
   "spec": "doc/interface.rst",

@@ -22,7 +22,7 @@ module dqp_memory_model
   bit pause_returns = 0;
   real stale_hold_ns = 0.0;           // keep returns of reads sent before a core reset until this long after it ends
   bit single_read = 0;                // every word is read once, apart from the replay after a memory reset
-  real crossing_ns = 20.0;            // a return transferred this close before a memory reset may be read again
+  int crossing_depth = 66;            // most returns in the return crossing, 64 with the port register plus output and skid
   logic [63:0] random_state = 64'd7;
 
   // DRAM
@@ -37,6 +37,21 @@ module dqp_memory_model
   real          return_time [bit [31:0]];
   int           return_tag [bit [31:0]];
   longint       return_count = 0;
+
+  // RETURN CROSSING
+  // Returns enter the return crossing in order, and a memory reset clears those that the core
+  // has not taken, which are the latest. Each return of the current core gets a number, so that
+  // a replay is checked against the returns that the crossing can still hold.
+  longint       crossing_returns = 0;
+  longint       crossing_floor = 0;             // last number before the last core reset
+  longint       return_number [bit [31:0]];
+  logic [31:0]  numbered_address [longint];
+  longint       returns_at_reset = 0;           // last number before the last memory reset
+  bit           reset_seen = 1'b0;
+  bit           replay_open = 1'b0;
+  longint       first_replayed = 1;             // lowest number sent again since the memory reset
+  bit           replayed [longint];
+  longint       crossing_replays = 0;
 
   // READS IN FLIGHT
   bit           busy [256];
@@ -60,6 +75,9 @@ module dqp_memory_model
   int     max_outstanding = 0;
   longint stale_returns = 0;                    // returns of reads from before a core reset, offered after it
   real    stale_offer_time = -1.0e9;            // first offer of such a return after the last core reset
+  bit     reset_offer_valid = 1'b0;             // a read offered on mrd during a core reset and still on offer
+  logic [39:0] reset_offer = '0;
+  longint reset_offers_taken = 0;               // such reads taken after the reset ended
 
   // PORT DRIVE AND SAMPLES
   logic         ready_drive = 1'b0;
@@ -176,6 +194,21 @@ module dqp_memory_model
     return return_time.exists(address);
   endfunction
 
+  function automatic void forget_words();
+    dram.delete();
+    list_word.delete();
+    link_written.delete();
+    first_link.delete();
+    read_while_tail.delete();
+    read_count.delete();
+    held.delete();
+    refresh.delete();
+    return_time.delete();
+    return_tag.delete();
+    return_number.delete();
+    numbered_address.delete();
+  endfunction
+
   function automatic void clear_counts();
     reads_counted = 0;
     returns_counted = 0;
@@ -196,9 +229,29 @@ module dqp_memory_model
 
   int     reads_dropped = 0;                    // reads lost in the last memory reset
 
+  // Once every lost read has been sent again the replay is over, and each return that entered the
+  // crossing after the oldest one sent again must have been sent again as well.
+  function automatic void check_replay();
+    if (!replay_open || dropped.num() > 0)
+      return;
+    replay_open = 1'b0;
+    for (longint number = first_replayed + 1; number <= returns_at_reset; number++)
+      if (!replayed.exists(number))
+        bench_fail($sformatf("mrd: %h was not sent again after the memory reset, although %h, ahead of it in the return crossing, was",
+                             numbered_address[number], numbered_address[first_replayed]));
+  endfunction
+
   function automatic void drop_all();
     if (outstanding > 0)
       reads_dropped = outstanding;
+    if (!reset_seen) begin
+      check_replay();
+      reset_seen = 1'b1;
+      replay_open = 1'b1;
+      returns_at_reset = crossing_returns;
+      first_replayed = crossing_returns + 1;
+      replayed.delete();
+    end
     for (int tag = 0; tag < 256; tag++) begin
       if (busy[tag] && !stale[tag] && core_rst_n)
         dropped[tag] = read_address[tag];
@@ -215,20 +268,40 @@ module dqp_memory_model
   function automatic void accept_read(logic [39:0] message);
     int tag;
     logic [31:0] address;
+    bit old_core;
     tag = int'(message[39:32]);
     address = message[31:0];
     trace(8'd3, 256'(message));
+
+    // A read that stayed on offer through a core reset belongs to the old core, even when it
+    // is taken after the reset has ended.
+    old_core = !core_rst_n || (reset_offer_valid && message == reset_offer);
+    if (core_rst_n && old_core)
+      reset_offers_taken++;
+    reset_offer_valid = 1'b0;
+
     if (busy[tag])
-      bench_fail($sformatf("mrd: tag %0d read again (address %h) before its return", tag, address));
+      bench_fail($sformatf("mrd: tag %0d read again (address %h) while its read of %h is out", tag, address,
+                           read_address[tag]));
     if (!dram.exists(address))
       bench_fail($sformatf("mrd: read of unwritten address %h (tag %0d)", address, tag));
-    if (core_rst_n && stale_outstanding > 0)
+    if (!old_core && stale_outstanding > 0)
       bench_fail($sformatf("mrd: read of %h sent while %0d reads from before the core reset are not returned", address, stale_outstanding));
+
+    // A return that the core has not taken is lost with the return crossing and sent again. The
+    // crossing keeps its order, so such a return is among the last it can hold before the reset.
     if (single_read && read_count.exists(address) && !dropped.exists(tag)) begin
-      if (!return_time.exists(address) || return_tag[address] != tag ||
-          return_time[address] < mem_reset_fall - crossing_ns || return_time[address] > mem_reset_fall)
+      if (!replay_open || !return_number.exists(address) || return_tag[address] != tag ||
+          return_number[address] > returns_at_reset || return_number[address] <= crossing_floor)
         bench_fail($sformatf("mrd: word %h read again with tag %0d, not a replay of a return lost in a memory reset",
                              address, tag));
+      if (returns_at_reset - return_number[address] >= crossing_depth)
+        bench_fail($sformatf("mrd: word %h sent again with tag %0d, but %0d returns followed it before the memory reset, so it had left the return crossing",
+                             address, tag, returns_at_reset - return_number[address]));
+      replayed[return_number[address]] = 1'b1;
+      crossing_replays++;
+      if (return_number[address] < first_replayed)
+        first_replayed = return_number[address];
     end
     if (dropped.exists(tag)) begin
       if (dropped[tag] != address)
@@ -244,7 +317,7 @@ module dqp_memory_model
     else
       read_count[address] = 1;
     busy[tag] = 1'b1;
-    stale[tag] = !core_rst_n;
+    stale[tag] = old_core;
     read_address[tag] = address;
     read_word[tag] = dram[address];
     due_cycle[tag] = cycle + longint'(random_range(latency_min, latency_max)) - 1;
@@ -274,8 +347,12 @@ module dqp_memory_model
       stale_outstanding--;
       if (core_rst_n)
         stale_returns++;
+      return_number.delete(read_address[tag]);
     end else begin
       returns_counted++;
+      crossing_returns++;
+      return_number[read_address[tag]] = crossing_returns;
+      numbered_address[crossing_returns] = read_address[tag];
     end
     stale[tag] = 1'b0;
     for (int i = 0; i < order.size(); i++) begin
@@ -346,6 +423,12 @@ module dqp_memory_model
         bench_fail("mrd: valid or data changed before the transfer");
       if (sampled_mrt_valid && sampled_mrt_ready && !blocked)
         complete_return();
+      if (!core_rst_n && sampled_mrd_valid && !(sampled_mrd_ready && !blocked)) begin
+        reset_offer_valid = 1'b1;
+        reset_offer = sampled_mrd_data;
+      end else if (!sampled_mrd_valid || sampled_mrd_data != reset_offer) begin
+        reset_offer_valid = 1'b0;
+      end
 
       if (!core_rst_n) begin
         for (int tag = 0; tag < 256; tag++) begin
@@ -356,7 +439,11 @@ module dqp_memory_model
         end
         dropped.delete();
         clear_counts();
+        crossing_floor = crossing_returns;
+        replay_open = 1'b0;
       end
+      if (mem_rst_n)
+        reset_seen = 1'b0;
       if (!mem_rst_n) begin
         drop_all();
         if (mem_reset_edges >= 3 && (mrd_valid !== 1'b0 || mrt_ready !== 1'b0))

@@ -14,6 +14,7 @@ module dqp_model
     logic [15:0] command;
     logic [2:0]  expect_status;
     logic [63:0] accept_edge;
+    logic [63:0] accept_ps;
   } command_t;
 
   packet_t  packets [256][$];
@@ -24,6 +25,28 @@ module dqp_model
   // Liveness: once notices stop, a head must not answer not ready for longer than the bound.
   longint   liveness_bound = 0;
   longint   liveness_start = 0;
+
+  // HIT WAIT
+  // Above zero, a queue with packets must answer hit within hit_bound core cycles of the later
+  // of hit_start and its own last hit dequeue. A miss is printed and counted, and the test fails.
+  longint   hit_bound = 0;
+  longint   hit_start = 0;
+  longint   last_hit_edge [256];
+  longint   longest_hit_wait = 0;
+  int       longest_hit_queue = -1;
+  int       hit_misses = 0;
+  bit       hit_missed [256];
+  string    first_hit_miss = "";
+
+  // RETURN TO CACHED
+  // Above zero, a head whose word and extension have both come back on mrt must not answer
+  // not ready later than cached_bound core cycles after the later of the two returns.
+  longint   cached_bound = 0;
+  real      core_period = 0.8888;
+  longint   longest_cached_wait = 0;
+  int       cached_misses = 0;
+  bit       cached_missed [256];
+  string    first_cached_miss = "";
 
   // COUNTS SINCE THE LAST CORE RESET
   longint count_commands = 0;
@@ -45,6 +68,9 @@ module dqp_model
       packets[q].delete();
       dequeues_in_flight[q] = 0;
       not_ready_since[q] = -1;
+      last_hit_edge[q] = 0;
+      hit_missed[q] = 1'b0;
+      cached_missed[q] = 1'b0;
     end
     pending.delete();
     total_packets = 0;
@@ -118,8 +144,10 @@ module dqp_model
     count_notices++;
   endfunction
 
-  function automatic void command(logic [15:0] command_word, logic [2:0] expect_status, longint edge_number);
-    pending.push_back('{command: command_word, expect_status: expect_status, accept_edge: 64'(edge_number)});
+  function automatic void command(logic [15:0] command_word, logic [2:0] expect_status, longint edge_number,
+                                  real accept_time);
+    pending.push_back('{command: command_word, expect_status: expect_status, accept_edge: 64'(edge_number),
+                        accept_ps: 64'($rtoi(accept_time * 1000.0))});
     if (command_word[15:14] == OP_DEQUEUE)
       dequeues_in_flight[command_word[7:0]]++;
     count_commands++;
@@ -137,6 +165,77 @@ module dqp_model
                packets[q][i].word[2:0], longint'(packets[q][i].notice_edge), dqp_tb.u_memory.reads_of(address),
                dqp_tb.u_memory.reads_of(address + 32'd1),
                dqp_tb.u_memory.link_is_written(address) ? "written" : "not written");
+    end
+  endfunction
+
+  // WAIT CHECKS
+  function automatic void check_hit_wait(int q, logic [1:0] status, command_t entry, string what);
+    longint start;
+    longint waited;
+    string  line;
+    if (hit_bound <= 0 || (status != STATUS_HIT && status != STATUS_NOT_READY))
+      return;
+    start = (last_hit_edge[q] > hit_start) ? last_hit_edge[q] : hit_start;
+    waited = longint'(entry.accept_edge) - start;
+    if (waited > longest_hit_wait) begin
+      longest_hit_wait = waited;
+      longest_hit_queue = q;
+    end
+    if (status != STATUS_NOT_READY || waited <= hit_bound)
+      return;
+    hit_misses++;
+    if (hit_missed[q])
+      return;
+    hit_missed[q] = 1'b1;
+    line = $sformatf("%s: queue %0d not ready %0d core cycles after edge %0d, the later of the last notice and its last hit dequeue",
+                     what, q, waited, start);
+    $display("%0.3f ns %s", real'(entry.accept_ps) / 1000.0, line);
+    if (first_hit_miss == "") begin
+      first_hit_miss = $sformatf("%0.3f ns %s", real'(entry.accept_ps) / 1000.0, line);
+      describe_queue(q);
+    end
+  endfunction
+
+  function automatic void check_cached(int q, logic [1:0] status, command_t entry, string what);
+    packet_t head;
+    real     back;
+    real     accepted;
+    longint  waited;
+    string   words;
+    string   line;
+    if (cached_bound <= 0 || status != STATUS_NOT_READY)
+      return;
+    head = packets[q][0];
+    if (!dqp_tb.u_memory.returned(head.address))
+      return;
+    back = dqp_tb.u_memory.return_time[head.address];
+    if (head.word[2:0] >= 3'd3) begin
+      if (!dqp_tb.u_memory.returned(head.address + 32'd1))
+        return;
+      if (dqp_tb.u_memory.return_time[head.address + 32'd1] > back)
+        back = dqp_tb.u_memory.return_time[head.address + 32'd1];
+    end
+    accepted = real'(entry.accept_ps) / 1000.0;
+    if (back >= accepted)
+      return;
+    waited = longint'($floor((accepted - back) / core_period));
+    if (waited > longest_cached_wait)
+      longest_cached_wait = waited;
+    if (waited <= cached_bound)
+      return;
+    cached_misses++;
+    if (cached_missed[q])
+      return;
+    cached_missed[q] = 1'b1;
+    words = "word";
+    if (head.word[2:0] >= 3'd3)
+      words = "word and extension";
+    line = $sformatf("%s: queue %0d not ready %0d core cycles after its head %s at %h came back at %0.3f ns",
+                     what, q, waited, words, head.address, back);
+    $display("%0.3f ns %s", accepted, line);
+    if (first_cached_miss == "") begin
+      first_cached_miss = $sformatf("%0.3f ns %s", accepted, line);
+      describe_queue(q);
     end
   endfunction
 
@@ -220,6 +319,11 @@ module dqp_model
       end
     end
 
+    if (opcode <= OP_PEEK && visible > 0) begin
+      check_hit_wait(q, status, entry, what);
+      check_cached(q, status, entry, what);
+    end
+
     // state update
     case (status)
       STATUS_HIT: begin
@@ -227,6 +331,7 @@ module dqp_model
         run_hits++;
         not_ready_since[q] = -1;
         if (opcode == OP_DEQUEUE) begin
+          last_hit_edge[q] = longint'(entry.accept_edge);
           void'(packets[q].pop_front());
           total_packets--;
           run_dequeue_hits++;

@@ -1,11 +1,14 @@
 `timescale 1ns/1ps
-module dqp_tb;
+module dqp_tb #(
+  parameter int WALKERS = 16
+);
   import dqp_tb_pkg::*;
 
   localparam int RESPONSE_LATENCY = 6;
-  localparam longint LIVENESS_BOUND = 2600;     // core cycles for a head once notices stop, with the 8-cycle controller
+  localparam longint LIVENESS_BOUND = 2600;     // core cycles for a head once notices stop, controller at 11 mem_clk cycles
   localparam int REFILL_WAIT = 200;             // core cycles for a queue refilled alone
   localparam int ACCESS_BOUND = 64;             // core cycles for the first access after a reset
+  localparam longint RETURN_BOUND = 400;        // core cycles from a return on mrt until its word is cached
 
   // CLOCKS
   real fast_period = 0.8888;
@@ -70,6 +73,8 @@ module dqp_tb;
   logic         scan_enable = 1'b0;
   logic         scan_mode = 1'b0;
 
+  // The design keeps its own walker count here. tb/run.sh with TB_WALKERS builds other counts
+  // from a copy of this file that passes WALKERS on.
   dqp_top dut (
     .core_fast      (core_fast),
     .core_slow      (core_slow),
@@ -342,7 +347,7 @@ module dqp_tb;
 
   function automatic void command_accepted();
     trace(8'd0, 256'(deq_data_drive));
-    u_model.command(deq_data_drive, deq_expect_drive, edge_count);
+    u_model.command(deq_data_drive, deq_expect_drive, edge_count, core_posedge_time);
     commands_accepted++;
     last_command_edge = edge_count;
     last_command_time = core_posedge_time;
@@ -624,7 +629,7 @@ module dqp_tb;
     wait_sources_body();
     // A slower controller than the specification's stretches the bound by 64 round trips.
     extra_latency = longint'($ceil(real'(u_memory.latency_max) * mem_period / (use_slow ? slow_period : fast_period)) -
-                             $ceil(8.0 * mem_period / fast_period));
+                             $ceil(11.0 * mem_period / fast_period));
     u_model.liveness_bound = LIVENESS_BOUND + 64 * ((extra_latency > 0) ? extra_latency : 0);
     u_model.liveness_start = edge_count;
     $display("%s: draining %0d packets from edge %0d, a head may stay not ready for %0d cycles", what,
@@ -693,6 +698,7 @@ module dqp_tb;
     longint expected [8];
     string names [8];
     wait_quiet_body();
+    u_memory.check_replay();
     names = '{"dequeue commands", "hits", "not ready", "empty", "error", "notices", "reads sent", "returns taken"};
     expected[0] = u_model.count_commands;
     expected[1] = u_model.count_hits;
@@ -1293,6 +1299,7 @@ module dqp_tb;
     u_memory.ready_percent = 85;
     u_ring.passing_percent = 20;
     rsp_ready_percent = 90;
+    traffic_counter_reads = 0;
     traffic_on = 1'b1;
     for (int phase = 0; phase < 6; phase++) begin
       traffic_notice_percent = random_range(20, 80);
@@ -1438,6 +1445,42 @@ module dqp_tb;
     check_counters(1'b1, "workload");
   endtask
 
+  task automatic offer_through_reset();
+    notice_t     first;
+    logic [31:0] second;
+    string       what;
+    what = "core reset with a read on offer";
+    u_memory.hold_ready_low = 1'b1;
+    repeat (2)
+      @(negedge mem_clk);
+    first = make_notice(7, 1);
+    send_notice_record(first);
+    wait_sources();
+    for (int waited = 0; !(mrd_valid === 1'b1 && mrd_data[31:0] === first.address); waited++) begin
+      wait_cycles(1);
+      if (waited > 200)
+        bench_fail($sformatf("%s: the read of %h was not offered on mrd, the test misses its case", what,
+                             first.address));
+    end
+    $display("%s: read of %h offered with tag %0d", what, first.address, mrd_data[39:32]);
+    wait_cycles(20);
+    reset_pulse(1'b1, 1'b0, 1'b0, RESET_MIN_NS, 1'b0, what);
+    wait_cycles(300);
+    $display("%s: 300 cycles after the reset mrd_valid is %b, tag %0d, address %h", what, mrd_valid, mrd_data[39:32],
+             mrd_data[31:0]);
+    second = send_notice(9, 1);
+    wait_sources();
+    wait_cycles(20);
+    u_memory.hold_ready_low = 1'b0;
+    send_command(7, OP_DEQUEUE, EXPECT_EMPTY);
+    poll_hit(9, REFILL_WAIT, what);
+    wait_quiet();
+    if (u_memory.reads_of(second) != 1)
+      bench_fail($sformatf("%s: word %h of queue 9 read %0d times", what, second, u_memory.reads_of(second)));
+    $display("%s: %0d old read taken after the reset, queue 9 answered with its own word", what,
+             u_memory.reset_offers_taken);
+  endtask
+
   task automatic test_reset_core();
     u_memory.latency_min = 20;
     u_memory.latency_max = 60;
@@ -1501,6 +1544,19 @@ module dqp_tb;
     $display("core reset: %0d returns of reads from before a reset offered after it", u_memory.stale_returns);
     drain("core reset");
     check_counters(1'b1, "core reset");
+
+    // a read left on offer at mrd through the reset
+    // The controller holds mrd_ready low from before the reset until 300 cycles after it. An
+    // idle reset first sets the allocator back to tag 0, so that the new core's first read
+    // takes the tag of the old read.
+    u_memory.latency_min = 11;
+    u_memory.latency_max = 11;
+    u_memory.reorder = 1'b0;
+    u_memory.stale_hold_ns = 0.0;
+    reset_pulse(1'b1, 1'b0, 1'b0, RESET_MIN_NS, 1'b0, "idle core reset");
+    wait_quiet();
+    offer_through_reset();
+    check_counters(1'b1, "core reset with a read on offer");
   endtask
 
   task automatic test_reset_mem();
@@ -1916,6 +1972,145 @@ module dqp_tb;
     traffic_on = 1'b0;
     drain("backpressure");
     check_counters(1'b1, "backpressure");
+  endtask
+
+  // REFILL FAIRNESS
+  string fairness_misses [$];
+
+  // Every packet of 64 queues spread over 0 to 255 is noticed first, and the queues are then
+  // dequeued in a fixed round robin, one command every second cycle whatever the answers. A
+  // fixed-priority pick of the next extension read lets the low queues pass the high ones.
+  task automatic fairness_mix(int percent, int packets, string what);
+    int     queues [64];
+    int     turn;
+    longint start;
+    for (int i = 0; i < 64; i++)
+      queues[i] = i * 255 / 63;
+    multi_cell_percent = percent;
+    for (int round = 0; round < packets; round++)
+      foreach (queues[i])
+        void'(send_notice(queues[i], random_cells(1)));
+    wait_sources();
+
+    u_model.hit_bound = LIVENESS_BOUND;
+    u_model.hit_start = last_notice_edge;
+    u_model.longest_hit_wait = 0;
+    u_model.longest_hit_queue = -1;
+    $display("%s: %0d packets in 64 queues, notices ended at edge %0d", what, u_model.total_packets, last_notice_edge);
+    turn = 0;
+    start = edge_count;
+    while (u_model.total_packets > 0) begin
+      send_command(queues[turn], OP_DEQUEUE, EXPECT_ANY);
+      turn = (turn + 1) % 64;
+      wait_cycles(2);
+      if (edge_count - start > 60000)
+        bench_fail($sformatf("%s: %0d packets left after %0d cycles of dequeues", what, u_model.total_packets,
+                             edge_count - start));
+    end
+    wait_responses();
+    u_model.hit_bound = 0;
+    $display("%s: emptied in %0d cycles, longest wait for a hit %0d core cycles (queue %0d)", what, edge_count - start,
+             u_model.longest_hit_wait, u_model.longest_hit_queue);
+    $display("FIGURE hit_wait_cycles_multi_cell_%0d %0d", percent, u_model.longest_hit_wait);
+  endtask
+
+  task automatic test_extension_fairness();
+    int percents [$];
+    int packets;
+    int chosen;
+    u_memory.latency_min = 11;
+    u_memory.latency_max = 11;
+    packets = 30;
+    void'($value$plusargs("packets=%d", packets));
+    if ($value$plusargs("multi_cell_percent=%d", chosen))
+      percents.push_back(chosen);
+    else
+      percents = '{100, 80};
+    foreach (percents[i]) begin
+      int misses_before;
+      misses_before = u_model.hit_misses;
+      fairness_mix(percents[i], packets, $sformatf("extension fairness, %0d%% multi-cell", percents[i]));
+      if (u_model.hit_misses > misses_before)
+        $display("extension fairness, %0d%% multi-cell: %0d not ready answers beyond %0d core cycles", percents[i],
+                 u_model.hit_misses - misses_before, LIVENESS_BOUND);
+    end
+    if (u_model.hit_misses > 0)
+      fairness_misses.push_back($sformatf("extension fairness: %0d not ready answers beyond %0d core cycles, the first at %s",
+                                          u_model.hit_misses, LIVENESS_BOUND, u_model.first_hit_miss));
+    check_counters(1'b1, "extension fairness");
+  endtask
+
+  // Random notices to 160 queues that fill from empty make link rewrites frequent, so many
+  // returns pass through the reorder buffer. A fixed-priority read-back of the buffer lets the
+  // low walkers' words pass a high walker's word. The rewrites thin out once the queues hold
+  // four words, so the run repeats the fill from empty after a core reset.
+  task automatic test_reorder_fairness(int seed);
+    int     rounds;
+    int     length;
+    int     misses_before;
+    longint start;
+    u_memory.latency_min = 11;
+    u_memory.latency_max = 11;
+    multi_cell_percent = 50;
+    rounds = 3;
+    length = 3000;
+    void'($value$plusargs("rounds=%d", rounds));
+    void'($value$plusargs("cycles=%d", length));
+    u_model.core_period = fast_period;
+    u_model.longest_cached_wait = 0;
+    misses_before = u_model.cached_misses;
+    for (int round = 0; round < rounds; round++) begin
+      longint notices_before;
+      longint commands_before;
+      if (round > 0)
+        reset_pulse(1'b1, 1'b0, 1'b0, RESET_MIN_NS, 1'b0, "reorder fairness");
+      notices_before = notices_accepted;
+      commands_before = commands_accepted;
+      u_model.cached_bound = RETURN_BOUND;
+      start = edge_count;
+      while (edge_count - start < length) begin
+        if (notice_queue.size() < 2 && chance(40))
+          void'(send_notice(random_range(0, 159), random_cells(1)));
+        if (command_queue.size() < 2 && chance(10))
+          send_command(random_range(0, 159), chance(85) ? OP_DEQUEUE : OP_PEEK, EXPECT_ANY);
+        wait_cycles(1);
+      end
+      wait_responses();
+      u_model.cached_bound = 0;
+      $display("reorder fairness, round %0d: %0d notices and %0d commands in %0d cycles, %0d packets queued", round,
+               notices_accepted - notices_before, commands_accepted - commands_before, length, u_model.total_packets);
+    end
+    $display("reorder fairness, seed %0d: longest not ready after a return %0d core cycles", seed,
+             u_model.longest_cached_wait);
+    $display("FIGURE returned_not_ready_cycles_seed_%0d %0d", seed, u_model.longest_cached_wait);
+    if (u_model.cached_misses > misses_before)
+      fairness_misses.push_back($sformatf("reorder fairness, seed %0d: %0d not ready answers beyond %0d core cycles after the return, the first at %s",
+                                          seed, u_model.cached_misses - misses_before, RETURN_BOUND,
+                                          u_model.first_cached_miss));
+    u_model.first_cached_miss = "";
+    drain("reorder fairness");
+    check_counters(1'b1, "reorder fairness");
+  endtask
+
+  // Both fairness cases in one run. The extension case comes first, and each seed of the
+  // reorder case follows after a core reset. A miss is reported at the end, so that every
+  // case runs.
+  task automatic test_fairness(int seed, int seeds);
+    test_extension_fairness();
+    for (int i = 0; i < seeds; i++) begin
+      next_part("reorder_fairness", seed + i);
+      test_reorder_fairness(seed + i);
+    end
+  endtask
+
+  task automatic fairness_verdict();
+    string line;
+    if (fairness_misses.size() == 0)
+      return;
+    line = fairness_misses[0];
+    for (int i = 1; i < fairness_misses.size(); i++)
+      line = {line, " | ", fairness_misses[i]};
+    bench_fail(line);
   endtask
 
   // MODEL CASES
@@ -2437,9 +2632,28 @@ module dqp_tb;
     bench_fail($sformatf("watchdog: the run did not finish within %0.0f ns", watchdog_ns));
   end
 
+  // A run of several parts seeds each part as its own run would be and resets the core before
+  // it. The earlier parts' words are forgotten, so that an address drawn again is a new word.
+  function automatic void seed_random(string test, int seed);
+    random_state = mix64(64'(seed) * 64'd1_000_003 + 64'(test.len()));
+    u_memory.random_state = mix64(random_state + 64'd17);
+    u_ring.random_state = mix64(random_state + 64'd29);
+  endfunction
+
+  task automatic next_part(string test, int seed);
+    wait_quiet();
+    $display("next part: %s, seed %0d, after a core reset", test, seed);
+    seed_random(test, seed);
+    reset_pulse(1'b1, 1'b0, 1'b0, RESET_MIN_NS, 1'b0, "next part");
+    address_used.delete();
+    u_memory.forget_words();
+    wait_cycles(40);
+  endtask
+
   initial begin
     string test;
     int seed;
+    int seeds;
     if (!$value$plusargs("test=%s", test))
       test = "directed";
     if (!$value$plusargs("seed=%d", seed))
@@ -2447,27 +2661,43 @@ module dqp_tb;
     bench_log::verbose = $test$plusargs("verbose");
     if ($value$plusargs("debug_from=%f", debug_from))
       debug_to = debug_from + 200.0;
-    random_state = mix64(64'(seed) * 64'd1_000_003 + 64'(test.len()));
-    u_memory.random_state = mix64(random_state + 64'd17);
-    u_ring.random_state = mix64(random_state + 64'd29);
-    $display("test %s, seed %0d, core_fast period %0.4f ns", test, seed, fast_period);
+    if (!$value$plusargs("seeds=%d", seeds))
+      seeds = 1;
+    // The fairness run begins with the extension case, seeded as that case's own run.
+    seed_random((test == "fairness") ? "extension_fairness" : test, seed);
+    $display("test %s, seed %0d, core_fast period %0.4f ns, %0d walkers", test, seed, fast_period, WALKERS);
     initial_reset();
     case (test)
-      "directed":     test_directed();
-      "random":       test_random(seed);
-      "burst":        test_burst();
-      "workload":     test_workload();
-      "reset_core":   test_reset_core();
-      "reset_mem":    test_reset_mem();
-      "reset_ring":   test_reset_ring();
-      "reset_all":    test_reset_all();
-      "clock_switch": test_clock_switch();
-      "backpressure": test_backpressure();
-      "model_cases":  test_model_cases();
-      default:        bench_fail($sformatf("unknown test %s", test));
+      "directed":           test_directed();
+      "random":
+        for (int i = 0; i < seeds; i++) begin
+          if (i > 0)
+            next_part("random", seed + i);
+          test_random(seed + i);
+        end
+      "burst":              test_burst();
+      "workload":           test_workload();
+      "reset_core":         test_reset_core();
+      "reset_mem":          test_reset_mem();
+      "reset_ring":         test_reset_ring();
+      "reset_all":          test_reset_all();
+      "clock_switch":       test_clock_switch();
+      "backpressure":       test_backpressure();
+      "model_cases":        test_model_cases();
+      "extension_fairness": test_extension_fairness();
+      "reorder_fairness":
+        for (int i = 0; i < seeds; i++) begin
+          if (i > 0)
+            next_part("reorder_fairness", seed + i);
+          test_reorder_fairness(seed + i);
+        end
+      "fairness":           test_fairness(seed, seeds);
+      default:              bench_fail($sformatf("unknown test %s", test));
     endcase
-    $display("%0d responses, %0d hits, %0d not ready, %0d reads, at most %0d reads in flight", u_model.run_responses,
-             u_model.run_hits, u_model.run_not_ready, u_memory.reads_total, u_memory.max_outstanding);
+    fairness_verdict();
+    $display("%0d responses, %0d hits, %0d not ready, %0d reads, at most %0d reads in flight, %0d returns sent again from the return crossing",
+             u_model.run_responses, u_model.run_hits, u_model.run_not_ready, u_memory.reads_total,
+             u_memory.max_outstanding, u_memory.crossing_replays);
     $display("FIGURE cycles %0d", edge_count);
     $display("BENCH PASS");
     $finish;
