@@ -38,7 +38,7 @@ endef
 
 .PHONY: all synth floorplan pdn place reports image readme-image ci ci-flow check-floorplan \
 	check-floorplan-selftest check-line-cache check-line-cache-selftest check-reorder \
-	check-reorder-selftest model bench clean FORCE
+	check-reorder-selftest model bench bench-walkers clean FORCE
 
 all: place
 
@@ -115,6 +115,7 @@ endef
 # The sign-off verdict must be the last line, so a crash before it fails the step.
 SIGNOFF_EARLY := signoff run signoff/dqp.toml --early $(CI_DIR)/4_place.odb --out $(CI_DIR)/early
 SIGNOFF_SOURCES := signoff run signoff/dqp.toml --only lock,design,bench,mutants,coverage -j 8 --out $(CI_DIR)/signoff
+SIGNOFF_RTL := signoff run signoff/dqp.toml --only rtl -D odb=$(CI_DIR)/4_place.odb -j 8 --out $(CI_DIR)/rtl
 define signoff_step
 	bash -c 'set -o pipefail; $(1) 2>&1 | tee /dev/stderr | tail -n 1 | grep -Eq "^SIGNOFF (PASS|OPEN|PARTIAL)"'
 endef
@@ -136,6 +137,7 @@ ci-flow:
 	$(call ci_step,constraints_shift,$(call ci_mode,SHIFT,$(SDC_SHIFT)))
 	$(call ci_step,macros_supply,env BUILD_DIR=$(CI_DIR) CHECK_DATABASE=$(CI_DIR)/4_place.odb $(OPENROAD) flow/ci_check.tcl)
 	$(call ci_step,signoff_early,$(call signoff_step,$(SIGNOFF_EARLY)))
+	$(call ci_step,signoff_rtl,$(call signoff_step,$(SIGNOFF_RTL)))
 	$(call ci_step,check_floorplan,$(MAKE) BUILD_DIR=$(CI_DIR) CHECK_STAGE=place -o $(CI_DIR)/4_place.odb check-floorplan)
 	$(call ci_step,check_floorplan_selftest,$(MAKE) BUILD_DIR=$(CI_DIR) CHECK_STAGE=place -o $(CI_DIR)/4_place.odb check-floorplan-selftest)
 	$(call ci_step,check_switchover,$(MAKE) CHECK_NETLIST=$(CI_DIR)/1_synth.v CHECKS_DIR=$(CI_DIR)/checks check-switchover)
@@ -144,6 +146,7 @@ ci-flow:
 	$(call ci_step,check_line_cache_selftest,$(MAKE) check-line-cache-selftest)
 	$(call ci_step,check_reorder,$(MAKE) check-reorder)
 	$(call ci_step,check_reorder_selftest,$(MAKE) check-reorder-selftest)
+	$(call ci_step,bench_walkers_24,$(MAKE) bench-walkers)
 	@passed=$$(grep -c ' PASS ' $(CI_STEPS) || true); failed=$$(grep -c ' FAIL ' $(CI_STEPS) || true); \
 	echo "ci: $$passed steps passed, $$failed failed"; \
 	[ "$$failed" -eq 0 ]
@@ -190,6 +193,9 @@ model:
 
 bench:
 	tb/run.sh
+
+bench-walkers:
+	env TB_WALKERS=24 TB_BUILD=$(CI_DIR)/tb tb/run.sh -j 4
 
 clean:
 	rm -rf $(BUILD_DIR) $(CI_DIR)

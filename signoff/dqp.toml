@@ -1,9 +1,13 @@
 include = "signoff/dqp.limits.toml"
 design = "design.json"
 
+# The CI compares its placed database with the RTL (-D odb=...).
+[vars]
+odb = "build/dqp/6_final.odb"
+
 [files]
 synth = "build/dqp/1_synth.v"
-odb = "build/dqp/6_final.odb"
+odb = "$odb"
 gds = "build/dqp/6_final.gds"
 
 # MODES
