@@ -118,7 +118,8 @@ Later findings
 A second reading of the plan, after the fixes above, found five more faults (R12 to R16). The
 first runs of the testbench, synthesis, placement and the project's own simulations found six more
 (R17 to R22). A reading of release 1.1's run records against the plan found five more (R29 to
-R33), and the trial build after them one more (R34). The plan, the interface specification or the design were changed as stated, and the fix
+R33), and the trial build after them one more (R34). Simulation of the RTL with legal traffic
+that the testbench had not tried found three more (R35 to R37). The plan, the interface specification or the design were changed as stated, and the fix
 column says where a finding is still open.
 
 .. list-table::
@@ -364,3 +365,34 @@ column says where a finding is still open.
        values of the select's inputs. Cycles and outputs are unchanged.
      - ``make check-reorder`` (k-induction against the earlier reorder unit) and its selftest;
        all testbench runs; timing in run 38
+   * - R35
+     - After a core reset, a read left on offer at ``mrd`` (the controller holding ``mrd_ready``
+       low) goes out with the old core's tag once the reset ends, while the new core has reused
+       that tag. Two reads with one tag are then out, and the new core takes the old read's word
+       as its own.
+     - high
+     - The read crossing keeps dropping returns while its port register still holds the old
+       read, so that read goes out, its return is dropped, and no new read leaves before it is
+       back. The offer is not withdrawn, so the valid/ready rule holds through the reset.
+     - ``reset_core`` (a read on offer through the reset, ``mrd_ready`` low for a few hundred
+       cycles after it; the memory model fails on two reads out with one tag)
+   * - R36
+     - The extension tracker takes the lowest-numbered pending queue. Every hit makes a new head
+       pending, so while lower queues are dequeued a high queue's head waits for its extension
+       read without bound (12,665 core cycles with 100 packets a queue).
+     - high
+     - The pending scan starts after the last queue picked, as the refill scheduler's does. The
+       tracker's link and ready selects start after the last entry served.
+     - fairness run (64 queues, 30 multi-cell packets each, a dequeue every second cycle round
+       robin; a queue with packets must hit within 2,600 core cycles), at 16 and 24 walkers
+   * - R37
+     - The reorder buffer reads back the lowest-numbered walker's word first. Returns that meet a
+       link rewrite keep entering it, so one walker's word can stay there while others pass
+       (2,145 ns at 24 walkers), and its queue answers not ready.
+     - high
+     - Read-back, read candidate and queue-state fetch and write-back selects start after the
+       walker served last (``dqp_round_robin``). A returned word is cached within 400 core cycles
+       (plan, Refill time).
+     - fairness run (160 queues filling from empty with random commands; a command to a queue
+       whose word came back more than 400 core cycles before must not answer not ready), at 16
+       and 24 walkers

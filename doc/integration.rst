@@ -259,12 +259,17 @@ Clock switch
 A rate change is made from the ring while the block and its neighbors are idle, as the interface
 specification describes (section Clock switch). For the top the sequence is:
 
-1. Write ``PORT_HOLD`` (0x02) = 1 in the block and in each neighbor on its core ports.
+1. Write ``PORT_HOLD`` (0x02) = 1 in the block and in each neighbor on its core ports. The
+   neighbor that takes responses keeps taking them until the block reads closed.
 2. Poll ``PORT_STATUS`` (0x03) until bit 0 (closed) reads 1.
 3. Write ``CLOCK_SELECT`` (0x01) bit 0 with the new rate (0 FAST, 1 SLOW), and poll until bit 8
    (busy) is 0 and bit 4 shows the new rate.
 4. Switch the neighbors.
 5. Write ``PORT_HOLD`` = 0.
+
+A ring reset during these steps sets ``PORT_HOLD`` to 0 and reopens the ports at once. From such a
+reset, the top keeps the neighbors' command and notice sources idle until they run at the rate that
+``CLOCK_SELECT`` bit 4 then reads.
 
 The mux stops the old clock in its low phase and starts the new one after synchronization. A
 switch takes at most three cycles of each clock (6.7 ns), and the tree sees no edge meanwhile. Walks,
@@ -307,13 +312,15 @@ Each is synchronized inside on its own clock and then acts synchronously.
      - all of the above, and the clock select back to FAST
 
 The resets may be released in any order (the testbench's reset_all run releases them in random
-orders), and each may rise once it has been held for 100 ns. A port stops accepting by the third rising edge of its clock after its reset pin
-falls, and opens within three cycles after the pin rises. No port accepts a transfer while the
+orders), and each may rise once it has been held for 100 ns. A port can still transfer on the
+third rising edge of its clock after its reset pin falls, and none transfers after it. It opens
+within three cycles after the pin rises. No port accepts a transfer while the
 logic behind it is in reset.
 
 - ``mem_rst_n`` is shared with the memory controller, whose own reset must also end within 100 ns.
-- After a core reset alone the block keeps ``mrd_valid`` low until the returns of all reads it
-  sent before the reset have come back. The controller must keep answering them.
+- After a core reset alone a read on offer at ``mrd`` stays on offer until the controller takes
+  it. The block drops its return and those of the reads sent before the reset, and sends no other
+  read until all have come back. The controller must keep answering them.
 - The testbench runs each reset alone and all three together (``reset_core``, ``reset_mem``,
   ``reset_ring`` and ``reset_all``).
 

@@ -255,18 +255,23 @@ command order. Statuses:
 - **error**: a reserved opcode. Nothing changes.
 
 A queue's packets are those whose notices have been accepted and that no hit dequeue has
-removed, counted at the dequeue's acceptance edge:
+removed, counted at the command's acceptance edge:
 
-- A notice accepted at an earlier edge than the dequeue counts.
-- A notice accepted at the same edge as a dequeue of the same queue may count or not. The
-  dequeue then answers empty or not ready.
+- A notice accepted at an earlier edge than the command counts.
+- A notice accepted at the same edge as a dequeue or peek of the same queue may count or not. The
+  command then answers empty or not ready.
 - Every dequeue accepted earlier has taken effect. Two dequeues of one queue in consecutive
   cycles see each other, so two cached packets give two hits in a row with consecutive heads.
 
-The block answers not ready only while a word is genuinely missing. Once notices stop, every
-queue with packets answers hit within 2,600 core cycles, with the controller of `Memory
+The block answers not ready only while a word is genuinely missing. A queue can rest at three
+cached words while more wait in DRAM. A walker is bound to it again once two slots are free.
+
+Once notices stop, every queue with packets answers hit within 2,600 core cycles of the last
+notice or of its own last hit dequeue, whichever is later, with the controller of `Memory
 interface`_. A single queue that is refilled alone answers hit within 200 core cycles of its
-notice. Both bounds assume that dequeues leave each bank free in at least one cycle of every
+notice. A list word or extension that has come back on ``mrt`` is cached within 400 core cycles,
+with the controller of `Memory interface`_ and each bank free in at least one cycle of every two.
+The first two bounds assume that dequeues leave each bank free in at least one cycle of every
 two. A dequeue or peek to one bank in every cycle holds back every retire into that bank, and
 refill then waits for as long as that flood lasts. After a memory reset the bounds count from the
 end of the replay, which sends again each read whose return the core has not taken.
@@ -277,8 +282,7 @@ high) from edge *n* + 6 when ``rsp_ready`` has been high, and at the latest seve
 entries. ``deq_ready`` falls only when that buffer could not take every command in flight, so
 with ``rsp_ready`` held high ``deq_ready`` stays high and a dequeue can be accepted in every
 cycle. No response is ever dropped. The block owes at most nine responses (eight in the buffer
-and one on offer) before ``deq_ready`` falls. Change R26, which took ``rsp_ready`` off the
-buffer's clock gates, left this credit as it was.
+and one on offer) before ``deq_ready`` falls.
 
 Notices
 -------
@@ -371,7 +375,8 @@ Ring registers
 
 A station takes a request whose hops field is zero and passes any other request on with hops
 less one. It answers a read with a read response and a write with a write acknowledge, both with
-the request's register, and passes responses and acknowledges on unchanged. Messages pass in
+the request's register, and passes responses and acknowledges on unchanged. A read response
+carries the value read and a write acknowledge the data written, both with hops 0. Messages pass in
 order, each with one ``ring_clk`` cycle or more of delay. A read of an unused address returns
 zero, and a write to it or to a read-only register changes nothing.
 
@@ -392,7 +397,9 @@ zero, and a write to it or to a read-only register changes nothing.
      - ``CLOCK_SELECT``
      - RW
      - see below
-     - bit 0 requested rate (0 FAST, 1 SLOW); bit 4 the mux's select (RO); bit 8 switch busy (RO)
+     - bit 0 requested rate (0 FAST, 1 SLOW); bit 4 the mux's select (RO); bit 8 switch busy (RO):
+       1 from a write of a new rate until the mux runs on it, including while the switch waits for
+       the ports to close
    * - 0x02
      - ``PORT_HOLD``
      - RW
@@ -410,13 +417,16 @@ zero, and a write to it or to a read-only register changes nothing.
      - dequeue commands, hits, not ready, empty, error, notices, reads sent, returns taken;
        32 bits each, wrapping, cleared by the core reset
 
+Bits not listed read 0, and writes to them have no effect.
+
 The core side of the counter handshake takes a counter's value at a core edge *c* that follows
 the ring request through a two-flop synchronizer and has no fixed relation to the traffic. The
 value includes every dequeue command and notice accepted up to edge *c* - 3, the status of every
 command accepted up to edge *c* - 4, and every read and return that passed the core side of its
 crossing up to edge *c* - 3. A counter read during traffic can therefore trail the ports by a few
 cycles. One taken after four idle core cycles is exact, where idle means no transfer on ``deq_``
-or ``ntc_`` and no read or return passing the core side of its crossing.
+or ``ntc_`` and no read or return passing the core side of its crossing. A counter read during a
+core reset is answered, with 0 once the reset has cleared the counters.
 
 After a ring reset alone, the requested rate takes the mux's current select, so no switch
 follows. The mux's select returns to FAST only when ``core_rst_n`` and ``ring_rst_n`` are
@@ -427,8 +437,9 @@ Resets
 
 Each reset is synchronized inside and then acts synchronously. Each must be held low for at
 least 100 ns, which covers ten ``ring_clk`` cycles and the synchronizers and handshakes of
-every crossing that it clears. A port stops accepting by the third rising edge of its clock after
-its reset pin falls, and may open from the first edge after the pin rises. A port accepts no transfer while the logic behind it is in reset:
+every crossing that it clears. A port can still transfer on the third rising edge of its clock
+after its reset pin falls, and none transfers after it. A port may open from the first edge after
+the pin rises. A port accepts no transfer while the logic behind it is in reset:
 ``deq_ready`` and ``ntc_ready`` are low and ``rsp_valid`` is low during a core reset,
 ``mrd_valid`` and ``mrt_ready`` are low during a memory reset, and ``ring_in_ready`` and
 ``ring_out_valid`` are low during a ring reset.
@@ -440,14 +451,16 @@ its reset pin falls, and may open from the first edge after the pin rises. A por
      - effect
    * - ``core_rst_n``
      - Every queue becomes empty, and cached words, walkers, tags, counters and responses not yet
-       taken are lost. Reads not yet sent are dropped. The memory side drops the returns of reads
-       sent before the reset and holds ``mrd_valid`` low until all have come back. The clock
-       select and the ring registers stay.
+       taken are lost. Reads not yet sent are dropped, except a read already on offer at ``mrd``,
+       which stays on offer until the controller takes it, as the valid/ready rule requires. The
+       memory side drops the returns of every read sent before the reset and of that read, and
+       sends no other read until all of them have come back. The clock select and the ring
+       registers stay.
    * - ``mem_rst_n``
      - The read and return crossings and the count of reads in flight are cleared. The core keeps
        its state and sends again every read whose return it has not taken.
    * - ``ring_rst_n``
-     - The ring registers return to their reset values, ``PORT_HOLD`` to 0. The clock select
-       and the counters, which the core reset clears, stay.
+     - The ring registers return to their reset values, ``PORT_HOLD`` to 0. Messages inside the
+       station are lost. The clock select and the counters, which the core reset clears, stay.
 
 All three together also return the clock mux to FAST.

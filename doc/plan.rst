@@ -286,6 +286,11 @@ candidate also takes two stages: C1 reads the queue table and C2 requests from r
   the last one counted when its read was issued. That link may be older than the next notice, so
   the next address then comes with the next notice, which the notice intake forwards to the walker
   that owns the queue.
+- The selects that serve walkers which come back (queue-state fetch and write-back, the read
+  candidate, the reorder buffer's read-back) and the tracker's link and ready selects start after
+  the one they served last, so no waiter can be passed more than once by each other. The searches
+  for a free walker, entry or tag stay fixed, since they choose among resources, and the return
+  searches match a single tag (design review, finding R37).
 - A walker unbinds once the queue needs no more words or its DRAM count is zero, and only after its
   last read has returned and retired. It writes the fetch address back to the queue state when it
   unbinds with words left in DRAM.
@@ -385,6 +390,10 @@ only when the head and, if it has one, its extension are cached.
   the old head's slot reserved, so that refill cannot overwrite it. The tracker takes the link
   from the dequeue's D3 read when it has a free entry. Otherwise it reads the reserved slot
   from the bank in a free cycle later. The slot is released when the extension read issues.
+- The tracker scans the pending bits round robin from the last queue it took, as the refill
+  scheduler does, so a queue's new head has at most 255 others ahead of it. A scan from queue 0
+  lets a high queue's head wait for as long as lower queues are dequeued, because every hit makes
+  a new head pending (design review, finding R36).
 - List reads issue ahead of extension reads, because a walker's round trip sets the sustained
   rate. An extension read that has lost four arbitrations goes first, so it cannot starve.
 - An extension return is written into the pointer store, where a dequeue read has priority, and
@@ -413,8 +422,9 @@ Tags, retire and replay
   read, it tries again in the next cycle from the registers that already hold it, and that retry
   also writes a copy of the word into the reorder buffer at its tag. The copy is used only when
   the retry loses the bank too, or when an older word of the same queue has not retired. Words in
-  the buffer are read back ahead of new returns as soon as both have cleared. Its tag is freed
-  when it retires, so an unused copy is never read.
+  the buffer are read back ahead of new returns as soon as both have cleared, round robin over the
+  walkers from the last one read back. Its tag is freed when it retires, so an unused copy is never
+  read.
 - The bank-conflict outcome of a retire is registered in the line cache next to the bank
   registers, and retire reads it in the next cycle. Commits keep their cycle; a retry that loses
   twice marks its walker one cycle later than the conflict, so its read-back from the buffer
@@ -507,8 +517,23 @@ binding, and 16 walkers serve them in 16 turns. The queue's head and extension t
 more round trips, and the extension reads of up to 255 other new heads can be ahead of it in the
 tracker. At the testbench's latency this gives 16 x (4 x 23.1 + 3) + 16 x 21.6 + 2 x 23.1 =
 1,920 core cycles, and at the contract's bound 16 x (4 x 31.1 + 3) + 16 x 29.6 + 2 x 31.1 = 2,570.
-The bound is 2,600 core cycles in FAST after the last notice. A queue among a few that need words
-is served within about 2\ *R* plus the binding.
+The bound is 2,600 core cycles in FAST after the last notice or the queue's own last hit dequeue,
+whichever is later. Both the scheduler's pointer and the tracker's pending scan are round robin,
+so no queue is passed twice in either. A queue among a few that need words is served within about
+2\ *R* plus the binding.
+
+A word that has come back is cached within 400 core cycles. It crosses the return FIFO and R1 in
+about 4 cycles and either retires at once or waits in the reorder buffer, which holds at most one
+word per walker and is read back round robin ahead of new returns. So at most ``WALKERS`` - 1 = 23
+words go first. Each holds the read-back for at most 13 cycles: three for the read and its two
+stages, and up to ten in the retire stage for a link rewrite (predecessor read, its data, write
+and check, one refused try each, since a bank is free in one cycle of every two) and the word's
+own write with one retry. A retry therefore never loses twice, and no word goes back into the
+buffer. A new head with an extension may also wait for space in the tracker's handoff queue, at
+most one extension round trip (31 cycles at the contract's bound). This gives 4 + 24 x 13 + 31 =
+347 core cycles. An extension return waits at most for the two words ahead of it in the tracker's
+writer, each written in the next free cycle of the pointer store, whose two macros count as
+banks here.
 
 Clocks
 ------
@@ -1621,18 +1646,19 @@ The synchronized reset of a domain clears its port registers (``deq_ready``, ``n
 ``rsp_valid``, ``mrd_valid``, ``mrt_ready``, ``ring_in_ready``, ``ring_out_valid``), and a
 crossing holds its ports low while its other side is in reset. During a memory reset the core also
 sees ``rd_ready`` and ``rt_valid`` low. The core and memory ports are driven by their registers
-and close on the third rising edge of their clock after the pin falls. The ring ports are gated by
-the synchronized ring reset and close on the second. Up to that edge a port still works normally,
-because the logic behind it is not yet in reset. After the pin rises, the port opens within three
+and can still transfer on the third rising edge of their clock after the pin falls, but not after
+it. The ring ports are gated by the synchronized ring reset and close on the second. Up to its last
+edge a port works normally, because the logic behind it is not yet in reset. After the pin rises, the port opens within three
 cycles of its clock.
 
 Reads in flight
 ^^^^^^^^^^^^^^^
 
-- After a core reset alone, reads that had not reached ``mrd`` are lost with the read FIFO. The
-  ``mem_clk`` side accepts and drops as many returns as it has reads in flight, and holds
-  ``mrd_valid`` low until that count is zero, so that no stale return meets a reused tag (design
-  review, finding R4).
+- After a core reset alone, reads that had not reached ``mrd`` are lost with the read FIFO. A
+  read held in the ``mrd`` port register stays on offer, as the valid/ready rule requires, and
+  counts as in flight. The ``mem_clk`` side accepts and drops as many returns as it has reads in
+  flight, and loads no new read while the port holds the old one or the count is above zero, so
+  that no stale return meets a reused tag (design review, findings R4 and R35).
 - After a memory reset alone, the controller has dropped its reads and both crossings are empty.
   The core replays the allocated tags whose returned bit is clear (see `Tags, retire and
   replay`_).
@@ -1699,7 +1725,8 @@ verdict line, and sign-off runs the same list on the RTL and on both netlists.
    * - ``directed``
      - ring registers, empty queues, peek, reserved opcodes, one queue at a time
    * - ``random`` (seeds 1 and 2)
-     - random traffic in six phases, returns reordered with 1 to 16 or 1 to 40 cycles of latency
+     - random traffic in six phases, returns reordered with 1 to 16 or 1 to 40 cycles of latency.
+       Seed 2 follows seed 1 in the same run after a core reset.
    * - ``burst``
      - one dequeue per cycle over 256 cached queues, ``FIGURE burst_deq_per_cycle``
    * - ``workload``
@@ -1713,10 +1740,41 @@ verdict line, and sign-off runs the same list on the RTL and on both netlists.
      - ``rsp_ready`` held low and random, ``mrd_ready`` and ``ring_out_ready`` random
    * - ``model_cases``
      - the directed tests T1 to T10 of the protocol models
+   * - ``fairness`` (seeds 9 and 10)
+     - the extension fairness case, then the reorder fairness case once for each seed, each
+       after a core reset
+
+The extension fairness case gives 64 queues spread over 0 to 255 thirty packets each, all of
+three to seven cells and then 80% of them, with every notice sent first. A dequeue then goes
+every second cycle to the next of the 64 queues in a fixed round robin, whatever the answers,
+with the controller at 11 ``mem_clk`` cycles. Every queue with packets must answer hit within
+2,600 core cycles of the later of the last notice and its own last hit dequeue, and the longest
+wait is printed (``FIGURE hit_wait_cycles_multi_cell_100`` and ``_80``).
+
+The reorder fairness case fills 160 queues from empty with random notices (0.4 per cycle, half of
+the packets multi-cell) and commands (0.1 per cycle, 85% dequeues and 15% peeks), in three rounds
+of 3,000 cycles with a core reset between them, so that link rewrites and with them reorder buffer
+traffic stay frequent. A command to a queue whose head word, and its extension for a multi-cell
+head, came back on ``mrt`` more than 400 core cycles before it must not answer not ready. The
+longest such wait is printed for each seed (``FIGURE returned_not_ready_cycles_seed_9``). A
+read-back that could pass one walker's word without limit would show at 16 walkers only for some
+seeds, and seeds 9 and 10 are among them, so the listed run uses those. A run of several parts
+seeds each part as its own run would be seeded and clears the bench's DRAM image before it, so
+every part draws its addresses afresh.
 
 The workload run takes ``+memory_latency``, ``+multi_cell_percent`` and ``+queues`` for runs by
 hand. Its listed form uses the defaults of 11 cycles, 50% and 64 queues, and prints the latency it
-used (``FIGURE memory_latency_cycles``).
+used (``FIGURE memory_latency_cycles``). Each part can also be run alone, as
+``+test=extension_fairness`` (with ``+multi_cell_percent`` and ``+packets``) or
+``+test=reorder_fairness`` (with ``+rounds`` and ``+cycles``). ``+seeds=N`` runs ``random``,
+``reorder_fairness`` or the reorder part of ``fairness`` for N seeds from ``+seed``.
+
+``tb/run.sh`` takes run name patterns, or runs of its own given by their plusargs, which begin
+with ``+`` (for example ``tb/run.sh '+test=reorder_fairness +seed=3'``). With ``TB_WALKERS`` set it
+builds the design at that walker count in a folder of its own and adds the count to every log
+name, from a copy of the testbench that passes the count to the design. Sign-off builds only the
+default of 16, and the testbench passes no parameter to the design. ``make ci`` also runs the
+twelve runs at 24 walkers (``make bench-walkers``).
 
 Port rules in reset
 ^^^^^^^^^^^^^^^^^^^
@@ -1752,7 +1810,9 @@ testbench run on the synthesized and the final netlist from three random starts 
    * - alone, in mid-traffic
      - ``reset_core``: three resets with at least four reads at the controller and returns
        reordered over 20 to 60 cycles, one of 400 ns with ring reads during it, one under
-       ``PORT_HOLD``. ``model_cases`` T8.
+       ``PORT_HOLD``, and one with a read on offer at ``mrd`` while ``mrd_ready`` is low from
+       before the reset until 300 cycles after it. The new core's first read takes the old
+       read's tag, and its queue must answer with its own word. ``model_cases`` T8.
      - ``reset_mem``: four resets with the returns held for 30 cycles before, one of 400 ns.
        ``model_cases`` T7, 0 to 10 cycles after a return and beside a word in the reorder buffer.
      - ``reset_ring``: in SLOW with core traffic, with an own read and messages for other stations
@@ -1796,6 +1856,14 @@ testbench run on the synthesized and the final netlist from three random starts 
      - power-up: last
      - ``reset_all``: all three and each pair in random order, up to 30 ns apart (six orders in
        its log). Every other multi-pin reset releases all pins in one time step.
+
+After a memory reset the memory model accepts a word read again only as a replay. That is a
+read lost in the reset, or a read whose return was among the last 66 to enter the return crossing
+before the reset, which is as many as the crossing holds (64 in the FIFO and port register, and
+the output and skid registers). The crossing keeps its order, so every return that entered after
+the oldest one sent again must be sent again too. At 24 walkers ``reset_mem`` sends such returns
+again, because reorder buffer read-backs can hold the crossing's output for about 20 cycles. At 16
+walkers only T7 does. Two reads with the same tag out at once fail every run.
 
 Misses, not covered by any run:
 
