@@ -1723,7 +1723,9 @@ verdict line, and sign-off runs the same list on the RTL and on both netlists.
    * - run
      - what it does
    * - ``directed``
-     - ring registers, empty queues, peek, reserved opcodes, one queue at a time
+     - ring registers, empty queues, peek, reserved opcodes, one queue at a time, and every queue
+       alone in the tracker's pending scan just after the scan took the queue above it (each new
+       head must hit within 200 cycles)
    * - ``random`` (seeds 1 and 2)
      - random traffic in six phases, returns reordered with 1 to 16 or 1 to 40 cycles of latency.
        Seed 2 follows seed 1 in the same run after a core reset.
@@ -1881,7 +1883,7 @@ back after the third core reset fails the first-cycle ``mrt`` check of ``reset_c
 Surviving mutants
 ^^^^^^^^^^^^^^^^^
 
-Three mutants of the sign-off draw at RTL 843018c survive, and no test can see them:
+Four mutants of the sign-off draw at RTL 865bbc4 survive, and no test can see them:
 
 .. list-table::
    :header-rows: 1
@@ -1900,6 +1902,19 @@ Three mutants of the sign-off draw at RTL 843018c survive, and no test can see t
        ``core_rst`` at the latest (3 ns), while the cleared pointer reaches it through its
        synchronizer 3.7 ns after ``core_rst`` at the earliest in FAST, so the early clear is never
        seen. It only removes margin.
+   * - ``dqp_round_robin`` in ``u_walker_pool.u_fetch``, one bit of ``i > index`` inverted
+     - The queue-state select then takes one walker out of turn. After a take below that walker it
+       is served only when no other walker waits above the last take and none waits below it, and
+       after a take at or above it, it goes ahead of every other. Every walker still reads the
+       queue state of its own queue, so no word, response or counter changes. Only the cycle in
+       which a walker bound by the scheduler starts its walk moves, which shows at the ports as the
+       order of list reads of different queues on ``mrd``, which the specification leaves free, and
+       as the time of a hit within the bounds. Once notices stop, only write-backs compete with
+       fetches, and a walker that has had its fetch asks again only after it has walked its queue,
+       unbound and been bound anew. With each of the 16 bits inverted in a copy of the RTL the
+       twelve runs pass, at most 7% of fetch grants find a second walker waiting, the longest wait
+       for a grant is 15 to 20 cycles (16 as designed), and the workload gives 0.509 to 0.517
+       dequeues per cycle.
 
 Estimates and measurements
 --------------------------

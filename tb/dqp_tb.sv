@@ -1094,6 +1094,93 @@ module dqp_tb #(
     $display("ring: %0d messages passed on, %0d answered", u_ring.passed_messages, u_ring.own_answers);
   endtask
 
+  // EVERY QUEUE ALONE IN THE PENDING SCAN
+  // A new head below the scan's last pick is found only through the wrap, and a later pick of a
+  // lower queue would also bring the scan to it. So each tested head follows a pick of the queue
+  // just above it, and only higher queues are picked until its peek, which must hit. The first
+  // pass tests the even queues behind the odd ones and the second the odd queues behind the even
+  // ones. Queue 255 goes last, behind a pick of its own.
+  localparam int SCAN_STEP = 6;                 // core cycles between tested dequeues
+  localparam int SCAN_LAG = 33;                 // steps from a tested dequeue to its peek
+
+  task automatic scan_every_queue();
+    logic [31:0] words [256][$];
+    longint      lag_low;
+    longint      lag_high;
+
+    // fill, with the first head's extension read through the handoff
+    for (int q = 255; q >= 0; q--) begin
+      for (int i = 0; i < ((q == 255) ? 4 : (q == 0) ? 2 : 3); i++) begin
+        logic [31:0] address;
+        address = send_notice(q, random_range(3, 7));
+        words[q].push_back(address);
+        if (i == 0)
+          words[q].push_back(address + 32'd1);
+      end
+    end
+    wait_sources();
+    for (int q = 0; q < 256; q++)
+      for (int i = 0; i < words[q].size(); i++)
+        wait_returned(words[q][i], "pending scan");
+
+    // Start late enough that every word has been back for the return bound at its first dequeue.
+    for (int q = 0; q < 256; q++)
+      for (int i = 0; i < words[q].size(); i++)
+        while ($realtime < u_memory.return_time[words[q][i]] +
+                           real'(RETURN_BOUND - SCAN_STEP * (q / 2)) * fast_period)
+          wait_cycles(1);
+
+    lag_low = longint'(REFILL_WAIT);
+    lag_high = 0;
+    for (int pass = 0; pass < 2; pass++) begin
+      int tested [$];
+      int tested_index [$];
+      int peek_index [$];
+      int sent;
+      sent = 0;
+      accept_edges.delete();
+      record_accepts = 1'b1;
+      for (int step = 0; step < 128 - pass + SCAN_LAG; step++) begin
+        if (step >= SCAN_LAG) begin
+          send_command(tested[step - SCAN_LAG], OP_PEEK, EXPECT_HIT);
+          peek_index.push_back(sent++);
+        end
+        if (step < 128 - pass) begin
+          tested.push_back(2 * step + pass);
+          send_command(2 * step + pass + 1, OP_DEQUEUE, EXPECT_HIT);
+          sent++;
+          wait_cycles(SCAN_STEP / 2);
+          send_command(2 * step + pass, OP_DEQUEUE, EXPECT_HIT);
+          tested_index.push_back(sent++);
+          wait_cycles(SCAN_STEP / 2);
+        end else begin
+          wait_cycles(SCAN_STEP);
+        end
+      end
+      wait_responses();
+      record_accepts = 1'b0;
+
+      // each peek within the refill time of its dequeue
+      foreach (peek_index[i]) begin
+        longint lag;
+        lag = accept_edges[peek_index[i]] - accept_edges[tested_index[i]];
+        lag_low = (lag < lag_low) ? lag : lag_low;
+        lag_high = (lag > lag_high) ? lag : lag_high;
+      end
+    end
+    if (lag_high > REFILL_WAIT)
+      bench_fail($sformatf("pending scan: a peek came %0d cycles after its dequeue, the test needs at most %0d",
+                           lag_high, REFILL_WAIT));
+
+    // queue 255 behind its own pick
+    send_command(255, OP_DEQUEUE, EXPECT_HIT);
+    wait_responses();
+    poll_hit(255, REFILL_WAIT, "pending scan, queue 255");
+    poll_hit(255, REFILL_WAIT, "pending scan, queue 255");
+    $display("pending scan: 256 new heads alone below the last pick, peeks %0d to %0d cycles after their dequeues",
+             lag_low, lag_high);
+  endtask
+
   task automatic test_directed();
     logic [31:0] address;
     ring_basics();
@@ -1288,6 +1375,7 @@ module dqp_tb #(
       wait_cycles(20);
       drain("all queues");
     end
+    scan_every_queue();
     u_memory.single_read = 1'b0;
     check_counters(1'b1, "directed");
   endtask
