@@ -398,3 +398,23 @@ the standard-cell area without macros. A dash means the stage did not produce th
      - 0
      - 116,106
      - -
+   * - `39 round-robin trial <39_round_robin_trial.rst>`_
+     - e5a87da (RTL e5a87da)
+     - ``make signoff`` at 14 threads, stopped after global route; the RTL comparison's cause found on synthesized variants
+     - -163.7 (global route)
+     - -46,559
+     - -9.7
+     - -
+     - -
+     - 103,822
+     - -
+   * - `41 group predecodes <41_group_predecodes.rst>`_
+     - 865bbc4 with 768 predecode copies (not committed)
+     - global route at 7 threads
+     - -148.9 (global route)
+     - -103,971
+     - -
+     - -
+     - -
+     - 106,291
+     - -
