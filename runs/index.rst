@@ -418,3 +418,13 @@ the standard-cell area without macros. A dash means the stage did not produce th
      - -
      - 106,291
      - -
+   * - `42 dequeue predecode copies <42_dequeue_copies.rst>`_
+     - 211ecee with 256 predecode copies (not committed)
+     - global route at 6 threads
+     - -109.9 (global route)
+     - -34,787
+     - -
+     - -
+     - -
+     - 104,231
+     - -

@@ -49,6 +49,21 @@ RTL comparison, in which 3,642 RTL registers (the line cache's D2 registers of R
 find no partner in the final netlist. The switchover set (44 of 44), scan, reset, views, SDC read-back and every other
 sign-off item that reported passed.
 
+**RTL after run 38 (e5a87da to 211ecee), not laid out to sign-off yet:** three faults at the
+ports are mended (design review R35 to R37). The extension tracker's pending scan is round robin,
+and so are the reorder buffer's read-back, the read candidate, the queue-state fetch and
+write-back selects and the tracker's link and ready selects (`rtl/dqp_round_robin.sv`), so no
+new head and no returned word can be passed without bound. After a core reset the read crossing
+keeps dropping returns while its `mrd` port still holds the old core's read. The testbench's
+fairness run and the extended `reset_core` run fail on the RTL before e5a87da and pass after it,
+at 16 and 24 walkers. Sign-off's RTL comparison passes again (a8e9e6e): R31's unreset
+`status_stage` register, an exact copy of the response unit's `stage_status[0]`, had left the
+whole refill loop without partners (`runs/39_round_robin_trial.rst`), and `make ci` now runs the
+comparison on its placed database. The builds of this RTL so far: run 39 (e5a87da) was stopped
+at global route at -163.7 ps; run 40 (a8e9e6e's RTL at 9 threads, stages reused after global
+route) is recorded in `runs/40_trial.rst`; runs 41 and 42 tried copies of the queue table's low
+predecodes at global route only (`runs/41_group_predecodes.rst`, `runs/42_dequeue_copies.rst`).
+
 ![Placed block of run 19](runs/images/place_19.png)
 
 Placement of run 19 (`make readme-image`): the 12 SRAM macros on the north and south edges and
@@ -66,11 +81,11 @@ run.
 | target | required | measured | from |
 |---|---|---|---|
 | burst rate | at least 1.0 dequeue per cycle | 1.000 | sign-off bench, runs 21 to 27 |
-| sustained rate | at least 0.5 dequeue per cycle | 0.511 at the memory contract's 11 `mem_clk` cycles (0.554 at 8) | sign-off bench, runs 21 to 27 (0.554: `doc/plan.rst`, RTL 2992184 and 843018c) |
+| sustained rate | at least 0.5 dequeue per cycle | 0.511 at the memory contract's 11 `mem_clk` cycles (0.554 at 8); 0.514 on the current RTL (0.580 at 24 walkers) | sign-off bench, runs 21 to 27 (0.554: `doc/plan.rst`, RTL 2992184 and 843018c); CI of 3d714d2 |
 | cached dequeue latency | at most 7 cycles | 6 cycles, asserted on every hit | testbench, every run |
 | testbench, gate-level simulation | every run passes | 19 bench items; gate-level simulation of both netlists passes | sign-off, runs 21 to 27 |
-| mutants | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 | sign-off, runs 21 to 27 |
-| line and branch coverage | 90% | 99.37% of lines, 99.06% of branches | sign-off, runs 21 to 27 |
+| mutants | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20; on the current RTL 27 of 30 (#1, #4 and #10 survive, `doc/plan.rst`, Surviving mutants) and 19 of 20 | sign-off, runs 21 to 27; CI of 3d714d2 |
+| line and branch coverage | 90% | 99.37% of lines, 99.06% of branches; 99.39% and 99.08% on the current RTL | sign-off, runs 21 to 27; CI of 3d714d2 |
 | cells | 100,000 planned (the mission's "about 50,000" was an estimate; `doc/plan.rst`) | 101,667 after synthesis; sign-off's size check passes (91,806 logic cells); 116,912 placed (run 25: 116,850) | sign-off, run 27 |
 | `WALKERS` | 12 to 24 | 16 (12 gives 0.465 dequeues per cycle) | run 03 |
 | setup at SS, FAST | slack not negative | met, +4.0 ps (run 25: +0.3 ps; run 23: -1.3 ps on 4 endpoints; run 19: -28.9 ps on 146) | sign-off, run 27 |
@@ -117,8 +132,8 @@ The test command is `make ci`, which `.ci/run` calls after installing what it ne
 
 | command | what it does | time |
 |---|---|---|
-| `make ci` | the test command: `signoff run --only lock,design,bench,mutants,coverage`, then the CI flow (synthesis through detailed placement without timing repair, a constraint check per mode, macro and supply check, `signoff run --early` on the placed database, floorplan check and its selftest, the switchover and four-state reset simulations on the synthesized netlist); ends with a count of steps passed and failed | about 25 min |
-| `make bench` | the testbench runs (`tb/run.sh`) | about 50 s |
+| `make ci` | the test command: `signoff run --only lock,design,bench,mutants,coverage`, then the CI flow (synthesis through detailed placement without timing repair, a constraint check per mode, macro and supply check, `signoff run --early` and `signoff run --only rtl` on the placed database, floorplan check and its selftest, the switchover and four-state reset simulations on the synthesized netlist, the two equivalence checks and their selftests, the twelve testbench runs at 24 walkers); ends with a count of steps passed and failed | about 37 min (20 steps at 865bbc4, at low priority beside two builds) |
+| `make bench`, `make bench-walkers` | the twelve testbench runs (`tb/run.sh`), and the same at 24 walkers (`TB_WALKERS=24`) | about 75 s each at 4 jobs |
 | `make check-line-cache`, `make check-line-cache-selftest` | k-induction of the line cache against its form before the D2 input registers (every port and every macro and clock gate pin), and the same with its bank address select inverted, which must fail (both in `make ci`) | about 5 s each |
 | `make check-reorder`, `make check-reorder-selftest` | k-induction of the reorder unit against its form with the combinational retire select (every port, the buffer macro's and clock gates' pins and every register), and the same with the new register's select reading the wrong stage, which must fail (both in `make ci`) | about 5 s each |
 | `make place` | synthesis, floorplan, power grid and placement with timing repair, reports per mode and a picture | about 18 min on 14 threads (run 19), 19 min on 11 (run 21) |
@@ -135,7 +150,18 @@ Build results go to `build/` (`BUILD_DIR`, default `build/dqp`), which is not co
 Closed:
 
 - Specification (`doc/plan.rst`, `doc/interface.rst`), integration notes (figures of run 27),
-  and the design review table R1 to R34, with the test or run that covers each finding.
+  and the design review table R1 to R37, with the test or run that covers each finding. The
+  interface gives the reset-edge rule, unlisted register bits, answer payloads, counter reads in
+  reset, the switch busy bit, the counting rule for peeks, the 2,600-cycle bound's start and the
+  400-cycle bound for a returned word (derived in the plan's Refill time: 347 cycles).
+- RTL R35 to R37 (e5a87da): round-robin selects on the refill path and the read on offer at
+  `mrd` through a core reset; the fairness run and `reset_core` fail before it and pass after it
+  at 16 and 24 walkers; all twelve runs pass at both counts (sustained 0.514 at 16, 0.580 at 24).
+  Mutants at 211ecee: #15 (the scan's wrap on one queue) is caught by the directed run's new
+  part; #10 (one bit of the fetch select's round-robin compare) survives and is listed with its
+  reasons in the plan's Surviving mutants.
+- Sign-off's RTL comparison passes on the current RTL (a8e9e6e: the event status register
+  takes the core's reset; synthesis maps register arrays to flops first), in `make ci`.
 - Murphi models of the messages and of the pipeline, rerun after the retire changes (`doc/model.rst`).
 - RTL at `WALKERS` = 16 (frozen at 2992184; changes after freeze R25 at 843018c, R26 at 2b34a87
   and R31 at 8061d12, the line cache's D2 decode and the second event register), testbench with
@@ -169,17 +195,23 @@ Open:
   per-cut values before it extracts (`flow/cut_resistance.tcl`, after run 38), and then reads
   run 38's final block at -10.8 ps as sign-off does; no build has used it yet. Next: a scripted
   ECO on run 38's routed block, or a new clean build, with the corrected extraction.
-- Sign-off's `rtl` item fails on run 38 (first run since R31): 2,492 of 13,001 registers'
-  next states differ, all through 3,642 RTL registers without a partner in the netlist (the line
-  cache's `d2_*` registers, `u_core.event_stage` and others). Its cause was not read yet.
+- No routed block of the current RTL is signed off. Run 39 (e5a87da) was stopped at global
+  route (-163.7 ps); run 40 is in `runs/40_trial.rst`. The next step is one clean `make signoff`
+  of the current commit.
 - In `signoff/pending`: the core tree at SS for the released block (release 1.1: 380.1/110.7 ps
   in FAST). Run 38 passes it in a clean build (344.2/79.0 ps FAST at SS, 342.5/79.5 SLOW), with
   under 1 ps of skew to spare, but run 38 is not a release.
-- Setup margin at global route: every class should reach +24 ps at SS there. In run 38 the
-  lookup classes read -38 to -102 ps, the extension tracker -54 ps and the queue table -58 ps on
-  fitted estimates (the retire read is gone from the list). The queue table's lookup read (about
-  300 ps of buffered predecode wire from `lookup_low_reg`, then the 256:1 read, 920 ps of data on
-  the worst path) needs a structural change.
+- Setup margin at global route: every class should reach +24 ps at SS there. In run 40 the
+  lookup classes read -9 to -88 ps, the extension tracker -37 ps (its round-robin scan among
+  them) and the queue table -53 ps on fitted estimates. The placer keeps each group of 16 queue
+  entries together but spreads the groups over 240 um, and each low predecode bit reaches every
+  group (run 39). Per-group copies of the three low predecodes took the lookup classes off the
+  predecode but made the block worse (run 41). The dequeue's copies alone lift the classes that
+  the predecode limits by 18 to 37 ps (run 42), but class d (`write_committed_reg`,
+  `write_refused_reg`) is limited by about 200 ps of wire from the table's read to the line
+  cache, and it alone failed run 40 after both ECO rounds (-76.7 ps in the second round's view,
+  TNS -150 ps). One build per variant cannot rank them: runs 39 and 40 built the same RTL and
+  differ by 66 ps at global route.
 - Repeatability of a whole clean build: only a second build of one commit shows it.
 - The sustained rate at the 11-cycle memory contract is 0.511, a 2% margin; the contract bounds
   the multi-cell mix at 50% (`doc/interface.rst`).
