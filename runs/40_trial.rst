@@ -45,6 +45,11 @@ build. Beside it ran runs 41 and 42 and two CI runs at low priority.
 
 Detailed routing's first iteration ended at 53,234 violations and the route at 0 (9 threads).
 
+.. image:: images/place_40.png
+
+The placed block (``make image``, scaled to 900 pixels): the bank macros on the north edge, the
+reorder buffer and queue state macros on the south edge, and the cells between them.
+
 With the via resistance in the flow's extraction, each round's repair now sees the block as its
 reroute leaves it: the first round's view read -82.0 ps and its reroute -83.8 ps (run 38: the
 views were 16 ps optimistic against sign-off). What is left is a few endpoints of class d,
