@@ -408,6 +408,16 @@ the standard-cell area without macros. A dash means the stage did not produce th
      - -
      - 103,822
      - -
+   * - `40 trial <40_trial.rst>`_
+     - 865bbc4 (RTL a8e9e6e)
+     - second ECO round's repair (its view); synthesis to global route at 7 threads, then 9
+     - -76.7 (second ECO round's repair)
+     - -150
+     - -
+     - -
+     - 0 (detailed route)
+     - 103,928
+     - -
    * - `41 group predecodes <41_group_predecodes.rst>`_
      - 865bbc4 with 768 predecode copies (not committed)
      - global route at 7 threads
@@ -427,4 +437,14 @@ the standard-cell area without macros. A dash means the stage did not produce th
      - -
      - -
      - 104,231
+     - -
+   * - `43 commit copies <43_commit_copies.rst>`_
+     - b082d00 (RTL b082d00)
+     - ``make signoff`` at 14 threads, stopped after global route
+     - -243.0 (global route)
+     - -94,300
+     - -10.0
+     - -
+     - -
+     - 104,370
      - -
