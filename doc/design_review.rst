@@ -119,7 +119,7 @@ A second reading of the plan, after the fixes above, found five more faults (R12
 first runs of the testbench, synthesis, placement and the project's own simulations found six more
 (R17 to R22). A reading of release 1.1's run records against the plan found five more (R29 to
 R33), and the trial build after them one more (R34). Simulation of the RTL with legal traffic
-that the testbench had not tried found three more (R35 to R37), and the build of the mended RTL one more (R38). The plan, the interface specification or the design were changed as stated, and the fix
+that the testbench had not tried found three more (R35 to R37). The plan, the interface specification or the design were changed as stated, and the fix
 column says where a finding is still open.
 
 .. list-table::
@@ -396,14 +396,3 @@ column says where a finding is still open.
      - fairness run (160 queues filling from empty with random commands; a command to a queue
        whose word came back more than 400 core cycles before must not answer not ready), at 16
        and 24 walkers
-   * - R38
-     - The line cache's ``write_committed`` register is decided by the queue table's dequeue read
-       and drives the commit to all 256 entries and to every walker. Placed by the retire stage,
-       it missed setup at both ends in the build of the round-robin RTL (global route of run 40:
-       -88.2 ps on its input, -53.1 ps to an entry's ``pending`` register, -39.0 ps to the walker
-       pool's read candidate), and the ECO rounds left its input at -76.7 ps.
-     - high
-     - The queue table and the walker pool take copies of ``write_committed`` of their own, with
-       the same expression, inputs and reset, kept apart through synthesis. Cycles and outputs
-       are unchanged.
-     - all testbench runs; timing in run 43

@@ -212,8 +212,6 @@ is missing answers not ready at the same latency.
        side reads and the extension tracker's pointer write already resolved against each other,
        and the retire's bank-conflict outcome (``write_refused``, ``write_committed``), which stays
        behind the hit because the retire stage and the queue table use it early in the next cycle.
-       The queue table and the walker pool each take a copy of ``write_committed`` of their own,
-       so that each copy sits beside its loads (design review, finding R38).
      - queue table cluster, west-center
    * - D2
      - the line cache decodes each macro's address, chip enable and write enable from those

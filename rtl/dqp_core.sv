@@ -182,8 +182,6 @@ module dqp_core #(
     logic                   rob_last;
     logic                   rob_take;
     logic                   commit_valid;
-    logic                   table_commit_valid;      // copies of write_committed, see COMMIT COPIES
-    logic                   walker_commit_valid;
     logic [WALKERS-1:0]     commit_select;
     logic [7:0]             commit_queue;
     logic [15:0]            commit_high;
@@ -297,7 +295,7 @@ module dqp_core #(
         .retire_high           (retire_high),
         .retire_low            (retire_low),
         .retire_space_one      (retire_space_one),
-        .commit_valid          (table_commit_valid),
+        .commit_valid          (commit_valid),
         .commit_high           (commit_high),
         .commit_low            (commit_low),
         .commit_extension      (commit_extension),
@@ -425,24 +423,6 @@ module dqp_core #(
         .bind_fire  (schedule_bind)
     );
 
-    // COMMIT COPIES
-    // The queue table and the walker pool each take a copy of the line cache's write_committed
-    // register: the same expression of the same inputs, reset by the same copy of rst, so each
-    // copy equals write_committed in every cycle. The dequeue read that decides a commit ends in
-    // the queue table, and the commit goes to all 256 entries and to every walker, far from the
-    // retire stage, so each copy is placed beside its own loads. The copies are kept apart through
-    // synthesis.
-    (* keep *)
-    always_ff @(posedge clk) begin
-        if (cache_reset) begin
-            table_commit_valid  <= 1'b0;
-            walker_commit_valid <= 1'b0;
-        end else begin
-            table_commit_valid  <= write_commit && !(|({4{write_request}} & (4'd1 << write_bank) & lookup_use));
-            walker_commit_valid <= write_commit && !(|({4{write_request}} & (4'd1 << write_bank) & lookup_use));
-        end
-    end
-
     // WALKERS
     dqp_walker_pool #(
         .WALKERS (WALKERS)
@@ -505,7 +485,7 @@ module dqp_core #(
         .rob_address           (rob_address),
         .rob_last              (rob_last),
         .rob_take              (rob_take),
-        .commit_valid          (walker_commit_valid),
+        .commit_valid          (commit_valid),
         .commit_select         (commit_select),
         .commit_space          (commit_space),
         .commit_unbind         (commit_unbind)
