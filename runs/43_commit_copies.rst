@@ -93,5 +93,8 @@ middle channels between the bank macros (run 40: the low bits at x = 57 to 66 um
 selecting one entry of every group). In run 43 the copies sit in the middle channel beside the
 predecode registers, not among the entries.
 
-Run 44 builds b082d00 at seven threads, to tell the copies from the thread count, and run 45
-moves the predecode registers to their loads after global placement.
+A build of b082d00 at seven threads read run 43's figures exactly after placement (-28.8 ps,
+TNS -3,483) and after the tree stage (-76.1 ps, TNS -4,615), and was stopped there: the thread
+count does not move these stages, the netlist does. One build cannot rank the copies against
+that spread, and in this one they did not reach the entries, so they were taken out again
+(322c178). Run 44 moves the predecode registers to their loads after global placement instead.
