@@ -448,3 +448,13 @@ the standard-cell area without macros. A dash means the stage did not produce th
      - -
      - 104,370
      - -
+   * - `44 load centroids <44_load_centroids.rst>`_
+     - 9ef8960 with the predecode registers moved after global placement (not committed)
+     - global route at 7 threads
+     - -190.4 (global route)
+     - -87,421
+     - -
+     - -
+     - -
+     - 103,928
+     - -
