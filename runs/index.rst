@@ -458,3 +458,13 @@ the standard-cell area without macros. A dash means the stage did not produce th
      - -
      - 103,928
      - -
+   * - `45 register skew probe <45_register_skew_probe.rst>`_
+     - 9ef8960 (RTL a8e9e6e), run 40 repeated
+     - threshold-voltage swaps on the routed block at 7 threads
+     - -99.4 (swaps)
+     - -952
+     - -
+     - -
+     - 0 (detailed route)
+     - 103,928
+     - -
