@@ -60,9 +60,18 @@ at 16 and 24 walkers. Sign-off's RTL comparison passes again (a8e9e6e): R31's un
 `status_stage` register, an exact copy of the response unit's `stage_status[0]`, had left the
 whole refill loop without partners (`runs/39_round_robin_trial.rst`), and `make ci` now runs the
 comparison on its placed database. The builds of this RTL so far: run 39 (e5a87da) was stopped
-at global route at -163.7 ps; run 40 (a8e9e6e's RTL at 9 threads, stages reused after global
-route) is recorded in `runs/40_trial.rst`; runs 41 and 42 tried copies of the queue table's low
-predecodes at global route only (`runs/41_group_predecodes.rst`, `runs/42_dequeue_copies.rst`).
+at global route at -163.7 ps; run 40 (a8e9e6e's RTL) went through both ECO rounds and ends at
+-76.7 ps in the second round's view (TNS -150 ps), all of it on the line cache's
+`write_committed_reg` and `write_refused_reg` behind the queue table's dequeue read
+(`runs/40_trial.rst`). A repeat of run 40 read its figures exactly through detailed routing and
+the swaps (runs 43 and 45), and a build at seven threads matched one at 14 through the tree
+stage, so the flow repeats one netlist; a small change to the netlist or to the placement moves
+global route by 70 to 150 ps. Runs 41 to 44 tried copies of the low predecodes (41, 42), copies
+of `write_committed` for the queue table and the walker pool (43, -243.0 ps at global route; taken
+out again) and the predecode registers moved to their loads after global placement (44, -190.4
+ps), all at global route, none better than run 40 (-97.3 ps). On run 40's routed block the two
+registers are clocked within 35 ps of the tree's latest sink, and the paths that they launch have
+under 17 ps, so no skew of their clocks helps (run 45).
 
 ![Placed block of run 19](runs/images/place_19.png)
 
@@ -115,7 +124,7 @@ run.
 | `model/` | Murphi models of the messages and of the walker, extension and retire pipeline |
 | `constraints/` | one SDC per mode (`dqp_fast.sdc`, `dqp_slow.sdc`, `dqp_shift.sdc`), built from pieces by clock and interface |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, with settings by stage in `flow/settings.tcl` and `flow/backend_settings.tcl` |
-| `scripts/`, `tests/` | the project's own checks (switchover and scan shift simulations, four-state reset check, physical targets, floorplan check) and their bad inputs |
+| `scripts/`, `tests/` | the project's own checks (switchover and scan shift simulations, four-state reset check, physical targets, floorplan check) and their bad inputs; the endpoint classes and the unit map of a database (`scripts/endpoint_classes.tcl`, `scripts/unit_map.tcl` and `scripts/unit_map.py`) |
 | `signoff/` | sign-off configuration, locked limits, pending list |
 | `runs/` | run table and run records |
 
@@ -195,9 +204,16 @@ Open:
   per-cut values before it extracts (`flow/cut_resistance.tcl`, after run 38), and then reads
   run 38's final block at -10.8 ps as sign-off does; no build has used it yet. Next: a scripted
   ECO on run 38's routed block, or a new clean build, with the corrected extraction.
-- No routed block of the current RTL is signed off. Run 39 (e5a87da) was stopped at global
-  route (-163.7 ps); run 40 is in `runs/40_trial.rst`. The next step is one clean `make signoff`
-  of the current commit.
+- No routed block of the current RTL is signed off (the layout part of R35 to R37). The flow as
+  it stands does not close it: run 40 ends at -76.7 ps after both ECO rounds, on class d alone.
+  Class d (`write_committed_reg`, `write_refused_reg`) misses at both ends: the queue table's
+  dequeue read into it (-88.2 ps at global route) and its commit to the entries, the walker pool
+  and the line cache's D2 registers (-53.1, -39.0 and -36.9 ps), and its clock has no room (run
+  45). Copies of the register (run 43) and moves of the predecode registers after global placement
+  (run 44) made the block worse. Next: a change of class d's logic, so that the read need not
+  reach the retire stage's registers in its own cycle while the cycles at the ports stay as
+  they are, then a clean `make signoff` started at the beginning of a session (run 38 took
+  5 h 26 min at 14 threads).
 - In `signoff/pending`: the core tree at SS for the released block (release 1.1: 380.1/110.7 ps
   in FAST). Run 38 passes it in a clean build (344.2/79.0 ps FAST at SS, 342.5/79.5 SLOW), with
   under 1 ps of skew to spare, but run 38 is not a release.
@@ -210,9 +226,11 @@ Open:
   the predecode limits by 18 to 37 ps (run 42), but class d (`write_committed_reg`,
   `write_refused_reg`) is limited by about 200 ps of wire from the table's read to the line
   cache, and it alone failed run 40 after both ECO rounds (-76.7 ps in the second round's view,
-  TNS -150 ps). One build per variant cannot rank them: runs 39 and 40 built the same RTL and
-  differ by 66 ps at global route.
-- Repeatability of a whole clean build: only a second build of one commit shows it.
+  TNS -150 ps). One build per variant cannot rank them: a small change of the netlist moves the
+  block by 70 to 150 ps at global route (runs 39, 40, 43 and 44), though one netlist repeats
+  exactly.
+- Repeatability of a whole clean build: run 45 repeated run 40 exactly through detailed routing
+  and the swaps; the ECO rounds, the final ECO and sign-off have not been repeated.
 - The sustained rate at the 11-cycle memory contract is 0.511, a 2% margin; the contract bounds
   the multi-cell mix at 50% (`doc/interface.rst`).
 - Mutant #94 (the read crossing's reset history, control) survives since before R31 and has no
