@@ -2,8 +2,8 @@ Run 43: copies of write_committed for the queue table and the walker pool, stopp
 ==================================================================================================
 
 Run 43 is ``make signoff SIGNOFF_THREADS=14 SIGNOFF_OPTIONS=--record`` in a fresh clone of
-b082d00 (design review R38: the queue table and the walker pool take their own copies of the line
-cache's ``write_committed`` register), with an empty build folder. It was stopped after global
+b082d00 (the queue table and the walker pool take their own copies of the line cache's
+``write_committed`` register), with an empty build folder. It was stopped after global
 route, since its repaired global route read -243.0 ps, about 146 ps worse than run 40's.
 
 Why the copies: a build of 9ef8960 (the RTL and flow of run 40) to global route at seven threads,
