@@ -159,6 +159,8 @@ module dqp_core #(
     logic                   retire_space_one;
     logic                   write_request;
     logic [1:0]             write_bank;
+    logic [3:0]             write_target;
+    logic                   write_conflict;
     logic [7:0]             write_queue;
     logic [127:0]           write_data;
     logic                   write_commit;
@@ -193,6 +195,9 @@ module dqp_core #(
     logic                   commit_unbind;
     logic                   commit_fill_zero;
     logic                   commit_space;
+    logic                   attempt_valid;
+    logic [WALKERS-1:0]     attempt_select;
+    logic                   attempt_space;
 
     // unit resets
     logic                   command_reset;
@@ -264,6 +269,8 @@ module dqp_core #(
         .dequeue_extension     (lookup_extension),
         .dequeue_bank          (lookup_bank),
         .dequeue_use           (lookup_use),
+        .write_target          (write_target),
+        .dequeue_conflict      (write_conflict),
         .notice_read_high      (notice_read_high),
         .notice_read_low       (notice_read_low),
         .notice_read_count     (notice_read_count),
@@ -313,6 +320,9 @@ module dqp_core #(
     );
 
     // LINE CACHE
+    // The retire write's bank goes to the queue table too, which folds it into the dequeue read.
+    assign write_target = {4{write_request}} & (4'd1 << write_bank);
+
     dqp_line_cache u_line_cache (
         .clk                   (clk),
         .rst                   (cache_reset),
@@ -320,6 +330,7 @@ module dqp_core #(
         .dequeue_use           (lookup_use),
         .dequeue_queue         (lookup_queue),
         .dequeue_pointer_read  (dequeue_pointer_read),
+        .dequeue_conflict      (write_conflict),
         .write_request         (write_request),
         .write_bank            (write_bank),
         .write_queue           (write_queue),
@@ -488,7 +499,10 @@ module dqp_core #(
         .commit_valid          (commit_valid),
         .commit_select         (commit_select),
         .commit_space          (commit_space),
-        .commit_unbind         (commit_unbind)
+        .commit_unbind         (commit_unbind),
+        .attempt_valid         (attempt_valid),
+        .attempt_select        (attempt_select),
+        .attempt_space         (attempt_space)
     );
 
     // EXTENSION TRACKER
@@ -626,7 +640,10 @@ module dqp_core #(
         .commit_tag              (commit_tag),
         .commit_address          (commit_address),
         .commit_last             (commit_last),
-        .commit_extension        (commit_extension)
+        .commit_extension        (commit_extension),
+        .attempt_valid           (attempt_valid),
+        .attempt_select          (attempt_select),
+        .attempt_space           (attempt_space)
     );
 
     // EVENTS

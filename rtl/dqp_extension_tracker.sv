@@ -104,11 +104,11 @@ module dqp_extension_tracker (
     logic [7:0]          pick_index;
     logic                pick_leaves;
 
-    logic [7:0]          handoff_queue_slot   [4];
-    logic [31:0]         handoff_address_slot [4];
-    logic [1:0]          handoff_read;
-    logic [1:0]          handoff_write;
-    logic [2:0]          handoff_count;
+    logic [7:0]          handoff_queue_slot   [8];
+    logic [31:0]         handoff_address_slot [8];
+    logic [2:0]          handoff_read;
+    logic [2:0]          handoff_write;
+    logic [3:0]          handoff_count;
     logic                handoff_pop;
 
     logic                candidate_leaves;
@@ -193,7 +193,7 @@ module dqp_extension_tracker (
         .index   (pick_index)
     );
 
-    assign handoff_pop = (handoff_count != 3'd0) && free_found;
+    assign handoff_pop = (handoff_count != 4'd0) && free_found;
     assign pick_fire   = pick_valid && free_found && !handoff_pop;
     assign pick_leaves = !pick_valid || pick_fire;
 
@@ -222,8 +222,9 @@ module dqp_extension_tracker (
     end
 
     // HANDOFF QUEUE
-    // Two pushes can be on their way when the retire stage checks for space, so it leaves two slots.
-    assign handoff_space = (handoff_count <= 3'd2);
+    // Three pushes can be on their way when the retire stage checks for space, since a push
+    // comes with the commit, two cycles after the attempt. So it leaves three of the eight slots.
+    assign handoff_space = (handoff_count <= 4'd5);
 
     always_ff @(posedge clk) begin
         if (rst) begin
@@ -232,15 +233,15 @@ module dqp_extension_tracker (
             handoff_count <= '0;
         end else begin
             if (handoff_push) begin
-                handoff_write <= handoff_write + 2'd1;
+                handoff_write <= handoff_write + 3'd1;
             end
             if (handoff_pop) begin
-                handoff_read <= handoff_read + 2'd1;
+                handoff_read <= handoff_read + 3'd1;
             end
             if (handoff_push && !handoff_pop) begin
-                handoff_count <= handoff_count + 3'd1;
+                handoff_count <= handoff_count + 4'd1;
             end else if (handoff_pop && !handoff_push) begin
-                handoff_count <= handoff_count - 3'd1;
+                handoff_count <= handoff_count - 4'd1;
             end
         end
     end

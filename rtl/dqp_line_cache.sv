@@ -8,6 +8,7 @@ module dqp_line_cache (
     input  logic [3:0]   dequeue_use,            // one-hot bank of a hit, zero otherwise
     input  logic [7:0]   dequeue_queue,
     input  logic         dequeue_pointer_read,
+    input  logic         dequeue_conflict,       // the dequeue takes the bank of this cycle's write
 
     // retire writes
     input  logic         write_request,
@@ -16,7 +17,7 @@ module dqp_line_cache (
     input  logic [127:0] write_data,             // registered by the retire stage
     input  logic         write_commit,           // the write completes a retire if it wins
     output logic         write_refused,          // the write of the last cycle met a dequeue
-    output logic         write_committed,        // the retire of the last cycle won its bank
+    output logic         write_committed,        // the retire of two cycles ago won its bank
 
     // side reads: port a for link rewrites, port b for extension links
     input  logic         read_a_request,
@@ -54,6 +55,7 @@ module dqp_line_cache (
     logic         d2_read_b_high;
     logic         d2_pointer_read;
     logic         d2_pointer_write;
+    logic         d2_commit;
     logic [3:0]   d2_address_use;         // unreset copies for the address and side selects
     logic         d2_address_pointer;
     logic [1:0]   d2_side_pair;
@@ -118,6 +120,7 @@ module dqp_line_cache (
             d2_read_b_here   <= '0;
             d2_pointer_read  <= 1'b0;
             d2_pointer_write <= 1'b0;
+            d2_commit        <= 1'b0;
         end else begin
             d2_use           <= dequeue_use;
             d2_write_target  <= write_target;
@@ -125,6 +128,7 @@ module dqp_line_cache (
             d2_read_b_here   <= read_b_here;
             d2_pointer_read  <= dequeue_pointer_read;
             d2_pointer_write <= pointer_write_request;
+            d2_commit        <= write_commit;
         end
     end
 
@@ -164,15 +168,17 @@ module dqp_line_cache (
     assign read_b_granted = read_b_grant;
 
     // WRITE OUTCOME
-    // Kept as registers behind the dequeue's bank, because the retire stage's next write request
-    // and the commit to the queue table use them early in the next cycle.
+    // The refusal is a register behind the queue table's conflict read, because the retire
+    // stage's next write request uses it early in the next cycle. The commit is decided a cycle
+    // later from the D2 registers, so the dequeue's read does not reach the commit's loads in
+    // the queue table and the walkers in its own cycle.
     always_ff @(posedge clk) begin
         if (rst) begin
             write_refused   <= 1'b0;
             write_committed <= 1'b0;
         end else begin
-            write_refused   <= |(write_target & dequeue_use);
-            write_committed <= write_commit && !(|(write_target & dequeue_use));
+            write_refused   <= dequeue_conflict;
+            write_committed <= d2_commit && !(|(d2_write_target & d2_use));
         end
     end
 

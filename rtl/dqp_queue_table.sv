@@ -14,6 +14,8 @@ module dqp_queue_table (
     output logic         dequeue_extension,
     output logic [1:0]   dequeue_bank,
     output logic [3:0]   dequeue_use,
+    input  logic [3:0]   write_target,           // the retire write's bank, one-hot, zero without a write
+    output logic         dequeue_conflict,       // the dequeue takes the bank of that write
 
     // notice count read (N1), count write and direct bind (N2)
     input  logic [15:0]  notice_read_high,
@@ -115,6 +117,8 @@ module dqp_queue_table (
     logic [255:0][12:0] count_two;
     logic [255:0][12:0] count_one;
     logic [255:0][8:0]  dequeue_view;
+    logic [8:0]         dequeue_group [16];
+    logic [15:0]        group_conflict;
 
     logic [255:0] fill_zero;
     logic         dequeue_stored_empty;
@@ -221,40 +225,54 @@ module dqp_queue_table (
     end
 
     dqp_select_read #(.WIDTH(13)) u_notice_read (
-        .high  (notice_read_high),
-        .low   (notice_read_low),
-        .data  (count_two),
-        .value ({notice_read_space_two, notice_read_count})
+        .high        (notice_read_high),
+        .low         (notice_read_low),
+        .data        (count_two),
+        .value       ({notice_read_space_two, notice_read_count}),
+        .group_value ()
     );
 
     dqp_select_read #(.WIDTH(13)) u_candidate_read (
-        .high  (candidate_high),
-        .low   (candidate_low),
-        .data  (count_one),
-        .value ({candidate_space_one, candidate_count})
+        .high        (candidate_high),
+        .low         (candidate_low),
+        .data        (count_one),
+        .value       ({candidate_space_one, candidate_count}),
+        .group_value ()
     );
 
     // The bank is also read as a one-hot use of the banks, so the line cache's arbitration
     // needs no compare.
     dqp_select_read #(.WIDTH(9)) u_dequeue_read (
-        .high  (dequeue_high),
-        .low   (dequeue_low),
-        .data  (dequeue_view),
-        .value ({dequeue_hit, dequeue_stored_empty, dequeue_extension, dequeue_bank, dequeue_use})
+        .high        (dequeue_high),
+        .low         (dequeue_low),
+        .data        (dequeue_view),
+        .value       ({dequeue_hit, dequeue_stored_empty, dequeue_extension, dequeue_bank, dequeue_use}),
+        .group_value (dequeue_group)
     );
 
+    // WRITE CONFLICT
+    // The retire write's bank is known early in the cycle, so each group of 16 compares it with
+    // its own bank use, and only one bit crosses the groups. It equals |(write_target & dequeue_use).
+    for (genvar j = 0; j < 16; j++) begin : g_conflict
+        assign group_conflict[j] = |(dequeue_group[j][3:0] & write_target);
+    end
+
+    assign dequeue_conflict = |(dequeue_high & group_conflict);
+
     dqp_select_read #(.WIDTH(1)) u_commit_read (
-        .high  (commit_high),
-        .low   (commit_low),
-        .data  (fill_zero),
-        .value (commit_fill_zero)
+        .high        (commit_high),
+        .low         (commit_low),
+        .data        (fill_zero),
+        .value       (commit_fill_zero),
+        .group_value ()
     );
 
     dqp_select_read #(.WIDTH(1)) u_retire_read (
-        .high  (retire_high),
-        .low   (retire_low),
-        .data  (space_one),
-        .value (retire_space_one)
+        .high        (retire_high),
+        .low         (retire_low),
+        .data        (space_one),
+        .value       (retire_space_one),
+        .group_value ()
     );
 
     // DRAM COUNT UPDATE

@@ -76,7 +76,12 @@ module dqp_reorder #(
     output logic [7:0]             commit_tag,
     output logic [31:0]            commit_address,
     output logic                   commit_last,
-    output logic                   commit_extension
+    output logic                   commit_extension,
+
+    // the word that tried its bank in the last cycle, whose outcome comes with the next commit
+    output logic                   attempt_valid,
+    output logic [WALKERS-1:0]     attempt_select,
+    output logic                   attempt_space
 );
 
     typedef enum logic [2:0] {
@@ -134,6 +139,16 @@ module dqp_reorder #(
     logic                   rob_data_clk;
     logic [1:0]             tail_bank;
     logic [1:0]             previous_bank;
+    logic                   outcome_clk;
+
+    // attempt registers: the word that tried its bank in the last cycle
+    logic [7:0]             attempt_queue;
+    logic [15:0]            attempt_high;
+    logic [15:0]            attempt_low;
+    logic [7:0]             attempt_tag;
+    logic [31:0]            attempt_address;
+    logic                   attempt_last;
+    logic                   attempt_extension;
 
     // reorder buffer
     logic                   rob_write_request;
@@ -235,7 +250,7 @@ module dqp_reorder #(
                              (ra_phase == WRITE_PRED || (ra_phase == CHECK_PRED && write_refused));
     assign write_request   = ra_attempt || retry_valid || rewrite_request;
     assign write_bank      = retry_valid ? retry_bank : (ra_phase == MAIN) ? tail_bank : previous_bank;
-    assign write_queue     = retry_valid ? commit_queue : ra_queue;
+    assign write_queue     = retry_valid ? attempt_queue : ra_queue;
     // The predecessor read is tried at once and again in every cycle after a refusal, while the
     // stage already waits for the data.
     assign read_request  = ra_valid && (ra_phase == READ_PRED || (ra_phase == WAIT_PRED && read_refused));
@@ -338,9 +353,9 @@ module dqp_reorder #(
     // The room behind the word is read while the word tries its bank. Until the commit only a
     // dequeue or an extension read can change it, and both add room.
     // The dequeue's bank is known only at the end of the cycle, so the line cache registers
-    // the outcome of every bank request, and of a commit directly. The stage notes what it
-    // asked for and acts on the outcome in the next cycle. A link rewrite is always followed
-    // by CHECK_PRED.
+    // the refusal of every bank request. The stage notes what it asked for and acts on a
+    // refusal in the next cycle. A link rewrite is always followed by CHECK_PRED. The commit
+    // comes a cycle after that, from the commit stage below.
     always_ff @(posedge clk) begin
         if (rst) begin
             attempt_done <= 1'b0;
@@ -357,6 +372,7 @@ module dqp_reorder #(
     assign retry_valid  = attempt_done && write_refused;
     assign retry_lost   = retry_done && write_refused;
     assign commit_valid = write_committed;
+    assign attempt_valid = attempt_done || retry_done;
     assign read_refused = read_done && !read_granted;
 
     dqp_clock_gate u_commit_gate (
@@ -367,17 +383,40 @@ module dqp_reorder #(
     );
 
     always_ff @(posedge commit_clk) begin
-        commit_select    <= WALKERS'(1) << ra_walker;
-        commit_queue     <= ra_queue;
-        commit_high      <= ra_high;
-        commit_low       <= ra_low;
-        commit_space     <= retire_space_one;
-        commit_tag       <= ra_tag;
-        commit_address   <= ra_address;
-        commit_last      <= ra_last;
-        commit_extension <= ra_extension;
+        attempt_select    <= WALKERS'(1) << ra_walker;
+        attempt_queue     <= ra_queue;
+        attempt_high      <= ra_high;
+        attempt_low       <= ra_low;
+        attempt_space     <= retire_space_one;
+        attempt_tag       <= ra_tag;
+        attempt_address   <= ra_address;
+        attempt_last      <= ra_last;
+        attempt_extension <= ra_extension;
         retry_bank       <= tail_bank;
     end
+
+    // COMMIT STAGE
+    // The line cache decides the commit from its D2 registers, a cycle after the refusal, so
+    // the attempt registers move here in the cycle after each attempt or retry. The attempt
+    // registers also go to the walkers, which offer their next read ahead of the commit.
+    always_ff @(posedge outcome_clk) begin
+        commit_select    <= attempt_select;
+        commit_queue     <= attempt_queue;
+        commit_high      <= attempt_high;
+        commit_low       <= attempt_low;
+        commit_space     <= attempt_space;
+        commit_tag       <= attempt_tag;
+        commit_address   <= attempt_address;
+        commit_last      <= attempt_last;
+        commit_extension <= attempt_extension;
+    end
+
+    dqp_clock_gate u_outcome_gate (
+        .clk         (clk),
+        .enable      (attempt_done || retry_done),
+        .test_enable (scan_enable),
+        .gated_clk   (outcome_clk)
+    );
 
     // REORDER BUFFER
     // A word that loses its bank twice is written here by tag. It is read back as soon as the
@@ -385,11 +424,11 @@ module dqp_reorder #(
     // Every retry is written to the buffer in the cycle of its bank attempt, won or not, so the
     // buffer port never waits for the conflict. The copy of a won retry is never read, because
     // its tag is freed by the commit and cannot return before that write. A lost retry marks
-    // its walker in the next cycle, from the commit registers, which may be the cycle of a
+    // its walker in the next cycle, from the attempt registers, which may be the cycle of a
     // word from R1 for another walker.
     assign rob_write_request = retry_valid || r1_to_rob;
     assign rob_store         = retry_lost || r1_to_rob;
-    assign rob_store_select  = ({WALKERS{retry_lost}} & commit_select) | ({WALKERS{r1_to_rob}} & r1_select);
+    assign rob_store_select  = ({WALKERS{retry_lost}} & attempt_select) | ({WALKERS{r1_to_rob}} & r1_select);
     assign rob_read          = rob_waiting && ra_can_take && !retry_valid && !rob_window;
     assign rob_take          = rob_read;
 
@@ -409,7 +448,7 @@ module dqp_reorder #(
         if (rob_read) begin
             rob_address_register <= rob_tag;
         end else if (retry_valid) begin
-            rob_address_register <= commit_tag;
+            rob_address_register <= attempt_tag;
         end else if (r1_to_rob) begin
             rob_address_register <= r1_tag;
         end

@@ -5,10 +5,9 @@ module dqp_select_read #(
     input  logic [15:0]             high,
     input  logic [15:0]             low,
     input  logic [255:0][WIDTH-1:0] data,
-    output logic [WIDTH-1:0]        value
+    output logic [WIDTH-1:0]        value,
+    output logic [WIDTH-1:0]        group_value [16]   // the value of each group of 16, unselected
 );
-
-    logic [WIDTH-1:0] group_value [16];
 
     // AND-OR within each group of 16, then across the groups
     for (genvar j = 0; j < 16; j++) begin : g_group

@@ -32,6 +32,8 @@ module dqp_walker (
     input  logic        rob_take,
     input  logic        commit,
     input  logic        commit_space,            // the queue has room for another word
+    input  logic        attempt,                 // this walker's word tried its bank in the last cycle
+    input  logic        attempt_space,
     output logic        commit_unbind,
 
     output logic        free,
@@ -63,6 +65,7 @@ module dqp_walker (
     logic [31:0]   next_address;
     logic          next_valid;
     logic          bound;
+    logic          picked;                       // taken into C1 ahead of its commit
 
     logic          queue_load;
     logic          address_load;
@@ -76,10 +79,12 @@ module dqp_walker (
     assign free             = (state == FREE);
     assign wants_fetch      = (state == FETCH);
     assign wants_write_back = (state == WRITE_BACK);
-    // A walker whose word commits with a trusted link is offered as a read candidate in the
-    // same cycle. After a last-counted word it waits a cycle, to keep the notice path short.
+    // A walker whose word has tried its bank with a trusted link is offered as a read candidate
+    // in the next cycle, ahead of the commit, which comes a cycle later. Taken into C1 then, it
+    // becomes a candidate with the commit, and C1 drops it if the commit does not come. After
+    // a last-counted word it waits a cycle, to keep the notice path short.
     assign ready            = (state == READY) ||
-                              (state == RETURNED && commit && !last && commit_space);
+                              (state == RETURNED && attempt && !last && attempt_space);
     assign waiting          = (state == INFLIGHT);
     assign bound            = (state != FREE);
     assign staying          = bound && !(state == RETURNED && commit && commit_unbind) &&
@@ -95,6 +100,7 @@ module dqp_walker (
         if (rst) begin
             state  <= FREE;
             in_rob <= 1'b0;
+            picked <= 1'b0;
         end else begin
             case (state)
                 FREE: begin
@@ -136,7 +142,7 @@ module dqp_walker (
                         state <= FREE;
                     end else if (commit && !commit_space) begin
                         state <= WRITE_BACK;
-                    end else if (commit && select && !last) begin
+                    end else if (commit && picked) begin
                         state <= CANDIDATE;
                     end else if (commit) begin
                         state <= READY;
@@ -151,6 +157,8 @@ module dqp_walker (
                     state <= FREE;
                 end
             endcase
+
+            picked <= (state == RETURNED) && select;
 
             if (rob_store) begin
                 in_rob <= 1'b1;

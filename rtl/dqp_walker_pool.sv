@@ -82,7 +82,12 @@ module dqp_walker_pool #(
     input  logic                   commit_valid,
     input  logic [WALKERS-1:0]     commit_select,
     input  logic                   commit_space,
-    output logic                   commit_unbind
+    output logic                   commit_unbind,
+
+    // the word that tried its bank in the last cycle, for an early read candidate
+    input  logic                   attempt_valid,
+    input  logic [WALKERS-1:0]     attempt_select,
+    input  logic                   attempt_space
 );
 
     logic [WALKERS-1:0]   free;
@@ -119,6 +124,9 @@ module dqp_walker_pool #(
     logic                 ready_found;
     logic [WALKER_BITS-1:0] ready_index;
     logic                 candidate_valid;       // C1
+    logic                 candidate_early;       // taken ahead of its commit, which comes now
+    logic                 candidate_live;
+    logic                 ready_early;
     logic [WALKER_BITS-1:0] candidate_walker;
     logic [7:0]           candidate_queue;
     logic [31:0]          candidate_read_address;
@@ -169,6 +177,8 @@ module dqp_walker_pool #(
             .rob_take         (rob_take && rob_walker == WALKER_BITS'(w)),
             .commit           (commit_valid && commit_select[w]),
             .commit_space     (commit_space),
+            .attempt          (attempt_valid && attempt_select[w]),
+            .attempt_space    (attempt_space),
             .commit_unbind    (unbind[w]),
             .free             (free[w]),
             .wants_fetch      (wants_fetch[w]),
@@ -280,16 +290,25 @@ module dqp_walker_pool #(
     // C1 holds the walker picked from the ready ones and reads its queue's room and DRAM
     // count. C2 requests the read with those values, so the grant does not wait for the
     // table. A walker's queue changes room only by a dequeue or an extension read while the
-    // walker is a candidate, which adds room, so the room read in C1 stays valid.
+    // walker is a candidate, which adds room, so the room read in C1 stays valid. A walker
+    // taken ahead of its commit reads it in the cycle of the commit, while the queue table
+    // still counts the word in flight rather than cached: the same room. C1 drops such a
+    // walker if the commit does not come.
     assign request_release  = request_valid && !request_room;
     assign request_leaves   = !request_valid || walker_grant || request_release;
-    assign candidate_leaves = !candidate_valid || request_leaves;
+    assign candidate_live   = candidate_valid && !(candidate_early && !commit_valid);
+    assign candidate_leaves = !candidate_live || request_leaves;
+    assign ready_early      = attempt_valid && |(attempt_select & (WALKERS'(1) << ready_index));
 
     always_ff @(posedge clk) begin
         if (rst) begin
             candidate_valid <= 1'b0;
+            candidate_early <= 1'b0;
         end else if (candidate_leaves) begin
             candidate_valid <= ready_found;
+            candidate_early <= ready_found && ready_early;
+        end else begin
+            candidate_early <= 1'b0;
         end
     end
 
@@ -319,7 +338,7 @@ module dqp_walker_pool #(
             request_valid  <= 1'b0;
             request_notice <= 1'b0;
         end else if (request_leaves) begin
-            request_valid  <= candidate_valid;
+            request_valid  <= candidate_live;
             request_notice <= notice_read_on_candidate;
         end else begin
             request_notice <= notice_read_on_request;
