@@ -152,8 +152,10 @@ ci-flow:
 	[ "$$failed" -eq 0 ]
 
 # LINE CACHE EQUIVALENCE
-# The line cache against its form before the D2 input registers, by k-induction, and once with
-# its bank address select inverted, which must give a counterexample.
+# Every port and every macro and clock gate pin of the line cache against its form with the
+# commit in the cycle of the refusal (64a9890), by k-induction. The earlier commit passes one more
+# register, and the conflict input is assumed to be the dequeue's use of the write's bank. Once
+# more with the bank address select inverted, which must give a counterexample.
 check-line-cache:
 	scripts/line_cache_equivalence.sh
 
@@ -161,8 +163,11 @@ check-line-cache-selftest:
 	scripts/line_cache_equivalence.sh --selftest
 
 # REORDER EQUIVALENCE
-# The reorder stage against its form with the combinational retire_queue select, by k-induction,
-# and once with the new register's select reading the wrong stage, which must give a counterexample.
+# Every port, the buffer macro's and clock gates' pins and every register of the reorder stage
+# against its form without the commit stage (64a9890), by k-induction. The earlier commit registers
+# stand for the attempt registers, and a commit stage loaded on attempt_valid is added behind
+# them. Once more with the retire_queue register's select reading the wrong stage, which must give
+# a counterexample.
 check-reorder:
 	scripts/reorder_equivalence.sh
 

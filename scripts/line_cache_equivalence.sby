@@ -7,25 +7,25 @@ timeout 1200
 smtbmc yices
 
 [script]
-read_slang --top dqp_line_cache_reference models.sv reference.sv
-hierarchy -top dqp_line_cache_reference
+read_slang --top line_cache_gold models.sv reference.sv wrappers.sv
+hierarchy -top line_cache_gold
 proc
 flatten
-expose -evert dqp_line_cache_reference/t:dqp_sram_*
+expose -evert line_cache_gold/t:dqp_sram_*
 expose w:*_gate.enable w:*_gate.test_enable
 # 11 ports, 5 pins of each of 6 macros and 2 of each of 3 clock gates
-select -assert-count 47 dqp_line_cache_reference/o:*
-rename dqp_line_cache_reference gold
+select -assert-count 47 line_cache_gold/o:*
+rename line_cache_gold gold
 design -stash gold
 
-read_slang --top dqp_line_cache models.sv candidate.sv
-hierarchy -top dqp_line_cache
+read_slang --top line_cache_gate models.sv candidate.sv wrappers.sv
+hierarchy -top line_cache_gate
 proc
 flatten
-expose -evert dqp_line_cache/t:dqp_sram_*
+expose -evert line_cache_gate/t:dqp_sram_*
 expose w:*_gate.enable w:*_gate.test_enable
-select -assert-count 47 dqp_line_cache/o:*
-rename dqp_line_cache gate
+select -assert-count 47 line_cache_gate/o:*
+rename line_cache_gate gate
 design -stash gate
 
 design -copy-from gold -as gold gold
@@ -43,4 +43,5 @@ prep -top line_cache_check
 models.sv
 reference.sv
 candidate.sv
+wrappers.sv
 check.v

@@ -9,8 +9,8 @@ if [[ "${1:-}" == "--selftest" ]]; then
     shift
 fi
 
-# The line cache as it was before its D2 input registers were retimed (2992184).
-reference=${1:-29921848bbfaca17f1248afb5606d465a9b824cf}
+# The line cache as it was with the commit decided in the cycle of the refusal (64a9890).
+reference=${1:-64a98903c26cc2a38321b53dc7d5de1df1b3e82a}
 work=${LINE_CACHE_WORK:-build/line_cache_equivalence}
 bad_case=tests/cases/line_cache_inverted_select.sed
 
@@ -36,6 +36,7 @@ else
 fi
 
 cp scripts/line_cache_equivalence_models.sv "$work/models.sv"
+cp scripts/line_cache_equivalence_wrappers.sv "$work/wrappers.sv"
 cp scripts/line_cache_equivalence_check.v "$work/check.v"
 cp scripts/line_cache_equivalence.sby "$work/line_cache_equivalence.sby"
 

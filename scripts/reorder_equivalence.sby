@@ -7,8 +7,8 @@ timeout 1200
 smtbmc yices
 
 [script]
-read_slang --top dqp_reorder_reference -G WALKERS=16 models.sv reference.sv
-hierarchy -top dqp_reorder_reference
+read_slang --top reorder_gold -G WALKERS=16 models.sv reference.sv wrappers.sv
+hierarchy -top reorder_gold
 proc
 flatten
 memory
@@ -16,18 +16,32 @@ opt_clean
 # gated registers as clock enables
 formalff -declockgate
 opt_clean
-select -assert-none dqp_reorder_reference/t:$dlatch
-expose -evert dqp_reorder_reference/t:dqp_sram_*
+select -assert-none reorder_gold/t:$dlatch
+# the earlier commit registers and the added gate under their names in the current unit
+cd reorder_gold
+rename u_reorder.commit_select u_reorder.attempt_select
+rename u_reorder.commit_queue u_reorder.attempt_queue
+rename u_reorder.commit_high u_reorder.attempt_high
+rename u_reorder.commit_low u_reorder.attempt_low
+rename u_reorder.commit_space u_reorder.attempt_space
+rename u_reorder.commit_tag u_reorder.attempt_tag
+rename u_reorder.commit_address u_reorder.attempt_address
+rename u_reorder.commit_last u_reorder.attempt_last
+rename u_reorder.commit_extension u_reorder.attempt_extension
+rename u_outcome_gate.enable u_reorder.u_outcome_gate.enable
+rename u_outcome_gate.test_enable u_reorder.u_outcome_gate.test_enable
+cd ..
+expose -evert reorder_gold/t:dqp_sram_*
 expose w:*_gate.enable w:*_gate.test_enable
-# registers too, for the power-up assumption in check.v
-expose -dff dqp_reorder_reference/w:*
-# 31 ports, 5 pins of the buffer macro, 2 of each of 5 clock gates and 36 internal registers
-select -assert-count 82 dqp_reorder_reference/o:*
-rename dqp_reorder_reference gold
+# registers too, for the power-up assumption in check.v, matched to the current unit by name
+expose -dff reorder_gold/w:u_reorder.*
+# 34 ports, 5 pins of the buffer macro, 2 of each of 6 clock gates and 47 registers
+select -assert-count 98 reorder_gold/o:*
+rename reorder_gold gold
 design -stash gold
 
-read_slang --top dqp_reorder -G WALKERS=16 models.sv candidate.sv
-hierarchy -top dqp_reorder
+read_slang --top reorder_gate -G WALKERS=16 models.sv candidate.sv wrappers.sv
+hierarchy -top reorder_gate
 proc
 flatten
 memory
@@ -35,12 +49,13 @@ opt_clean
 # gated registers as clock enables
 formalff -declockgate
 opt_clean
-select -assert-none dqp_reorder/t:$dlatch
-expose -evert dqp_reorder/t:dqp_sram_*
+select -assert-none reorder_gate/t:$dlatch
+expose -evert reorder_gate/t:dqp_sram_*
 expose w:*_gate.enable w:*_gate.test_enable
-expose -dff dqp_reorder/w:*
-select -assert-count 82 dqp_reorder/o:*
-rename dqp_reorder gate
+# the commit stage's registers are compared as the commit ports
+expose -dff reorder_gate/w:u_reorder.* reorder_gate/w:u_reorder.commit_* %d
+select -assert-count 98 reorder_gate/o:*
+rename reorder_gate gate
 design -stash gate
 
 design -copy-from gold -as gold gold
@@ -58,4 +73,5 @@ prep -top reorder_check
 models.sv
 reference.sv
 candidate.sv
+wrappers.sv
 check.v

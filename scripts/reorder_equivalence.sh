@@ -9,8 +9,8 @@ if [[ "${1:-}" == "--selftest" ]]; then
     shift
 fi
 
-# The reorder stage as it was with the combinational retire_queue select (1fe5c0b).
-reference=${1:-1fe5c0ba2b040c216d8cfe7794c85ec36ed9768e}
+# The reorder stage as it was with the commit registers loaded by the attempt (64a9890).
+reference=${1:-64a98903c26cc2a38321b53dc7d5de1df1b3e82a}
 work=${REORDER_WORK:-build/reorder_equivalence}
 bad_case=tests/cases/reorder_retire_select.sed
 
@@ -36,6 +36,7 @@ else
 fi
 
 cp scripts/reorder_equivalence_models.sv "$work/models.sv"
+cp scripts/reorder_equivalence_wrappers.sv "$work/wrappers.sv"
 cp scripts/reorder_equivalence_check.v "$work/check.v"
 cp scripts/reorder_equivalence.sby "$work/reorder_equivalence.sby"
 

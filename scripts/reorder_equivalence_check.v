@@ -23,10 +23,11 @@ module reorder_check (
             cycle <= cycle + 2'd1;
     end
 
-    // Registers without reset (r1_queue, the other R1, retire and commit registers) keep their
-    // power-up value until first loaded, and on one chip both copies share it. So every register
-    // is a miter output, and the first step assumes all outputs equal. That also sets the new
-    // retire_queue register at power-up, which nothing reads before the first edge loads it.
+    // Registers without reset (r1_queue, the other R1, retire, attempt and commit registers) keep
+    // their power-up value until first loaded, and on one chip both copies share it. So every
+    // register of the unit is a miter output, and the first step assumes all outputs equal. The
+    // earlier commit registers meet the attempt registers there, and the added commit stage
+    // meets the current one at the commit ports.
     //
     // In shift every clock gate is open, so R1 no longer holds and retire_queue is not used.
     always @* begin
