@@ -37,8 +37,9 @@ define stage
 endef
 
 .PHONY: all synth floorplan pdn place reports image readme-image ci ci-flow check-floorplan \
-	check-floorplan-selftest check-line-cache check-line-cache-selftest check-reorder \
-	check-reorder-selftest model bench bench-walkers clean FORCE
+	check-floorplan-selftest check-line-cache check-line-cache-selftest check-conflict-fold \
+	check-conflict-fold-selftest check-reorder check-reorder-selftest model bench bench-walkers \
+	clean FORCE
 
 all: place
 
@@ -144,6 +145,8 @@ ci-flow:
 	$(call ci_step,check_reset_x,$(MAKE) CHECK_NETLIST=$(CI_DIR)/1_synth.v CHECKS_DIR=$(CI_DIR)/checks check-reset-x)
 	$(call ci_step,check_line_cache,$(MAKE) check-line-cache)
 	$(call ci_step,check_line_cache_selftest,$(MAKE) check-line-cache-selftest)
+	$(call ci_step,check_conflict_fold,$(MAKE) check-conflict-fold)
+	$(call ci_step,check_conflict_fold_selftest,$(MAKE) check-conflict-fold-selftest)
 	$(call ci_step,check_reorder,$(MAKE) check-reorder)
 	$(call ci_step,check_reorder_selftest,$(MAKE) check-reorder-selftest)
 	$(call ci_step,bench_walkers_24,$(MAKE) bench-walkers)
@@ -161,6 +164,16 @@ check-line-cache:
 
 check-line-cache-selftest:
 	scripts/line_cache_equivalence.sh --selftest
+
+# CONFLICT FOLD
+# The queue table's dequeue_conflict against |(write_target & dequeue_use), the form that the line
+# cache equivalence assumes, with every register of the 256 entries and every input free. Once
+# more with bank 3 left out of the group compare, which must give a counterexample.
+check-conflict-fold:
+	scripts/conflict_fold.sh
+
+check-conflict-fold-selftest:
+	scripts/conflict_fold.sh --selftest
 
 # REORDER EQUIVALENCE
 # Every port, the buffer macro's and clock gates' pins and every register of the reorder stage

@@ -31,7 +31,7 @@ module line_cache_check (
     end
 
     // The queue table drives the conflict from the same dequeue bank and write request, and
-    // this check takes that on trust.
+    // check-conflict-fold proves this form on the queue table.
     always @* begin
         assume (dequeue_conflict == |(({4{write_request}} & (4'd1 << write_bank)) & dequeue_use));
         if (cycle != RESET_CYCLES)
