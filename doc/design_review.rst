@@ -119,8 +119,9 @@ A second reading of the plan, after the fixes above, found five more faults (R12
 first runs of the testbench, synthesis, placement and the project's own simulations found six more
 (R17 to R22). A reading of release 1.1's run records against the plan found five more (R29 to
 R33), and the trial build after them one more (R34). Simulation of the RTL with legal traffic
-that the testbench had not tried found three more (R35 to R37). The plan, the interface specification or the design were changed as stated, and the fix
-column says where a finding is still open.
+that the testbench had not tried found three more (R35 to R37), and the trial build of their mends
+one more (R38). The plan, the interface specification or the design were changed as stated, and
+the fix column says where a finding is still open.
 
 .. list-table::
    :header-rows: 1
@@ -334,8 +335,8 @@ column says where a finding is still open.
        decodes each macro's address, chip enable and write enable in D2. The event bits pass one
        more register, so a counter counts its event a cycle later (interface specification,
        counters). The six-cycle answer and the one-cycle queue-state loop are unchanged.
-     - ``make check-line-cache`` (k-induction against the earlier line cache, every port and
-       macro pin) and its selftest; all testbench runs, with counter reads during traffic checked
+     - ``make check-line-cache`` up to 64a9890 (k-induction against the earlier line cache,
+       every port and macro pin) and its selftest; all testbench runs, with counter reads during traffic checked
        against the model's bounds; mutants 28 of 30 and 19 of 20; coverage 99.38% and 99.06%;
        timing in run 30
    * - R32
@@ -363,8 +364,8 @@ column says where a finding is still open.
      - high
      - The retire read is addressed by its own register, loaded a cycle ahead from the next
        values of the select's inputs. Cycles and outputs are unchanged.
-     - ``make check-reorder`` (k-induction against the earlier reorder unit) and its selftest;
-       all testbench runs; timing in run 38
+     - ``make check-reorder`` up to 64a9890 (k-induction against the earlier reorder unit) and
+       its selftest; all testbench runs; timing in run 38
    * - R35
      - After a core reset, a read left on offer at ``mrd`` (the controller holding ``mrd_ready``
        low) goes out with the old core's tag once the reset ends, while the new core has reused
@@ -396,3 +397,19 @@ column says where a finding is still open.
      - fairness run (160 queues filling from empty with random commands; a command to a queue
        whose word came back more than 400 core cycles before must not answer not ready), at 16
        and 24 walkers
+   * - R38
+     - With R35 to R37 the worst FAST path after both ECO rounds (run 40, -76.7 ps) runs from
+       ``lookup_low_reg`` through the queue table's dequeue read to the line cache's
+       ``write_committed`` and ``write_refused`` registers, whose loads in the queue table, the
+       walkers and the retire stage lie up to 300 ps of wire away. Their clocks have no room for
+       skew (run 45), and copies of the registers made the block worse (run 43).
+     - high
+     - The commit comes a cycle after the refusal, decided from the line cache's D2 registers,
+       and a commit stage holds the attempt's registers for it. A walker is offered to the read
+       candidate ahead of its commit and dropped from C1 if the commit does not come. The
+       handoff queue has eight slots, three kept free. The refusal is read from the queue table
+       as one bit, folded per group of 16. Ports, the six-cycle answer and the one-cycle
+       queue-table loop are unchanged.
+     - ``make check-line-cache`` and ``make check-reorder`` (k-induction against 64a9890 with
+       the commit a cycle later), ``make check-conflict-fold``; all testbench runs at 16 and 24
+       walkers, sustained 0.511 at 16; timing in run 46

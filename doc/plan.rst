@@ -210,8 +210,9 @@ is missing answers not ready at the same latency.
        (*s* + *q*) mod 4, pointer store read for a head with an extension. The line cache
        registers the dequeue's bank, queue and pointer read as they are, the retire write, the
        side reads and the extension tracker's pointer write already resolved against each other,
-       and the retire's bank-conflict outcome (``write_refused``, ``write_committed``), which stays
-       behind the hit because the retire stage and the queue table use it early in the next cycle.
+       and the retire write's refusal (``write_refused``), which the retire stage uses early in
+       the next cycle. The table reads the refusal as one bit: each group of 16 entries compares
+       its bank use with the retire write's bank, which is known early.
      - queue table cluster, west-center
    * - D2
      - the line cache decodes each macro's address, chip enable and write enable from those
@@ -367,7 +368,8 @@ the controller 13 core cycles at 16 walkers, and the memory contract in the inte
 specification was tightened from 15 ns to 11 ns to match (design review, finding R22). The
 workload run now takes its figure at that bound. At RTL 2992184 and 843018c it gives 0.511
 dequeues per cycle with 16 walkers at 11 ``mem_clk`` cycles, against 0.554 at 8 cycles, and one
-cycle more (12) gives 0.498 (RTL 2992184). Built with other walker counts, the same run gives 0.466 with 14, 0.556 with 18 and
+cycle more (12) gives 0.498 (RTL 2992184). The RTL of 92f0520, which commits a cycle later and
+offers the walker ahead of its commit, gives 0.511 at 11 cycles (0.577 with 24 walkers). Built with other walker counts, the same run gives 0.466 with 14, 0.556 with 18 and
 0.581 with 20, and the figure stops rising at about 20 (0.588 with 24).
 
 One queue gets one word per round trip, and a queue that is dequeued every *2Q* cycles in a round
@@ -383,8 +385,10 @@ counts as 1). The extension word lies at the list word's address plus one. A deq
 only when the head and, if it has one, its extension are cached.
 
 - When a multi-cell word becomes the head by retiring into an empty cache, the walker's read
-  address plus one goes to the extension tracker through a small queue. The retire waits when
-  that queue is full. Retires may wait, dequeues never do.
+  address plus one goes to the extension tracker through a handoff queue of eight slots. A push
+  comes with the commit, two cycles after the word's attempt, so three pushes can be on their way
+  when the retire stage checks for space, and it waits while fewer than three slots are free.
+  Retires may wait, dequeues never do.
 - When a multi-cell word becomes the head by a dequeue, its address is the dequeued word's link
   (rewritten if it was stale, see `Refill`_). The queue table sets the queue's pending bit and keeps
   the old head's slot reserved, so that refill cannot overwrite it. The tracker takes the link
@@ -425,11 +429,20 @@ Tags, retire and replay
   the buffer are read back ahead of new returns as soon as both have cleared, round robin over the
   walkers from the last one read back. Its tag is freed when it retires, so an unused copy is never
   read.
-- The bank-conflict outcome of a retire is registered in the line cache next to the bank
-  registers, and retire reads it in the next cycle. Commits keep their cycle; a retry that loses
-  twice marks its walker one cycle later than the conflict, so its read-back from the buffer
-  starts a cycle later. This keeps the 256:1 head lookup of D1 out of the retire logic's cycle
-  (run 12).
+- A retire's bank refusal is registered in the line cache next to the bank registers, and the
+  retire stage reads it in the next cycle. A retry that loses twice marks its walker one cycle
+  later than the conflict, so its read-back from the buffer starts a cycle later. This keeps the
+  256:1 head lookup of D1 out of the retire logic's cycle (run 12).
+- The commit comes one cycle after the refusal. The line cache decides it from its D2 registers
+  (the write's bank, the dequeue's bank use and the commit request), and a commit stage in the
+  reorder unit holds the word's queue, walker, tag and address for it. The queue table, the
+  walkers, the tag allocator and the tracker's handoff queue all take the commit in that cycle,
+  so the dequeue's 256:1 read never reaches the commit's wide fan-out in its own cycle (run 46).
+- A walker whose word has tried its bank is offered to the read candidate in the next cycle,
+  ahead of its commit. C1 reads the queue's room in the commit's cycle, while the table still
+  counts the word in flight, which gives the same room. C1 drops the walker when the commit does
+  not come, and the walker then waits in its returned state for the retry or the buffer. The
+  walker's round trip therefore keeps its length.
 - The queue table's retire read (tail slot and link-rewrite bit) is addressed by a register of
   its own. A cycle ahead it takes the queue of the word that enters the retire stage next, the
   reorder buffer's second read stage before R1, so the 256:1 read starts beside the table and
@@ -530,8 +543,8 @@ stages, and up to ten in the retire stage for a link rewrite (predecessor read, 
 and check, one refused try each, since a bank is free in one cycle of every two) and the word's
 own write with one retry. A retry therefore never loses twice, and no word goes back into the
 buffer. A new head with an extension may also wait for space in the tracker's handoff queue, at
-most one extension round trip (31 cycles at the contract's bound). This gives 4 + 24 x 13 + 31 =
-347 core cycles. An extension return waits at most for the two words ahead of it in the tracker's
+most one extension round trip (31 cycles at the contract's bound), and the commit takes one
+cycle after the last try. This gives 4 + 24 x 13 + 31 + 1 = 348 core cycles. An extension return waits at most for the two words ahead of it in the tracker's
 writer, each written in the next free cycle of the pointer store, whose two macros count as
 banks here.
 

@@ -143,9 +143,9 @@ The test command is `make ci`, which `.ci/run` calls after installing what it ne
 |---|---|---|
 | `make ci` | the test command: `signoff run --only lock,design,bench,mutants,coverage`, then the CI flow (synthesis through detailed placement without timing repair, a constraint check per mode, macro and supply check, `signoff run --early` and `signoff run --only rtl` on the placed database, floorplan check and its selftest, the switchover and four-state reset simulations on the synthesized netlist, the two equivalence checks, the queue table's conflict fold and their selftests, the twelve testbench runs at 24 walkers); ends with a count of steps passed and failed | about 37 min (20 steps at 865bbc4, at low priority beside two builds) |
 | `make bench`, `make bench-walkers` | the twelve testbench runs (`tb/run.sh`), and the same at 24 walkers (`TB_WALKERS=24`) | about 75 s each at 4 jobs |
-| `make check-line-cache`, `make check-line-cache-selftest` | k-induction of the line cache against its form before the D2 input registers (every port and every macro and clock gate pin), and the same with its bank address select inverted, which must fail (both in `make ci`) | about 5 s each |
+| `make check-line-cache`, `make check-line-cache-selftest` | k-induction of the line cache against its form of 64a9890 with `write_committed` passed through one more register (every port and every macro and clock gate pin; up to 64a9890 the check compared the line cache with its form before the D2 input registers, 2992184), and the same with its bank address select inverted, which must fail (both in `make ci`) | about 2 s each |
 | `make check-conflict-fold`, `make check-conflict-fold-selftest` | proof that the queue table's `dequeue_conflict` equals `\|(write_target & dequeue_use)`, the form that `check-line-cache` assumes, with every entry register and every input free, and the same with bank 3 left out of the group compare, which must fail (both in `make ci`) | about 15 s each |
-| `make check-reorder`, `make check-reorder-selftest` | k-induction of the reorder unit against its form with the combinational retire select (every port, the buffer macro's and clock gates' pins and every register), and the same with the new register's select reading the wrong stage, which must fail (both in `make ci`) | about 5 s each |
+| `make check-reorder`, `make check-reorder-selftest` | k-induction of the reorder unit against its form of 64a9890, whose commit registers stand for the attempt registers, with a commit stage loaded on `attempt_valid` behind them (every port, the buffer macro's and clock gates' pins and every register; up to 64a9890 the check compared the unit with its form with the combinational retire select, 1fe5c0b), and the same with the retire select reading the wrong stage, which must fail (both in `make ci`) | about 10 s each |
 | `make place` | synthesis, floorplan, power grid and placement with timing repair, reports per mode and a picture | about 18 min on 14 threads (run 19), 19 min on 11 (run 21) |
 | `make cts`, `make route`, `make eco`, `make finish`, `make views` | scan stitching and clock tree with repair; SHIFT hold repair, global routing with repair, and detailed routing in a session of its own from the written global route (`flow/droute.tcl`, address-space randomization off, which repeats from one input: run 32); extraction in its own session and threshold-voltage swaps on failing setup paths, then two routed ECO rounds, each with a full reroute (the second round repairs the test enable slew in a session of FF alone first, nets of 32 sinks or more to 240 ps and the others to 288 ps), swaps again on the second round's extracted block, and the final ECO by flavor swaps alone, one corner a session (`flow/eco_final.tcl`: drivers of nets near the slew limit at FF, SS and TT; useful skew on clock buffers and registers at SS, with hold at FF and TT and clock slew at TT read by sessions of those corners, and a clock buffer swap kept only while the core tree stays within 350 ps and 80 ps in FAST and SLOW at SS, TT and FF; SHIFT hold check) (`finish` takes these; `ECO_FINAL=0` takes the swaps before the final ECO, `ECO_FINAL_SWAP=0` the second round, `ECO_ROUTE=1` the first, `ECO_ROUTE=0` the first swaps); fill, final netlist and GDS; hand-off views (GDS, LEF, netlist, SPEF per corner, SDC per mode, Liberty per mode and corner, each from `6_final.odb`) | on 14 threads (run 19): scan 2 min, tree 14 min, SHIFT hold 1.5 min, routing 48 min, extraction 1 min each, swaps 2 min each; first ECO round's repair 4.5 min and full reroute 31 min; second round's repair 9.5 min, SHIFT list and buffers 3 min, full reroute 31 min; finish 1 min, GDS 0.3 min, views 6.5 min three at a time; final ECO on 3 threads (run 22): slew 2.2 min, skew 12.9 min, SHIFT check 1.5 min |
 | `make route-image`, `make readme-image`, `make clock-layers` | pictures of the routed wires and of the core clock tree; the placement scaled down for this page (ImageMagick); the trunk and H-tree wires by layer, with a table | about 1 min |
