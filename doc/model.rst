@@ -82,29 +82,46 @@ the ones the RTL will have. The model holds:
 - the walkers (idle, binding for one cycle while the queue state is read, bound), each holding
   one word at a time
 - the tag table, a find-first allocator over the free map, and the reorder buffer indexed by tag
-- the retire unit with its retry, its link rewrite and the register that marks a twice-refused
-  word in the reorder buffer a cycle later, and the extension tracker's register for the next
-  extension read with its count of list reads that passed it
+- the retire unit with its retry, its link rewrite, the register that marks a twice-refused word
+  in the reorder buffer a cycle later, and the commit register, which holds a word that won its
+  bank until it counts in the next cycle
+- the extension tracker's handoff queue, its register for the next extension read, and the count
+  of list reads that passed that read
 - a memory that returns any outstanding read in any cycle after its issue, in any order
 
+The model settles each bank request in the cycle in which the RTL knows its outcome, which is the
+cycle after the request, so the request meets the dequeue that is in D2 in that cycle. As in RTL
+92f0520, a word that wins its bank counts one cycle later, two cycles after its attempt. The fill
+count, the words in flight, the has-extension and stale bits, the walker, the tag and the handoff
+push all change in that commit cycle, and whether the word becomes the head is decided there
+against the dequeue of the same cycle. The retire unit takes the next word meanwhile. A walker
+reads again in the cycle after its commit. That is the earliest cycle in which the RTL's C2 can
+grant a walker that C1 took ahead of its commit, so the model needs no C1 and C2 of its own.
+
 Sizes are 2 queues, 2 walkers, 3 tags, 2 cached words per queue (so 2 banks), 3 live list words
-per queue and one extension read in flight. List positions are counted modulo 3, without the lap
-number that the message model keeps, and positions 1 and 2 have an extension. That gives the
-neighbour pairs without and with, with and with, and with and without. Two walkers with one word
-each and one extension read take all three tags.
+per queue, one extension read in flight and 3 handoff slots. List positions are counted modulo 3,
+without the lap number that the message model keeps, and positions 1 and 2 have an extension.
+That gives the neighbour pairs without and with, with and with, and with and without. Two walkers
+with one word each and one extension read take all three tags.
+
+Three handoff slots are the fewest with which the space rule (see decisions) lets a word with an
+extension attempt its bank at all. A walker reads at most every third cycle (read, return and bank
+outcome, commit), so two walkers pass a waiting extension read at most twice in a row. We let an
+extension read go first once one list read has passed it, against four in the RTL, because with a
+limit of two or more it would never go ahead of a waiting list read at this size.
 
 The only stalls and bypasses are those the specification states and the ones listed under
 decisions below: the queue-table loop, the retire retry and the reorder buffer behind it, the
 return that waits while the buffer is read back, the stale-link rewrite before the new word counts,
-the pending bit with the reserved old head, the order of list and extension reads, and the
-find-first tag.
+the retire's wait for handoff space, the pending bit with the reserved old head, the order of list
+and extension reads, and the find-first tag.
 
 Results
 -------
 
-Figures from ``make -C model`` (Rumur 2025.02.02). The message model ran on 4 threads and has
-not changed since. The pipeline model ran on 2 threads (``THREADS=2``) after the retire retry,
-the read order and the registered retire decision were added.
+Figures from ``make -C model`` (Rumur 2025.02.02, 4 threads). The message model has not changed
+since its first run. The pipeline figures are those of the model of RTL 92f0520, with the commit
+a cycle after the bank outcome and the handoff queue. The whole make took 6 min 41 s.
 
 .. list-table::
    :header-rows: 1
@@ -118,19 +135,21 @@ the read order and the registered retire decision were added.
      - 302 bits
      - 2,537,568
      - 15,784,131
-     - 158 s
-   * - pipeline
-     - 223 bits
-     - 1,724,596
-     - 11,131,284
      - 166 s
+   * - pipeline
+     - 249 bits
+     - 2,967,104
+     - 17,708,280
+     - 220 s
 
-Every cover property was reached. The rarest were both queues waiting for an extension in the
-pipeline model (10,864 states), an extension read that three list reads have passed (2,560) and a
-read sent before a core reset still at the controller while a new read waits in the message model
-(29,952 states). About half of each run is Rumur's liveness pass, which runs on one thread. The
-pipeline model took 163 s and 166 s in two runs with the same state count. Before the walker was
-limited to one word, four tags gave 3,673,636 states and 297 s, too close to the five-minute
+Every cover property was reached. The rarest were an extension read that goes ahead of a ready
+walker (4,720 states), a head that waits in the handoff queue behind the tracker's register
+(19,808) and both queues waiting for an extension (31,664) in the pipeline model, and a read sent
+before a core reset still at the controller while a new read waits in the message model (29,952
+states). Rumur's liveness pass runs on one thread. It took about half of the message model's run
+and 146 s of the pipeline model's 220 s, after a search of 74 s. The commit cycle raised the
+pipeline model from 1,724,596 states (166 s on 2 threads) to the figure above. Before the walker
+was limited to one word, four tags gave 3,673,636 states and 297 s, too close to the five-minute
 limit, so the model keeps three.
 
 ``make -C model model-selftest`` switches one rule off in a copy under ``build/model`` and
@@ -170,37 +189,47 @@ Notices and walkers:
   same address.
 - A walker holds one word at a time. It sends its next read only after that word has counted,
   unbinds only when its read has returned and its word has retired, and never in a cycle that
-  brings a notice for its queue. It writes its fetch address back to the queue state when words
-  are left in DRAM. The message model still lets a walker hold several words that have not
-  retired, which allows more than the RTL does.
+  brings a notice for its queue. It moves on with its word's commit, together with the tag and
+  the queue table, and not when the bank outcome is known. It writes its fetch address back to
+  the queue state when words are left in DRAM. The message model still lets a walker hold several
+  words that have not retired, which allows more than the RTL does.
 - The queue-state SRAM takes one operation per cycle: a notice write first, then a walker's write
   back, then a bind's read. Because every macro input is registered, a bind issued after a write
   reads the new address.
 
 Retire and extensions:
 
-- One word retires at a time, and only the oldest word of its walker. A word waiting in the
-  reorder buffer retires ahead of a new return, which waits in R1 meanwhile. A return that finds
-  its bank taken tries the same slot in the next cycle, and the new return waits for that cycle.
+- One word tries its bank at a time, and only the oldest word of its walker. A word that wins
+  counts in the queue table a cycle after the outcome, while the next word tries its bank. A
+  word waiting in the reorder buffer retires ahead of a new return, which waits in R1 meanwhile.
+  A return that finds its bank taken tries the same slot in the next cycle, and the new return
+  waits for that cycle.
   Only a second loss sends the word to the reorder buffer, where it is marked a cycle later,
   because the bank outcome is registered. A return that finds the retire unit busy with a link
   rewrite is written to the buffer at once.
 - Bank priority is the dequeue read at D2, then the retire unit (the word's own write, the
   predecessor's read and write), then the tracker's read of a reserved old head.
 - A word behind a cached word with the stale bit is written to its slot, then the predecessor's
-  slot is read and written back with the new word's address, and the word counts in the cycle of
-  that write. The stale bit takes the counted word's last flag and is cleared when the cache
+  slot is read and written back with the new word's address, and the word counts in the cycle
+  after that write. The stale bit takes the counted word's last flag and is cleared when the cache
   empties. If the predecessor is dequeued during the rewrite, the write lands in a free slot and
   does no harm.
-- Whether a counted word becomes the head is decided in the queue-table cycle that counts it,
-  taking the dequeue of the same cycle into account. A new head with an extension puts its own
-  address into the tracker's register. When the register is full the retire stalls.
+- Whether a counted word becomes the head is decided in the commit's cycle, taking the dequeue
+  of the same cycle into account. A new head with an extension pushes its own address into the
+  tracker's handoff queue, which goes into the tracker's register ahead of the heads made by a
+  dequeue.
+- The push comes with the commit, two cycles after the attempt, and one attempt or retry is made
+  per cycle. Three pushes can therefore still come after the count that an attempt sees, its own
+  included. A word with an extension tries its bank only while that count leaves three slots
+  free (at most 5 of the RTL's 8), and otherwise waits in the retire unit, where new returns pass
+  it into the reorder buffer. A retry does not look again, because its attempt already did. The
+  model settles the attempt a cycle late, so it keeps the count of the last cycle for this rule.
 - A dequeue that makes a cached word with an extension the head sets the pending state and
   reserves the old head's slot, which counts as occupied for refill. The tracker reads the
   reserved slot's link when its bank is free and frees the slot when the extension read issues.
-- List reads go ahead of extension reads on the read port, and an extension read that three list
-  reads have passed goes next. Both take the first free tag, and a tag freed in a cycle can be
-  allocated from the next one.
+- List reads go ahead of extension reads on the read port, and an extension read that one list
+  read has passed goes next (four in the RTL, see the sizes above). Both take the first free tag,
+  and a tag freed in a cycle can be allocated from the next one.
 - The pointer store has one port. An extension return is not taken in a cycle in which a hit
   reads the pointer store.
 
@@ -219,7 +248,8 @@ Findings
 
 The first two were found while the pipeline model was written, against its own first version.
 The others were found by removing one rule at a time to see whether the models need it, and every
-such removal failed. Each counterexample is turned into a directed test below.
+such removal failed. The last two were found after the commit moved, by putting one of its updates
+back in the cycle of the bank outcome. Each counterexample is turned into a directed test below.
 
 .. list-table::
    :header-rows: 1
@@ -271,6 +301,18 @@ such removal failed. Each counterexample is turned into a directed test below.
      - a walker holds one word, so at most 33 tags are ever taken (16 walkers, 16 tracker
        entries and the tag on offer)
      - none, the RTL's walker already holds one word
+   * - a dequeue empties the cache in the commit cycle of a word with an extension, while the
+       head is decided a cycle earlier, when the bank outcome is known
+     - pipeline: deadlock after 14 cycles, both queues cache two words and their heads wait for
+       an extension that nothing reads
+     - head decided in the commit's cycle
+     - T3
+   * - a walker moves on when its word wins the bank, while its tag and the queue table wait for
+       the commit
+     - pipeline: invariant "one holder per tag" failed, the word in the commit register has no
+       holder
+     - the walker, the tag and the queue table change together at the commit
+     - none, the RTL's walker leaves its returned state only on ``commit_valid``
 
 Directed tests
 --------------
@@ -360,7 +402,14 @@ What the models leave out
 - The reorder buffer's two-cycle read and the R1 register. A buffered word is read back and
   retires in the cycle in which it is chosen, and a return that waits in R1 is one that the model
   does not take in that cycle.
-- Full sizes: 256 queues, 4 cached words, 16 walkers, 256 tags, 4,095 words per queue and eight
-  extension reads in flight. A tracker register that is full when a new head needs it was not
-  reached at this size, so the retire stall for it is written but unchecked.
+- The read candidate stages C1 and C2. A walker reads in the cycle after its commit, as in the
+  RTL, but C1 is not held, so the cycle that a dropped walker costs the next ready walker in C1 is
+  not modelled. A read granted in the commit's own cycle also passes the model, so only the order
+  of the walker after the bank outcome is checked, not the extra cycle.
+- The margin of the handoff queue. At two queues it holds at most one head, because the other
+  queue's head is then the one in the tracker's register, so the overflow assertion cannot fail.
+  The wait for space is reached, but the margin of three pushes rests on the count in the
+  decisions above, not on the model.
+- Full sizes: 256 queues, 4 cached words, 16 walkers, 256 tags, 4,095 words per queue, eight
+  extension reads in flight and eight handoff slots.
 - Descriptor bits other than the cell count, and the cell count 0.

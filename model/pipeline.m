@@ -6,7 +6,9 @@ const
   SLOTS: 2;                -- cached list words per queue, and banks
   WORDS: 3;                -- list words of one queue live in DRAM at once
   EXT_READS: 1;            -- extension reads in flight
-  EXT_WAIT: 3;             -- list reads that may pass a waiting extension read
+  EXT_WAIT: 1;             -- list reads that may pass a waiting extension read
+  HANDOFF_SLOTS: 3;        -- tracker's handoff queue
+  HANDOFF_AHEAD: 3;        -- pushes that can still come after the count an attempt sees
 
 -- Removes the link rewrite, so that the self-test can show the check fail.
   BUG_STALE_LINK: false;
@@ -28,8 +30,9 @@ type
   kind_t: enum { LIST_READ, EXT_READ };
   ext_t: enum { EXT_NONE, EXT_PENDING, EXT_QUEUED, EXT_INFLIGHT, EXT_CACHED };
   phase_t: enum { WALK_IDLE, WALK_BINDING, WALK_BOUND };
-  retire_t: enum { RETIRE_IDLE, RETIRE_RETRY, RETIRE_READ, RETIRE_WRITE, RETIRE_COUNT };
+  retire_t: enum { RETIRE_IDLE, RETIRE_HOLD, RETIRE_RETRY, RETIRE_READ, RETIRE_WRITE };
   passed_t: 0..EXT_WAIT;
+  handoff_count_t: 0..HANDOFF_SLOTS;
 
   word_r: record
     seq: seq_t;
@@ -97,6 +100,17 @@ type
     tag: tag_t;
   end;
 
+  commit_r: record
+    valid: boolean;
+    tag: tag_t;
+    slot: slot_t;
+  end;
+
+  handoff_r: record
+    queue: queue_t;
+    addr: addr_t;
+  end;
+
 var
   q_state: array [queue_t] of queue_r;
   bank: array [queue_t] of array [slot_t] of word_r;  -- slot s of queue q lies in bank (s + q) mod SLOTS
@@ -109,6 +123,10 @@ var
   passed: passed_t;                                   -- list reads issued ahead of it
   retire: retire_r;
   lost: lost_r;                                       -- retry that lost its bank, buffered next cycle
+  commit: commit_r;                                   -- word that won its bank, counted next cycle
+  handoff_slot: array [0..HANDOFF_SLOTS - 1] of handoff_r;
+  handoff_count: handoff_count_t;
+  handoff_seen: handoff_count_t;                      -- count of the last cycle
 
   -- reference, not hardware
   ref_head: array [queue_t] of seq_t;
@@ -256,6 +274,11 @@ begin
   retire.phase := RETIRE_IDLE;
   undefine lost;
   lost.valid := false;
+  undefine commit;
+  commit.valid := false;
+  undefine handoff_slot;
+  handoff_count := 0;
+  handoff_seen := 0;
 end;
 
 -- CYCLE
@@ -307,11 +330,16 @@ ruleset deq: 0..QUEUES; ntc: 0..QUEUES; ret: 0..TAGS do
     ret_walker: walker_t;
     ret_word: word_r;
 
+    commit_queue: queue_t;
+    commit_fill: 0..SLOTS;
+    becomes_head: boolean;
+    push: boolean;
+
     candidate: boolean;
-    attempt: boolean;
     retrying: boolean;
     lose: boolean;
     from_rob: boolean;
+    from_return: boolean;
     cand_tag: tag_t;
     cand_queue: queue_t;
     cand_walker: walker_t;
@@ -321,17 +349,13 @@ ruleset deq: 0..QUEUES; ntc: 0..QUEUES; ret: 0..TAGS do
     fill_after: 0..SLOTS;
     need_rewrite: boolean;
     rewrite_write: boolean;
-    try_count: boolean;
-    count: boolean;
-    count_tag: tag_t;
-    count_queue: queue_t;
-    count_slot: slot_t;
-    becomes_head: boolean;
-    handoff: boolean;
+    space: boolean;
+    win: boolean;
     next_phase: retire_t;
     ready_free: boolean;
     ret_to_rob: boolean;
 
+    pop: boolean;
     link_read: boolean;
     link_queue: queue_t;
     reserved_slot: slot_t;
@@ -482,12 +506,31 @@ ruleset deq: 0..QUEUES; ntc: 0..QUEUES; ret: 0..TAGS do
       end;
     end;
 
+    -- COMMIT
+    -- A word that won its bank in the last cycle counts now. Whether it becomes the head is
+    -- decided in this cycle, with this cycle's dequeue.
+    undefine commit_queue;
+    becomes_head := false;
+    push := false;
+    if commit.valid then
+      commit_queue := t_state[commit.tag].queue;
+      commit_fill := q_state[commit_queue].fill;
+      if hit & deq = commit_queue then
+        commit_fill := commit_fill - 1;
+      end;
+      becomes_head := commit_fill = 0;
+      push := becomes_head & has_extension(t_state[commit.tag].word.seq);
+    end;
+
     -- RETIRE
+    -- The model resolves a bank attempt in the cycle after it, when the refusal is known, so
+    -- the handoff count that the attempt saw is the one of the last cycle.
     fill_after := 0;
     candidate := false;
     retrying := false;
     lose := false;
     from_rob := false;
+    from_return := false;
     undefine cand_tag;
     undefine cand_queue;
     undefine cand_walker;
@@ -496,13 +539,8 @@ ruleset deq: 0..QUEUES; ntc: 0..QUEUES; ret: 0..TAGS do
     undefine before;
     need_rewrite := false;
     rewrite_write := false;
-    try_count := false;
-    count := false;
-    undefine count_tag;
-    undefine count_queue;
-    undefine count_slot;
-    becomes_head := false;
-    handoff := false;
+    space := handoff_seen <= HANDOFF_SLOTS - HANDOFF_AHEAD;
+    win := false;
     next_phase := retire.phase;
     ret_to_rob := ret_list;
     ready_free := !ready.valid | ext_issue;
@@ -511,6 +549,11 @@ ruleset deq: 0..QUEUES; ntc: 0..QUEUES; ret: 0..TAGS do
       -- a word refused in the last cycle tries the same slot once more from its own registers
       candidate := true;
       retrying := true;
+      cand_tag := retire.tag;
+      cand_walker := t_state[cand_tag].walker;
+      cand_word := t_state[cand_tag].word;
+    elsif retire.phase = RETIRE_HOLD then
+      candidate := true;
       cand_tag := retire.tag;
       cand_walker := t_state[cand_tag].walker;
       cand_word := t_state[cand_tag].word;
@@ -530,13 +573,14 @@ ruleset deq: 0..QUEUES; ntc: 0..QUEUES; ret: 0..TAGS do
       if !candidate & ret_list then
         if w_state[ret_walker].order[0] = ret then
           candidate := true;
+          from_return := true;
           cand_tag := ret;
           cand_walker := ret_walker;
           cand_word := ret_word;
         end;
       end;
     end;
-    if retire.phase = RETIRE_IDLE | retire.phase = RETIRE_RETRY then
+    if retire.phase = RETIRE_IDLE | retire.phase = RETIRE_HOLD | retire.phase = RETIRE_RETRY then
       if candidate then
         cand_queue := w_state[cand_walker].queue;
         if retrying then
@@ -544,7 +588,20 @@ ruleset deq: 0..QUEUES; ntc: 0..QUEUES; ret: 0..TAGS do
         else
           slot := (q_state[cand_queue].head + q_state[cand_queue].fill) % SLOTS;
         end;
-        if bank_busy[bank_of(cand_queue, slot)] then
+        fill_after := q_state[cand_queue].fill;
+        if hit & deq = cand_queue then
+          fill_after := fill_after - 1;
+        end;
+        need_rewrite := q_state[cand_queue].stale & fill_after >= 1 & !BUG_STALE_LINK;
+        if from_return then
+          ret_to_rob := false;
+        end;
+        if !retrying & !need_rewrite & has_extension(cand_word.seq) & !space then
+          -- Its push would come two cycles after the attempt, so the word stays in the retire
+          -- stage until the handoff queue has room for every push that can be on its way.
+          candidate := false;
+          next_phase := RETIRE_HOLD;
+        elsif bank_busy[bank_of(cand_queue, slot)] then
           -- The dequeue has the bank. The outcome is registered, so the word retries in the
           -- next cycle, and after a second loss it is marked in the reorder buffer a cycle later.
           candidate := false;
@@ -553,18 +610,9 @@ ruleset deq: 0..QUEUES; ntc: 0..QUEUES; ret: 0..TAGS do
             next_phase := RETIRE_IDLE;
           else
             next_phase := RETIRE_RETRY;
-            ret_to_rob := false;
           end;
         else
           bank_busy[bank_of(cand_queue, slot)] := true;
-          if !from_rob then
-            ret_to_rob := false;
-          end;
-          fill_after := q_state[cand_queue].fill;
-          if hit & deq = cand_queue then
-            fill_after := fill_after - 1;
-          end;
-          need_rewrite := q_state[cand_queue].stale & fill_after >= 1 & !BUG_STALE_LINK;
           if need_rewrite then
             before := (slot + SLOTS - 1) % SLOTS;
             if bank_busy[bank_of(cand_queue, before)] then
@@ -574,7 +622,7 @@ ruleset deq: 0..QUEUES; ntc: 0..QUEUES; ret: 0..TAGS do
               next_phase := RETIRE_WRITE;
             end;
           else
-            try_count := true;
+            win := true;
           end;
         end;
       end;
@@ -590,42 +638,26 @@ ruleset deq: 0..QUEUES; ntc: 0..QUEUES; ret: 0..TAGS do
           bank_busy[bank_of(cand_queue, before)] := true;
           next_phase := RETIRE_WRITE;
         end;
-      elsif retire.phase = RETIRE_WRITE then
-        if !bank_busy[bank_of(cand_queue, before)] then
+      else
+        -- the rewrite's write is the last attempt before the commit, so it looks for space too
+        if !bank_busy[bank_of(cand_queue, before)] & (!has_extension(cand_word.seq) | space) then
           bank_busy[bank_of(cand_queue, before)] := true;
           rewrite_write := true;
-          try_count := true;
+          win := true;
         end;
-      else
-        try_count := true;
       end;
     end;
-
-    -- The word counts in the queue table cycle that sees the dequeue of the same cycle, so a
-    -- word whose predecessor leaves in that cycle becomes the head.
-    if try_count then
-      fill_after := q_state[cand_queue].fill;
-      if hit & deq = cand_queue then
-        fill_after := fill_after - 1;
-      end;
-      becomes_head := fill_after = 0;
-      handoff := becomes_head & has_extension(cand_word.seq);
-      if handoff & !ready_free then
-        next_phase := RETIRE_COUNT;
-      else
-        count := true;
-        count_tag := cand_tag;
-        count_queue := cand_queue;
-        count_slot := slot;
-        next_phase := RETIRE_IDLE;
-      end;
+    if win then
+      next_phase := RETIRE_IDLE;
     end;
 
     -- EXTENSION TRACKER
+    -- The handoff queue goes ahead of the heads made by a dequeue.
+    pop := handoff_count > 0 & ready_free;
     link_read := false;
     undefine link_queue;
     undefine reserved_slot;
-    if ready_free & !handoff then
+    if ready_free & !pop then
       for q: queue_t do
         if !link_read & q_state[q].ext = EXT_PENDING then
           if !bank_busy[bank_of(q, (q_state[q].head + SLOTS - 1) % SLOTS)] then
@@ -691,6 +723,21 @@ ruleset deq: 0..QUEUES; ntc: 0..QUEUES; ret: 0..TAGS do
       undefine ready;
       ready.valid := false;
     end;
+    handoff_seen := handoff_count;
+    if pop then
+      ready.valid := true;
+      ready.queue := handoff_slot[0].queue;
+      ready.addr := handoff_slot[0].addr;
+      for i := 0 to HANDOFF_SLOTS - 2 do
+        if i + 1 < handoff_count then
+          handoff_slot[i] := handoff_slot[i + 1];
+        else
+          undefine handoff_slot[i];
+        end;
+      end;
+      undefine handoff_slot[HANDOFF_SLOTS - 1];
+      handoff_count := handoff_count - 1;
+    end;
     if link_read then
       q_state[link_queue].ext := EXT_QUEUED;
       ready.valid := true;
@@ -755,39 +802,50 @@ ruleset deq: 0..QUEUES; ntc: 0..QUEUES; ret: 0..TAGS do
       lost.valid := false;
     end;
 
-    -- UPDATE: retire
-    if candidate & (retire.phase = RETIRE_IDLE | retire.phase = RETIRE_RETRY) then
-      bank[cand_queue][slot] := cand_word;
-      t_state[cand_tag].in_rob := false;
+    -- UPDATE: commit
+    if commit.valid then
+      alias e: q_state[commit_queue] do
+        assert t_state[commit.tag].word.seq = (ref_head[commit_queue] + e.fill) % SEQS "retire out of list order";
+        assert commit.slot = (e.head + e.fill) % SLOTS "retire into the wrong slot";
+        e.fill := e.fill + 1;
+        e.has_ext[commit.slot] := has_extension(t_state[commit.tag].word.seq);
+        e.inflight := e.inflight - 1;
+        e.stale := t_state[commit.tag].last;
+        if push then
+          assert e.ext = EXT_NONE "head extension state left over";
+          assert handoff_count < HANDOFF_SLOTS "handoff queue overflows";
+          e.ext := EXT_QUEUED;
+          handoff_slot[handoff_count].queue := commit_queue;
+          handoff_slot[handoff_count].addr := t_state[commit.tag].addr;
+          handoff_count := handoff_count + 1;
+        end;
+      end;
+      pop_order(t_state[commit.tag].walker);
+      free_tag(commit.tag);
     end;
-    if next_phase = RETIRE_RETRY & from_rob then
+
+    -- UPDATE: retire
+    if candidate & (retire.phase = RETIRE_IDLE | retire.phase = RETIRE_HOLD | retire.phase = RETIRE_RETRY) then
+      alias e: q_state[cand_queue] do
+        assert !(e.reserved & slot = (e.head + SLOTS - 1) % SLOTS) "retire over the reserved old head";
+      end;
+      bank[cand_queue][slot] := cand_word;
+    end;
+    if from_rob then
       t_state[cand_tag].in_rob := false;
     end;
     if rewrite_write & q_state[cand_queue].fill >= 1 then
       bank[cand_queue][before].link := t_state[cand_tag].addr;
     end;
-    if count then
-      alias e: q_state[count_queue] do
-        assert t_state[count_tag].word.seq = (ref_head[count_queue] + e.fill) % SEQS "retire out of list order";
-        assert count_slot = (e.head + e.fill) % SLOTS "retire into the wrong slot";
-        assert !(e.reserved & count_slot = (e.head + SLOTS - 1) % SLOTS) "retire over the reserved old head";
-        e.fill := e.fill + 1;
-        e.has_ext[count_slot] := has_extension(t_state[count_tag].word.seq);
-        e.inflight := e.inflight - 1;
-        e.stale := t_state[count_tag].last;
-        if handoff then
-          assert e.ext = EXT_NONE "head extension state left over";
-          e.ext := EXT_QUEUED;
-          ready.valid := true;
-          ready.queue := count_queue;
-          ready.addr := t_state[count_tag].addr;
-        end;
-      end;
-      pop_order(t_state[count_tag].walker);
-      free_tag(count_tag);
-      undefine retire;
-      retire.phase := RETIRE_IDLE;
-    elsif next_phase = RETIRE_IDLE then
+    if win then
+      commit.valid := true;
+      commit.tag := cand_tag;
+      commit.slot := slot;
+    else
+      undefine commit;
+      commit.valid := false;
+    end;
+    if next_phase = RETIRE_IDLE then
       undefine retire;
       retire.phase := RETIRE_IDLE;
     else
@@ -921,8 +979,21 @@ cover "stale tail cached behind the head"
 cover "retire retries its bank"
   retire.phase = RETIRE_RETRY;
 
+cover "retire waits for handoff space"
+  retire.phase = RETIRE_HOLD;
+
+cover "head waits in the handoff queue"
+  handoff_count > 0 & ready.valid;
+
 cover "extension read passed by list reads"
   ready.valid & passed = EXT_WAIT;
+
+cover "extension read goes ahead of a ready walker"
+  ready.valid & passed = EXT_WAIT & extension_reads() < EXT_READS &
+  exists w: walker_t do
+    w_state[w].phase = WALK_BOUND & !w_state[w].busy & w_state[w].count = 0 &
+    !isundefined(w_state[w].fetch) & q_state[w_state[w].queue].dram > 0 & room(w_state[w].queue) >= 1
+  end;
 
 -- PROGRESS
 liveness "every queue with words can hit"
