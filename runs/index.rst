@@ -468,3 +468,13 @@ the standard-cell area without macros. A dash means the stage did not produce th
      - 0 (detailed route)
      - 103,928
      - -
+   * - `46 commit stage <46_commit_stage.rst>`_
+     - 92f0520 (RTL 92f0520)
+     - ``make signoff`` at 14 threads, stopped after global route
+     - -133.9 (global route)
+     - -36,410
+     - -
+     - 1
+     - -
+     - 105,564
+     - -

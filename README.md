@@ -49,7 +49,7 @@ RTL comparison, in which 3,642 RTL registers (the line cache's D2 registers of R
 find no partner in the final netlist. The switchover set (44 of 44), scan, reset, views, SDC read-back and every other
 sign-off item that reported passed.
 
-**RTL after run 38 (e5a87da to 211ecee), not laid out to sign-off yet:** three faults at the
+**RTL after run 38 (e5a87da to 92f0520), not laid out to sign-off yet:** three faults at the
 ports are mended (design review R35 to R37). The extension tracker's pending scan is round robin,
 and so are the reorder buffer's read-back, the read candidate, the queue-state fetch and
 write-back selects and the tracker's link and ready selects (`rtl/dqp_round_robin.sv`), so no
@@ -73,6 +73,21 @@ ps), all at global route, none better than run 40 (-97.3 ps). On run 40's routed
 registers are clocked within 35 ps of the tree's latest sink, and the paths that they launch have
 under 17 ps, so no skew of their clocks helps (run 45).
 
+**RTL of 92f0520 (design review R38):** the commit of a retired word comes a cycle after its
+refusal, decided from the line cache's D2 registers, and a commit stage in the reorder unit holds
+the attempt for it. A walker whose word has tried its bank is offered to the read candidate ahead
+of the commit and dropped again if the commit does not come, so the walker's round trip keeps its
+length. The tracker's handoff queue has eight slots, three kept free for pushes on their way. The
+refusal is read from the queue table as one bit, folded per group of 16. The twelve testbench runs
+pass at 16 and 24 walkers, sustained 0.511 at 16 (0.577 at 24), burst 1.000. `make
+check-line-cache` and `make check-reorder` prove the line cache and the reorder unit against
+64a9890 with the commit a cycle later, and `make check-conflict-fold` proves the folded bit on the
+queue table. The pipeline model follows the new timing (`doc/model.rst`). Run 46, a clean `make
+signoff` of 92f0520, was stopped at global route: `write_committed_reg` no longer fails and
+`write_refused_reg` now has the same path as the dequeue's bank use, but the block read -133.9 ps
+there (TNS -36,410 ps), worse than run 40's -97.3 ps in every other class
+(`runs/46_commit_stage.rst`).
+
 ![Placed block of run 19](runs/images/place_19.png)
 
 Placement of run 19 (`make readme-image`): the 12 SRAM macros on the north and south edges and
@@ -90,11 +105,11 @@ run.
 | target | required | measured | from |
 |---|---|---|---|
 | burst rate | at least 1.0 dequeue per cycle | 1.000 | sign-off bench, runs 21 to 27 |
-| sustained rate | at least 0.5 dequeue per cycle | 0.511 at the memory contract's 11 `mem_clk` cycles (0.554 at 8); 0.514 on the current RTL (0.580 at 24 walkers) | sign-off bench, runs 21 to 27 (0.554: `doc/plan.rst`, RTL 2992184 and 843018c); CI of 3d714d2 |
+| sustained rate | at least 0.5 dequeue per cycle | 0.511 at the memory contract's 11 `mem_clk` cycles (0.554 at 8); 0.511 on the current RTL (0.577 at 24 walkers) | sign-off bench, runs 21 to 27 (0.554: `doc/plan.rst`, RTL 2992184 and 843018c); CI of 84eda7a |
 | cached dequeue latency | at most 7 cycles | 6 cycles, asserted on every hit | testbench, every run |
 | testbench, gate-level simulation | every run passes | 19 bench items; gate-level simulation of both netlists passes | sign-off, runs 21 to 27 |
-| mutants | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20; on the current RTL 27 of 30 (#1, #4 and #10 survive, `doc/plan.rst`, Surviving mutants) and 19 of 20 | sign-off, runs 21 to 27; CI of 3d714d2 |
-| line and branch coverage | 90% | 99.37% of lines, 99.06% of branches; 99.39% and 99.08% on the current RTL | sign-off, runs 21 to 27; CI of 3d714d2 |
+| mutants | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20; on the current RTL 27 of 30 (#1, #4 and #10 survive, `doc/plan.rst`, Surviving mutants) and 19 of 20 | sign-off, runs 21 to 27; CI of 84eda7a |
+| line and branch coverage | 90% | 99.37% of lines, 99.06% of branches; 99.40% and 99.08% on the current RTL | sign-off, runs 21 to 27; CI of 84eda7a |
 | cells | 100,000 planned (the mission's "about 50,000" was an estimate; `doc/plan.rst`) | 101,667 after synthesis; sign-off's size check passes (91,806 logic cells); 116,912 placed (run 25: 116,850) | sign-off, run 27 |
 | `WALKERS` | 12 to 24 | 16 (12 gives 0.465 dequeues per cycle) | run 03 |
 | setup at SS, FAST | slack not negative | met, +4.0 ps (run 25: +0.3 ps; run 23: -1.3 ps on 4 endpoints; run 19: -28.9 ps on 146) | sign-off, run 27 |
@@ -163,15 +178,21 @@ Closed:
   and the design review table R1 to R37, with the test or run that covers each finding. The
   interface gives the reset-edge rule, unlisted register bits, answer payloads, counter reads in
   reset, the switch busy bit, the counting rule for peeks, the 2,600-cycle bound's start and the
-  400-cycle bound for a returned word (derived in the plan's Refill time: 347 cycles).
+  400-cycle bound for a returned word (derived in the plan's Refill time: 348 cycles).
 - RTL R35 to R37 (e5a87da): round-robin selects on the refill path and the read on offer at
   `mrd` through a core reset; the fairness run and `reset_core` fail before it and pass after it
-  at 16 and 24 walkers; all twelve runs pass at both counts (sustained 0.514 at 16, 0.580 at 24).
+  at 16 and 24 walkers; all twelve runs pass at both counts (sustained 0.511 at 16, 0.577 at 24,
+  on the RTL of 92f0520).
   Mutants at 211ecee: #15 (the scan's wrap on one queue) is caught by the directed run's new
   part; #10 (one bit of the fetch select's round-robin compare) survives and is listed with its
   reasons in the plan's Surviving mutants.
 - Sign-off's RTL comparison passes on the current RTL (a8e9e6e: the event status register
-  takes the core's reset; synthesis maps register arrays to flops first), in `make ci`.
+  takes the core's reset; synthesis maps register arrays to flops first), in `make ci`, and on
+  92f0520's placed database in the CI of 84eda7a.
+- R38 (92f0520): the commit a cycle after the refusal, the early read candidate, the handoff
+  queue of eight slots and the folded refusal read, with `make check-line-cache`, `make
+  check-reorder` (against 64a9890) and `make check-conflict-fold` in `make ci`, the testbench at 16
+  and 24 walkers, and the pipeline model (`doc/model.rst`).
 - Murphi models of the messages and of the pipeline, rerun after the retire changes (`doc/model.rst`).
 - RTL at `WALKERS` = 16 (frozen at 2992184; changes after freeze R25 at 843018c, R26 at 2b34a87
   and R31 at 8061d12, the line cache's D2 decode and the second event register), testbench with
@@ -205,15 +226,15 @@ Open:
   per-cut values before it extracts (`flow/cut_resistance.tcl`, after run 38), and then reads
   run 38's final block at -10.8 ps as sign-off does; no build has used it yet. Next: a scripted
   ECO on run 38's routed block, or a new clean build, with the corrected extraction.
-- No routed block of the current RTL is signed off (the layout part of R35 to R37). The flow as
-  it stands does not close it: run 40 ends at -76.7 ps after both ECO rounds, on class d alone.
-  Class d (`write_committed_reg`, `write_refused_reg`) misses at both ends: the queue table's
-  dequeue read into it (-88.2 ps at global route) and its commit to the entries, the walker pool
-  and the line cache's D2 registers (-53.1, -39.0 and -36.9 ps), and its clock has no room (run
-  45). Copies of the register (run 43) and moves of the predecode registers after global placement
-  (run 44) made the block worse. Next: a change of class d's logic, so that the read need not
-  reach the retire stage's registers in its own cycle while the cycles at the ports stay as
-  they are, then a clean `make signoff` started at the beginning of a session (run 38 took
+- No routed block of the current RTL is signed off (the layout part of R35 to R38). Run 40 (RTL
+  a8e9e6e) ended at -76.7 ps after both ECO rounds, on class d alone (`write_committed_reg`,
+  `write_refused_reg`). R38 (92f0520) takes class d apart: in run 46 `write_committed_reg` no
+  longer fails and `write_refused_reg` is as late as the dequeue's bank use. But run 46, stopped
+  at global route, read -133.9 ps there (TNS -36,410 ps), with the dequeue's read into the line
+  cache (classes a, c and d) at -86 to -90 ps and the refill side (classes h to j) at -72 to -132
+  ps, all worse than run 40's sample of the same structure. Next: more room on the queue table's
+  reads, whose registers the placer spreads from x = 3 to 250 um (the plan asks for one compact
+  cluster), then a clean `make signoff` started at the beginning of a session (run 38 took
   5 h 26 min at 14 threads).
 - In `signoff/pending`: the core tree at SS for the released block (release 1.1: 380.1/110.7 ps
   in FAST). Run 38 passes it in a clean build (344.2/79.0 ps FAST at SS, 342.5/79.5 SLOW), with
