@@ -478,3 +478,13 @@ the standard-cell area without macros. A dash means the stage did not produce th
      - -
      - 105,564
      - -
+   * - `47 table region <47_table_region.rst>`_
+     - 84eda7a with the queue table's registers in a placement region (not committed)
+     - placement at 14 threads, stopped in its repair
+     - -125.2 (placement repair, unfinished)
+     - -311,014
+     - -
+     - -
+     - -
+     - 105,564
+     - -
