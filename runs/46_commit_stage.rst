@@ -1,14 +1,17 @@
-Run 46: the commit a cycle after the refusal, stopped at global route
-======================================================================
+Run 46: the commit a cycle after the refusal, through the first ECO round
+=========================================================================
 
 Run 46 is ``make signoff SIGNOFF_THREADS=14 SIGNOFF_OPTIONS=--record`` in the main checkout at
 92f0520, with an empty build folder. The RTL commits a retired word a cycle after its refusal,
 decided from the line cache's D2 registers, offers the walker to C1 ahead of the commit, gives the
 tracker's handoff queue eight slots and reads the refusal from the queue table as one folded bit
 (design review, R38). The flow and constraints are those of run 40. Beside it ran two CI runs at
-low priority. The build was stopped when detailed routing had started,
-because global route read -133.9 ps with 956 failing endpoints, and no ECO round of this flow has
-recovered more than about 40 ps.
+low priority. The build was stopped when detailed routing had started, because global route read
+-133.9 ps with 956 failing endpoints. Run 47 was built in a clone meanwhile. Then ``make signoff``
+with the same options was started again in the same checkout, with the RTL, flow and constraints
+unchanged and every stage output kept, and it continued from detailed routing. It was stopped
+again during the second ECO round's reroute, at the end of the session's time. It is not a clean
+build.
 
 .. list-table:: FAST setup at SS (ps)
    :header-rows: 1
@@ -28,6 +31,21 @@ recovered more than about 40 ps.
    * - global route, before and after repair
      - -205.9, TNS -160,720; -133.9, TNS -36,410
      - -277.3; -97.3, TNS -18,985
+   * - routed, extracted
+     - -130.8, TNS -32,257
+     - -124.1, TNS -12,105
+   * - after the swaps on the routed block
+     - -59.7, TNS -2,208
+     - -99.4, TNS -952
+   * - first ECO round's repair (its view)
+     - -13.0, TNS -235
+     - -82.0, TNS -154
+   * - after the first round's reroute, extracted (the second round's start)
+     - -11.9, TNS -174
+     - -83.8, TNS -203
+   * - second ECO round's repair (its view)
+     - -5.8, TNS -66
+     - -76.7, TNS -150
 
 Global route left one spot of overflow (capacity 22, usage 23 at (132.8, 63.3) um). The stage took
 55 min, and the stages before it 45 min.
@@ -91,16 +109,60 @@ What the change did:
 - The walkers' early candidates and the commit stage time well: ``candidate_early_reg`` +20.2 ps,
   the walkers' ``picked_reg`` +27.3 ps and more, and no commit stage register under +25 ps.
 
-What it did not do: the whole block read worse at global route than run 40, and no class is near
+What global route showed: the whole block read worse there than run 40, and no class was near
 +24 ps. The dequeue's read into the line cache (classes a, c and d) lost about 50 to 70 ps against
 run 40 on the same path: the predecode wire from ``lookup_low_reg[8]`` takes 250 ps and six
 buffers, and the group result crosses to the line cache through four more buffers and a wire with
-103 ps of slew. Classes h, i and j, which this change does not touch apart from the commit's
-loads, lost 20 to 58 ps. The global route repair ran 868 moves on 5% of the failing endpoints and
-stopped at -155.6 ps in its own view (``u_core.u_reorder.ra_tail_reg[1]``), against -97.3 ps after
-run 40's repair from a worse start (-277.3 ps). So this build is another sample of the 70 to 150
-ps by which a small netlist change moves global route, and the block as floorplanned does not
-close at 1.125 GHz with any margin.
+103 ps of slew. Classes h, i and j lost 20 to 58 ps. The global route repair ran 868 moves on 5% of
+the failing endpoints and stopped at -155.6 ps in its own view (``u_core.u_reorder.ra_tail_reg[1]``).
+
+What the later stages showed: with no class left that gates cannot reach, the swaps and the first
+ECO round took the block from -130.8 ps to -11.9 ps, where run 40 stayed near -80 ps on class d.
+The worst endpoints after the swaps, on the routed block with its extraction:
+
+.. list-table:: Endpoints under +25 ps after the swaps by class (ps)
+   :header-rows: 1
+
+   * - class
+     - endpoints
+     - worst
+   * - a, line cache bank address
+     - 4
+     - -42.0
+   * - b, pointer address
+     - 1
+     - -36.9
+   * - c, bank enable and write
+     - 4
+     - -42.6
+   * - d, write refused
+     - 1
+     - -36.4
+   * - e, pointer enable and write
+     - 1
+     - -28.4
+   * - f, event bits
+     - 2
+     - +0.1
+   * - g, command status
+     - 2
+     - -3.4
+   * - h, extension tracker (``commit_low_reg[4]`` to a handoff slot)
+     - 335
+     - -16.1
+   * - i, queue table
+     - 103
+     - -17.9
+   * - j, other (``u_refill_scheduler.pick_queue_reg[0]`` from an entry's ``fill_reg``; the notice count)
+     - 166
+     - -59.7
+
+After the first round the worst endpoint is ``u_core.u_notice_intake.notice_count_reg`` (237
+endpoints under 0 ps in the second round's view), and after the second round's repair
+``u_core.u_extension_tracker.handoff_address_slot`` (-5.8 ps, 125 endpoints, hold +10.0 ps).
+Run 38 read -7.3 ps in the same view and signed off at -10.8 ps. Detailed routing ended at 0 violations in both
+full reroutes (57,793 after the first iteration of the first). Each reroute took 50 min at 14
+threads.
 
 .. image:: images/units_46.png
 
@@ -118,5 +180,7 @@ mutants 27 of 30 and 19 of 20 (the same survivors #1, #4, #10 and #94 as before)
 99.40% of lines and 99.08% of branches, and sign-off's RTL comparison passed on its placed
 database.
 
-Not run: detailed routing, the ECO rounds, the final ECO, the views, the own checks, the
-switchover set and ``signoff run`` on this RTL.
+Not run: the second ECO round's reroute and everything after it (the swaps, the final ECO, the
+views, the own checks, the switchover set and ``signoff run``). The stage outputs up to the second
+round's repair are kept in the build folder, so ``make signoff`` continues from the reroute if the
+folder survives.

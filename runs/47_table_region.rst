@@ -3,10 +3,10 @@ Run 47: the queue table's registers in a placement region, stopped in placement
 
 Run 47 builds 84eda7a (RTL 92f0520, run 46's) in a clone with one change in ``flow/place.tcl``:
 before global placement, the 7,441 registers of ``u_core.u_queue_table`` are put in a group of an
-INCLUSIVE region that covers x = 0 to 135 um of the die, its whole height. The plan puts the table in one compact cluster, and run 46's registers spread from
-x = 3 to 250 um, which makes the predecode wire 250 ps and the group wire 140 ps on the dequeue's
-read. The build ran at 14 threads from synthesis and was stopped during the placement's repair.
-The change stays out of the flow.
+INCLUSIVE region that covers x = 0 to 135 um of the die, its whole height. The plan puts the table
+in one compact cluster, and run 46's registers spread from x = 3 to 250 um, which makes the
+predecode wire 250 ps and the group wire 140 ps on the dequeue's read. The build ran at 14 threads
+from synthesis and was stopped during the placement's repair. The change stays out of the flow.
 
 .. list-table:: Placement (``4_place.log``)
    :header-rows: 1
