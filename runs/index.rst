@@ -470,9 +470,9 @@ the standard-cell area without macros. A dash means the stage did not produce th
      - -
    * - `46 commit stage <46_commit_stage.rst>`_
      - 92f0520 (RTL 92f0520)
-     - ``make signoff`` at 14 threads, stopped after global route
-     - -133.9 (global route)
-     - -36,410
+     - ``make signoff`` at 14 threads, stopped after global route, continued to the second ECO round's repair
+     - -5.8 (second ECO round's view; -133.9 at global route)
+     - -66
      - -
      - 1
      - -

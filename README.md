@@ -83,9 +83,10 @@ pass at 16 and 24 walkers, sustained 0.511 at 16 (0.577 at 24), burst 1.000. `ma
 check-line-cache` and `make check-reorder` prove the line cache and the reorder unit against
 64a9890 with the commit a cycle later, and `make check-conflict-fold` proves the folded bit on the
 queue table. The pipeline model follows the new timing (`doc/model.rst`). Run 46, a clean `make
-signoff` of 92f0520, was stopped at global route: `write_committed_reg` no longer fails and
-`write_refused_reg` now has the same path as the dequeue's bank use, but the block read -133.9 ps
-there (TNS -36,410 ps), worse than run 40's -97.3 ps in every other class
+signoff` of 92f0520, read -133.9 ps at global route and was stopped there, then continued in the
+same checkout from detailed routing: 0 routing violations, -59.7 ps after the swaps, -11.9 ps
+after the first ECO round and -5.8 ps (TNS -66 ps) in the second round's repair view (run 38:
+-7.3 ps, run 40: -76.7 ps). It was stopped during the second round's reroute
 (`runs/46_commit_stage.rst`).
 
 ![Placed block of run 19](runs/images/place_19.png)
@@ -228,14 +229,11 @@ Open:
   ECO on run 38's routed block, or a new clean build, with the corrected extraction.
 - No routed block of the current RTL is signed off (the layout part of R35 to R38). Run 40 (RTL
   a8e9e6e) ended at -76.7 ps after both ECO rounds, on class d alone (`write_committed_reg`,
-  `write_refused_reg`). R38 (92f0520) takes class d apart: in run 46 `write_committed_reg` no
-  longer fails and `write_refused_reg` is as late as the dequeue's bank use. But run 46, stopped
-  at global route, read -133.9 ps there (TNS -36,410 ps), with the dequeue's read into the line
-  cache (classes a, c and d) at -86 to -90 ps and the refill side (classes h to j) at -72 to -132
-  ps, all worse than run 40's sample of the same structure. Next: more room on the queue table's
-  reads, whose registers the placer spreads from x = 3 to 250 um (the plan asks for one compact
-  cluster), then a clean `make signoff` started at the beginning of a session (run 38 took
-  5 h 26 min at 14 threads).
+  `write_refused_reg`). R38 (92f0520) takes class d apart. Run 46 (not a clean build) reached
+  -5.8 ps in the second ECO round's repair view and was stopped in its reroute; its stage outputs
+  are kept in the build folder, so `make signoff SIGNOFF_THREADS=14 SIGNOFF_OPTIONS=--record`
+  continues from there. A clean `make signoff` takes about 5.5 h. A placement region for the
+  queue table made the block worse (run 47).
 - In `signoff/pending`: the core tree at SS for the released block (release 1.1: 380.1/110.7 ps
   in FAST). Run 38 passes it in a clean build (344.2/79.0 ps FAST at SS, 342.5/79.5 SLOW), with
   under 1 ps of skew to spare, but run 38 is not a release.
