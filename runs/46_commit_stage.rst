@@ -10,7 +10,7 @@ low priority. The build was stopped when detailed routing had started, because g
 -133.9 ps with 956 failing endpoints. Run 47 was built in a clone meanwhile. Then ``make signoff``
 with the same options was started again in the same checkout, with the RTL, flow and constraints
 unchanged and every stage output kept, and it continued from detailed routing. It was stopped
-again during the second ECO round's reroute, at the end of the session's time. It is not a clean
+again in the final ECO's skew step, at the end of the session's time. It is not a clean
 build.
 
 .. list-table:: FAST setup at SS (ps)
@@ -46,6 +46,9 @@ build.
    * - second ECO round's repair (its view)
      - -5.8, TNS -66
      - -76.7, TNS -150
+   * - after the second round's reroute, extracted, and its swaps
+     - -21.9, TNS -1,321; -21.9, TNS -1,296
+     - -
 
 Global route left one spot of overflow (capacity 22, usage 23 at (132.8, 63.3) um). The stage took
 55 min, and the stages before it 45 min.
@@ -180,7 +183,7 @@ mutants 27 of 30 and 19 of 20 (the same survivors #1, #4, #10 and #94 as before)
 99.40% of lines and 99.08% of branches, and sign-off's RTL comparison passed on its placed
 database.
 
-Not run: the second ECO round's reroute and everything after it (the swaps, the final ECO, the
-views, the own checks, the switchover set and ``signoff run``). The stage outputs up to the second
-round's repair are kept in the build folder, so ``make signoff`` continues from the reroute if the
-folder survives.
+Not run: the final ECO's skew and SHIFT steps, finish, the views, the own checks, the switchover
+set and ``signoff run``. The stage outputs through the final ECO's slew steps are kept in the
+build folder, so ``make signoff`` continues from the skew step if the folder survives. The second
+reroute lost 16 ps against its repair's view (run 38: 0.2 ps in the first round).

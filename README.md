@@ -86,7 +86,8 @@ queue table. The pipeline model follows the new timing (`doc/model.rst`). Run 46
 signoff` of 92f0520, read -133.9 ps at global route and was stopped there, then continued in the
 same checkout from detailed routing: 0 routing violations, -59.7 ps after the swaps, -11.9 ps
 after the first ECO round and -5.8 ps (TNS -66 ps) in the second round's repair view (run 38:
--7.3 ps, run 40: -76.7 ps). It was stopped during the second round's reroute
+-7.3 ps, run 40: -76.7 ps), -21.9 ps (TNS -1,296 ps) after the second reroute and its swaps. It
+was stopped in the final ECO's skew step
 (`runs/46_commit_stage.rst`).
 
 ![Placed block of run 19](runs/images/place_19.png)
@@ -230,9 +231,9 @@ Open:
 - No routed block of the current RTL is signed off (the layout part of R35 to R38). Run 40 (RTL
   a8e9e6e) ended at -76.7 ps after both ECO rounds, on class d alone (`write_committed_reg`,
   `write_refused_reg`). R38 (92f0520) takes class d apart. Run 46 (not a clean build) reached
-  -5.8 ps in the second ECO round's repair view and was stopped in its reroute; its stage outputs
-  are kept in the build folder, so `make signoff SIGNOFF_THREADS=14 SIGNOFF_OPTIONS=--record`
-  continues from there. A clean `make signoff` takes about 5.5 h. A placement region for the
+  -5.8 ps in the second ECO round's repair view and -21.9 ps after its reroute and swaps, and was
+  stopped in the final ECO's skew step; its stage outputs are kept in the build folder, so `make
+  signoff SIGNOFF_THREADS=14 SIGNOFF_OPTIONS=--record` continues from there. A clean `make signoff` takes about 5.5 h. A placement region for the
   queue table made the block worse (run 47).
 - In `signoff/pending`: the core tree at SS for the released block (release 1.1: 380.1/110.7 ps
   in FAST). Run 38 passes it in a clean build (344.2/79.0 ps FAST at SS, 342.5/79.5 SLOW), with
