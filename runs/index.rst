@@ -488,3 +488,13 @@ the standard-cell area without macros. A dash means the stage did not produce th
      - -
      - 105,564
      - -
+   * - `48 final sign-off <48_final_signoff.rst>`_
+     - 4fe02a4 (RTL 92f0520), run 46's stage outputs
+     - final ECO, finish, views, own checks, switchover, ``signoff run``: SIGNOFF FAIL on FAST setup alone
+     - -5.0 (sign-off)
+     - -37.7
+     - 2.4 (sign-off, SHIFT at FF)
+     - -
+     - 0 (sign-off drc and routing pass)
+     - 105,564
+     - 16,912
