@@ -54,11 +54,13 @@ $(BUILD_DIR)/5_5_route.odb: $(BUILD_DIR)/5_4_global_route.odb flow/droute.tcl $(
 # ECO_FINAL_SWAP=1 with ECO_ROUTE=2 takes the threshold-voltage swaps on the second round's
 # extracted block (5_9_eco).
 # ECO_FINAL=1 with both takes the final ECO (5_10 and 5_11, flow/eco_final.tcl).
+# ECO_TOUCH=1 with all three takes the touch-up round on the final ECO's block (5_12).
 ECO_ROUTE ?= 2
 ECO_FINAL_SWAP ?= 1
 ECO_FINAL ?= 1
+ECO_TOUCH ?= 1
 FINISH_INPUT := $(BUILD_DIR)/$(word $(shell expr $(ECO_ROUTE) + 1),5_6_eco.odb 5_7_eco_route.odb \
-    $(if $(filter 1,$(ECO_FINAL_SWAP)),$(if $(filter 1,$(ECO_FINAL)),5_11_eco.odb,5_9_eco.odb),5_8_eco_route.odb))
+    $(if $(filter 1,$(ECO_FINAL_SWAP)),$(if $(filter 1,$(ECO_FINAL)),$(if $(filter 1,$(ECO_TOUCH)),5_12_eco_route.odb,5_11_eco.odb),5_9_eco.odb),5_8_eco_route.odb))
 eco: $(FINISH_INPUT)
 $(BUILD_DIR)/5_5_route.spef: $(BUILD_DIR)/5_5_route.odb flow/extract.tcl flow/cut_resistance.tcl $(COMMON_DEPS)
 	$(call stage,5_5_extract,env EXTRACT_DATABASE=$< EXTRACT_SPEF=$@ $(OPENROAD) flow/extract.tcl)
@@ -135,11 +137,31 @@ $(BUILD_DIR)/5_11_eco.odb: $(BUILD_DIR)/5_10_eco_slew.odb $(BUILD_DIR)/5_8_eco_r
 	    ECO_FINAL_SWAPS=$(BUILD_DIR)/5_11_eco_swaps.txt ECO_FINAL_OUTPUT=$@ SDC_SHIFT=$(SDC_SHIFT) \
 	    $(OPENROAD) flow/eco_final.tcl)
 
+# TOUCH-UP ROUND
+# On the final ECO's block: repeaters on the long wires of the paths under a small margin at SS,
+# read on the second round's SPEF (5_12_eco_repeaters), then a fresh global route and detailed
+# routing of the nets that lost their wires alone (5_12_eco_route), extraction in a session of its
+# own and a report of FAST at SS (flow/eco.tcl, REPEATERS; settings in the section TOUCH).
+ECO_TOUCH_ENV = ECO_NAME=5_12_eco_route ECO_ROUND=3 ECO_SPEF=$(BUILD_DIR)/5_8_eco_route.spef SDC_SHIFT=$(SDC_SHIFT)
+$(BUILD_DIR)/5_12_eco_route_global_route.odb: $(BUILD_DIR)/5_11_eco.odb $(BUILD_DIR)/5_8_eco_route.spef flow/eco.tcl $(COMMON_DEPS) $(STAMPS)/ECO.backend $(STAMPS)/TOUCH.backend $(SDC_FILES)
+	$(call stage,5_12_eco_repeaters,env ECO_STEP=repeaters OPEN_CORNERS=ss ECO_DATABASE=$(BUILD_DIR)/5_11_eco.odb \
+	    $(ECO_TOUCH_ENV) $(OPENROAD) flow/eco.tcl)
+
+$(BUILD_DIR)/5_12_eco_route.odb: $(BUILD_DIR)/5_12_eco_route_global_route.odb flow/clock_guides.tcl
+	$(call stage,5_12_eco_route,env ECO_STEP=droute ECO_LOG=$(LOGS)/5_12_eco_route.log $(ECO_TOUCH_ENV) $(ROUTE_OPENROAD) flow/eco.tcl)
+
+$(BUILD_DIR)/5_12_eco_route.spef: $(BUILD_DIR)/5_12_eco_route.odb flow/extract.tcl flow/cut_resistance.tcl $(COMMON_DEPS)
+	$(call stage,5_12_extract,env EXTRACT_DATABASE=$< EXTRACT_SPEF=$@ $(OPENROAD) flow/extract.tcl)
+
+$(REPORTS)/5_12_eco_route.txt: $(BUILD_DIR)/5_12_eco_route.odb $(BUILD_DIR)/5_12_eco_route.spef flow/eco.tcl $(SDC_FILES)
+	$(call stage,5_12_report,env ECO_STEP=report ECO_MODE=FAST OPEN_CORNERS=ss ECO_DATABASE=$(BUILD_DIR)/5_12_eco_route.odb \
+	    ECO_REPORT=$@ ECO_SPEF=$(BUILD_DIR)/5_12_eco_route.spef SDC_SHIFT=$(SDC_SHIFT) $(OPENROAD) flow/eco.tcl)
+
 # FINISH
 # The GDS is streamed by KLayout from the final DEF, with the cells' layouts merged in. The
 # technology file lists its LEFs relative to the DEF's folder, so it is written beside it.
 finish: $(BUILD_DIR)/6_final.gds
-$(BUILD_DIR)/6_final.odb: $(FINISH_INPUT) flow/finish.tcl $(COMMON_DEPS) $(STAMPS)/FINISH.backend
+$(BUILD_DIR)/6_final.odb: $(FINISH_INPUT) $(if $(filter %/5_12_eco_route.odb,$(FINISH_INPUT)),$(REPORTS)/5_12_eco_route.txt) flow/finish.tcl $(COMMON_DEPS) $(STAMPS)/FINISH.backend
 	$(call stage,6_final,env FINISH_DATABASE=$(FINISH_INPUT) $(OPENROAD) flow/finish.tcl)
 
 $(BUILD_DIR)/6_final.lyt: $(BUILD_DIR)/6_final.odb

@@ -185,6 +185,24 @@ set eco2_settings {
     slew_wide_margin 25
 }
 
+# TOUCH
+
+# A third routed round on the final ECO's block (flow/eco.tcl, REPEATERS): repeaters on the
+# long wires of the paths under the margin at SS, then detailed routing of the changed nets
+# alone, so that every other net keeps the wires on which the final ECO judged the block. A
+# BUFx12f of SLVT drives the far half of the wire. A wire's delay grows with the square of its
+# length, so a repeater halves it and adds its own delay (about 20 ps): it gains only on wires
+# of over 40 ps. Run 46's final block had three such wires on its paths under 5 ps, among them
+# the one of the failing paths (62.5 ps over 96.6 um, from a BUFx12f of SLVT).
+set eco_touch_settings {
+    repeater_margin 0
+    repeater_wire_delay 40
+    repeater_min_distance 30
+    repeater_cell BUFx12f_ASAP7_75t_SL
+    route_rip_all 0
+    fresh_global_route 1
+}
+
 # ECO3
 
 # The final ECO (flow/eco_final.tcl) on the second round's swapped block, by flavor swaps alone.

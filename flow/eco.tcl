@@ -32,10 +32,16 @@ set eco_slew_target_margin 0
 set eco_slew_wide_fanout 0
 set eco_slew_wide_margin 0
 set eco_slew_dont_use {}
+set eco_fresh_global_route 0
 switch $eco_round {
     1 {}
     2 {
         dict for {key value} $eco2_settings {
+            set eco_$key $value
+        }
+    }
+    3 {
+        dict for {key value} $eco_touch_settings {
             set eco_$key $value
         }
     }
@@ -57,7 +63,7 @@ switch $step {
         set open_database $::env(ECO_DATABASE)
         set mode $::env(ECO_MODE)
     }
-    shift_buffers - slew {
+    shift_buffers - slew - repeaters {
         set open_database $::env(ECO_DATABASE)
         set mode FAST
     }
@@ -101,6 +107,13 @@ if {$step eq "droute"} {
             }
         }
         puts "eco: wires of $ripped nets removed; all are routed from their guides"
+    }
+    # The touch-up round puts its repeaters in without a global route (see REPEATERS), so the
+    # block is routed globally anew here; the nets that kept their wires keep them.
+    if {$eco_fresh_global_route} {
+        set_global_routing_layer_adjustment $signal_layer_min-$signal_layer_max $global_route_adjustment
+        global_route -congestion_iterations 100 -congestion_report_file $report_dir/${eco_name}_congestion.rpt
+        elapsed "global_route"
     }
     # The incremental global route may have replaced the trunk and H-tree guides with its own.
     source flow/clock_guides.tcl
@@ -698,6 +711,102 @@ if {$step eq "shift_buffers"} {
     unroute_changed
     global_route -end_incremental -congestion_report_file $report_dir/${eco_name}_congestion.rpt
     elapsed "incremental global_route"
+    write_db $build_dir/${eco_name}_global_route.odb
+    exit
+}
+
+# REPEATERS
+# The touch-up round (round 3) on the final ECO's block. Its failing setup paths at SS are read
+# pin by pin, and each wire that takes more than the round's wire delay from its driver to a load
+# of such a path, over more than the round's distance, gets a repeater halfway between the driver
+# and those loads, which it then drives. Run 46's final block failed by 5.0 ps on 15 endpoints,
+# all through one 95 um wire of 81 ps. repair_timing cannot serve here: on that block it stopped
+# with RSZ-0074 (a net whose guides reach one of its seven pins) with the global route loaded,
+# also after a fresh global route and with the net set dont_touch, and crashed in the global
+# router without it. The repeaters go in without a global route, and the droute step routes
+# the block globally anew.
+if {$step eq "repeaters"} {
+    if {$open_corners ne "ss"} {
+        error "eco: the repeaters step reads setup at SS alone (OPEN_CORNERS=ss)"
+    }
+    report_stage $report_dir/${eco_name}_before.txt
+    set paths [find_timing_paths -path_delay max -scenes ss -group_path_count 100000 \
+                   -endpoint_path_count 1 -slack_max $eco_repeater_margin]
+    puts "eco: [llength $paths] endpoints under $eco_repeater_margin ps of setup slack at SS"
+    set loads [dict create]
+    set read_points 0
+    foreach path $paths {
+        set previous ""
+        foreach point [get_property $path points] {
+            set pin [get_property $point pin]
+            set arrival [get_property $point arrival]
+            incr read_points
+            if {$previous ne "" && [get_property $previous direction] eq "output" &&
+                [get_property $pin direction] eq "input" && ![get_property $pin is_port] &&
+                ![get_property $previous is_port]} {
+                set wire [expr {$arrival - $previous_arrival}]
+                if {$wire > $eco_repeater_wire_delay} {
+                    set driver [sta::sta_to_db_pin $previous]
+                    set load [sta::sta_to_db_pin $pin]
+                    set net_name [[$driver getNet] getName]
+                    if {![dict exists $loads $net_name]} {
+                        dict set loads $net_name [dict create driver $driver pins {} wire $wire]
+                    }
+                    set entry [dict get $loads $net_name]
+                    if {[lsearch -exact [dict get $entry pins] $load] < 0} {
+                        dict lappend entry pins $load
+                    }
+                    dict set entry wire [expr {max([dict get $entry wire], $wire)}]
+                    dict set loads $net_name $entry
+                }
+            }
+            set previous $pin
+            set previous_arrival $arrival
+        }
+    }
+    if {[llength $paths] > 0 && $read_points == 0} {
+        error "eco: the failing paths gave no points"
+    }
+    set repeaters 0
+    dict for {net_name entry} $loads {
+        set driver [dict get $entry driver]
+        set pins [dict get $entry pins]
+        lassign [$driver getAvgXY] found dx dy
+        if {!$found} {
+            error "eco: no location for [[$driver getInst] getName]/[[$driver getMTerm] getName]"
+        }
+        set sx 0.0
+        set sy 0.0
+        set names {}
+        foreach load $pins {
+            lassign [$load getAvgXY] found lx ly
+            if {!$found} {
+                error "eco: no location for [[$load getInst] getName]/[[$load getMTerm] getName]"
+            }
+            set sx [expr {$sx + $lx}]
+            set sy [expr {$sy + $ly}]
+            lappend names "[[$load getInst] getName]/[[$load getMTerm] getName]"
+        }
+        set cx [expr {$sx / [llength $pins]}]
+        set cy [expr {$sy / [llength $pins]}]
+        set distance [expr {(abs($cx - $dx) + abs($cy - $dy)) / double([$block getDbUnitsPerMicron])}]
+        if {$distance < $eco_repeater_min_distance} {
+            puts [format "eco: net %s, %.1f ps of wire over %.1f um, left as it is" $net_name [dict get $entry wire] $distance]
+            continue
+        }
+        set location [microns [list [expr {($dx + $cx) / 2}] [expr {($dy + $cy) / 2}]]]
+        set load_pins [lmap name $names {get_pins $name}]
+        insert_buffer -buffer_cell $eco_repeater_cell -load_pins $load_pins -location $location \
+            -buffer_name eco_repeater_$repeaters -net_name eco_repeater_net_$repeaters
+        puts [format "eco: net %s, %.1f ps of wire over %.1f um: repeater eco_repeater_%d at (%.1f, %.1f) um for %s" \
+                  $net_name [dict get $entry wire] $distance $repeaters {*}$location [join $names ", "]]
+        incr repeaters
+    }
+    puts "eco: $repeaters repeaters"
+    elapsed repeaters
+    legalize
+    elapsed legalization
+    unroute_changed
     write_db $build_dir/${eco_name}_global_route.odb
     exit
 }
