@@ -498,3 +498,13 @@ the standard-cell area without macros. A dash means the stage did not produce th
      - 0 (sign-off drc and routing pass)
      - 105,564
      - 16,912
+   * - `49 touch-up <49_touch_up.rst>`_
+     - 0792258 (RTL 92f0520), run 48's stage outputs
+     - touch-up round (one repeater), finish, views, own checks, switchover, ``signoff run``: SIGNOFF PASS
+     - +1.3 (sign-off)
+     - 0
+     - 2.4 (sign-off, SHIFT at FF)
+     - -
+     - 0 (detailed route; sign-off drc and routing pass)
+     - 105,564
+     - 16,913

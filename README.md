@@ -6,8 +6,17 @@ dequeue a packet every cycle, and walks the queues' linked lists in external DRA
 The block is one flat level (`dqp`, top module `dqp_top`) in ASAP7 with 12 SRAM macros. It runs
 at 1.125 GHz in mode FAST and 0.75 GHz in mode SLOW on one layout, with scan in mode SHIFT.
 
-**Status: release 1.1 is run 27's routed database alone; a clean checkout of its commit does not
-rebuild a signed-off block.** Release 1.1 is run 27 (`runs/27_release.rst`): one `make signoff
+**Status: release 1.2 is run 49's routed database (0792258, RTL 92f0520): `SIGNOFF PASS dqp` in
+FAST, SLOW and SHIFT, the switchover set 44 of 44, every own check passing; it was not built from
+a clean start in one go, and a clean `make signoff` of its commit has not been run.** Run 49
+(`runs/49_touch_up.rst`) is run 46's clean start, stopped twice and continued from its kept
+stage outputs (runs 46 and 48), with the flow's touch-up round added at 0792258: FAST setup
++1.3 ps at SS, SLOW 21.3 ps, hold 3.7 ps at FF in FAST and SLOW and 2.4 ps in SHIFT, core tree
+346.5 ps and 78.3 ps in FAST at SS. Its margins are small (1.3 ps of setup, 1.7 ps of tree
+skew, 0.6 ps of slew at FF). The rest of this paragraph is release 1.1 (RTL before the mends of
+design review R35 to R38).
+
+ Release 1.1 is run 27 (`runs/27_release.rst`): one `make signoff
 SIGNOFF_THREADS=11 SIGNOFF_OPTIONS=--record` of a789f27 (flow of ff8de55, RTL 2b34a87) in a fresh
 clone with an empty build folder, started once and not touched, 4 h 07 min. It ends `SIGNOFF PASS
 dqp: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record`: FAST setup
@@ -86,9 +95,15 @@ queue table. The pipeline model follows the new timing (`doc/model.rst`). Run 46
 signoff` of 92f0520, read -133.9 ps at global route and was stopped there, then continued in the
 same checkout from detailed routing: 0 routing violations, -59.7 ps after the swaps, -11.9 ps
 after the first ECO round and -5.8 ps (TNS -66 ps) in the second round's repair view (run 38:
--7.3 ps, run 40: -76.7 ps), -21.9 ps (TNS -1,296 ps) after the second reroute and its swaps. It
-was stopped in the final ECO's skew step
-(`runs/46_commit_stage.rst`).
+-7.3 ps, run 40: -76.7 ps), -21.9 ps (TNS -1,296 ps) after the second reroute and its swaps, and
+was stopped in the final ECO's skew step (`runs/46_commit_stage.rst`). Run 48 carried the same
+block through the final ECO (-5.0 ps after its skew step), finish, views, own checks, switchover
+and `signoff run`: `SIGNOFF FAIL`, on FAST setup at SS alone, -5.0 ps on 15 handoff address bits
+behind one 96.6 um wire; every other sign-off item, every own check and the switchover set (44
+of 44) passed (`runs/48_final_signoff.rst`). The flow's touch-up round (0792258) puts a repeater
+on that wire and routes the changed nets alone: +1.3 ps in the flow's FAST report at SS. Run 49
+is that round and the rest of `make signoff` on run 48's block (`runs/49_touch_up.rst`):
+`SIGNOFF PASS dqp: 28 passed`, FAST setup +1.3 ps at SS, `make signoff` without an error.
 
 ![Placed block of run 19](runs/images/place_19.png)
 
@@ -114,20 +129,20 @@ run.
 | line and branch coverage | 90% | 99.37% of lines, 99.06% of branches; 99.40% and 99.08% on the current RTL | sign-off, runs 21 to 27; CI of 84eda7a |
 | cells | 100,000 planned (the mission's "about 50,000" was an estimate; `doc/plan.rst`) | 101,667 after synthesis; sign-off's size check passes (91,806 logic cells); 116,912 placed (run 25: 116,850) | sign-off, run 27 |
 | `WALKERS` | 12 to 24 | 16 (12 gives 0.465 dequeues per cycle) | run 03 |
-| setup at SS, FAST | slack not negative | met, +4.0 ps (run 25: +0.3 ps; run 23: -1.3 ps on 4 endpoints; run 19: -28.9 ps on 146) | sign-off, run 27 |
-| setup at SS, SLOW | slack not negative | met, 81.3 ps | sign-off, run 27 |
-| hold, FAST and SLOW | slack not negative | met at SS, TT and FF, worst 3.0 ps at FF | sign-off, run 27 |
-| hold, SHIFT | slack not negative | met, worst 3.0 ps at FF, 3.2 ps at SS | sign-off, run 27 |
+| setup at SS, FAST | slack not negative | release 1.2 (run 49): met, +1.3 ps (run 48, the same block before the touch-up round: -5.0 ps); release 1.1: met, +4.0 ps (run 25: +0.3 ps; run 23: -1.3 ps on 4 endpoints; run 19: -28.9 ps on 146) | sign-off, runs 27 and 49 |
+| setup at SS, SLOW | slack not negative | run 49: met, 21.3 ps; release 1.1: met, 81.3 ps | sign-off, runs 27 and 49 |
+| hold, FAST and SLOW | slack not negative | run 49: met, worst 3.7 ps at FF; release 1.1: met at SS, TT and FF, worst 3.0 ps at FF | sign-off, runs 27 and 49 |
+| hold, SHIFT | slack not negative | run 49: met, worst 2.4 ps at FF; release 1.1: met, worst 3.0 ps at FF, 3.2 ps at SS | sign-off, runs 27 and 49 |
 | utilization, outline | 53%, 3:2, fixed at RTL freeze | held at placement by `check-floorplan`; 58.1% final, of which the tree adds 1.1 points, repair buffers 3.9, hold buffers 1.0 and taps 0.5; core 262.44 x 174.96 um, die 268.92 x 179.28 um | runs 21 to 27, `check-physical` |
-| SLVT share | at most 32% | 11.0% | runs 21 to 27, `check-physical` |
-| core tree insertion delay | at most 350 ps | **missed**: 380.1 ps at SS, 293.9 ps at TT, 256.7 ps at FF in FAST; 378.4 ps at SS in SLOW (extracted, with the 5% derate; 362.0 ps at SS without it; 363.5 ps before the final ECO's skew step; run 25: 365.1 ps; runs 21, 22 and 24: 363.3 ps; run 19: 490.6 ps); in `signoff/pending`; run 38, a clean build that is not a release: 344.2 ps at SS in FAST, 342.5 ps in SLOW, passes | run 27, `check-physical`; run 38 |
-| core tree skew | at most 80 ps | **missed**: 110.7 ps at SS, 78.6 ps at TT, 69.6 ps at FF in FAST; 111.2 ps at SS in SLOW (78.5 ps at SS without the derate; 94.1 ps before the final ECO's skew step; run 25: 96.1 ps; runs 21, 22 and 24: 94.0 ps; run 19: 152.9 ps); in `signoff/pending`; run 38 (not a release): 79.0 ps at SS in FAST, 79.5 ps in SLOW, 63.6 ps at TT, passes | run 27, `check-physical`; run 38 |
-| slew, capacitance, port buffers | within Liberty and the kit's limits | met: worst slew 0.2843 ns at SS, 0.2699 ns at FF, 0.2637 ns at TT, none over; capacitance and port buffers met (run 25: 0.325 ns at FF on 24 pins of one 103-sink net) | sign-off, run 27 |
-| switchover simulation | no pulse under 444 ps, no lost state | 44 of 44 cases pass; shortest pulse 444 ps (`doc/switchover.rst`) | run 27, `make switchover` |
+| SLVT share | at most 32% | run 49: 12.7%; release 1.1: 11.0% | runs 21 to 27 and 49, `check-physical` |
+| core tree insertion delay | at most 350 ps | run 49: met, 346.5 ps at SS in FAST, 345.0 ps in SLOW; release 1.1: **missed**: 380.1 ps at SS, 293.9 ps at TT, 256.7 ps at FF in FAST; 378.4 ps at SS in SLOW (extracted, with the 5% derate; 362.0 ps at SS without it; 363.5 ps before the final ECO's skew step; run 25: 365.1 ps; runs 21, 22 and 24: 363.3 ps; run 19: 490.6 ps); in `signoff/pending`; run 38, a clean build that is not a release: 344.2 ps at SS in FAST, 342.5 ps in SLOW, passes | runs 27 and 49, `check-physical`; run 38 |
+| core tree skew | at most 80 ps | run 49: met, 78.3 ps at SS in FAST, 78.8 ps in SLOW; release 1.1: **missed**: 110.7 ps at SS, 78.6 ps at TT, 69.6 ps at FF in FAST; 111.2 ps at SS in SLOW (78.5 ps at SS without the derate; 94.1 ps before the final ECO's skew step; run 25: 96.1 ps; runs 21, 22 and 24: 94.0 ps; run 19: 152.9 ps); in `signoff/pending`; run 38 (not a release): 79.0 ps at SS in FAST, 79.5 ps in SLOW, 63.6 ps at TT, passes | runs 27 and 49, `check-physical`; run 38 |
+| slew, capacitance, port buffers | within Liberty and the kit's limits | run 49: met, worst slew 0.3194 ns at FF (0.6 ps under the limit), 0.2863 ns at SS, 0.2804 ns at TT; release 1.1: met, worst slew 0.2843 ns at SS, 0.2699 ns at FF, 0.2637 ns at TT, none over; capacitance and port buffers met (run 25: 0.325 ns at FF on 24 pins of one 103-sink net) | sign-off, runs 27 and 49 |
+| switchover simulation | no pulse under 444 ps, no lost state | 44 of 44 cases pass (runs 27 and 49); shortest pulse 444 ps (`doc/switchover.rst`) | run 27, `make switchover` |
 | scan shift | every chain | all 16 chains on the final netlist | run 27, `check-scan` |
 | four-state reset | no unknown control output | 30 checks pass on the final netlist | run 27, `check-reset-x` |
 | routing, DRC, LVS | no error | 0 detailed-route violations; sign-off routing, DRC and LVS pass (the kit has no antenna rules) | sign-off, runs 21 to 27 |
-| static IR drop, power | IR at most 3% per rail | 1.91% on VDD, 1.74% on VSS; power 90.5 mW on the workload (clock 13.6 mW, macros 58.9 mW) | sign-off, run 27 |
+| static IR drop, power | IR at most 3% per rail | run 49: 1.92% on VDD, 1.75% on VSS, power 93.2 mW; release 1.1: 1.91% on VDD, 1.74% on VSS; power 90.5 mW on the workload (clock 13.6 mW, macros 58.9 mW) | sign-off, runs 27 and 49 |
 | clock slew, port-register skew | 60 ps at TT; 44.4 ps in FAST | 59.0 ps; 20.2 ps | sign-off, run 27 |
 
 ## Layout of the repository
@@ -164,7 +179,7 @@ The test command is `make ci`, which `.ci/run` calls after installing what it ne
 | `make check-conflict-fold`, `make check-conflict-fold-selftest` | proof that the queue table's `dequeue_conflict` equals `\|(write_target & dequeue_use)`, the form that `check-line-cache` assumes, with every entry register and every input free, and the same with bank 3 left out of the group compare, which must fail (both in `make ci`) | about 15 s each |
 | `make check-reorder`, `make check-reorder-selftest` | k-induction of the reorder unit against its form of 64a9890, whose commit registers stand for the attempt registers, with a commit stage loaded on `attempt_valid` behind them (every port, the buffer macro's and clock gates' pins and every register; up to 64a9890 the check compared the unit with its form with the combinational retire select, 1fe5c0b), and the same with the retire select reading the wrong stage, which must fail (both in `make ci`) | about 10 s each |
 | `make place` | synthesis, floorplan, power grid and placement with timing repair, reports per mode and a picture | about 18 min on 14 threads (run 19), 19 min on 11 (run 21) |
-| `make cts`, `make route`, `make eco`, `make finish`, `make views` | scan stitching and clock tree with repair; SHIFT hold repair, global routing with repair, and detailed routing in a session of its own from the written global route (`flow/droute.tcl`, address-space randomization off, which repeats from one input: run 32); extraction in its own session and threshold-voltage swaps on failing setup paths, then two routed ECO rounds, each with a full reroute (the second round repairs the test enable slew in a session of FF alone first, nets of 32 sinks or more to 240 ps and the others to 288 ps), swaps again on the second round's extracted block, and the final ECO by flavor swaps alone, one corner a session (`flow/eco_final.tcl`: drivers of nets near the slew limit at FF, SS and TT; useful skew on clock buffers and registers at SS, with hold at FF and TT and clock slew at TT read by sessions of those corners, and a clock buffer swap kept only while the core tree stays within 350 ps and 80 ps in FAST and SLOW at SS, TT and FF; SHIFT hold check) (`finish` takes these; `ECO_FINAL=0` takes the swaps before the final ECO, `ECO_FINAL_SWAP=0` the second round, `ECO_ROUTE=1` the first, `ECO_ROUTE=0` the first swaps); fill, final netlist and GDS; hand-off views (GDS, LEF, netlist, SPEF per corner, SDC per mode, Liberty per mode and corner, each from `6_final.odb`) | on 14 threads (run 19): scan 2 min, tree 14 min, SHIFT hold 1.5 min, routing 48 min, extraction 1 min each, swaps 2 min each; first ECO round's repair 4.5 min and full reroute 31 min; second round's repair 9.5 min, SHIFT list and buffers 3 min, full reroute 31 min; finish 1 min, GDS 0.3 min, views 6.5 min three at a time; final ECO on 3 threads (run 22): slew 2.2 min, skew 12.9 min, SHIFT check 1.5 min |
+| `make cts`, `make route`, `make eco`, `make finish`, `make views` | scan stitching and clock tree with repair; SHIFT hold repair, global routing with repair, and detailed routing in a session of its own from the written global route (`flow/droute.tcl`, address-space randomization off, which repeats from one input: run 32); extraction in its own session and threshold-voltage swaps on failing setup paths, then two routed ECO rounds, each with a full reroute (the second round repairs the test enable slew in a session of FF alone first, nets of 32 sinks or more to 240 ps and the others to 288 ps), swaps again on the second round's extracted block, and the final ECO by flavor swaps alone, one corner a session (`flow/eco_final.tcl`: drivers of nets near the slew limit at FF, SS and TT; useful skew on clock buffers and registers at SS, with hold at FF and TT and clock slew at TT read by sessions of those corners, and a clock buffer swap kept only while the core tree stays within 350 ps and 80 ps in FAST and SLOW at SS, TT and FF; SHIFT hold check); then the touch-up round (`flow/eco.tcl`, REPEATERS: a BUFx12f of SLVT halfway along each wire of over 40 ps on the failing setup paths at SS, a fresh global route and detailed routing of the nets that lost their wires alone) (`finish` takes these; `ECO_TOUCH=0` takes the final ECO's block, `ECO_FINAL=0` the swaps before the final ECO, `ECO_FINAL_SWAP=0` the second round, `ECO_ROUTE=1` the first, `ECO_ROUTE=0` the first swaps); fill, final netlist and GDS; hand-off views (GDS, LEF, netlist, SPEF per corner, SDC per mode, Liberty per mode and corner, each from `6_final.odb`) | on 14 threads (run 19): scan 2 min, tree 14 min, SHIFT hold 1.5 min, routing 48 min, extraction 1 min each, swaps 2 min each; first ECO round's repair 4.5 min and full reroute 31 min; second round's repair 9.5 min, SHIFT list and buffers 3 min, full reroute 31 min; finish 1 min, GDS 0.3 min, views 6.5 min three at a time; final ECO on 3 threads (run 22): slew 2.2 min, skew 12.9 min, SHIFT check 1.5 min |
 | `make route-image`, `make readme-image`, `make clock-layers` | pictures of the routed wires and of the core clock tree; the placement scaled down for this page (ImageMagick); the trunk and H-tree wires by layer, with a table | about 1 min |
 | `make signoff` | rebuilds every stage at 14 threads (`SIGNOFF_THREADS`), then the own checks, the switchover set and `signoff run signoff/dqp.toml` side by side, each with its log in `build/dqp/logs`; fails while sign-off is open or an own check fails | run 27 at 11 threads in a clean clone: 4 h 07 min from start to end, of which about 30 min of sign-off beside the checks and the switchover set (run 25: 4 h 16 min with a trial beside it from the final ECO on; run 23: 3 h 56 min alone) (run 21 at 11 threads: about 4 h of stages alone; run 19 at 14 threads: 3 h and 33 min) |
 | `make checks`, `make checks-selftest` | the project's own checks on the final netlist and database (pass `CHECK_SPEF=build/dqp/views/dqp_top_SS.spef` for extracted clock figures), the SDC views read back and the Liberty clock arcs traced, and their selftests | about 25 min beside a sign-off run (run 19) |
@@ -205,6 +220,11 @@ Closed:
   `make check-reorder` and its selftest, testbench 19 of 19, coverage 3 of 3 items, mutants 28 of
   30 and 19 of 20 (same survivors), gate-level simulation 24 of 24 (run 38).
 - Per-mode constraints and the flow from RTL to GDS and views by one `make signoff`.
+- Release 1.2 (run 49, 0792258, RTL 92f0520 with the mends of R35 to R38): `SIGNOFF PASS dqp`
+  in FAST, SLOW and SHIFT on one routed database; `make signoff` without an error: switchover set
+  44 of 44, scan shift (16 chains), four-state reset, the core tree within 350 ps and 80 ps at SS,
+  TT and FF in both modes, views, SDC views read back and Liberty clock arcs traced. Not a clean
+  build (see Open).
 - Release 1.1 (run 27, a789f27, clean clone): `SIGNOFF PASS dqp` in FAST, SLOW and SHIFT on one
   routed database; switchover set 44 of 44 on its netlist; scan shift (16 chains), four-state
   reset, views cross-check, SDC views read back with equal slack and Liberty clock arcs traced.
@@ -228,15 +248,15 @@ Open:
   per-cut values before it extracts (`flow/cut_resistance.tcl`, after run 38), and then reads
   run 38's final block at -10.8 ps as sign-off does; no build has used it yet. Next: a scripted
   ECO on run 38's routed block, or a new clean build, with the corrected extraction.
-- No routed block of the current RTL is signed off (the layout part of R35 to R38). Run 40 (RTL
-  a8e9e6e) ended at -76.7 ps after both ECO rounds, on class d alone (`write_committed_reg`,
-  `write_refused_reg`). R38 (92f0520) takes class d apart. Run 46 (not a clean build) reached
-  -5.8 ps in the second ECO round's repair view and -21.9 ps after its reroute and swaps, and was
-  stopped in the final ECO's skew step; its stage outputs are kept in the build folder, so `make
-  signoff SIGNOFF_THREADS=14 SIGNOFF_OPTIONS=--record` continues from there. A clean `make signoff` takes about 5.5 h. A placement region for the
-  queue table made the block worse (run 47).
-- In `signoff/pending`: the core tree at SS for the released block (release 1.1: 380.1/110.7 ps
-  in FAST). Run 38 passes it in a clean build (344.2/79.0 ps FAST at SS, 342.5/79.5 SLOW), with
+- Release 1.2 (run 49) is not a clean build: run 46 started clean and was stopped at global
+  route and in the final ECO, and continued each time from its kept stage outputs (runs 46, 48);
+  the touch-up round was added at 0792258 and run on that block (run 49). A clean `make signoff`
+  of 0792258 (about 5.5 h) has not been run, and the touch-up round has been run on one block
+  only. The margins of release 1.2 are 1.3 ps of FAST setup at SS, 1.7 ps of core tree skew at SS
+  (78.3 ps against 80) and 0.6 ps of slew at FF (0.3194 ns against 0.32 ns on `_100218_/C`).
+  A placement region for the queue table made the block worse (run 47).
+- In `signoff/pending`: the core tree at SS for release 1.1 (380.1/110.7 ps in FAST); release
+  1.2 (run 49) passes it (346.5/78.3 ps in FAST at SS). Run 38 passes it in a clean build (344.2/79.0 ps FAST at SS, 342.5/79.5 SLOW), with
   under 1 ps of skew to spare, but run 38 is not a release.
 - Setup margin at global route: every class should reach +24 ps at SS there. In run 40 the
   lookup classes read -9 to -88 ps, the extension tracker -37 ps (its round-robin scan among
