@@ -412,4 +412,5 @@ the fix column says where a finding is still open.
        queue-table loop are unchanged.
      - ``make check-line-cache`` and ``make check-reorder`` (k-induction against 64a9890 with
        the commit a cycle later), ``make check-conflict-fold``; all testbench runs at 16 and 24
-       walkers, sustained 0.511 at 16; timing in run 46
+       walkers, sustained 0.511 at 16; laid out in runs 46, 48 and 49, signed off in FAST, SLOW
+       and SHIFT as release 1.2 (run 49: FAST setup +1.3 ps at SS)

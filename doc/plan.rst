@@ -1258,6 +1258,20 @@ netlist. The core clock tree misses its insertion and skew limits at SS (380.1 p
 FAST) and meets them at TT and FF; the miss is listed with its figures, cause and the attempts made
 on it in the pending list of the sign-off configuration.
 
+Release 1.2
+^^^^^^^^^^^
+
+Release 1.2 is commit 0792258 with the RTL of 92f0520 (design review R35 to R38), built as run
+49. That build is not one ``make signoff`` from a clean start: run 46 started clean at 92f0520, was
+stopped at global route and in the final ECO, and was continued each time from its kept stage
+outputs (runs 46 and 48); the touch-up round (one repeater on the one long wire of the failing
+paths, then detailed routing of the changed nets alone) was added at 0792258 and run on that
+block (run 49). The database, hand-off views and switchover result come from run 49. Sign-off
+passes in FAST, SLOW and SHIFT on that one routed database (``SIGNOFF PASS dqp``), the switchover
+set passes all 44 cases on its netlist, and the core clock tree meets its limits at SS, TT and FF
+(346.5 ps and 78.3 ps in FAST at SS). The margins are small: 1.3 ps of FAST setup at SS, 1.7 ps
+of tree skew and 0.6 ps of slew at FF.
+
 Macro placement
 ^^^^^^^^^^^^^^^
 
