@@ -179,9 +179,9 @@ The test command is `make ci`, which `.ci/run` calls after installing what it ne
 | `make check-conflict-fold`, `make check-conflict-fold-selftest` | proof that the queue table's `dequeue_conflict` equals `\|(write_target & dequeue_use)`, the form that `check-line-cache` assumes, with every entry register and every input free, and the same with bank 3 left out of the group compare, which must fail (both in `make ci`) | about 15 s each |
 | `make check-reorder`, `make check-reorder-selftest` | k-induction of the reorder unit against its form of 64a9890, whose commit registers stand for the attempt registers, with a commit stage loaded on `attempt_valid` behind them (every port, the buffer macro's and clock gates' pins and every register; up to 64a9890 the check compared the unit with its form with the combinational retire select, 1fe5c0b), and the same with the retire select reading the wrong stage, which must fail (both in `make ci`) | about 10 s each |
 | `make place` | synthesis, floorplan, power grid and placement with timing repair, reports per mode and a picture | about 18 min on 14 threads (run 19), 19 min on 11 (run 21) |
-| `make cts`, `make route`, `make eco`, `make finish`, `make views` | scan stitching and clock tree with repair; SHIFT hold repair, global routing with repair, and detailed routing in a session of its own from the written global route (`flow/droute.tcl`, address-space randomization off, which repeats from one input: run 32); extraction in its own session and threshold-voltage swaps on failing setup paths, then two routed ECO rounds, each with a full reroute (the second round repairs the test enable slew in a session of FF alone first, nets of 32 sinks or more to 240 ps and the others to 288 ps), swaps again on the second round's extracted block, and the final ECO by flavor swaps alone, one corner a session (`flow/eco_final.tcl`: drivers of nets near the slew limit at FF, SS and TT; useful skew on clock buffers and registers at SS, with hold at FF and TT and clock slew at TT read by sessions of those corners, and a clock buffer swap kept only while the core tree stays within 350 ps and 80 ps in FAST and SLOW at SS, TT and FF; SHIFT hold check); then the touch-up round (`flow/eco.tcl`, REPEATERS: a BUFx12f of SLVT halfway along each wire of over 40 ps on the failing setup paths at SS, a fresh global route and detailed routing of the nets that lost their wires alone) (`finish` takes these; `ECO_TOUCH=0` takes the final ECO's block, `ECO_FINAL=0` the swaps before the final ECO, `ECO_FINAL_SWAP=0` the second round, `ECO_ROUTE=1` the first, `ECO_ROUTE=0` the first swaps); fill, final netlist and GDS; hand-off views (GDS, LEF, netlist, SPEF per corner, SDC per mode, Liberty per mode and corner, each from `6_final.odb`) | on 14 threads (run 19): scan 2 min, tree 14 min, SHIFT hold 1.5 min, routing 48 min, extraction 1 min each, swaps 2 min each; first ECO round's repair 4.5 min and full reroute 31 min; second round's repair 9.5 min, SHIFT list and buffers 3 min, full reroute 31 min; finish 1 min, GDS 0.3 min, views 6.5 min three at a time; final ECO on 3 threads (run 22): slew 2.2 min, skew 12.9 min, SHIFT check 1.5 min |
+| `make cts`, `make route`, `make eco`, `make finish`, `make views` | scan stitching and clock tree with repair; SHIFT hold repair, global routing with repair, and detailed routing in a session of its own from the written global route (`flow/droute.tcl`, address-space randomization off, which repeats from one input: run 32); extraction in its own session and threshold-voltage swaps on failing setup paths, then two routed ECO rounds, each with a full reroute (the second round repairs the test enable slew in a session of FF alone first, nets of 32 sinks or more to 240 ps and the others to 288 ps), swaps again on the second round's extracted block, and the final ECO by flavor swaps alone, one corner a session (`flow/eco_final.tcl`: drivers of nets near the slew limit at FF, SS and TT; useful skew on clock buffers and registers at SS, with hold at FF and TT and clock slew at TT read by sessions of those corners, and a clock buffer swap kept only while the core tree stays within 350 ps and 80 ps in FAST and SLOW at SS, TT and FF; SHIFT hold check); then the touch-up round (`flow/eco.tcl`, REPEATERS: a BUFx12f of SLVT halfway along each wire of over 40 ps on the failing setup paths at SS, a fresh global route and detailed routing of the nets that lost their wires alone) (`finish` takes these; `ECO_TOUCH=0` takes the final ECO's block, `ECO_FINAL=0` the swaps before the final ECO, `ECO_FINAL_SWAP=0` the second round, `ECO_ROUTE=1` the first, `ECO_ROUTE=0` the first swaps); fill, final netlist and GDS; hand-off views (GDS, LEF, netlist, SPEF per corner, SDC per mode, Liberty per mode and corner, each from `6_final.odb`) | on 14 threads (run 19): scan 2 min, tree 14 min, SHIFT hold 1.5 min, routing 48 min, extraction 1 min each, swaps 2 min each; first ECO round's repair 4.5 min and full reroute 31 min; second round's repair 9.5 min, SHIFT list and buffers 3 min, full reroute 31 min; finish 1 min, GDS 0.3 min, views 6.5 min three at a time; final ECO on 3 threads (run 22): slew 2.2 min, skew 12.9 min, SHIFT check 1.5 min; touch-up round on 14 threads (run 49): repeaters 2 min, routing 17 min, extraction and report 3.5 min |
 | `make route-image`, `make readme-image`, `make clock-layers` | pictures of the routed wires and of the core clock tree; the placement scaled down for this page (ImageMagick); the trunk and H-tree wires by layer, with a table | about 1 min |
-| `make signoff` | rebuilds every stage at 14 threads (`SIGNOFF_THREADS`), then the own checks, the switchover set and `signoff run signoff/dqp.toml` side by side, each with its log in `build/dqp/logs`; fails while sign-off is open or an own check fails | run 27 at 11 threads in a clean clone: 4 h 07 min from start to end, of which about 30 min of sign-off beside the checks and the switchover set (run 25: 4 h 16 min with a trial beside it from the final ECO on; run 23: 3 h 56 min alone) (run 21 at 11 threads: about 4 h of stages alone; run 19 at 14 threads: 3 h and 33 min) |
+| `make signoff` | rebuilds every stage at 14 threads (`SIGNOFF_THREADS`), then the own checks, the switchover set and `signoff run signoff/dqp.toml` side by side, each with its log in `build/dqp/logs`; fails while sign-off is open or an own check fails | run 27 at 11 threads in a clean clone: 4 h 07 min from start to end, of which about 30 min of sign-off beside the checks and the switchover set (run 25: 4 h 16 min with a trial beside it from the final ECO on; run 23: 3 h 56 min alone) (run 21 at 11 threads: about 4 h of stages alone; run 19 at 14 threads: 3 h and 33 min); run 49 from the touch-up round on, with run 48's stage outputs: 1 h 24 min |
 | `make checks`, `make checks-selftest` | the project's own checks on the final netlist and database (pass `CHECK_SPEF=build/dqp/views/dqp_top_SS.spef` for extracted clock figures), the SDC views read back and the Liberty clock arcs traced, and their selftests | about 25 min beside a sign-off run (run 19) |
 | `make model` | both Murphi models (outside CI) | about 8 min |
 
